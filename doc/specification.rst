@@ -1,0 +1,818 @@
+willet-xt specification
+=======================
+
+willet-xt turns raw drift-chamber hits into track segments for the track
+trigger. Eight front-end links deliver one hit each per cycle. The block
+subtracts the event time, corrects each hit's drift time and wire position
+from per-wire tables, converts time to distance on both sides of the wire,
+and fits a straight line through the eight layers of each superlayer. The
+fit resolves the left-right ambiguity in a fixed loop of three iterations.
+The block runs at 1.125 GHz in ASAP7 and is signed off at SS, 0.63 V, 100 C.
+
+This document is the plan of record: the units and their pipelines, every
+word format, the arithmetic, the registers, the resets, the clocking and the
+floorplan. What is visible at the ports is collected in the interface
+document (*willet-xt interface*), and the review of this plan is in
+*willet-xt design review*.
+
+Levels and units
+----------------
+
+The design has one top level and two hardened partition masters. The
+superlayer partition is laid out once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Contents
+   * - top
+     - ``willet_xt``
+     - 1
+     - 10,000 of its own
+     - AXI4-Lite register file, table loader, segment merger, reset
+       synchronizers
+   * - ingest partition
+     - ``willet_ingest``
+     - ``u_ingest``
+     - 18,000
+     - event-time subtract, drift window, wire mask, 8x8 crossbar with
+       per-port output queues, frontier
+   * - superlayer partition
+     - ``willet_sl``
+     - ``u_sl0`` to ``u_sl3``
+     - 25,000 each
+     - two hit lanes with four SRAMs, eight layer queues, candidate
+       builder, fitter ring, exit buffer
+
+The layer queue depth ``QUEUE_DEPTH`` is the only sizing parameter. It is
+set once from the first synthesis (see *Run records*) and then left alone.
+
+Conventions
+-----------
+
+A cycle is one period of ``clk``. Cycle *n* starts at rising edge *n* of
+``clk``. A register "in cycle *n*" holds the value loaded at edge *n*. A
+transfer on a valid/ready channel completes in the cycle in which both
+signals are high, and the receiver samples it at the edge that ends that
+cycle. ``axi_clk`` rises together with ``clk`` on every second edge of
+``clk``; the bench makes the even edges of ``clk`` the edges of
+``axi_clk``.
+
+All arithmetic is two's complement. "Wrap to N bits" keeps the low N bits.
+``>>>`` is an arithmetic right shift (rounds toward minus infinity). A
+signed difference of two stamps is the 8-bit wrapped difference read as a
+signed number, written ``sdiff(a, b)`` and equal to ``(a - b)`` wrapped to
+8 bits and read in the range -128 to 127.
+
+Word formats
+------------
+
+Link word
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:30
+     - ``sl``
+     - superlayer, 0 to 3
+   * - 29:27
+     - ``layer``
+     - layer in the superlayer, 0 to 7; layer 3 is the center layer
+   * - 26:22
+     - ``cell``
+     - cell in the layer, 0 to 31
+   * - 21:10
+     - ``drift``
+     - raw drift time, TDC counts
+   * - 9:2
+     - ``z``
+     - coarse z from charge division, 0 to 255
+   * - 1:0
+     - ``angle``
+     - angle bin of the front end's local pattern
+
+The wire index used by the mask is ``{sl, layer, cell}`` (10 bits).
+
+Hit word
+~~~~~~~~
+
+The ingest partition sends a 37-bit hit word to each superlayer port on
+``hit_data``. Port *p* (0 to 7) serves superlayer ``p >> 1`` and layer group
+``p & 1`` (layers 0 to 3 on group 0, layers 4 to 7 on group 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 36:29
+     - ``stamp``
+     - arrival stamp, the ingest cycle counter in the cycle of the link
+       transfer
+   * - 28:27
+     - ``lane_layer``
+     - ``layer[1:0]``; the lane gives ``layer[2]``
+   * - 26:22
+     - ``cell``
+     - cell
+   * - 21:10
+     - ``time``
+     - drift time after the event-time subtract, 0 to 4095
+   * - 9:2
+     - ``z``
+     - coarse z
+   * - 1:0
+     - ``angle``
+     - angle bin
+
+Wire table word (``fakeram7_128x64``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane *k* of a superlayer holds the wire table for layers ``4k`` to
+``4k+3``. The word address is ``{lane_layer, cell}`` (7 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - ``t0``
+     - per-wire time offset, TDC counts, unsigned
+   * - 27:12
+     - ``offset``
+     - survey offset, signed, position units
+   * - 43:28
+     - ``sag``
+     - sag coefficient, signed
+   * - 44
+     - ``region``
+     - field region of the wire, 0 or 1
+   * - 63:45
+     - 
+     - not read; written as given
+
+x-t table word (``fakeram_256x64``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The word address is ``{lane_layer, angle, region, segment}`` (2, 2, 1 and 3
+bits). One word holds the left and the right relation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``left_offset``
+     - signed, position units
+   * - 31:16
+     - ``left_slope``
+     - signed, position units per 512 TDC counts
+   * - 47:32
+     - ``right_offset``
+     - signed
+   * - 63:48
+     - ``right_slope``
+     - signed
+
+Segment word
+~~~~~~~~~~~~
+
+The superlayer partition sends a 78-bit segment on ``seg_data``. The top
+adds the superlayer number above it to form the 80-bit word on the
+segment outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (top word)
+     - Field
+     - Meaning
+   * - 79:78
+     - ``sl``
+     - superlayer, added by the merger
+   * - 77:73
+     - ``cell``
+     - cell of the center hit
+   * - 72:65
+     - ``mask``
+     - layers that carry a hit; bit 3 is always set
+   * - 64:57
+     - ``sides``
+     - side chosen in the third iteration, 1 for right; 0 where the mask
+       bit is 0
+   * - 56
+     - ``converged``
+     - the third iteration chose the same sides as the second
+   * - 55:36
+     - ``intercept``
+     - line position at layer 3, signed 20 bits, position units
+   * - 35:16
+     - ``slope``
+     - line slope per layer, signed 20 bits, position units
+   * - 15:8
+     - ``stamp``
+     - stamp of the center hit
+   * - 7:0
+     - ``z``
+     - coarse z of the center hit
+
+Units
+-----
+
+Positions are in units of 1/1024 of the cell half-width. The half-width is
+1024, a cell is 2048 wide, and odd layers are staggered by half a cell.
+
+Ingest partition
+----------------
+
+Stamp counter
+~~~~~~~~~~~~~
+
+``now`` is an 8-bit counter that advances every cycle and is 0 in the first
+cycle after reset. A hit's stamp is the value of ``now`` in the cycle of its
+link transfer.
+
+Event time
+~~~~~~~~~~
+
+``evt_current`` loads ``evt_time`` at the end of every cycle with
+``evt_valid`` high. Each hit takes the event time that was newest in the
+cycle in which its link first offered it: ``evt_time`` if ``evt_valid`` is
+high in that cycle, otherwise ``evt_current``. A link offers a new hit in a
+cycle where ``link_valid`` is high and the link did not hold an offered hit
+at the start of that cycle. While the link holds the hit (valid high, ready
+low) the chosen event time is kept with it, so that an event time arriving
+during the hold does not change it. The front end may therefore send the
+next event's time at any time.
+
+Pipeline of one link
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after transfer
+     - Register
+     - Work in the cycle before it
+   * - 1
+     - capture
+     - link word, stamp and event time are captured
+   * - 2
+     - subtract
+     - ``t = drift - event_time`` as a 13-bit signed number; window flag
+       ``WIN_LO <= t <= WIN_HI`` with ``t >= 0``
+   * - 3
+     - link buffer
+     - mask bit of the wire read; the hit is written to the link buffer
+       when it is inside the window and not masked, else dropped and
+       counted (window drops, then mask drops)
+   * - 4
+     - output queue
+     - crossbar grant from the link buffer head
+   * - 5
+     - output register
+     - output queue head, when the port has a credit
+
+The link buffer holds four hits. ``link_ready`` is a register. It is high
+in a cycle exactly when the link's hits in the capture register, the
+subtract register and the link buffer number fewer than four after the
+edge that starts the cycle. A link is therefore never held while its
+pipeline has room, and its hits are never lost.
+
+Crossbar
+~~~~~~~~
+
+Each of the eight ports has an output queue of eight hits. In every cycle
+each port grants at most two link buffer heads that want it, and no more
+than its free entries at the start of the cycle. It scans the links in
+round-robin order starting at its pointer ``rr[p]`` and grants the first
+ones found. The pointer then moves to one past the last granted link, and
+stays if nothing is granted. Granted hits are appended in scan order and
+leave their link buffers. Because the queues take two hits per cycle, a link
+loses no throughput to another link's blocked head.
+
+Output and credits
+~~~~~~~~~~~~~~~~~~
+
+Each port has a credit counter, eight after reset, for the receive queue
+of its superlayer lane. At the end of a cycle in which the output queue is
+not empty and the counter is not zero, the head moves into the output
+register and the counter falls by one; otherwise the output register is
+empty. A high ``hit_credit[p]`` in the input register adds one.
+
+Frontier
+~~~~~~~~
+
+The frontier tells the superlayers how far hit delivery has progressed.
+``W(n)`` is the oldest stamp among the hits held in cycle *n* by any capture
+register, subtract register, link buffer, output queue or output register,
+or ``now`` in cycle *n* if that is older or nothing is held. Every hit that
+has not yet left the ingest partition in cycle *n*, or arrives later, has a
+stamp no older than ``W(n)``. Age is measured as ``sdiff(now, stamp)``. The
+output ``hit_frontier`` carries ``W(n)`` in cycle *n + 2*.
+
+Counters
+~~~~~~~~
+
+Window drops and mask drops are 16-bit counters that stop at 65,535 and
+clear on reset.
+
+Superlayer partition
+--------------------
+
+Lane
+~~~~
+
+Each superlayer has two lanes. Lane *k* receives port *k* of its pair and
+serves layers ``4k`` to ``4k+3``. A lane takes at most one hit per cycle
+and never stalls its queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register, cycle after the input register
+     - Work
+   * - 0, input register
+     - hit word from ``hit_data``
+   * - 1, receive queue (8 hits)
+     - the head is popped when the lane's read slot is free, and
+       ``hit_credit`` pulses in the cycle after a pop
+   * - 2, wire read
+     - wire SRAM read at the edge that starts this cycle
+   * - 3, wire register
+     - SRAM output registered with no logic before it
+   * - 4, x-t address
+     - ``dt = time - t0``, clamped at 0, and the x-t address
+   * - 5, x-t read
+     - x-t SRAM read at the edge that starts this cycle
+   * - 6, x-t register
+     - SRAM output registered with no logic before it
+   * - 7, product
+     - interpolation products
+   * - 8, distance
+     - distances and position; written to the layer queue at the next edge
+
+A hit in the input register in cycle *n* with an empty receive queue is in
+its layer queue in cycle *n + 9*.
+
+Arithmetic of the lane:
+
+* ``dt = max(0, time - t0)``, 12 bits; ``segment = dt[11:9]``, ``frac =
+  dt[8:0]``.
+* ``left = left_offset + ((left_slope * frac) >>> 9)``, and the same for
+  right, each clamped to 0 to 4095.
+* ``q = z * (255 - z)``, 14 bits unsigned.
+* ``nominal = cell * 2048 + (layer odd ? 1024 : 0)``.
+* ``position = nominal + offset + ((sag * q) >>> 14)``, wrapped to 18 bits
+  signed.
+
+Table writes
+~~~~~~~~~~~~
+
+A table write takes the lane's read slot. In a cycle in which the
+superlayer's configuration input holds a table write for lane *k*, lane
+*k* does not pop its receive queue, and the empty slot carries the write
+down the pipeline. The wire table is written at the edge that would have
+read it, and the x-t table three cycles later, at the edge that would have
+read it for the missing hit. No hit is lost, duplicated or delayed by more
+than that cycle. Chip enable and write enable of both SRAMs are held off
+while ``scan_en`` is high.
+
+Frontier in the superlayer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frontier ``F(n)`` in cycle *n* is the oldest of:
+
+* ``W(n - 5)``, from the ``hit_frontier`` input register;
+* the stamps held in cycle *n - 2* by either lane's input register,
+  receive queue or pipeline registers 2 to 8.
+
+Every hit with a stamp older than ``F(n)`` has reached its layer queue by
+cycle *n*, or was dropped. The minimum is taken over the signed
+differences from ``W(n - 5)``.
+
+Layer queues
+~~~~~~~~~~~~
+
+Each of the eight layers has a queue of ``QUEUE_DEPTH`` entries. An entry
+holds stamp, cell, position, left and right distance. Entries have slot
+numbers 0 to ``QUEUE_DEPTH - 1``. At each edge, in this order:
+
+1. Entries taken by the builder in the cycle are removed.
+2. Entries with ``sdiff(F(n), stamp) > 16`` are retired and counted
+   (retired hits).
+3. A new hit from the lane goes to the lowest free slot. With no free slot
+   it is dropped and counted (queue drops).
+
+Steps 1 and 2 free slots for step 3 at the same edge.
+
+Candidate builder
+~~~~~~~~~~~~~~~~~
+
+The builder has three stages, ``B1`` to ``B3``, followed by the candidate
+register ``CR``. The stages advance together unless ``CR`` is full and the
+ring does not take it in the cycle; then they all hold.
+
+``B1``, in a cycle where the builder advances:
+
+* A layer 3 entry is eligible when ``sdiff(F(n), stamp) >= 4``, so all
+  hits up to three cycles younger than it have arrived. The center is the
+  eligible entry with the oldest stamp, lowest slot first on a tie.
+* For every other layer the builder takes the lowest slot whose cell lies
+  within one of the center cell and whose ``|sdiff(stamp, center stamp)|``
+  is at most 3.
+* The center and the taken entries are removed from their queues.
+
+``B2`` counts the hits and forms ``S0 = sum(m)``, ``S1 = sum(m*y)`` and
+``S2 = sum(m*y*y)`` with ``y = layer - 3``, ``D = S0*S2 - S1*S1`` and the
+reciprocal ``R = floor(65536 / D + 1/2)`` from a table indexed by the
+mask. It also forms for each hit ``xl = position - left``, ``xr = position
++ right`` and ``hd = right - left``.
+
+``B3`` forms the sixteen coefficients, each a signed 16-bit number in units
+of 2^-12:
+
+* ``ca[l] = m[l] * ((S2 - S1*y[l]) * R + 8) >>> 4``
+* ``cb[l] = m[l] * ((S0*y[l] - S1) * R + 8) >>> 4``
+
+A candidate with fewer hits than ``MIN_HITS`` leaves ``B3`` without
+entering ``CR`` and is counted (candidate drops). ``MIN_HITS`` is never
+below 3, so ``D`` is never 0.
+
+Fitter ring
+~~~~~~~~~~~
+
+The fitter is a ring of six registers ``R1`` to ``R6`` that hold six
+segment slots. In every cycle each slot moves one register on, and ``R6``
+returns to ``R1``, so one iteration is exactly six cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From, to
+     - Work
+   * - 1
+     - R1 to R2
+     - ``p[l] = a + b*y[l]`` for the eight layers, shifts and adds, 20 bits
+   * - 2
+     - R2 to R3
+     - ``residual[l] = p[l] - w[l]``; ``side[l] = m[l] & (2*residual[l] >=
+       hd[l])``; ``x[l] = side ? xr : xl``; ``changed = (side != old
+       side)``
+   * - 3
+     - R3 to R4
+     - products ``ca[l]*x[l]`` and ``cb[l]*x[l]``
+   * - 4
+     - R4 to R5
+     - partial sums
+   * - 5
+     - R5 to R6
+     - partial sums
+   * - 6
+     - R6 to R1
+     - ``a = (sum(ca*x) + 2048) >>> 12`` and ``b = (sum(cb*x) + 2048) >>>
+       12``, each wrapped to 20 bits; the iteration count rises by one
+
+The named signal ``residual`` of stage 2 stays in the base netlist. The
+second stepping keeps a hit's previous side when ``|residual| < 16``
+(*Second stepping* below).
+
+Entry: a candidate in ``CR`` in cycle *n* enters ``R1`` at the end of the
+cycle when the slot in ``R6`` is empty or is ending its third iteration,
+and the exit credit counter is not zero. The entering slot has ``a`` equal
+to the center hit's position, ``b`` equal to the angle bin's slope (-1536,
+-512, 512 and 1536 for bins 0 to 3), all sides 0 and an iteration count of
+0. The exit credit counter starts at six, falls at entry and rises when a
+segment leaves the exit buffer.
+
+Exit: a slot that ends its third iteration at the end of cycle *n* is
+written into the exit buffer there, with the line of that iteration, the
+sides of the third iteration and ``converged = !changed``.
+
+Exit buffer and segment channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exit buffer holds six segments. At the end of a cycle in which it is
+not empty and the segment credit counter (four after reset, one for each
+entry of the top's receive queue) is not zero, the head moves into the
+output register, which drives ``seg_valid`` and ``seg_data`` for one
+cycle. A high ``seg_credit`` in the input register adds one credit.
+
+Counters
+~~~~~~~~
+
+Queue drops, candidate drops and retired hits are 16-bit counters that
+stop at 65,535 and clear on reset.
+
+Top level
+---------
+
+Segment merger
+~~~~~~~~~~~~~~
+
+The top holds one receive queue of four segments for each superlayer,
+written directly from the partition's ``seg_valid`` and ``seg_data``.
+Output *o* serves superlayers ``2o`` and ``2o+1``. Its output register
+loads in a cycle where it is empty or its segment is transferred
+(``seg_ready[o]`` high). It takes the head of one of the two receive
+queues: the one not served last when both hold a segment, else the one
+that does. A taken entry sends a one-cycle ``seg_credit`` pulse back in
+the next cycle.
+
+Register file and loader
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on ``axi_clk`` and holds one transaction at a
+time. Edges below are edges of ``axi_clk`` unless they are called ``clk``
+edges. All ready and valid outputs are registers.
+
+* ``awready`` is high while no write address is held and no transaction
+  is in progress; ``wready`` likewise for write data. ``arready`` is high
+  while no write address, write data or transaction is held. When a write
+  and a read arrive at the same idle edge, all three handshakes complete,
+  and the write is processed before the read.
+* A write is processed at edge *P*, the first edge after both its address
+  and its data are held.
+* A write to an AXI-side register (``TABLE_ADDR``, ``TABLE_DATA_LO``), a
+  write to a read-only or unmapped address, and a write while the core is
+  down, complete at edge *P*: ``bvalid`` is high from edge *P* with
+  ``OKAY`` or ``SLVERR``.
+* A partition write (``WINDOW``, ``MIN_HITS``, ``MASK``,
+  ``TABLE_DATA_HI``) raises a request level at edge *P*. The loader's last
+  stage runs on ``clk``. At the ``clk`` edge *P* + 1 it issues exactly one
+  configuration strobe and raises its done level. At edge *P* + 2 the
+  slave sees done, drops the request and raises ``bvalid`` with ``OKAY``.
+  Done falls at ``clk`` edge *P* + 3. ``TABLE_DATA_HI`` moves
+  ``TABLE_ADDR[7:0]`` on by one at edge *P*.
+* The core is down while a one-flop sample of the core synchronizer output,
+  taken at each edge, is low. A request still waiting at an edge where the
+  core is down is dropped, and ``bvalid`` rises there with ``SLVERR``.
+* A read is processed at the first edge after its address is held, after
+  any write held with it has completed. ``rvalid`` rises there with the
+  data of that edge.
+* A response stays until its handshake. The readies rise in the cycle
+  after that handshake.
+
+The configuration strobe is in the top's configuration output register in
+the ``clk`` cycle that starts at edge *P* + 1 and in the partition's input
+register in the next cycle. The partition acts on it at the end of that
+cycle. The address map, reset values and responses are in *willet-xt
+interface*.
+
+Configuration channel
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has ``cfg_valid`` of its own and shares ``cfg_addr[10:0]``
+and ``cfg_data[63:0]``. All three are registered in the top and again in
+the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Target
+     - Data
+   * - ``0x000``
+     - ingest ``WINDOW``
+     - ``[11:0]`` ``WIN_LO``, ``[27:16]`` ``WIN_HI``
+   * - ``0x020`` to ``0x03F``
+     - ingest mask word *i*, wires ``32i`` to ``32i+31``
+     - ``[31:0]``, 1 masks the wire
+   * - ``0x001``
+     - superlayer ``MIN_HITS``
+     - ``[3:0]``, values below 3 are taken as 3
+   * - ``0x400`` + ``{lane, word[6:0]}``
+     - superlayer wire table
+     - 64-bit word
+   * - ``0x600`` + ``{lane, word[7:0]}``
+     - superlayer x-t table
+     - 64-bit word
+
+Partition ports
+---------------
+
+Every partition port is registered on both sides, so no combinational path
+crosses a partition edge. ``rst_n`` of a partition is the top's registered
+copy of the core reset, and is synchronous.
+
+``willet_ingest``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and synchronous reset
+   * - ``link_valid[7:0]``, ``link_data[255:0]``, ``link_ready[7:0]``
+     - in, in, out
+     - the top's link ports
+   * - ``evt_valid``, ``evt_time[11:0]``
+     - in
+     - the top's event-time ports
+   * - ``hit_valid[7:0]``, ``hit_data[295:0]``
+     - out
+     - port *p* uses ``hit_data[37p+36:37p]``
+   * - ``hit_credit[7:0]``
+     - in
+     - one credit returned by the lane of port *p*
+   * - ``hit_frontier[7:0]``
+     - out
+     - ``W(n - 2)``
+   * - ``cfg_valid``, ``cfg_addr[10:0]``, ``cfg_data[63:0]``
+     - in
+     - configuration writes
+   * - ``stat_data[31:0]``
+     - out
+     - ``[15:0]`` window drops, ``[31:16]`` mask drops
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - scan chains, stitched in the layout
+
+``willet_sl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and synchronous reset
+   * - ``hit_valid[1:0]``, ``hit_data[73:0]``
+     - in
+     - lane *k* uses ``hit_data[37k+36:37k]``, from ingest port ``2s+k``
+   * - ``hit_credit[1:0]``
+     - out
+     - one pulse for each receive queue pop
+   * - ``hit_frontier[7:0]``
+     - in
+     - the ingest frontier
+   * - ``seg_valid``, ``seg_data[77:0]``
+     - out
+     - segment word without the superlayer field
+   * - ``seg_credit``
+     - in
+     - one pulse for each entry freed in the top's receive queue
+   * - ``cfg_valid``, ``cfg_addr[10:0]``, ``cfg_data[63:0]``
+     - in
+     - configuration writes
+   * - ``stat_data[47:0]``
+     - out
+     - ``[15:0]`` queue drops, ``[31:16]`` candidate drops, ``[47:32]``
+       retired hits
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - scan chains, stitched in the layout
+
+The top joins the twenty partition chains into its eight: chain *k* for
+*k* below 4 runs through ingest chain *k* and then chains ``2(k%2)`` and
+``2(k%2)+1`` of ``u_sl(k/2)``; chains 4 to 7 run through chains
+``2(k%2)`` and ``2(k%2)+1`` of ``u_sl(k/2)``. The top's own flops are
+stitched into chains 4 to 7 in the layout.
+
+Latency
+-------
+
+Latency counts from the cycle in which the earliest hit of a segment
+completes its link transfer to the cycle in which the segment's output
+transfer completes, with ``seg_ready`` high and no other traffic. A
+track's eight hits arrive at their superlayer over four cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - ingest: capture, subtract, link buffer, output queue, output register
+     - 5
+   * - superlayer input register and lane to the layer queue
+     - 10
+   * - last hit's stamp to eligibility through the frontier
+     - 5 after the last hit reaches its queue, counted from the earliest hit:
+       3 of arrival spread and 2 of frontier pipeline
+   * - builder ``B1`` to ``B3`` and ``CR``
+     - 4
+   * - ring: three iterations of six cycles, then the exit buffer
+     - 19
+   * - output register, top receive queue, merger output register
+     - 3
+   * - total
+     - 45 of 48
+
+The reference model gives the exact figure, and the bench measures it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Notes
+   * - ``clk``
+     - port ``clk``
+     - 888.9 ps
+     - func
+     - core, all partitions
+   * - ``axi_clk``
+     - port ``axi_clk``
+     - 1777.8 ps
+     - func
+     - register file and loader; rising edges aligned with ``clk``, timed
+       with it
+   * - ``scan_clk``
+     - ports ``clk`` and ``axi_clk``
+     - 5 ns
+     - shift
+     - the tester drives both clock ports
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each
+enters a synchronizer in the top that asserts asynchronously and releases
+on the second edge of its own clock. The synchronizer output forces the
+ready and valid outputs of its domain's ports low at once. The core
+reset also holds ``awready``, ``wready`` and ``arready`` low, because the
+loader and the counters behind the AXI4-Lite port are on ``clk``. Two more
+flops on the same clock give a copy whose assertion is synchronous as well,
+and only that copy resets logic. The core copy is registered once in the
+top and once in each partition. The ports open in the cycle after the
+partitions leave reset.
+
+Core reset timing, with ``rst_n`` driven low in cycle *e* and high again
+in cycle *r*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - *e*
+     - the synchronizer clears at once; ``link_ready``, ``seg_valid``,
+       ``awready``, ``wready`` and ``arready`` are forced low
+   * - *e* + 2
+     - the synchronous copy is low; the top's core logic is reset at the
+       end of this cycle
+   * - *e* + 4
+     - the partitions' reset registers are low; their logic is reset at the
+       end of this cycle
+   * - *r* + 2
+     - the synchronizer output is high again
+   * - *r* + 4
+     - the synchronous copy is high; the top's core logic runs from the end
+       of this cycle
+   * - *r* + 6
+     - the partitions' reset registers are high; their registers hold their
+       reset values in this cycle, and ``now`` is 0
+   * - *r* + 7
+     - the ports of the core domain open; ``link_ready`` can be high
+
+The AXI reset follows the same steps on edges of ``axi_clk``: with
+``axi_rst_n`` high from the ``axi_clk`` cycle *a*, the slave runs from
+cycle *a* + 4 of ``axi_clk`` and its ports open in cycle *a* + 5 of
+``axi_clk``, if the core domain is open.
+
+* Minimum length: ``rst_n`` low for 8 cycles of ``clk``, ``axi_rst_n`` low
+  for 4 cycles of ``axi_clk``. Both cover the four-stage synchronizer and
+  the two reset registers on the way into the partitions.
+* The tables in the SRAMs survive both resets.
+* A core reset alone clears the partitions, the merger, the loader's last
+  stage and the counters, and returns ``WINDOW``, ``MIN_HITS`` and the mask
+  to their reset values. A partition write that it interrupts completes
+  with ``SLVERR``.
+* An AXI reset alone clears the AXI4-Lite slave and the AXI-side registers
+  (``TABLE_ADDR``, ``TABLE_DATA_LO``) and leaves the core running.
+
+In the ``shift`` mode ``scan_en`` is high. Every functional flop is a scan
+flop, and clock gates take ``scan_en`` as their test enable. The
+synchronizer flops are not scan flops and stay off the chains. Each
+partition has four chains, and the top joins them and its own flops into
+eight.
+
+Second stepping
+---------------
+
+When a layer's residual lies within 16 units (1/64 of the half-width) of
+the wire, the fitter keeps that hit's previous side instead of choosing
+again: ``side[l] = (|residual[l]| < 16) ? old_side[l] : m[l] & (2 *
+residual[l] >= hd[l])``. The base revision ships without this rule. The
+second stepping is a patch to the superlayer partition alone.
