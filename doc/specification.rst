@@ -368,6 +368,10 @@ and never stalls its queues.
 A hit in the input register in cycle *n* with an empty receive queue is in
 its layer queue in cycle *n + 9*.
 
+The lane's registers that carry a table write (valid, address and data in
+registers 2 to 4) have no reset. A table write that has been acknowledged
+therefore reaches its SRAM even when a core reset follows at once.
+
 Arithmetic of the lane:
 
 * ``dt = max(0, time - t0)``, 12 bits; ``segment = dt[11:9]``, ``frac =
@@ -408,7 +412,8 @@ Layer queues
 ~~~~~~~~~~~~
 
 Each of the eight layers has a queue of ``QUEUE_DEPTH`` entries. An entry
-holds stamp, cell, position, left and right distance. Entries have slot
+holds stamp, cell, position, left and right distance, and the coarse z and
+angle bin that a center hit passes on to its segment. Entries have slot
 numbers 0 to ``QUEUE_DEPTH - 1``. At each edge, in this order:
 
 1. Entries taken by the builder in the cycle are removed.
@@ -496,8 +501,11 @@ cycle when the slot in ``R6`` is empty or is ending its third iteration,
 and the exit credit counter is not zero. The entering slot has ``a`` equal
 to the center hit's position, ``b`` equal to the angle bin's slope (-1536,
 -512, 512 and 1536 for bins 0 to 3), all sides 0 and an iteration count of
-0. The exit credit counter starts at six, falls at entry and rises when a
-segment leaves the exit buffer.
+0. The exit credit counter starts at eight, falls at entry and rises when a
+segment leaves the exit buffer. A credit spent at entry in cycle *n* comes
+back at the earliest in cycle *n + 20*, so six credits would allow only six
+segments in twenty cycles. Eight keep the ring at one segment every three
+cycles with two to spare.
 
 Exit: a slot that ends its third iteration at the end of cycle *n* is
 written into the exit buffer there, with the line of that iteration, the
@@ -506,7 +514,7 @@ sides of the third iteration and ``converged = !changed``.
 Exit buffer and segment channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The exit buffer holds six segments. At the end of a cycle in which it is
+The exit buffer holds eight segments. At the end of a cycle in which it is
 not empty and the segment credit counter (four after reset, one for each
 entry of the top's receive queue) is not zero, the head moves into the
 output register, which drives ``seg_valid`` and ``seg_data`` for one
@@ -566,6 +574,29 @@ edges. All ready and valid outputs are registers.
   data of that edge.
 * A response stays until its handshake. The readies rise in the cycle
   after that handshake.
+
+Further rules of the slave:
+
+* The core is judged down at an edge from the one-flop sample taken at the
+  previous edge, so a core reset is seen three ``clk`` cycles after the
+  core synchronizer clears. If done and core down meet at one edge, done
+  wins and the response is ``OKAY``, because the strobe was issued.
+* While the core is down, ``TABLE_ADDR`` and ``TABLE_DATA_LO`` are still
+  written with ``OKAY``. Partition writes return ``SLVERR`` and change
+  nothing, except that ``TABLE_DATA_HI`` keeps its stored high half and its
+  ``TABLE_ADDR`` step.
+* Decoding uses all twelve address bits, so an unaligned address returns
+  ``SLVERR``. Reads do not depend on the core state.
+* ``WINDOW`` and ``MIN_HITS`` read back from copies in the top that the
+  loader updates with its strobe (``MIN_HITS`` reads the value after the
+  clamp at 3). A counter read at edge *E* returns the partition's counter
+  of ``clk`` cycle *E* - 2.
+* ``WRITE_COUNT`` counts strobes, a broadcast table write once, and wraps
+  at 16 bits. Register writes carry ``{32'b0, wdata}`` on ``cfg_data``.
+* The merger gives the even superlayer the first tie after reset, and its
+  last-served pointer moves on every take. It counts a segment as
+  transferred only when the gated ``seg_valid`` and ``seg_ready`` are both
+  high.
 
 The configuration strobe is in the top's configuration output register in
 the ``clk`` cycle that starts at edge *P* + 1 and in the partition's input
@@ -705,9 +736,10 @@ track's eight hits arrive at their superlayer over four cycles.
      - 5
    * - superlayer input register and lane to the layer queue
      - 10
-   * - last hit's stamp to eligibility through the frontier
-     - 5 after the last hit reaches its queue, counted from the earliest hit:
-       3 of arrival spread and 2 of frontier pipeline
+   * - arrival spread of the track's last hit
+     - 3
+   * - frontier: eligible two cycles after the last hit reaches its queue
+     - 2
    * - builder ``B1`` to ``B3`` and ``CR``
      - 4
    * - ring: three iterations of six cycles, then the exit buffer
@@ -715,7 +747,7 @@ track's eight hits arrive at their superlayer over four cycles.
    * - output register, top receive queue, merger output register
      - 3
    * - total
-     - 45 of 48
+     - 46 of 48
 
 The reference model gives the exact figure, and the bench measures it.
 
@@ -791,6 +823,12 @@ The AXI reset follows the same steps on edges of ``axi_clk``: with
 cycle *a* + 4 of ``axi_clk`` and its ports open in cycle *a* + 5 of
 ``axi_clk``, if the core domain is open.
 
+* The core synchronizer output forces ``link_ready`` and ``seg_valid`` low.
+  ``awready``, ``wready`` and ``arready`` are forced low by either
+  synchronizer, ``bvalid`` and ``rvalid`` by the AXI synchronizer only.
+* ``link_ready``, the held-hit flags, ``evt_current`` and the frontier
+  registers reset to 0, so a hit offered through a reset takes the event
+  time of cycle *r* + 6.
 * Minimum length: ``rst_n`` low for 8 cycles of ``clk``, ``axi_rst_n`` low
   for 4 cycles of ``axi_clk``. Both cover the four-stage synchronizer and
   the two reset registers on the way into the partitions.

@@ -1,0 +1,238 @@
+willet-xt reference model
+=========================
+
+The reference model in ``model/`` is a cycle-exact copy of ``willet_xt``
+written in Python 3 with the standard library only. It steps one ``clk``
+cycle at a time and holds every register that *willet-xt specification*
+names, in classes that follow its units: the reset synchronizers, the
+ingest link pipelines, the crossbar, the output ports with their credits,
+the superlayer lanes with their SRAMs, the frontier, the layer queues, the
+candidate builder, the fitter ring, the exit buffer, the segment merger,
+the loader and the AXI4-Lite slave. The second stepping's side rule is
+behind a switch that is off by default.
+
+The model plays each bench scenario and writes the stimulus and the
+expected port transfers that the testbench compares against the RTL or a
+netlist, cycle by cycle.
+
+Generating the cases
+--------------------
+
+You regenerate every case with::
+
+    python3 model/gen_cases.py
+
+This writes ``tests/cases/NAME/`` for the twelve cases in about 20 seconds
+and prints, for each case, its length, the figures it expects the bench to
+measure and the number of records that differ in the second stepping. The
+output is the same byte for byte on every run, because every scenario uses
+a fixed seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``--case NAME``
+     - generates one case only
+   * - ``--out DIR``
+     - writes the cases under ``DIR`` instead of ``tests/cases``
+   * - ``--trace``
+     - also writes the partition traces of the base revision to
+       ``build/model/NAME/``
+   * - ``--depth N``
+     - sets ``QUEUE_DEPTH`` (default 4)
+   * - ``--exit-depth N``
+     - sets the exit buffer depth and the exit credits (default 6)
+
+Use ``--out`` together with ``--depth`` or ``--exit-depth``, so that the
+committed cases keep the values of the specification. The generator fails
+when a case would read a table word that it does not load, leaves a hit or
+an AXI4-Lite request unfinished, or runs longer than 10,000 cycles, and when
+the twelve cases together run longer than 80,000 cycles.
+
+You check the committed cases with::
+
+    python3 model/check_cases.py
+
+The check replays every stimulus with all SRAM words unknown until the case
+writes them, and fails on a read of an unwritten word, on a record that
+differs from ``expected.hex`` or ``expected_eco.hex``, on figures that
+differ from ``figures.txt``, and on any break of the bench rules (record
+order, kinds, traffic before cycle 40, reset lengths, case lengths). For
+the workload case it also checks that every cycle of the window offers one
+hit to each of the eight ports and that each superlayer gets a track center
+every four cycles. It ends with the line ``N passed, N failed`` and exits
+non-zero on a failure. ``--cases DIR`` and ``--case NAME`` select other
+folders or one case.
+
+Case files
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``stimulus.hex``
+     - stimulus records in the format of *willet-xt verification*
+   * - ``expected.hex``
+     - expected port transfers of the base revision
+   * - ``expected_eco.hex``
+     - expected port transfers of the second stepping, for the same stimulus
+   * - ``figures.txt``
+     - one figure per line, name and value
+
+Every stimulus starts with ``seg_ready`` high on both outputs at cycle 0,
+then loads the table words that the case's hits read, over AXI4-Lite from
+cycle 40. The traffic starts when the loading is done. The model finds the
+words in a first run with full tables and loads only those, using the
+broadcast bit of ``TABLE_ADDR``, so that no hit ever reads an SRAM word
+that the case did not write.
+
+The model plays the stimulus as *willet-xt verification* describes, and
+the bench must do the same in three points that the record formats leave
+open:
+
+* When ``axi_rst_n`` falls, the bench drops its outstanding AXI4-Lite
+  request, whatever its state, and does not repeat it. No request starts
+  while ``axi_rst_n`` is low. A core reset does not stop a request, which
+  waits for its handshakes.
+* A request that follows an abandoned one starts at the first ``axi_clk``
+  edge at or after its cycle at which ``axi_rst_n`` is high.
+* Kind ``0x0A`` records are placed on even cycles with even lengths, so the
+  bench needs no rounding to ``axi_clk`` edges.
+
+Figures
+-------
+
+The window of a figure runs from the MARK 1 cycle up to, but not
+including, the MARK 2 cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``sl_hits_per_cycle``
+     - lowest over the superlayers of the link transfers in the window
+       whose word carries that superlayer, divided by the window length;
+       ``sl_hits_per_cycle_S`` gives each superlayer
+   * - ``uniform_hits_per_cycle``
+     - the same figure in the uniform case
+   * - ``sl_cycles_per_segment``
+     - highest over the superlayers of the mean spacing of the segment
+       transfers in the window whose bits 79:78 carry that superlayer,
+       (last cycle - first cycle) / (transfers - 1)
+   * - ``max_latency_cycles``
+     - longest time from the earliest link transfer of a segment's hits to
+       the segment's output transfer, in the latency case
+   * - ``window_queue_drops``, ``window_candidate_drops``,
+       ``window_ingest_drops``
+     - change of the summed counters over the window, from the model's own
+       registers
+
+Note that the ring sends segments in a repeating pattern of 18 cycles, so
+the mean spacing moves by about 0.01 when a window edge moves by a few
+cycles. The overload window is 704 cycles for that reason.
+
+Traces
+------
+
+With ``--trace`` the model writes one file per partition port group to
+``build/model/NAME/``, with one line per event: the cycle, the port and the
+value in hexadecimal. You can write the same lines from an RTL simulation
+and compare the files unit by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Port
+     - Value and cycle
+   * - ``ingest.txt``
+     - ``hit_valid[p]``
+     - the 37-bit ``hit_data`` of port *p*, in each cycle in which
+       ``hit_valid[p]`` is high at the ingest output
+   * - ``ingest.txt``
+     - ``hit_frontier``
+     - the 8-bit frontier output, in every cycle in which the partitions are
+       out of reset
+   * - ``cfg.txt``
+     - ``cfg``
+     - ``{cfg_valid[4:0], cfg_addr[10:0], cfg_data[63:0]}`` in the cycle of
+       the top's configuration output register; bit 0 of ``cfg_valid`` is
+       ``u_ingest`` and bit 1 + *s* is ``u_sl``\ *s*
+   * - ``slS_seg.txt``
+     - ``seg_valid``
+     - the 78-bit ``seg_data`` of ``u_sl``\ *S*, in each cycle in which its
+       ``seg_valid`` is high
+   * - ``slS_queue.txt``
+     - ``lane0``, ``lane1``
+     - ``{layer[2:0], stamp[7:0], cell[4:0], position[17:0], left[11:0],
+       right[11:0]}``, in the cycle in which the lane's distance register
+       holds the hit; the queue write happens at the end of that cycle
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it exercises
+   * - ``workload``
+     - eight hits every cycle, one for each port, with a link assignment that
+       changes every cycle, so each superlayer gets a complete 8-layer track
+       every four cycles; the drop counters are read before MARK 1 and after
+       MARK 2 around a window of 1,600 cycles; gives ``sl_hits_per_cycle``
+       and the activity for power
+   * - ``overload``
+     - 4-hit tracks (layers 2 and 4, then 3 and 5) every two cycles in every
+       superlayer, so the fitter ring is the bottleneck; gives
+       ``sl_cycles_per_segment`` over a window of 704 cycles
+   * - ``latency``
+     - isolated tracks of 3 to 8 hits, center first and center last, in
+       every superlayer, 112 cycles apart; some pass within 16 units of
+       the odd wires, where the second stepping keeps the previous side;
+       gives ``max_latency_cycles``
+   * - ``uniform``
+     - every link offers a hit every cycle to a random port; gives
+       ``uniform_hits_per_cycle`` over a window of 1,200 cycles
+   * - ``stalls``
+     - full fitter load with each ``seg_ready`` held low for 30 to 200
+       cycles at random times, then toggled every cycle
+   * - ``table_writes``
+     - wire and x-t table writes to both lanes, single superlayers and the
+       broadcast bit, landing at each cycle offset of the 4-cycle traffic
+       pattern under full traffic; each write changes a word that hits are
+       reading; ``WRITE_COUNT`` is read back at the end
+   * - ``candidates``
+     - one-hit and two-hit candidates, noise hits before and after a track
+       in its cells and three cells away, and ``MIN_HITS`` raised to 5 and
+       written with 2, which is stored as 3
+   * - ``config``
+     - ``WINDOW`` narrowed and widened and mask bits set and cleared
+       mid-traffic, every register read back, write and read of one address
+       together, writes to read-only and unmapped addresses, reads of
+       unmapped addresses
+   * - ``contention``
+     - three to eight links offering hits for one port in the same cycles,
+       held hits while a new event time arrives, and a run of table writes
+       that holds one lane several cycles behind the other
+   * - ``reset_core``
+     - ``rst_n`` low for 8 cycles mid-traffic, with ``rst_n`` falling at
+       each cycle from *P* - 3 to *P* + 2 of a partition write processed
+       at edge *P*; ``WINDOW``, ``MIN_HITS`` and the mask return to
+       their reset values and the tables are kept
+   * - ``reset_axi``
+     - ``axi_rst_n`` low for 4 ``axi_clk`` cycles with a write held, a
+       request raised, a response due, a read held and the slave idle,
+       followed by accesses in the first cycle after the reset
+   * - ``reset_both``
+     - both resets together at their minimum lengths, mid-traffic and
+       mid-transaction
+
+In every reset case the links offer hits in every cycle of each reset,
+and an AXI4-Lite access is waiting, or starts in the cycle that the reset
+ends, so that it completes in the first cycle in which its port reopens.
