@@ -35,7 +35,7 @@ def signed16(value):
 
 
 class Contents:
-    """Table contents of a case, shared by the four superlayers."""
+    """Table contents of a case, common to the four superlayers."""
 
     def __init__(self, t0=100, offset=40, sag_step=16, region_cells=(13, 14)):
         self.t0 = t0
