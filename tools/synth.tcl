@@ -1,0 +1,93 @@
+# Synthesis of one level
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+puts "synth: $top into $out"
+
+# Pin the thread count
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow-corner libraries
+foreach library $::env(SYNTH_LIBS) {
+    read_liberty $library
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Keep every register of the RTL
+# The sign-off RTL check pairs registers by name, so constant and equal flops must survive.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Gate clocks with the scan-ready gate
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+
+# Read the RTL
+set options {}
+foreach box $::env(SYNTH_BLACKBOXES) {
+    lappend options -blackbox $box
+}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend options -parameter $parameter
+}
+read_rtl -top $top {*}$options {*}$::env(SYNTH_FILES)
+
+# Group cells by unit
+# Logic is still optimised across the unit borders; the grouping only names the cells.
+set_keep_hierarchy -all -across
+
+# Read the functional constraints
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Build the netlist
+puts "synth: building $top"
+synthesize -stages $out/stages
+
+# Write the netlist, the hints and the reports
+write_netlist -flat -paths $out/$top.v
+write_hints $out/hints
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_estimate > $out/estimate.txt
+puts "synth: wrote $out/$top.v"
+
+# Count cells by unit and threshold voltage
+set total 0
+set own 0
+set units [dict create]
+set flavours [dict create LVT 0 SLVT 0 RVT 0]
+foreach cell [get_cells *] {
+    incr total
+    set path [split [get_full_name $cell] /]
+    if {[llength $path] == 1} {
+        incr own
+    }
+    if {[llength $path] > 1} {
+        dict incr units [lindex $path 0]
+    }
+    if {[llength $path] > 2} {
+        dict incr units [join [lrange $path 0 1] /]
+    }
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} [get_property $cell ref_name] -> flavour]} {
+        dict incr flavours [dict get {L LVT SL SLVT R RVT} $flavour]
+    }
+}
+set registers [llength [all_registers -cells]]
+set gates [llength [get_cells -filter {ref_name =~ ICG*} *]]
+
+set report [open $out/cells.txt w]
+puts $report "level $top $::env(SYNTH_PARAMETERS)"
+puts $report [format "%-44s %8d" cells $total]
+puts $report [format "%-44s %8d" registers $registers]
+puts $report [format "%-44s %8d" "clock gates" $gates]
+dict for {flavour count} $flavours {
+    puts $report [format "%-44s %8d  %5.1f%%" "cells in $flavour" $count [expr {100.0 * $count / $total}]]
+}
+puts $report ""
+puts $report [format "%-44s %8s" unit cells]
+puts $report [format "%-44s %8d" "(level's own)" $own]
+foreach unit [lsort [dict keys $units]] {
+    puts $report [format "%-44s %8d" $unit [dict get $units $unit]]
+}
+close $report
+puts "synth: $total cells, $registers registers, counts in $out/cells.txt"
