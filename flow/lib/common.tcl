@@ -1,0 +1,147 @@
+# Flow settings and common procedures
+
+source [file join [file dirname [info script]] chip_plan.tcl]
+
+set flow_level $::env(FLOW_LEVEL)
+set flow_out $::env(FLOW_OUT)
+file mkdir $flow_out
+
+# Pin the thread count
+# Placement and repair give the same result only at the same thread count.
+set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set_thread_count $flow_threads
+
+# Locate the platform
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# List the cells of the three threshold flavors
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeram7_128x64 fakeram_256x64}
+
+proc corner_libraries {corner} {
+    global platform_dir macro_masters
+    set code [dict get {slow SS fast FF} $corner]
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend files \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+    # The SRAMs have a typical view only, which both corners read.
+    foreach master $macro_masters {
+        lappend files $platform_dir/lib/NLDM/$master.lib
+    }
+    return $files
+}
+
+# Cells that the repair steps leave alone
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQ* ICGx*DC* DHLx* DLLx*}
+
+# Report progress
+proc flow_step {text} {
+    puts "flow: [format %-10s $::flow_level] $text"
+}
+
+proc flow_fail {text} {
+    puts "flow: [format %-10s $::flow_level] FAILED: $text"
+    exit 1
+}
+
+source [file join [file dirname [info script]] checks.tcl]
+
+# Tool hooks
+# Commands that only the installed tool has live in tools/, which the flow sources when it is there.
+set hook_file [file join [file dirname [info script]] .. .. tools pnr_hooks.tcl]
+if {[file exists $hook_file]} {
+    source $hook_file
+}
+
+proc flow_hook {name args} {
+    if {[info commands ::pnr_hook_$name] ne ""} {
+        ::pnr_hook_$name {*}$args
+    }
+}
+
+# Convert between microns and database units
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc microns {units} {
+    expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc block {} {
+    ord::get_db_block
+}
+
+# Read the technology and the cell views
+proc read_views {{extra_lefs {}}} {
+    global tech_lef cell_lefs platform_dir macro_masters
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    foreach lef $extra_lefs {
+        read_lef $lef
+    }
+}
+
+proc read_corners {{extra_libs {}}} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+        if {[dict exists $extra_libs $corner]} {
+            foreach lib [dict get $extra_libs $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+}
+
+# Read the constraints and the wire values
+proc read_constraints {} {
+    global platform_dir flow_dont_use
+    read_checked_sdc $::env(FLOW_SDC)
+    source $platform_dir/setRC.tcl
+    set_dont_use $flow_dont_use
+}
+
+# Save a stage as database, DEF and netlist
+proc save_stage {name} {
+    global flow_out tap_master
+    flow_step "writing $name"
+    global_connect
+    write_db $flow_out/$name.odb
+    write_def $flow_out/$name.def
+    write_verilog -remove_cells [list $tap_master] $flow_out/$name.v
+}
+
+# Open the database of the previous stage
+proc open_stage {name {extra_libs {}}} {
+    global flow_out
+    set path $flow_out/$name.odb
+    if {![file exists $path]} {
+        flow_fail "$path is missing; run the stage before"
+    }
+    read_corners $extra_libs
+    read_db $path
+    read_constraints
+}

@@ -1,0 +1,290 @@
+# Scan swap and stitch
+
+proc port_net {name} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+        flow_fail "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        set net [odb::dbNet_create [block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc is_scan_flop {inst} {
+    string match SDFH* [[$inst getMaster] getName]
+}
+
+# Swap every functional flop for its scan twin
+# DFFHQN has QN alone, as SDFHx1 has, so D, CLK and QN keep their nets. The reset
+# synchronizers' DFFASRHQNx1 are not matched and stay off the chains.
+proc swap_scan_flops {enable_port} {
+    set enable [port_net $enable_port]
+    set db [ord::get_db]
+    set swapped 0
+    foreach inst [[block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx[0-9]+_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+            continue
+        }
+        set scan_master [$db findMaster SDFHx1_ASAP7_75t_$flavor]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            lappend nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create [block] $scan_master $name]
+        foreach {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$inst findITerm $pin] connect $net
+            }
+        }
+        [$inst findITerm SE] connect $enable
+        incr swapped
+    }
+
+    # Tie the test enable of every clock gate to scan_en
+    set gates 0
+    foreach inst [[block] getInsts] {
+        if {![string match ICGx* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm SE]
+        if {[$pin getNet] ne $enable} {
+            $pin disconnect
+            $pin connect $enable
+            incr gates
+        }
+    }
+    # Keep placement's own buffering off scan_en until the tree is built by location
+    $enable setDoNotTouch 1
+    global_connect
+    flow_step "scan: $swapped flops swapped to SDFHx1, $gates clock gate enables moved to $enable_port"
+    return $swapped
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Order flops as a serpentine over bands of the given height, north first
+proc serpentine {flops band direction} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        set row [expr {int($y / [dbu $band])}]
+        set key_x [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key_x $inst]
+    }
+    set order [expr {$direction eq "south" ? "-decreasing" : "-increasing"}]
+    set sorted [lsort -integer -index 1 $keyed]
+    set sorted [lsort -integer $order -index 0 $sorted]
+    return [lmap item $sorted {lindex $item 2}]
+}
+
+# Split flops into groups of equal count by x, then order each group as a U
+# Each chain runs south along the west half of its strip and back north along the
+# east half, so it starts and ends near the north edge where the scan ports sit.
+proc chain_orders {flops count} {
+    set keyed [lmap inst $flops {list [lindex [inst_center $inst] 0] $inst}]
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set total [llength $sorted]
+    set orders {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set strip [lrange $sorted $first $last]
+        set half [expr {[llength $strip] / 2}]
+        set west [serpentine [lrange $strip 0 [expr {$half - 1}]] 5.0 south]
+        set east [serpentine [lrange $strip $half end] 5.0 north]
+        lappend orders [concat $west $east]
+    }
+    return $orders
+}
+
+# Drop a constant driver that no longer drives anything
+proc drop_dead_tie {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach inst $drivers {
+            if {[string match TIE* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# Link flops into a chain from a net to an output port
+proc link_chain {head_net flops out_port} {
+    set net $head_net
+    foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [block] "[$inst getName]_scan_qn"]
+            [$inst findITerm QN] connect $net
+        }
+    }
+    set bterm [[block] findBTerm $out_port]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old ne "NULL" && $old ne $net} {
+        drop_dead_tie $old
+    }
+}
+
+# Stitch a partition's flops into chains by location
+proc stitch_chains {count} {
+    set flops {}
+    foreach inst [[block] getInsts] {
+        if {[is_scan_flop $inst]} {
+            lappend flops $inst
+        }
+    }
+    set lengths {}
+    set chain 0
+    foreach order [chain_orders $flops $count] {
+        link_chain [port_net "scan_in\[$chain\]"] $order "scan_out\[$chain\]"
+        lappend lengths [llength $order]
+        incr chain
+    }
+    flow_step "scan: [llength $flops] flops in $count chains of [join $lengths {, }]"
+}
+
+# Insert the top's own flops at the end of the chains that leave through the given ports
+proc stitch_tails {chains} {
+    set flops {}
+    foreach inst [[block] getInsts] {
+        if {[is_scan_flop $inst]} {
+            lappend flops $inst
+        }
+    }
+    set lengths {}
+    set index 0
+    set orders [chain_orders $flops [llength $chains]]
+    foreach chain $chains {
+        set port "scan_out\[$chain\]"
+        set bterm [[block] findBTerm $port]
+        set tail [$bterm getNet]
+        link_chain $tail [lindex $orders $index] $port
+        lappend lengths [llength [lindex $orders $index]]
+        incr index
+    }
+    flow_step "scan: [llength $flops] top flops added to chains [join $chains {, }] as [join $lengths {, }]"
+}
+
+# Build a buffer tree for scan_en by recursive halving of its loads
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap item $loads {lindex $item 1}]
+    set ys [lmap item $loads {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_loads [lrange $sorted $half end] $limit]
+}
+
+# Move the loads of buffers under a net back onto the net and remove the buffers
+proc flatten_buffers {root} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach iterm [$root getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                foreach load [$output getITerms] {
+                    if {[$load getInst] ne $inst} {
+                        $load disconnect
+                        $load connect $root
+                    }
+                }
+                odb::dbNet_destroy $output
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+            break
+        }
+    }
+    return $removed
+}
+
+proc buffer_enable_tree {enable_port buffer limit} {
+    set root [port_net $enable_port]
+    $root setDoNotTouch 0
+    set master [[ord::get_db] findMaster $buffer]
+    set flattened [flatten_buffers $root]
+    set level 0
+    set total 0
+    set tree_nets [list $root]
+    while 1 {
+        set loads {}
+        foreach iterm [$root getITerms] {
+            set inst [$iterm getInst]
+            lassign [inst_center $inst] x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {[llength $loads] <= $limit} {
+            break
+        }
+        incr level
+        set count 0
+        foreach group [split_loads $loads $limit] {
+            set name "scan_en_buffer_${level}_$count"
+            set net [odb::dbNet_create [block] "${name}_net"]
+            set inst [odb::dbInst_create [block] $master $name]
+            set xs [lmap item $group {lindex $item 1}]
+            set ys [lmap item $group {lindex $item 2}]
+            set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+            set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$inst findITerm A] connect $root
+            [$inst findITerm Y] connect $net
+            lappend tree_nets $net
+            incr count
+        }
+        incr total $count
+        flow_step "scan: scan_en level $level has $count buffers"
+    }
+
+    # Keep the repair steps off the tree
+    foreach net $tree_nets {
+        $net setDoNotTouch 1
+    }
+    global_connect
+    flow_step "scan: scan_en tree of $total buffers, $flattened earlier buffers taken out"
+    return $total
+}

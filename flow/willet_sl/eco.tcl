@@ -1,0 +1,17 @@
+# Superlayer partition ECO settings
+
+# Room for the second stepping
+# The ECO adds or moves at most 250 cells in the fitter, about 45 um2 of cells, so the
+# placement keeps four times that free inside the fitter's box.
+set eco_unit_pattern *u_fitter*
+set eco_room_min 180.0
+
+# Side endpoints of the fitter's stage 2
+# The registers behind the named residual must keep 130 ps of setup slack for the window
+# detect and its multiplexer.
+set stage2_net_pattern *residual*
+set stage2_registers {*u_fitter?r3_sides* *u_fitter?r3_x* *u_fitter?r3_changed*}
+set stage2_required_slack 130.0
+
+# Frozen for the ECO
+set eco_frozen {clock_tree pins pin_order outline}

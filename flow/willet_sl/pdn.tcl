@@ -1,0 +1,23 @@
+# Superlayer partition power grid
+
+# Join the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps
+# The M5 straps are the partition's supply pins, which the top joins from M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Join the SRAMs to the straps above them
+# Their supply pins run east to west on M4 under the core's M5 straps, which these vias join.
+define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram_256x64} -halo {0.54 0.27}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
