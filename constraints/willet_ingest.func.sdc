@@ -1,0 +1,43 @@
+# willet_ingest functional mode
+
+# Core clock
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable held low
+# The functional mode times the data inputs of the scan flops, so the tester keeps scan_en at 0.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets from the mean register clock
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Links and event time
+# These ports pass straight through the top, so they take the top's budget and 50 ps of top wiring.
+set link_inputs [get_ports {link_valid* link_data*}]
+set_input_delay {*}$core -max 410 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max 410 [get_ports link_ready*]
+set_output_delay {*}$core -min 0 [get_ports link_ready*]
+set_input_delay {*}$core -max 450 [get_ports {evt_valid evt_time*}]
+set_input_delay {*}$core -min 0 [get_ports {evt_valid evt_time*}]
+
+# Partition ports
+# Each budget leaves 261.9 ps inside the partition and the rest of the cycle to the top's wire.
+set inputs [get_ports {rst_n hit_credit* cfg_* scan_in*}]
+set outputs [get_ports {hit_valid* hit_data* hit_frontier* stat_data* scan_out*}]
+set_input_delay {*}$core -max 600 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 600 $outputs
+set_output_delay {*}$core -min 0 $outputs

@@ -1,0 +1,38 @@
+# willet_sl functional mode
+
+# Core clock
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM derate
+# The SRAM views are typical only, so the macros take 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+
+# Scan enable held low
+# The functional mode times the data inputs of the scan flops, so the tester keeps scan_en at 0.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets from the mean register clock
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set outputs [all_outputs]
+
+# Partition ports
+# Each budget leaves 261.9 ps inside the partition and the rest of the cycle to the top's wire.
+set_input_delay {*}$core -max 600 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 600 $outputs
+set_output_delay {*}$core -min 0 $outputs

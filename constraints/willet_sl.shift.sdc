@@ -1,0 +1,39 @@
+# willet_sl scan shift
+
+# Shift clock
+create_clock -name scan_clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM derate
+# The SRAM views are typical only, so the macros take 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+
+# Scan enable held high
+# The tester keeps scan_en at 1 for the whole shift, which selects the scan input of every flop.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets from the mean register clock
+source /opt/signoff/sdc.tcl
+set shift [at_mean_arrival scan_clk]
+set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set outputs [all_outputs]
+
+# Scan chains and held ports
+# Every port gets 2000 ps outside, which leaves the top's wire between two partitions
+# well inside the shift period. The functional ports only hold their levels here.
+set_input_delay {*}$shift -max 2000 $inputs
+set_input_delay {*}$shift -min 0 $inputs
+set_output_delay {*}$shift -max 2000 $outputs
+set_output_delay {*}$shift -min 0 $outputs

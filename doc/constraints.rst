@@ -1,0 +1,247 @@
+willet-xt constraints
+=====================
+
+willet-xt is timed at each of its three levels in two modes. The top
+(``willet_xt``) holds the chip-facing ports, and the two partitions
+(``willet_ingest`` and ``willet_sl``) see only the top's wires. In the
+functional mode every flop runs on the core clock or on the AXI4-Lite clock,
+and in the shift mode the tester drives one slow shift clock into both clock
+ports. Times are in ps and capacitances in fF, the units of the ASAP7
+Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Functional mode
+     - Shift mode
+   * - ``willet_xt``
+     - ``constraints/willet_xt.func.sdc``
+     - ``constraints/willet_xt.shift.sdc``
+   * - ``willet_ingest``
+     - ``constraints/willet_ingest.func.sdc``
+     - ``constraints/willet_ingest.shift.sdc``
+   * - ``willet_sl``
+     - ``constraints/willet_sl.func.sdc``
+     - ``constraints/willet_sl.shift.sdc``
+
+The files use OpenSTA commands only, so synthesis, the router and sign-off
+read the same text. Synthesis reads the functional file of its level. The
+sign-off configuration of each level names both files as its modes ``func``
+and ``shift``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ps)
+     - Mode
+     - Levels
+   * - ``clk``
+     - ``clk``
+     - 888.9
+     - func
+     - all
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 1777.8
+     - func
+     - top
+   * - ``scan_clk``
+     - ``clk`` and ``axi_clk``
+     - 5000
+     - shift
+     - all
+
+``axi_clk`` rises with every second edge of ``clk`` from the same origin, so
+the two clocks are timed together and are not cut apart. A path from a
+``clk`` register into the AXI4-Lite domain therefore gets one core period,
+the closest pair of edges.
+
+Every clock carries 27 ps of setup and 8 ps of hold uncertainty. On-chip
+variation is a derate of 5% early and late on all cells and nets. The SRAMs
+(``fakeram7_128x64`` and ``fakeram_256x64``) have a typical view only, so
+inside ``willet_sl`` they take 10% on their cell delays. Timing figures that
+rest on them are estimates.
+
+Ports and drive
+---------------
+
+Every port, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and every
+output carries 5 fF. Port budgets count from the mean clock arrival at the
+registers: each file sources the sign-off procedures and takes its clock words
+from ``at_mean_arrival``, which gives the bare clock before the tree is built
+and adds a reference pin after it. The flow must read the file again once the
+clock tree is built, with ``clock_tree_built`` set. Every minimum delay is 0.
+
+Top budgets
+-----------
+
+The top's budgets are the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``link_valid``, ``link_data``, ``link_ready``
+     - ``clk``
+     - 360
+     - 360
+   * - ``evt_valid``, ``evt_time``
+     - ``clk``
+     - 400
+     -
+   * - ``seg_valid``, ``seg_data``, ``seg_ready``
+     - ``clk``
+     - 445
+     - 445
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 710
+     - 710
+   * - ``scan_in``, ``scan_out`` (func)
+     - ``clk``
+     - 177.8
+     - 177.8
+   * - every data port (shift)
+     - ``scan_clk``
+     - 1000
+     - 1000
+
+The scan chains do not move in the functional mode, but their ports keep a
+fifth of the core period there, so that no endpoint is left unconstrained.
+In the shift mode every data port gets a fifth of the shift period. The
+functional ports only hold their levels during shift.
+
+Partition budgets
+-----------------
+
+Every partition port is registered on both sides, so a path across a
+partition edge runs from a flop in one level, through the top's wire, to a
+flop in the other. The top adds only repeaters. Such a path has the core
+period less the setup uncertainty, 888.9 - 27 = 861.9 ps, which is split
+three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Time (ps)
+     - Covers
+   * - sending partition
+     - 261.9
+     - clock to output of the port flop (about 100 ps for ``DFFHQNx1`` at
+       SS), its inverter and the partition's buffers to the pin
+   * - top wire
+     - 338.1
+     - repeated wire between the partitions, fan-out included
+   * - receiving partition
+     - 261.9
+     - buffers from the pin to the port flop, and its setup time
+
+A partition port's external delay is what the other two shares leave,
+338.1 + 261.9 = 600 ps, in and out alike.
+
+The longest top wire runs from the east edge of the ingest partition to the
+hit pins of a far superlayer copy. On the die plan of *willet-xt floorplan
+and power grid* (Die plan) it is about 290 um, Manhattan, from the ingest's
+hit pins near (54, 105) to the hit pins of ``u_sl3`` near (267, 183). On M5
+(0.0193 kohm and 0.172 fF per um in the platform's extraction settings) that
+is 5.6 kohm and 50 fF. With two repeaters, each third of about 97 um carries
+17 fF. An LVT ``BUFx4`` at SS drives 18 fF in about 52 ps, and the wire adds
+0.38 RC, about 12 ps, so the whole wire takes about 190 ps, or 200 ps with
+the 5% derate. ``hit_frontier`` and ``cfg_*`` fan out to all copies, which
+costs one more buffer level, about 60 ps. The estimate of about 260 ps
+leaves some 80 ps of the top's 338.1 ps for detours and slow edges.
+
+The link and event-time ports of ``willet_ingest`` are the top's own ports,
+passed straight through. They take the top's budget and 50 ps for the top's
+port buffer, its wire to the ingest's west edge and, on ``link_ready``, the
+gate that closes the port in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay (func)
+     - Output delay (func)
+     - Shift
+   * - ``willet_ingest``
+     - ``link_valid``, ``link_data``, ``link_ready``
+     - 410
+     - 410
+     - 2000
+   * - ``willet_ingest``
+     - ``evt_valid``, ``evt_time``
+     - 450
+     -
+     - 2000
+   * - ``willet_ingest``
+     - ``rst_n``, ``hit_*``, ``cfg_*``, ``stat_data``, ``scan_*``
+     - 600
+     - 600
+     - 2000
+   * - ``willet_sl``
+     - ``rst_n``, ``hit_*``, ``seg_*``, ``cfg_*``, ``stat_data``,
+       ``scan_*``
+     - 600
+     - 600
+     - 2000
+
+A partition's ``rst_n`` is the top's registered copy of the core reset, so
+it is an ordinary synchronous input with the partition budget. In the shift
+mode a partition port gets 2000 ps outside, which leaves ample room for the
+top's wire between the chains of two partitions.
+
+The partitions' limits hold only their clocks, so their sign-off
+configurations add these budgets, drivers and loads as port entries. Where
+the floorplan changes the longest top wire, redo the split above and change
+the SDC files and the configurations together.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Levels and modes
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - all levels, func
+     - the tester holds ``scan_en`` low outside shift, so the functional
+       data inputs of the scan flops are timed
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - all levels, shift
+     - ``scan_en`` stays high for the whole shift, which selects the scan
+       input of every flop
+   * - ``set_max_delay 888.9 -ignore_clock_latency`` from ``rst_n`` and
+       ``axi_rst_n``
+     - top, both modes
+     - the resets are asynchronous inputs that reach only the clear pins of
+       their synchronizers; the bound of one core period replaces a
+       clocked budget
+   * - ``set_false_path -hold`` from ``rst_n`` and ``axi_rst_n``
+     - top, both modes
+     - reset assertion is asynchronous by design, so no removal check
+       applies; release is synchronized on the clock of each domain
+
+There are no multicycle paths and no clock groups. The fitter's loop in
+particular is timed as a single-cycle path in every stage.
+
+Checking the constraints
+------------------------
+
+``make early-LEVEL`` runs the sign-off early check on the level's placed
+design, or on its synthesized netlist before there is one. It reads both
+modes at every corner and judges the budgets, drivers, loads, derates and
+exceptions above. Its best verdict is ``SIGNOFF PARTIAL``. Slack, clock
+latencies and reference pins are judged only by a whole sign-off run.

@@ -1,0 +1,59 @@
+# willet_ingest sign-off
+include = "signoff/willet_ingest.limits.toml"
+design = "designs/willet_ingest.json"
+
+[files]
+synth = "build/willet_ingest/synth/willet_ingest.v"
+def = "build/willet_ingest/pnr/6_final.def"
+gds = "build/willet_ingest/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/willet_ingest.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/willet_ingest.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are added in the layout, and scan_en is low outside shift"
+
+# Port budgets from the top's floorplan (willet-xt constraints, Partition budgets)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rst_n", "hit_*", "cfg_*", "stat_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

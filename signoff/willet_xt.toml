@@ -1,0 +1,73 @@
+# willet_xt sign-off
+include = "signoff/willet_xt.limits.toml"
+name = "willet_xt-$variant"
+design = "designs/willet_xt.json"
+related_clocks = [["clk", "axi_clk"]]
+
+# The eco variant runs with -D variant=eco -D sl_build=build/willet_sl/eco, and the
+# top's own layout is unchanged
+[vars]
+variant = "base"
+sl_build = "build/willet_sl"
+
+[files]
+synth = "build/willet_xt/synth/willet_xt.v"
+def = "build/willet_xt/pnr/6_final.def"
+gds = "build/willet_xt/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/willet_xt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/willet_xt.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "willet_sl"
+lef = "$sl_build/pnr/willet_sl.lef"
+gds = "$sl_build/pnr/6_final.gds"
+lib = { slow = "$sl_build/pnr/willet_sl_slow.lib", typical = "$sl_build/pnr/willet_sl_typical.lib", fast = "$sl_build/pnr/willet_sl_fast.lib" }
+
+[[macro]]
+name = "willet_ingest"
+lef = "build/willet_ingest/pnr/willet_ingest.lef"
+gds = "build/willet_ingest/pnr/6_final.gds"
+lib = { slow = "build/willet_ingest/pnr/willet_ingest_slow.lib", typical = "build/willet_ingest/pnr/willet_ingest_typical.lib", fast = "build/willet_ingest/pnr/willet_ingest_fast.lib" }
+
+# Port budgets beside the specification's
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1778]
+output_ns = [0.0, 0.1778]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are added in the layout, and scan_en is low outside shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is an outside pin that clears its two synchronizers at once, one on clk and one on axi_clk, and each releases on the second edge of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+reason = "the AXI4-Lite reset is an outside pin that clears its synchronizer at once, which releases on the second edge of axi_clk"
