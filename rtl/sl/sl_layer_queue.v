@@ -1,0 +1,58 @@
+// Layer queue
+
+module sl_layer_queue #(
+    parameter QUEUE_DEPTH = 4,
+    parameter ENTRY_WIDTH = 55
+) (
+    input  wire                               clk,
+    input  wire                               rst,
+    input  wire [7:0]                         frontier,
+    input  wire                               write_valid,
+    input  wire [ENTRY_WIDTH-1:0]             write_entry,
+    input  wire [QUEUE_DEPTH-1:0]             take,
+    output reg  [QUEUE_DEPTH-1:0]             entry_valid,
+    output wire [QUEUE_DEPTH*ENTRY_WIDTH-1:0] entries,
+    output wire [QUEUE_DEPTH-1:0]             write_slot,
+    output wire [QUEUE_DEPTH-1:0]             retire,
+    output wire                               drop
+);
+
+wire [QUEUE_DEPTH-1:0] free;
+wire [QUEUE_DEPTH:0]   lower_free;
+
+assign lower_free[0] = 1'b0;
+
+genvar slot;
+generate
+    for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : queue_slot
+        reg  [ENTRY_WIDTH-1:0] entry;
+        wire [7:0]             age;
+
+        // Retire entries that the frontier has passed by more than 16
+        assign age = frontier - entry[ENTRY_WIDTH-1 -: 8];
+        assign retire[slot] = entry_valid[slot] & ~take[slot] & ($signed(age) > 8'sd16);
+
+        // Write to the lowest slot left free by takes and retires
+        assign free[slot] = ~entry_valid[slot] | take[slot] | retire[slot];
+        assign lower_free[slot + 1] = lower_free[slot] | free[slot];
+        assign write_slot[slot] = write_valid & free[slot] & ~lower_free[slot];
+
+        always @(posedge clk) begin
+            if (rst)
+                entry_valid[slot] <= 1'b0;
+            else
+                entry_valid[slot] <= write_slot[slot] | (entry_valid[slot] & ~free[slot]);
+        end
+
+        always @(posedge clk) begin
+            if (write_slot[slot])
+                entry <= write_entry;
+        end
+
+        assign entries[slot*ENTRY_WIDTH +: ENTRY_WIDTH] = entry;
+    end
+endgenerate
+
+assign drop = write_valid & ~lower_free[QUEUE_DEPTH];
+
+endmodule
