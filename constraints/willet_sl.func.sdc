@@ -36,3 +36,11 @@ set_input_delay {*}$core -max 600 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 600 $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# Stage 2 reserve of the fitter ring
+# Every register that stage 2 loads from the side decision (sides, selected
+# positions, changed flag) keeps 130 ps of setup slack against the clock, so
+# that the second stepping's window detect and multiplexer fit there without
+# touching the clock tree or the ring's six cycles.
+set stage2_endpoints [get_cells -hierarchical {*r3_sides* *r3_x* *r3_changed*}]
+set_max_delay 758.9 -to $stage2_endpoints

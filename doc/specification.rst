@@ -32,24 +32,28 @@ superlayer partition is laid out once and placed four times.
    * - top
      - ``willet_xt``
      - 1
-     - 10,000 of its own
+     - 10,000 of its own (7,000 at first synthesis)
      - AXI4-Lite register file, table loader, segment merger, reset
        synchronizers
    * - ingest partition
      - ``willet_ingest``
      - ``u_ingest``
-     - 18,000
+     - 18,000 (27,000 at first synthesis)
      - event-time subtract, drift window, wire mask, 8x8 crossbar with
        per-port output queues, frontier
    * - superlayer partition
      - ``willet_sl``
      - ``u_sl0`` to ``u_sl3``
-     - 25,000 each
+     - 25,000 each (45,000 at first synthesis)
      - two hit lanes with four SRAMs, eight layer queues, candidate
        builder, fitter ring, exit buffer
 
 The layer queue depth ``QUEUE_DEPTH`` is the only sizing parameter. It is
-set once from the first synthesis (see *Run records*) and then left alone.
+4. The first synthesis gave 43,005 to 49,150 cells for depths 3 to 6, all
+far from the planned 25,000, so the planned size was corrected. Depth 3,
+the nearest, was not taken: in the model's overload case its queue drops
+starve the builder and the segment spacing rises to 4.23 cycles, over the
+limit of 3, while depth 4 holds 3.00.
 
 Conventions
 -----------
@@ -444,8 +448,7 @@ ring does not take it in the cycle; then they all hold.
 ``B2`` counts the hits and forms ``S0 = sum(m)``, ``S1 = sum(m*y)`` and
 ``S2 = sum(m*y*y)`` with ``y = layer - 3``, ``D = S0*S2 - S1*S1`` and the
 reciprocal ``R = floor(65536 / D + 1/2)`` from a table indexed by the
-mask. It also forms for each hit ``xl = position - left``, ``xr = position
-+ right`` and ``hd = right - left``.
+mask.
 
 ``B3`` forms the sixteen coefficients, each a signed 16-bit number in units
 of 2^-12:
@@ -475,9 +478,10 @@ returns to ``R1``, so one iteration is exactly six cycles.
      - ``p[l] = a + b*y[l]`` for the eight layers, shifts and adds, 20 bits
    * - 2
      - R2 to R3
-     - ``residual[l] = p[l] - w[l]``; ``side[l] = m[l] & (2*residual[l] >=
-       hd[l])``; ``x[l] = side ? xr : xl``; ``changed = (side != old
-       side)``
+     - ``residual[l] = p[l] - w[l]``; ``hd = right - left``; ``side[l] =
+       m[l] & (2*residual[l] >= hd[l])``; ``x[l] = side ? position + right
+       : position - left``; ``changed`` is set when any side differs from
+       the old side
    * - 3
      - R3 to R4
      - products ``ca[l]*x[l]`` and ``cb[l]*x[l]``
@@ -492,7 +496,11 @@ returns to ``R1``, so one iteration is exactly six cycles.
      - ``a = (sum(ca*x) + 2048) >>> 12`` and ``b = (sum(cb*x) + 2048) >>>
        12``, each wrapped to 20 bits; the iteration count rises by one
 
-The named signal ``residual`` of stage 2 stays in the base netlist. The
+The named signal ``residual`` of stage 2 stays in the base netlist. Every
+register that stage 2 loads from the side decision (the sides, the selected
+positions and the changed flag) keeps at least 130 ps of setup slack in the
+base revision. The constraints hold these endpoints to 758.9 ps, so that
+synthesis and the layout keep the reserve that the second stepping uses. The
 second stepping keeps a hit's previous side when ``|residual| < 16``
 (*Second stepping* below).
 
