@@ -80,6 +80,24 @@ bench:
 cases:
 	python3 model/gen_cases.py
 
+# Cases against the model
+.PHONY: cases-check
+cases-check:
+	python3 model/check_cases.py
+
+# Floorplan check seen to fail: one cell moved into the hole
+.PHONY: flow-check-fails
+flow-check-fails: build/willet_sl/pnr/2_1_gpl.odb
+	mkdir -p build/flow/bad
+	python3 scripts/move_into_hole.py build/willet_sl/pnr/2_1_gpl.def build/flow/bad/2_1_gpl.def
+	if CHECK_LEVEL=willet_sl CHECK_DEF=build/flow/bad/2_1_gpl.def $(OPENROAD) -exit scripts/check_floorplan.tcl \
+		> build/flow/bad/check.log 2>&1; then \
+		echo "the floorplan check passed a cell in the hole"; false; \
+	else \
+		grep -i "keepout_cells" build/flow/bad/check.log; \
+	fi
+
 # Checks of every landing
 .PHONY: ci
-ci: configs lock bench flow-ci $(addprefix early-,$(LEVELS)) eq-willet_sl
+ci:
+	scripts/ci.sh
