@@ -37,6 +37,7 @@ build/$(1)/pnr/$(1).png: build/$(1)/pnr/2_place.odb flow/lib/picture.tcl flow/li
 build/$(1)/pnr/$(1).lef: build/$(1)/pnr/2_place.odb
 	$(call flow_run,$(1),views_lef,views)
 	FLOW_CORNER=slow $(call flow_run,$(1),views_slow,views)
+	FLOW_CORNER=typical $(call flow_run,$(1),views_typical,views)
 	FLOW_CORNER=fast $(call flow_run,$(1),views_fast,views)
 
 .PHONY: floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) views-$(1) check-$(1) check-gpl-$(1)

@@ -29,7 +29,7 @@ set macro_masters {fakeram7_128x64 fakeram_256x64}
 
 proc corner_libraries {corner} {
     global platform_dir macro_masters
-    set code [dict get {slow SS fast FF} $corner]
+    set code [dict get {slow SS typical TT fast FF} $corner]
     set files {}
     foreach vt {RVT LVT SLVT} {
         lappend files \
