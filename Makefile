@@ -97,6 +97,21 @@ flow-check-fails: build/willet_sl/pnr/2_1_gpl.odb
 		grep -i "keepout_cells" build/flow/bad/check.log; \
 	fi
 
+# Registers around the fitter's line loop, on the last netlist of the flow
+LOOP_NETLIST ?= $(lastword $(wildcard build/willet_sl/synth/willet_sl.v build/willet_sl/pnr/2_1_gpl.v build/willet_sl/pnr/2_place.v))
+
+.PHONY: loop-check loop-check-fails
+loop-check: build/willet_sl/synth/willet_sl.v
+	python3 scripts/check_loop.py $(LOOP_NETLIST)
+
+# Loop check seen to fail: one ring register replaced by an inverter
+loop-check-fails: build/willet_sl/synth/willet_sl.v
+	mkdir -p build/flow/bad
+	python3 scripts/bypass_register.py $(LOOP_NETLIST) build/flow/bad/loop.v "r5_intercept[0]"
+	if python3 scripts/check_loop.py build/flow/bad/loop.v; then \
+		echo "the loop check passed a five-register loop"; false; \
+	fi
+
 # Checks of every landing
 .PHONY: ci
 ci:
