@@ -55,16 +55,17 @@ First review
      - The figures are defined at the ports. The six-cycle loop is shown
        by the model comparison and by a netlist script that counts the
        registers on the line's feedback path.
-     - ``test=workload``, ``test=overload``, ``test=latency``; the loop
-       count script
+     - ``test=workload``, ``test=overload``, ``test=latency``; ``make
+       loop-check`` on the placed netlist, seen to fail by ``make
+       loop-check-fails``
    * - R6
      - The previous side bits had no reader in the base and would be
        removed by synthesis, so the ECO would need new flops.
      - serious
      - Every iteration compares the new sides with the old ones to form
        the changed flag, and the segment carries a converged bit.
-     - the model comparison of the converged bit in every run; the
-       netlist check for the slot side-bit registers
+     - the model comparison of the converged bit in every run; ``make
+       loop-check``, which counts the 48 side-bit registers of the ring
    * - R7
      - A loader on ``axi_clk`` gave a write strobe that the faster clock
        sampled twice.
@@ -97,15 +98,15 @@ First review
      - serious
      - The east strip is 18 um and the flow taps every short row segment
        by script.
-     - the floorplan check's tap item; the sign-off placement check
+     - the floorplan check's tap item on every placed level
+       (``place-2``); the early sign-off's tap rule
    * - R12
      - Four SRAMs along one edge left too little row beside the pins for
        flops and hold buffers.
      - serious
      - Each lane's two tables are stacked, one column mirrored, both
        facing a shared channel of at least 18 um.
-     - the placed superlayer run and its picture; the floorplan check's
-       macro item
+     - run ``place-2`` and its picture; the floorplan check's macro item
    * - R13
      - The first outline gave 53 to 58% utilization once growth was
        counted.
@@ -113,13 +114,15 @@ First review
      - Utilization is counted as sign-off counts it and the outline is
        redone from the first synthesis and at RTL freeze.
      - the floorplan check's utilization item on every placed partition
+       (``place-2``: 48.8% and 49.7% before routing)
    * - R14
      - A 60 ps reserve at the side endpoints covered only the ECO's
        multiplexer.
      - minor
      - The window detect runs from the named residual beside the
        compare, and stage 2 keeps 130 ps of slack.
-     - the placed timing report of the stage 2 endpoints
+     - the placed timing report of the stage 2 endpoints (``place-2``:
+       154 ps)
 
 Second review
 -------------
@@ -158,7 +161,9 @@ Second review
      - serious
      - The 130 ps reserve applies to every stage 2 endpoint that depends
        on the side decision.
-     - the placed timing report of all stage 2 endpoints
+     - the functional constraints hold all stage 2 endpoints to 758.9 ps;
+       the placed timing report of those endpoints (``place-2``: 154 ps,
+       where ``place-1`` had 14 ps)
    * - S4
      - Asynchronous reset assertion reached synchronous reset inputs
        without setup, so a table write could go to a wrong address and
