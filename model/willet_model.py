@@ -4,6 +4,8 @@ from collections import deque
 
 QUEUE_DEPTH = 4
 EXIT_DEPTH = 8
+RETIRE_AGE_CENTER = 16
+RETIRE_AGE = 19
 ANGLE_SLOPES = (-1536, -512, 512, 1536)
 ID_VALUE = 0x574C5854
 
@@ -197,34 +199,40 @@ class Ingest:
         self.mask = [0] * 32
         self.window_drops = 0
         self.mask_drops = 0
-        self.frontier_held = 0
-        self.frontier_output = 0
+        self.frontier_held = [0] * 4
+        self.frontier_output = [0] * 4
         self.cfg_input = None
 
     def stat_data(self):
         return (self.mask_drops << 16) | self.window_drops
 
-    def frontier(self):
-        stamps = []
+    def frontier_word(self):
+        word = 0
+        for sl, stamp in enumerate(self.frontier_output):
+            word |= stamp << (8 * sl)
+        return word
+
+    def frontiers(self):
+        stamps = [[] for _ in range(4)]
         for link in self.links:
             if link.capture is not None:
-                stamps.append(link.capture.stamp)
+                stamps[link.capture.sl].append(link.capture.stamp)
             if link.subtract is not None:
-                stamps.append(link.subtract.stamp)
+                stamps[link.subtract.sl].append(link.subtract.stamp)
             for hit in link.buffer:
-                stamps.append(hit.stamp)
-        for port in self.ports:
+                stamps[hit.sl].append(hit.stamp)
+        for index, port in enumerate(self.ports):
             for hit in port.queue:
-                stamps.append(hit.stamp)
+                stamps[index >> 1].append(hit.stamp)
             if port.register is not None:
-                stamps.append(port.register.stamp)
-        return oldest(self.now, stamps)
+                stamps[index >> 1].append(port.register.stamp)
+        return [oldest(self.now, held) for held in stamps]
 
     def step(self, transfer, words, link_valid, evt_valid, evt_time,
              credits, cfg, cycle):
-        # Pass the frontier on
+        # Pass the frontiers on
         self.frontier_output = self.frontier_held
-        self.frontier_held = self.frontier()
+        self.frontier_held = self.frontiers()
 
         # Grant link buffer heads
         heads = [link.buffer[0] if link.buffer else None
@@ -486,9 +494,10 @@ class LayerQueues:
             self.slots[layer][slot] = None
 
         # Retire old entries
-        for queue in self.slots:
+        for layer, queue in enumerate(self.slots):
+            limit = RETIRE_AGE_CENTER if layer == 3 else RETIRE_AGE
             for slot, entry in enumerate(queue):
-                if entry is not None and sdiff(frontier, entry.stamp) > 16:
+                if entry is not None and sdiff(frontier, entry.stamp) > limit:
                     queue[slot] = None
                     retired += 1
 
@@ -1175,7 +1184,7 @@ class WilletXt:
 
         # Sample the registers that cross partition edges
         hit_outputs = [port.register for port in ingest.ports]
-        frontier = ingest.frontier_output
+        frontiers = ingest.frontier_output
         credits = [sl.lanes[k].credit_output for sl in superlayers
                    for k in range(2)]
         segments = [sl.exit.register for sl in superlayers]
@@ -1192,7 +1201,7 @@ class WilletXt:
                                             "%010x" % hit.hit_word()))
             if not self.reset_chain.partition_in_reset():
                 trace["ingest"].append((cycle, "hit_frontier",
-                                        "%02x" % frontier))
+                                        "%08x" % ingest.frontier_word()))
             for sl, segment in zip(superlayers, segments):
                 if segment is not None:
                     trace["sl%d_seg" % sl.index].append(
@@ -1224,7 +1233,7 @@ class WilletXt:
                         inputs["evt_time"], credits, cfg_for(0), cycle)
             for sl in superlayers:
                 s = sl.index
-                sl.step(hit_outputs[2 * s:2 * s + 2], frontier,
+                sl.step(hit_outputs[2 * s:2 * s + 2], frontiers[s],
                         seg_credits[s], cfg_for(1 + s), cycle)
 
         # AXI4-Lite slave on the even edges, ahead of the top registers it reads

@@ -5,9 +5,9 @@ module ingest_frontier (
     input  wire         rst,
     input  wire [7:0]   now,
 
-    // oldest hit of each link
-    input  wire [7:0]   link_valid,
-    input  wire [63:0]  link_stamp,
+    // oldest hit of each superlayer on each link
+    input  wire [31:0]  link_valid,
+    input  wire [255:0] link_stamp,
 
     // output queues and output registers
     input  wire [63:0]  queue_valid,
@@ -15,7 +15,8 @@ module ingest_frontier (
     input  wire [7:0]   output_valid,
     input  wire [63:0]  output_stamp,
 
-    output reg  [7:0]   frontier
+    // superlayer k in bits 8k+7:8k
+    output wire [31:0]  frontier
 );
 
     // Oldest of four stamps
@@ -54,7 +55,7 @@ module ingest_frontier (
         end
     endfunction
 
-    // Stage 1, a group for each port and its link
+    // Stage 1, a group for each port
 
     wire [7:0]  group_valid;
     wire [63:0] group_stamp;
@@ -66,8 +67,8 @@ module ingest_frontier (
             wire [8:0] low_half = oldest_of_four(queue_valid[8*port +: 4], queue_stamp[64*port +: 32]);
             wire [8:0] high_half = oldest_of_four(queue_valid[8*port + 4 +: 4], queue_stamp[64*port + 32 +: 32]);
             wire [8:0] oldest = oldest_of_four(
-                {link_valid[port], output_valid[port], high_half[8], low_half[8]},
-                {link_stamp[8*port +: 8], output_stamp[8*port +: 8], high_half[7:0], low_half[7:0]});
+                {1'b0, output_valid[port], high_half[8], low_half[8]},
+                {8'd0, output_stamp[8*port +: 8], high_half[7:0], low_half[7:0]});
 
             reg       valid;
             reg [7:0] stamp;
@@ -95,18 +96,60 @@ module ingest_frontier (
             now_last <= now;
     end
 
-    // Stage 2, all groups
+    // Stage 1, links 0 to 3 and 4 to 7 of each superlayer
+    //
+    // Link l gives superlayer k in bit 4l+k of link_valid and bits 32l+8k+7:32l+8k of
+    // link_stamp. These paths start after the selection in the link, so they
+    // get one compare level here and the second in stage 2.
 
-    wire [8:0] low_groups = oldest_of_four(group_valid[3:0], group_stamp[31:0]);
-    wire [8:0] high_groups = oldest_of_four(group_valid[7:4], group_stamp[63:32]);
-    wire [8:0] oldest = oldest_of_four({2'b00, high_groups[8], low_groups[8]}, {16'd0, high_groups[7:0], low_groups[7:0]});
+    genvar sl;
+    genvar half;
+    generate
+        for (sl = 0; sl < 4; sl = sl + 1) begin : g_superlayer
+            wire [1:0]  links_valid;
+            wire [15:0] links_stamp;
 
-    // Use the stamp counter when no hit is held
-    always @(posedge clk) begin
-        if (rst)
-            frontier <= 8'd0;
-        else
-            frontier <= oldest[8] ? oldest[7:0] : now_last;
-    end
+            for (half = 0; half < 2; half = half + 1) begin : g_links
+                wire [8:0] oldest = oldest_of_four(
+                    {link_valid[16*half + 12 + sl], link_valid[16*half + 8 + sl], link_valid[16*half + 4 + sl], link_valid[16*half + sl]},
+                    {link_stamp[128*half + 96 + 8*sl +: 8], link_stamp[128*half + 64 + 8*sl +: 8],
+                     link_stamp[128*half + 32 + 8*sl +: 8], link_stamp[128*half + 8*sl +: 8]});
+
+                reg       valid;
+                reg [7:0] stamp;
+
+                always @(posedge clk) begin
+                    if (rst)
+                        valid <= 1'b0;
+                    else
+                        valid <= oldest[8];
+                end
+
+                always @(posedge clk) begin
+                    stamp <= oldest[7:0];
+                end
+
+                assign links_valid[half] = valid;
+                assign links_stamp[8*half +: 8] = stamp;
+            end
+
+            // Stage 2, both ports and both link halves of the superlayer
+            wire [8:0] oldest = oldest_of_four(
+                {group_valid[2*sl + 1], group_valid[2*sl], links_valid},
+                {group_stamp[16*sl + 8 +: 8], group_stamp[16*sl +: 8], links_stamp});
+
+            reg [7:0] stamp;
+
+            // Use the stamp counter when no hit of the superlayer is held
+            always @(posedge clk) begin
+                if (rst)
+                    stamp <= 8'd0;
+                else
+                    stamp <= oldest[8] ? oldest[7:0] : now_last;
+            end
+
+            assign frontier[8*sl +: 8] = stamp;
+        end
+    endgenerate
 
 endmodule

@@ -28,9 +28,9 @@ module ingest_link (
     output wire [36:0] head_hit,
     input  wire        head_grant,
 
-    // oldest hit held by the link
-    output wire        oldest_valid,
-    output wire [7:0]  oldest_stamp
+    // oldest hit of each superlayer held by the link
+    output wire [3:0]  oldest_valid,
+    output wire [31:0] oldest_stamp
 );
 
     // Offer tracking
@@ -205,11 +205,59 @@ module ingest_link (
             link_ready <= transfer ? room_after_transfer : room_without_transfer;
     end
 
-    // Oldest hit of the link
+    // Oldest hit of each superlayer
+    //
+    // Stamps rise along the link, so a superlayer's oldest hit is its buffer
+    // entry nearest the head, else its hit in the subtract register, else
+    // its hit in the capture register. The entries are ranked in place by
+    // their distance from the read pointer, so that the pointer only gates
+    // the matches and never steers the stamps.
 
-    // Stamps rise along the link, so the buffer head is older than the
-    // subtract register, which is older than the capture register.
-    assign oldest_valid = head_valid | subtract_valid | capture_valid;
-    assign oldest_stamp = head_valid ? head_entry[36:29] : (subtract_valid ? subtract_hit[36:29] : capture_stamp);
+    wire [7:0]  distance;
+    wire [3:0]  present;
+    wire [15:0] superlayer_match;
+
+    genvar entry_slot;
+    generate
+        for (entry_slot = 0; entry_slot < 4; entry_slot = entry_slot + 1) begin : g_rank
+            localparam [1:0] SLOT = entry_slot;
+
+            assign distance[2*entry_slot +: 2] = SLOT - read_pointer;
+            assign present[entry_slot] = buffer_count > {1'b0, distance[2*entry_slot +: 2]};
+            assign superlayer_match[4*entry_slot +: 4] = present[entry_slot] ? 4'd1 << buffer[40*entry_slot + 38 +: 2] : 4'd0;
+        end
+    endgenerate
+
+    genvar sl;
+    genvar position;
+    generate
+        for (sl = 0; sl < 4; sl = sl + 1) begin : g_oldest
+            localparam [1:0] SL = sl;
+
+            wire [3:0] match = {superlayer_match[12 + sl], superlayer_match[8 + sl], superlayer_match[4 + sl], superlayer_match[sl]};
+            wire [3:0] first;
+            wire [7:0] buffer_stamp;
+            wire       in_subtract = subtract_valid && subtract_port[2:1] == SL;
+            wire       in_capture = capture_valid && capture_sl == SL;
+
+            // Keep a match only when no match lies between the head and it
+            for (position = 0; position < 4; position = position + 1) begin : g_first
+                wire [1:0] ahead = distance[2*position +: 2];
+                wire       blocked = (ahead != 2'd0 && match[(position + 3) % 4])
+                                   || (ahead[1] && match[(position + 2) % 4])
+                                   || (ahead == 2'd3 && match[(position + 1) % 4]);
+
+                assign first[position] = match[position] & ~blocked;
+            end
+
+            assign buffer_stamp = ({8{first[0]}} & buffer[29 +: 8])
+                                | ({8{first[1]}} & buffer[40 + 29 +: 8])
+                                | ({8{first[2]}} & buffer[80 + 29 +: 8])
+                                | ({8{first[3]}} & buffer[120 + 29 +: 8]);
+
+            assign oldest_valid[sl] = |match | in_subtract | in_capture;
+            assign oldest_stamp[8*sl +: 8] = |match ? buffer_stamp : (in_subtract ? subtract_hit[36:29] : capture_stamp);
+        end
+    endgenerate
 
 endmodule

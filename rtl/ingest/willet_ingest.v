@@ -14,7 +14,7 @@ module willet_ingest (
     output wire [7:0]   hit_valid,
     output wire [295:0] hit_data,
     input  wire [7:0]   hit_credit,
-    output wire [7:0]   hit_frontier,
+    output wire [31:0]  hit_frontier,
 
     input  wire         cfg_valid,
     input  wire [10:0]  cfg_addr,
@@ -97,8 +97,8 @@ module willet_ingest (
     wire [63:0]  head_request;
     wire [295:0] head_hit;
     wire [7:0]   head_grant;
-    wire [7:0]   oldest_valid;
-    wire [63:0]  oldest_stamp;
+    wire [31:0]  oldest_valid;
+    wire [255:0] oldest_stamp;
 
     genvar link;
     generate
@@ -120,8 +120,8 @@ module willet_ingest (
                 .head_request (head_request[8*link +: 8]),
                 .head_hit     (head_hit[37*link +: 37]),
                 .head_grant   (head_grant[link]),
-                .oldest_valid (oldest_valid[link]),
-                .oldest_stamp (oldest_stamp[8*link +: 8])
+                .oldest_valid (oldest_valid[4*link +: 4]),
+                .oldest_stamp (oldest_stamp[32*link +: 32])
             );
         end
     endgenerate

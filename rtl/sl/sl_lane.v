@@ -48,11 +48,14 @@ module sl_lane (
     always @(posedge clk)
         if (rst) begin
             stage2_valid <= 1'b0;
-            stage2_xt_write <= 1'b0;
         end else begin
             stage2_valid <= pop;
-            stage2_xt_write <= xt_write;
         end
+
+    // Carry table writes through a core reset: an acknowledged write must
+    // still reach the x-t table, so these registers have no reset.
+    always @(posedge clk)
+        stage2_xt_write <= xt_write;
 
     always @(posedge clk)
         if (pop)
@@ -84,11 +87,12 @@ module sl_lane (
     always @(posedge clk)
         if (rst) begin
             stage3_valid <= 1'b0;
-            stage3_xt_write <= 1'b0;
         end else begin
             stage3_valid <= stage2_valid;
-            stage3_xt_write <= stage2_xt_write;
         end
+
+    always @(posedge clk)
+        stage3_xt_write <= stage2_xt_write;
 
     always @(posedge clk)
         if (stage2_valid) begin
@@ -146,11 +150,12 @@ module sl_lane (
     always @(posedge clk)
         if (rst) begin
             stage4_valid <= 1'b0;
-            stage4_xt_write <= 1'b0;
         end else begin
             stage4_valid <= stage3_valid;
-            stage4_xt_write <= stage3_xt_write;
         end
+
+    always @(posedge clk)
+        stage4_xt_write <= stage3_xt_write;
 
     always @(posedge clk)
         if (stage3_xt_write)

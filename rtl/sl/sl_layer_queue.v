@@ -2,7 +2,8 @@
 
 module sl_layer_queue #(
     parameter QUEUE_DEPTH = 4,
-    parameter ENTRY_WIDTH = 55
+    parameter ENTRY_WIDTH = 55,
+    parameter RETIRE_AGE  = 16
 ) (
     input  wire                               clk,
     input  wire                               rst,
@@ -20,6 +21,8 @@ module sl_layer_queue #(
 wire [QUEUE_DEPTH-1:0] free;
 wire [QUEUE_DEPTH:0]   lower_free;
 
+localparam [7:0] RETIRE_LIMIT = RETIRE_AGE;
+
 assign lower_free[0] = 1'b0;
 
 genvar slot;
@@ -28,9 +31,9 @@ generate
         reg  [ENTRY_WIDTH-1:0] entry;
         wire [7:0]             age;
 
-        // Retire entries that the frontier has passed by more than 16
+        // Retire entries that the frontier has passed by more than RETIRE_AGE
         assign age = frontier - entry[ENTRY_WIDTH-1 -: 8];
-        assign retire[slot] = entry_valid[slot] & ~take[slot] & ($signed(age) > 8'sd16);
+        assign retire[slot] = entry_valid[slot] & ~take[slot] & ($signed(age) > $signed(RETIRE_LIMIT));
 
         // Write to the lowest slot left free by takes and retires
         assign free[slot] = ~entry_valid[slot] | take[slot] | retire[slot];

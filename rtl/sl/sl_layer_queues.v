@@ -22,6 +22,11 @@ localparam CENTER = 3;
 localparam CENTER_WIDTH = 65;
 localparam OTHER_WIDTH = 55;
 
+// Keep other layers three stamps longer than the center layer, because a
+// center takes hits up to three stamps older than itself.
+localparam CENTER_RETIRE_AGE = 16;
+localparam OTHER_RETIRE_AGE = 19;
+
 wire [8*QUEUE_DEPTH-1:0] retire;
 wire [7:0]               drop;
 wire [25:0]              lane_tag;
@@ -37,7 +42,8 @@ wire [QUEUE_DEPTH*CENTER_WIDTH-1:0] center_entries;
 
 sl_layer_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH),
-    .ENTRY_WIDTH (CENTER_WIDTH)
+    .ENTRY_WIDTH (CENTER_WIDTH),
+    .RETIRE_AGE  (CENTER_RETIRE_AGE)
 ) u_center_queue (
     .clk         (clk),
     .rst         (rst),
@@ -122,7 +128,8 @@ generate
 
             sl_layer_queue #(
                 .QUEUE_DEPTH (QUEUE_DEPTH),
-                .ENTRY_WIDTH (OTHER_WIDTH)
+                .ENTRY_WIDTH (OTHER_WIDTH),
+                .RETIRE_AGE  (OTHER_RETIRE_AGE)
             ) u_queue (
                 .clk         (clk),
                 .rst         (rst),

@@ -55,7 +55,7 @@ module willet_xt (
     wire [7:0]   hit_valid;
     wire [295:0] hit_data;
     wire [7:0]   hit_credit;
-    wire [7:0]   hit_frontier;
+    wire [31:0]  hit_frontier;
     wire [3:0]   sl_seg_valid;
     wire [311:0] sl_seg_data;
     wire [3:0]   sl_seg_credit;
@@ -228,7 +228,7 @@ module willet_xt (
         .hit_valid    (hit_valid[1:0]),
         .hit_data     (hit_data[73:0]),
         .hit_credit   (hit_credit[1:0]),
-        .hit_frontier (hit_frontier),
+        .hit_frontier (hit_frontier[7:0]),
         .seg_valid    (sl_seg_valid[0]),
         .seg_data     (sl_seg_data[77:0]),
         .seg_credit   (sl_seg_credit[0]),
@@ -247,7 +247,7 @@ module willet_xt (
         .hit_valid    (hit_valid[3:2]),
         .hit_data     (hit_data[147:74]),
         .hit_credit   (hit_credit[3:2]),
-        .hit_frontier (hit_frontier),
+        .hit_frontier (hit_frontier[15:8]),
         .seg_valid    (sl_seg_valid[1]),
         .seg_data     (sl_seg_data[155:78]),
         .seg_credit   (sl_seg_credit[1]),
@@ -266,7 +266,7 @@ module willet_xt (
         .hit_valid    (hit_valid[5:4]),
         .hit_data     (hit_data[221:148]),
         .hit_credit   (hit_credit[5:4]),
-        .hit_frontier (hit_frontier),
+        .hit_frontier (hit_frontier[23:16]),
         .seg_valid    (sl_seg_valid[2]),
         .seg_data     (sl_seg_data[233:156]),
         .seg_credit   (sl_seg_credit[2]),
@@ -285,7 +285,7 @@ module willet_xt (
         .hit_valid    (hit_valid[7:6]),
         .hit_data     (hit_data[295:222]),
         .hit_credit   (hit_credit[7:6]),
-        .hit_frontier (hit_frontier),
+        .hit_frontier (hit_frontier[31:24]),
         .seg_valid    (sl_seg_valid[3]),
         .seg_data     (sl_seg_data[311:234]),
         .seg_credit   (sl_seg_credit[3]),
