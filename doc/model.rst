@@ -210,12 +210,16 @@ Cases
    * - ``candidates``
      - one-hit and two-hit candidates, noise hits before and after a track
        in its cells and three cells away, and ``MIN_HITS`` raised to 5 and
-       written with 2, which is stored as 3
+       written with 2, which is stored as 3. Tracks with one layer missing
+       then meet a noise hit in every layer, at each cell offset from -16
+       to +16 of the center and one cycle ahead of or behind the track
    * - ``config``
      - ``WINDOW`` narrowed and widened and mask bits set and cleared
        mid-traffic, every register read back, write and read of one address
        together, writes to read-only and unmapped addresses, reads of
-       unmapped addresses
+       unmapped addresses. At the end, the mask words of two layers are
+       written while hits on their wires arrive in every cycle, on each
+       link in turn
    * - ``contention``
      - three to eight links offering hits for one port in the same cycles,
        held hits while a new event time arrives, and a run of table writes
@@ -224,7 +228,14 @@ Cases
      - ``rst_n`` low for 8 cycles mid-traffic, with ``rst_n`` falling at
        each cycle from *P* - 3 to *P* + 2 of a partition write processed
        at edge *P*; ``WINDOW``, ``MIN_HITS`` and the mask return to
-       their reset values and the tables are kept
+       their reset values and the tables are kept. Eight more resets
+       follow queue drops, retired hits and window drops, each with a
+       write and read of one counter address issued 4 to 0 cycles before
+       ``rst_n`` falls. Five more resets fall at each cycle from *P* - 2
+       to *P* + 2 of a ``TABLE_DATA_HI`` write that moves both offsets of
+       x-t word ``0x22`` of lane 0 in all superlayers, a word that the
+       tracks after the reset read, so a lost write changes their
+       segments; the word is put back after each
    * - ``reset_axi``
      - ``axi_rst_n`` low for 4 ``axi_clk`` cycles with a write held, a
        request raised, a response due, a read held and the slave idle,

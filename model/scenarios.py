@@ -204,7 +204,7 @@ def request_cycles(requests):
 # ---------------------------------------------------------------------------
 # Traffic builders
 
-CENTER_CELLS = (5, 13, 21)
+CENTER_CELLS = (2, 13, 27)
 
 
 def random_track(case, sl, cell, layers=range(8), angle=2):
@@ -370,7 +370,7 @@ def uniform():
     rnd = case.random
     stop = 1300
     case.event(0, 700)
-    cells = (6, 14, 22)
+    cells = (1, 12, 26)
     for link in range(8):
         for cycle in range(stop):
             sl = rnd.randrange(4)
@@ -435,9 +435,9 @@ def table_writes():
         ("xt", 1, (2 << 6) | (2 << 4) | 1, False, 1),
         ("wire", 1, 1 * 32 + 13, True, 0),
         ("xt", 0, (3 << 6) | (2 << 4) | 2, True, 0),
-        ("wire", 0, 2 * 32 + 6, False, 2),
+        ("wire", 0, 2 * 32 + 3, False, 2),
         ("xt", 1, (0 << 6) | (2 << 4) | 1, False, 3),
-        ("wire", 1, 3 * 32 + 21, True, 0),
+        ("wire", 1, 3 * 32 + 27, True, 0),
         ("xt", 0, (1 << 6) | (2 << 4) | 2, False, 1),
     ]
     issued = 0
@@ -521,6 +521,38 @@ def candidates():
             send(track, layers, cycle)
             cycle += 30
     cycle += 60
+
+    # Far noise within the stamp window of a track, one offset per layer
+    offsets = range(-16, 17)
+    steps = (0, 1, 3, 2, 0, 1, 2, 3)
+    for after in (False, True):
+        for number in range(len(offsets)):
+            for pair in (0, 1):
+                for sl in (2 * pair, 2 * pair + 1):
+                    index = number + 7 * sl + 11 * after
+                    center = 15 + index % 2
+                    missing = 4 + index % 3 if index % 2 else index % 3
+                    layers = tuple(layer for layer in range(8)
+                                   if layer != missing)
+                    track = random_track(case, sl, center, layers)
+                    # Send the center before layer 2, so that noise up to
+                    # three stamps older still counts as near
+                    for layer in layers:
+                        case.hit(cycle + 1 + steps[layer], port_of(sl, layer),
+                                 track.word(layer, 300, t0))
+                    noise_start = cycle + (2 if after else 0)
+                    for layer in range(8):
+                        offset = offsets[(index + 5 * layer) % len(offsets)]
+                        if not 0 <= center + offset < 32:
+                            continue
+                        dt = case.random.randint(560, 1480)
+                        case.hit(noise_start + steps[layer],
+                                 (port_of(sl, layer) + 4) % 8,
+                                 link_word(sl, layer, center + offset,
+                                           300 + t0 + dt,
+                                           case.random.randint(20, 235), 2))
+                cycle += 12
+
     for sl in range(4):
         case.read(cycle, ADDRESS_SL_DROPS + 4 * sl)
         case.read(cycle, ADDRESS_SL_RETIRED + 4 * sl)
@@ -577,7 +609,27 @@ def config():
     case.write(1300, ADDRESS_MIN_HITS, 3)
     for address in readable:
         case.read(1300, address)
-    case.length = stop + 500
+
+    # Write mask words while hits on their wires are captured every cycle.
+    # A hit that reads the mask in the cycle of the strobe must see the new
+    # word, so each link in turn carries the hits of one word.
+    time = events.at(stop)
+    for step in range(8):
+        start = 1600 + 64 * step
+        for data in (0x0000000F, 0x00000005):
+            for layer in (2, 6):
+                case.write(start, ADDRESS_MASK + 4 * ((1 << 3) | layer), data)
+        for cycle in range(start - 8, start + 56):
+            for link, layer, cell in ((step, 2, 3),
+                                      ((step + 4) % 8, 6, step % 4)):
+                dt = case.random.randint(560, 1480)
+                case.hit(cycle, link,
+                         link_word(1, layer, cell, time + contents.t0 + dt,
+                                   case.random.randint(20, 235), 2))
+    case.read(2150, ADDRESS_INGEST_DROPS)
+    case.read(2150, ADDRESS_SL_RETIRED + 4)
+    case.read(2150, ADDRESS_SL_DROPS + 4)
+    case.length = 2300
     return case
 
 
@@ -679,7 +731,55 @@ def reset_core():
             case.read(start + 1, address)
         if index == 0:
             case.write(start + 40, ADDRESS_MIN_HITS, 8)
-    case.length = bases[-1][0] + 300
+
+    # Counter reads around a reset. A read held behind a write to the same
+    # read-only address is processed two axi_clk edges after its handshake,
+    # so one that is taken at the edge where rst_n falls returns the top's
+    # copies in the cycle after they were cleared.
+    plan = [(-4, ADDRESS_SL_RETIRED), (-3, ADDRESS_SL_DROPS + 4),
+            (-2, ADDRESS_SL_RETIRED + 8), (-1, ADDRESS_INGEST_DROPS),
+            (0, ADDRESS_SL_DROPS + 12), (-2, ADDRESS_INGEST_DROPS),
+            (-3, ADDRESS_SL_RETIRED + 12), (-2, ADDRESS_SL_DROPS)]
+    base = bases[-1][0] + 300
+    for offset, address in plan:
+        # Build up queue drops, retired hits and window drops
+        noise = base - 150
+        case.event(noise, 1000)
+        for sl in range(4):
+            for number in range(6):
+                case.hit(noise + number, 2 * sl,
+                         link_word(sl, 1, CENTER_CELLS[1],
+                                   1000 + contents.t0 + 600, 128, 2))
+            case.hit(noise, 2 * sl + 1,
+                     link_word(sl, 5, CENTER_CELLS[1], 900, 128, 2))
+        reset_traffic(case, [base], before=80, after=60)
+        case.write_read(base + offset, address, 0xFFFFFFFF)
+        case.core_reset(base, 8)
+        case.read(base + 1, address)
+        case.read(base + 1, ADDRESS_INGEST_DROPS)
+        base += 240 + 4 * rnd.randint(0, 5)
+
+    # x-t writes with rst_n falling from P - 2 to P + 2 of the TABLE_DATA_HI
+    # request. Each moves both offsets of a word that the tracks after the
+    # reset read, and puts the word back once they are through. The first
+    # gets SLVERR and changes nothing.
+    word = (0 << 6) | (2 << 4) | 2
+    original = contents.xt(0, 0, word)
+    base += 60
+    for index, delta in enumerate((-2, -1, 0, 1, 2)):
+        shift = 320 + 64 * index
+        data = original + shift + (shift << 32)
+        start = base + 4 + delta
+        reset_traffic(case, [start])
+        case.write(base - 60, ADDRESS_TABLE, table_address("xt", 0, word))
+        case.write(base - 60, ADDRESS_LOW, data & 0xFFFFFFFF)
+        case.write(base, ADDRESS_HIGH, data >> 32)
+        case.core_reset(start, 8)
+        case.write(start + 100, ADDRESS_TABLE, table_address("xt", 0, word))
+        case.write(start + 100, ADDRESS_LOW, original & 0xFFFFFFFF)
+        case.write(start + 100, ADDRESS_HIGH, original >> 32)
+        base += 240 + 4 * rnd.randint(0, 5)
+    case.length = base
     return case
 
 
