@@ -9,7 +9,7 @@ module ingest_link (
     input  wire [31:0] link_data,
     output reg         link_ready,
 
-    // shared state
+    // inputs common to all links
     input  wire [7:0]  now,
     input  wire [11:0] evt_current,
     input  wire [11:0] win_lo,
