@@ -105,7 +105,7 @@ First review
        flops and hold buffers.
      - serious
      - Each lane's two tables are stacked, one column mirrored, both
-       facing a shared channel of at least 18 um.
+       facing one channel of at least 18 um between them.
      - run ``place-2`` and its picture; the floorplan check's macro item
    * - R13
      - The first outline gave 53 to 58% utilization once growth was
@@ -181,3 +181,89 @@ Second review
        partition write that the core reset interrupts completes with
        ``SLVERR``.
      - ``test=reset_core``
+
+Review of the frontier change
+-----------------------------
+
+The change that replaced the fixed gather window with arrival stamps and a
+frontier was reviewed the same way, from the requirements and the
+specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A long table load to one lane at full traffic never gives the lane
+       its slots back. Up to eleven writes the backlog stays inside the
+       block and the frontier covers it. Beyond that the lane's links are
+       held, its hits get later stamps than the other lane's, and tracks
+       split across the three-stamp window.
+     - serious
+     - None yet. The specification states that a table load at full
+       traffic holds the links and can split tracks once the lane is
+       eleven cycles behind, so you load tables with traffic paused or
+       thinned. Stalling both lanes of a superlayer for every write, or
+       pacing the writes by the lane backlog, are the candidate fixes.
+     - open; ``test=contention`` covers bursts of table writes within
+       the limit
+   * - F2
+     - One frontier served all four superlayers, so one
+       superlayer flooded by six links delayed every other superlayer's
+       centers by about 21 cycles and made their queues overflow.
+     - serious
+     - One frontier per superlayer, formed from the hits of that
+       superlayer alone.
+     - a flood of one superlayer's port beside complete tracks in
+       another, with zero drops in the other
+   * - F3
+     - The core reset forces the AXI4-Lite readies low asynchronously
+       while the AXI4-Lite slave keeps running, so a core reset that
+       falls just before an ``axi_clk`` edge can remove a ready inside
+       the master's sampling window.
+     - serious
+     - None yet. The readies are forced by a synchronizer of ``rst_n`` on
+       ``axi_clk``, and the slave counts a handshake only while its
+       one-flop sample of the core state is up, so the slave and the
+       model agree cycle by cycle. A gated flag on ``axi_clk`` in place
+       of the asynchronous force is the candidate fix.
+     - open; ``test=reset_core`` covers resets on clock edges only
+   * - F4
+     - "The front end may send the next event's time at any time" holds
+       only for the hit at the head of each link. A second queued hit of
+       the same event is first offered after the new time arrives.
+     - serious
+     - The specification states the front end's rule: an event time is
+       sent only after every link has first offered its last hit of the
+       previous event.
+     - ``test=contention`` (a held hit across an event-time change)
+   * - F5
+     - A non-center hit could retire three cycles before the center that
+       needs it.
+     - minor
+     - Non-center entries retire at 19 stamps behind the frontier, the
+       center layer at 16.
+     - the model comparison in every run
+   * - F6
+     - The exit credit margin is one credit, not two.
+     - minor
+     - The specification's text was corrected.
+     - ``test=overload``
+   * - F7
+     - The second stepping's constraints must not keep the 758.9 ps limit
+       on the stage 2 endpoints, which its multiplexer uses up.
+     - minor
+     - The specification says the second stepping times those endpoints
+       at the full period.
+     - the second stepping's sign-off
+   * - F8
+     - Requirement 2 says throughput holds over queue depths 3 to 6, but
+       the model's overload case gives 4.23 cycles per segment at depth 3.
+     - minor
+     - Depth 4 is used. The conflict is recorded in run ``synth-1``.
+     - ``test=overload``; run ``synth-1``

@@ -7,13 +7,12 @@ subtracts the event time, corrects each hit's drift time and wire position
 from per-wire tables, converts time to distance on both sides of the wire,
 and fits a straight line through the eight layers of each superlayer. The
 fit resolves the left-right ambiguity in a fixed loop of three iterations.
-The block runs at 1.125 GHz in ASAP7 and is signed off at SS, 0.63 V, 100 C.
+The block runs at 1.125 GHz in ASAP7 and is timed for sign-off at SS,
+0.63 V, 100 C.
 
-This document is the plan of record: the units and their pipelines, every
-word format, the arithmetic, the registers, the resets, the clocking and the
-floorplan. What is visible at the ports is collected in the interface
-document (*willet-xt interface*), and the review of this plan is in
-*willet-xt design review*.
+This specification is the plan of record. What is visible at the ports,
+with the register map, is collected in *willet-xt interface*, and the
+review of this plan is in *willet-xt design review*.
 
 Levels and units
 ----------------
@@ -54,6 +53,9 @@ far from the planned 25,000, so the planned size was corrected. Depth 3,
 the nearest, was not taken: in the model's overload case its queue drops
 starve the builder and the segment spacing rises to 4.23 cycles, over the
 limit of 3, while depth 4 holds 3.00.
+
+Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
+share of SLVT cells is reported for every run and must stay at or below 32%.
 
 Conventions
 -----------
@@ -259,8 +261,9 @@ high in that cycle, otherwise ``evt_current``. A link offers a new hit in a
 cycle where ``link_valid`` is high and the link did not hold an offered hit
 at the start of that cycle. While the link holds the hit (valid high, ready
 low) the chosen event time is kept with it, so that an event time arriving
-during the hold does not change it. The front end may therefore send the
-next event's time at any time.
+during the hold does not change it. A link offers only its head hit, so the
+front end must send the next event's time only after every link has first
+offered its last hit of the current event.
 
 Pipeline of one link
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,6 +292,12 @@ Pipeline of one link
    * - 5
      - output register
      - output queue head, when the port has a credit
+
+The mask bit is read in two steps. In the capture cycle the wire's upper
+bits ``wire[9:2]`` select four bits, with a mask write that lands at the
+end of that cycle forwarded into them, and in the subtract cycle
+``wire[1:0]`` selects one of the four. A hit therefore sees the mask of its
+subtract cycle. Drops are counted at the end of the subtract cycle.
 
 The link buffer holds four hits. ``link_ready`` is a register. It is high
 in a cycle exactly when the link's hits in the capture register, the
@@ -320,19 +329,29 @@ empty. A high ``hit_credit[p]`` in the input register adds one.
 Frontier
 ~~~~~~~~
 
-The frontier tells the superlayers how far hit delivery has progressed.
-``W(n)`` is the oldest stamp among the hits held in cycle *n* by any capture
-register, subtract register, link buffer, output queue or output register,
-or ``now`` in cycle *n* if that is older or nothing is held. Every hit that
-has not yet left the ingest partition in cycle *n*, or arrives later, has a
-stamp no older than ``W(n)``. Age is measured as ``sdiff(now, stamp)``. The
-output ``hit_frontier`` carries ``W(n)`` in cycle *n + 2*.
+The frontier tells each superlayer how far the delivery of its own hits
+has progressed, so that one superlayer's traffic never delays another's
+candidates. ``W_s(n)`` is the oldest stamp among the hits of superlayer *s*
+held in cycle *n* by any capture register, subtract register or link
+buffer, or by the output queues and output registers of ports ``2s`` and
+``2s+1``, or ``now`` in cycle *n* if that is older or nothing is held.
+Every hit of superlayer *s* that has not yet left the ingest partition in
+cycle *n*, or arrives later, has a stamp no older than ``W_s(n)``. Age is
+measured as ``sdiff(now, stamp)``. The output ``hit_frontier[8s+7:8s]``
+carries ``W_s(n)`` in cycle *n + 2*.
+
+Stamps rise along a link, so a link's oldest hit of a superlayer is that
+superlayer's link buffer entry nearest the head, else its hit in the
+subtract register, else its hit in the capture register, and no compare is
+needed inside the link. Because ages are signed 8-bit differences, the
+frontier relies on no hit staying in the ingest partition for 128 cycles or
+more. The credits keep real stays far below that.
 
 Counters
 ~~~~~~~~
 
 Window drops and mask drops are 16-bit counters that stop at 65,535 and
-clear on reset.
+clear on reset. ``stat_data`` is driven by the counter registers.
 
 Superlayer partition
 --------------------
@@ -370,11 +389,8 @@ and never stalls its queues.
      - distances and position; written to the layer queue at the next edge
 
 A hit in the input register in cycle *n* with an empty receive queue is in
-its layer queue in cycle *n + 9*.
-
-The lane's registers that carry a table write (valid, address and data in
-registers 2 to 4) have no reset. A table write that has been acknowledged
-therefore reaches its SRAM even when a core reset follows at once.
+its layer queue in cycle *n + 9*. The receive queue has no overflow guard,
+because the ingest partition sends only against its eight credits.
 
 Arithmetic of the lane:
 
@@ -399,18 +415,39 @@ read it for the missing hit. No hit is lost, duplicated or delayed by more
 than that cycle. Chip enable and write enable of both SRAMs are held off
 while ``scan_en`` is high.
 
+In the write's slot the wire SRAM takes its address and data straight from
+the configuration input register. The x-t write travels to its SRAM in
+three registers of its own beside the hit pipeline (registers 2 to 4), so
+x-t writes to one lane also work in consecutive cycles. Each SRAM wrapper
+holds the read data register, which loads in every cycle and has no enable
+and no reset.
+
+The registers that carry a table write have no reset, and the SRAM enables
+come straight from registers. A table write that has been acknowledged
+therefore reaches its SRAM even when a core reset follows at once, and a
+write whose edge coincides with the partition's reset edge still lands.
+
+A lane that receives a hit in every cycle never gets back the slot that a
+table write takes, so every write adds one hit to its backlog. While the
+backlog stays inside the block the frontier waits for it, at the cost of
+latency and of layer queue drops in that superlayer. A longer backlog holds
+the links, and the held hits take later stamps than the other hits of their
+tracks, which can split a track across the stamp window of the builder.
+Tables are therefore loaded with the link traffic paused or thinned.
+
 Frontier in the superlayer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The frontier ``F(n)`` in cycle *n* is the oldest of:
 
-* ``W(n - 5)``, from the ``hit_frontier`` input register;
+* ``W_s(n - 5)`` of its own superlayer, from the ``hit_frontier`` input
+  register
 * the stamps held in cycle *n - 2* by either lane's input register,
-  receive queue or pipeline registers 2 to 8.
+  receive queue or pipeline registers 2 to 8
 
 Every hit with a stamp older than ``F(n)`` has reached its layer queue by
 cycle *n*, or was dropped. The minimum is taken over the signed
-differences from ``W(n - 5)``.
+differences from ``W_s(n - 5)``.
 
 Layer queues
 ~~~~~~~~~~~~
@@ -421,8 +458,10 @@ angle bin that a center hit passes on to its segment. Entries have slot
 numbers 0 to ``QUEUE_DEPTH - 1``. At each edge, in this order:
 
 1. Entries taken by the builder in the cycle are removed.
-2. Entries with ``sdiff(F(n), stamp) > 16`` are retired and counted
-   (retired hits).
+2. Entries with ``sdiff(F(n), stamp)`` above 16 in the center layer, and
+   above 19 in the other layers, are retired and counted (retired hits).
+   The other layers keep their hits three stamps longer, because a center
+   takes hits up to three stamps older than itself.
 3. A new hit from the lane goes to the lowest free slot. With no free slot
    it is dropped and counted (queue drops).
 
@@ -433,7 +472,11 @@ Candidate builder
 
 The builder has three stages, ``B1`` to ``B3``, followed by the candidate
 register ``CR``. The stages advance together unless ``CR`` is full and the
-ring does not take it in the cycle; then they all hold.
+ring does not take it in the cycle. Then they all hold. A selection made in
+cycle *n* is loaded into ``B1`` at edge *n* + 1 and reaches ``CR`` at edge
+*n* + 4 when nothing holds. ``B1`` fits in one cycle because every layer
+queue keeps registered window bits for its entries, refreshed on every
+write.
 
 ``B1``, in a cycle where the builder advances:
 
@@ -448,16 +491,18 @@ ring does not take it in the cycle; then they all hold.
 ``B2`` counts the hits and forms ``S0 = sum(m)``, ``S1 = sum(m*y)`` and
 ``S2 = sum(m*y*y)`` with ``y = layer - 3``, ``D = S0*S2 - S1*S1`` and the
 reciprocal ``R = floor(65536 / D + 1/2)`` from a table indexed by the
-mask.
+mask without its center bit, ``{m7..m4, m2..m0}``. Masks of fewer than
+three hits read 0 and never reach ``CR``.
 
-``B3`` forms the sixteen coefficients, each a signed 16-bit number in units
-of 2^-12:
+``B3`` forms the sixteen coefficients, each a signed number in units of
+2^-12. Their magnitude never exceeds 3,939, so they are carried in 13 bits.
 
 * ``ca[l] = m[l] * ((S2 - S1*y[l]) * R + 8) >>> 4``
 * ``cb[l] = m[l] * ((S0*y[l] - S1) * R + 8) >>> 4``
 
-A candidate with fewer hits than ``MIN_HITS`` leaves ``B3`` without
-entering ``CR`` and is counted (candidate drops). ``MIN_HITS`` is never
+A candidate with fewer hits than ``MIN_HITS``, as it stands in the cycle in
+which the candidate leaves ``B3``, does not enter ``CR`` and is counted
+(candidate drops). ``MIN_HITS`` is never
 below 3, so ``D`` is never 0.
 
 Fitter ring
@@ -478,10 +523,11 @@ returns to ``R1``, so one iteration is exactly six cycles.
      - ``p[l] = a + b*y[l]`` for the eight layers, shifts and adds, 20 bits
    * - 2
      - R2 to R3
-     - ``residual[l] = p[l] - w[l]``; ``hd = right - left``; ``side[l] =
-       m[l] & (2*residual[l] >= hd[l])``; ``x[l] = side ? position + right
-       : position - left``; ``changed`` is set when any side differs from
-       the old side
+     - ``residual[l] = p[l] - w[l]`` with ``w`` the hit's position, and
+       beside it ``xl = w - left``, ``xr = w + right`` and ``hd = right -
+       left``. Then ``side[l] = m[l] & (2*residual[l] >= hd[l])`` and
+       ``x[l] = side ? xr : xl``. ``changed`` is set when any side differs
+       from the old side.
    * - 3
      - R3 to R4
      - products ``ca[l]*x[l]`` and ``cb[l]*x[l]``
@@ -494,7 +540,12 @@ returns to ``R1``, so one iteration is exactly six cycles.
    * - 6
      - R6 to R1
      - ``a = (sum(ca*x) + 2048) >>> 12`` and ``b = (sum(cb*x) + 2048) >>>
-       12``, each wrapped to 20 bits; the iteration count rises by one
+       12``, each wrapped to 20 bits. The iteration count rises by one.
+
+A slot carries each hit's position and left and right distance, and stage 2
+forms ``xl``, ``xr`` and ``hd`` itself. ``residual``, ``xl`` and ``xr`` are
+exact, and the sums of stages 3 to 6 are exact up to the final shift and
+wrap. The angle bin is used only at entry.
 
 The named signal ``residual`` of stage 2 stays in the base netlist. Every
 register that stage 2 loads from the side decision (the sides, the selected
@@ -512,8 +563,8 @@ to the center hit's position, ``b`` equal to the angle bin's slope (-1536,
 0. The exit credit counter starts at eight, falls at entry and rises when a
 segment leaves the exit buffer. A credit spent at entry in cycle *n* comes
 back at the earliest in cycle *n + 20*, so six credits would allow only six
-segments in twenty cycles. Eight keep the ring at one segment every three
-cycles with two to spare.
+segments in twenty cycles. One segment every three cycles needs seven, and
+eight leave one to spare.
 
 Exit: a slot that ends its third iteration at the end of cycle *n* is
 written into the exit buffer there, with the line of that iteration, the
@@ -546,8 +597,11 @@ Output *o* serves superlayers ``2o`` and ``2o+1``. Its output register
 loads in a cycle where it is empty or its segment is transferred
 (``seg_ready[o]`` high). It takes the head of one of the two receive
 queues: the one not served last when both hold a segment, else the one
-that does. A taken entry sends a one-cycle ``seg_credit`` pulse back in
-the next cycle.
+that does. The even superlayer wins the first tie after reset, and the
+last-served superlayer is updated on every take. A taken entry sends a
+one-cycle ``seg_credit`` pulse back in the next cycle. The merger counts a
+segment as transferred only when the gated ``seg_valid`` and ``seg_ready``
+are both high.
 
 Register file and loader
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,10 +611,12 @@ time. Edges below are edges of ``axi_clk`` unless they are called ``clk``
 edges. All ready and valid outputs are registers.
 
 * ``awready`` is high while no write address is held and no transaction
-  is in progress; ``wready`` likewise for write data. ``arready`` is high
-  while no write address, write data or transaction is held. When a write
-  and a read arrive at the same idle edge, all three handshakes complete,
-  and the write is processed before the read.
+  is in progress, and ``wready`` likewise for write data. ``arready`` is
+  high while no write address, write data or transaction is held. All three
+  are low while the core is down. When a write and a read arrive at the
+  same idle edge, all three handshakes complete, and the write is processed
+  before the read. A read address that arrives with a write address but
+  before its write data is processed first.
 * A write is processed at edge *P*, the first edge after both its address
   and its data are held.
 * A write to an AXI-side register (``TABLE_ADDR``, ``TABLE_DATA_LO``), a
@@ -577,9 +633,9 @@ edges. All ready and valid outputs are registers.
 * The core is down while a one-flop sample of the core synchronizer output,
   taken at each edge, is low. A request still waiting at an edge where the
   core is down is dropped, and ``bvalid`` rises there with ``SLVERR``.
-* A read is processed at the first edge after its address is held, after
-  any write held with it has completed. ``rvalid`` rises there with the
-  data of that edge.
+* A read is processed at the first edge before which its address was held
+  and neither a request nor both halves of a write were held. ``rvalid``
+  rises there with the data of that edge.
 * A response stays until its handshake. The readies rise in the cycle
   after that handshake.
 
@@ -588,23 +644,26 @@ Further rules of the slave:
 * The core is judged down at an edge from the one-flop sample taken at the
   previous edge, so a core reset is seen three ``clk`` cycles after the
   core synchronizer clears. If done and core down meet at one edge, done
-  wins and the response is ``OKAY``, because the strobe was issued.
+  wins and the response is ``OKAY``, because the strobe was issued. A core
+  reset that falls in ``clk`` cycle *P* - 1 or later therefore gives
+  ``OKAY``, and one that falls in cycle *P* - 2 gives ``SLVERR`` at edge
+  *P* + 2 with no strobe.
 * While the core is down, ``TABLE_ADDR`` and ``TABLE_DATA_LO`` are still
-  written with ``OKAY``. Partition writes return ``SLVERR`` and change
-  nothing, except that ``TABLE_DATA_HI`` keeps its stored high half and its
-  ``TABLE_ADDR`` step.
+  written with ``OKAY``, and partition writes return ``SLVERR`` and change
+  nothing. A ``TABLE_DATA_HI`` write whose request is dropped keeps the
+  high half and the ``TABLE_ADDR`` step that it stored at edge *P*.
 * Decoding uses all twelve address bits, so an unaligned address returns
-  ``SLVERR``. Reads do not depend on the core state.
+  ``SLVERR``. A read answered with ``SLVERR`` returns data 0. Reads do not
+  depend on the core state. The response registers (``bresp``, ``rresp``
+  and ``rdata``) have no reset.
 * ``WINDOW`` and ``MIN_HITS`` read back from copies in the top that the
   loader updates with its strobe (``MIN_HITS`` reads the value after the
   clamp at 3). A counter read at edge *E* returns the partition's counter
   of ``clk`` cycle *E* - 2.
 * ``WRITE_COUNT`` counts strobes, a broadcast table write once, and wraps
-  at 16 bits. Register writes carry ``{32'b0, wdata}`` on ``cfg_data``.
-* The merger gives the even superlayer the first tie after reset, and its
-  last-served pointer moves on every take. It counts a segment as
-  transferred only when the gated ``seg_valid`` and ``seg_ready`` are both
-  high.
+  at 16 bits. Register writes carry ``{32'b0, wdata}`` on ``cfg_data``,
+  before any clamp, and table writes carry ``{TABLE_DATA_HI,
+  TABLE_DATA_LO}``.
 
 The configuration strobe is in the top's configuration output register in
 the ``clk`` cycle that starts at edge *P* + 1 and in the partition's input
@@ -641,12 +700,15 @@ the partition.
      - superlayer x-t table
      - 64-bit word
 
+A partition ignores every address that is not in this table.
+
 Partition ports
 ---------------
 
 Every partition port is registered on both sides, so no combinational path
 crosses a partition edge. ``rst_n`` of a partition is the top's registered
-copy of the core reset, and is synchronous.
+copy of the core reset, and is synchronous. The timing budgets of these
+ports are derived in *willet-xt constraints* (Partition budgets).
 
 ``willet_ingest``:
 
@@ -671,9 +733,9 @@ copy of the core reset, and is synchronous.
    * - ``hit_credit[7:0]``
      - in
      - one credit returned by the lane of port *p*
-   * - ``hit_frontier[7:0]``
+   * - ``hit_frontier[31:0]``
      - out
-     - ``W(n - 2)``
+     - ``W_s(n - 2)`` of superlayer *s* in bits ``8s+7:8s``
    * - ``cfg_valid``, ``cfg_addr[10:0]``, ``cfg_data[63:0]``
      - in
      - configuration writes
@@ -703,7 +765,8 @@ copy of the core reset, and is synchronous.
      - one pulse for each receive queue pop
    * - ``hit_frontier[7:0]``
      - in
-     - the ingest frontier
+     - the ingest frontier of this superlayer, bits ``8s+7:8s`` of the
+       ingest output
    * - ``seg_valid``, ``seg_data[77:0]``
      - out
      - segment word without the superlayer field
@@ -757,7 +820,8 @@ track's eight hits arrive at their superlayer over four cycles.
    * - total
      - 46 of 48
 
-The reference model gives the exact figure, and the bench measures it.
+The reference model gives the exact figure, and the testbench measures the
+same 46 cycles at the ports.
 
 Clocks, resets and modes
 ------------------------
@@ -792,7 +856,12 @@ enters a synchronizer in the top that asserts asynchronously and releases
 on the second edge of its own clock. The synchronizer output forces the
 ready and valid outputs of its domain's ports low at once. The core
 reset also holds ``awready``, ``wready`` and ``arready`` low, because the
-loader and the counters behind the AXI4-Lite port are on ``clk``. Two more
+loader and the counters behind the AXI4-Lite port are on ``clk``. It does
+so through a second synchronizer of ``rst_n``, on ``axi_clk``, which clears
+at the same moment and releases before the ready registers can rise, so the
+ports see the same waveform as with the core synchronizer. While the core
+ports are closed the top also hides ``link_valid`` from the ingest
+partition, which therefore never takes a hit that a port refused. Two more
 flops on the same clock give a copy whose assertion is synchronous as well,
 and only that copy resets logic. The core copy is registered once in the
 top and once in each partition. The ports open in the cycle after the
@@ -826,27 +895,36 @@ in cycle *r*:
    * - *r* + 7
      - the ports of the core domain open; ``link_ready`` can be high
 
-The AXI reset follows the same steps on edges of ``axi_clk``: with
+The AXI reset follows the same steps on edges of ``axi_clk``. With
 ``axi_rst_n`` high from the ``axi_clk`` cycle *a*, the slave runs from
 cycle *a* + 4 of ``axi_clk`` and its ports open in cycle *a* + 5 of
-``axi_clk``, if the core domain is open.
+``axi_clk``, if the core domain is open. At assertion the slave's logic
+keeps running for two more ``axi_clk`` edges behind the closed ports, so a
+write whose address and data it already holds is still carried out, without
+a response. After a core reset the AXI4-Lite readies rise at the first
+``axi_clk`` edge at or after ``clk`` cycle *r* + 5, because the slave judges
+the core from its one-flop sample.
 
 * The core synchronizer output forces ``link_ready`` and ``seg_valid`` low.
   ``awready``, ``wready`` and ``arready`` are forced low by either
   synchronizer, ``bvalid`` and ``rvalid`` by the AXI synchronizer only.
 * ``link_ready``, the held-hit flags, ``evt_current`` and the frontier
-  registers reset to 0, so a hit offered through a reset takes the event
-  time of cycle *r* + 6.
+  registers reset to 0, so a hit offered through a reset counts as first
+  offered in cycle *r* + 6, and an event time given before that cycle is
+  lost.
 * Minimum length: ``rst_n`` low for 8 cycles of ``clk``, ``axi_rst_n`` low
-  for 4 cycles of ``axi_clk``. Both cover the four-stage synchronizer and
-  the two reset registers on the way into the partitions.
+  for 4 cycles of ``axi_clk``. Each is at least as long as the reset
+  pipeline of its domain, which is six ``clk`` stages from ``rst_n`` to the
+  partitions' reset registers and four ``axi_clk`` stages to the slave.
 * The tables in the SRAMs survive both resets.
 * A core reset alone clears the partitions, the merger, the loader's last
   stage and the counters, and returns ``WINDOW``, ``MIN_HITS`` and the mask
-  to their reset values. A partition write that it interrupts completes
-  with ``SLVERR``.
+  to their reset values. A partition write whose request meets the core
+  down before its strobe is issued completes with ``SLVERR``.
 * An AXI reset alone clears the AXI4-Lite slave and the AXI-side registers
-  (``TABLE_ADDR``, ``TABLE_DATA_LO``) and leaves the core running.
+  (``TABLE_ADDR``, ``TABLE_DATA_LO``, ``TABLE_DATA_HI``) and leaves the
+  core running.
+* The two resets are independent, and their order is free.
 
 In the ``shift`` mode ``scan_en`` is high. Every functional flop is a scan
 flop, and clock gates take ``scan_en`` as their test enable. The
@@ -861,4 +939,6 @@ When a layer's residual lies within 16 units (1/64 of the half-width) of
 the wire, the fitter keeps that hit's previous side instead of choosing
 again: ``side[l] = (|residual[l]| < 16) ? old_side[l] : m[l] & (2 *
 residual[l] >= hd[l])``. The base revision ships without this rule. The
-second stepping is a patch to the superlayer partition alone.
+second stepping is a patch to the superlayer partition alone. Its
+multiplexer uses the stage 2 reserve, so its constraints time those
+endpoints at the full period instead of 758.9 ps.

@@ -106,12 +106,14 @@ period after edge *n*. Outputs are sampled at the falling edge of ``clk`` in
 the middle of the cycle, after every input and every reset of the cycle has
 been applied. AXI4-Lite handshakes are sampled in the second ``clk`` cycle of
 each ``axi_clk`` cycle, because a core reset can pull the readies low in the
-middle of an ``axi_clk`` cycle.
+middle of an ``axi_clk`` cycle. ``s_axi_wstrb`` is held at ``0xF``, and
+``s_axi_awprot``, ``s_axi_arprot``, ``scan_en`` and ``scan_in`` at 0.
 
 A few choices are the bench's own and match the reference model:
 
 * ``seg_ready`` is low until the first record that sets it.
-* The run covers cycles 0 up to the cycle before the end record.
+* The run covers cycles 0 up to the cycle before the end record, and an
+  expected record that falls later counts as a mismatch.
 * While ``axi_rst_n`` is low, the bench issues no AXI4-Lite request. A request
   in flight when the AXI reset is asserted is dropped, because the slave
   forgets it, and the next request in the file follows after the reset.
@@ -148,7 +150,7 @@ and *a* the cycle in which ``axi_rst_n`` rises.
    * - every link that offers a hit transfers it
      - *r* + 7, the first cycle with open ports
    * - ``awready``, ``wready`` and ``arready`` are high
-     - *a* + 10, when the core reset is not asserted
+     - *a* + 10, unless ``rst_n`` is low or rose after cycle *a* + 8
    * - a segment output, B or R response that is not taken stays valid with the
        same data
      - every cycle without a reset of its domain
@@ -187,8 +189,8 @@ from MARK 1 up to the cycle before MARK 2. Each figure is printed once, as
    * - ``sl_cycles_per_segment``
      - ``overload``
      - highest, over the superlayers, of the mean spacing of that
-       superlayer's segment transfers (bits 79:78) in the window, from the
-       first to the last
+       superlayer's segment transfers (bits 79:78) in the window, (last
+       cycle - first cycle) / (transfers - 1)
    * - ``max_latency_cycles``
      - ``latency``
      - longest span from the earliest link transfer of a superlayer in the
@@ -200,10 +202,12 @@ from MARK 1 up to the cycle before MARK 2. Each figure is printed once, as
      - every run
      - mismatches counted above
 
-In ``workload`` the run also fails unless ``SL_DROPS0`` to ``SL_DROPS3`` and
-``INGEST_DROPS`` are read with ``OKAY`` before MARK 1 and again after MARK 2,
-and the two readings are equal. In ``latency`` a segment with no link
-transfer of its superlayer in the 60 cycles before it fails the run.
+In ``workload`` the run also fails unless each of ``SL_DROPS0`` to
+``SL_DROPS3`` and ``INGEST_DROPS`` reads the same in its last read at or
+before MARK 1 and its first read at or after MARK 2. A read of these
+addresses that does not return ``OKAY`` is an error. In ``latency`` a
+segment with no link transfer of its superlayer in the 60 cycles before it
+fails the run.
 
 Verdict
 -------

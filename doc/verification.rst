@@ -49,7 +49,7 @@ Stimulus kinds:
    * - ``0x05``
      - AXI4-Lite read, address ``data[43:32]``
    * - ``0x06``
-     - end of the run in this cycle
+     - end of the run
    * - ``0x07``
      - the bench prints the line ``MARK data[31:0]`` in this cycle, to
        open or close a measurement window
@@ -61,7 +61,7 @@ Stimulus kinds:
      - ``rst_n`` low from this cycle for ``data[15:0]`` cycles
    * - ``0x0A``
      - ``axi_rst_n`` low from this cycle for ``data[15:0]`` cycles of
-       ``clk`` (the bench moves both edges to edges of ``axi_clk``)
+       ``clk``
 
 AXI4-Lite requests are issued one at a time, in file order. A request
 starts at the first ``axi_clk`` edge at or after its cycle, once the
@@ -92,5 +92,6 @@ Cycles
 Cycle 0 starts at the first rising edge of ``clk``, which is also an edge
 of ``axi_clk``. The bench holds ``rst_n`` and ``axi_rst_n`` low from time
 0 and drives them high in cycle 16. Every port is open by cycle 40, and no
-case offers traffic before cycle 40. Inputs for cycle *n* change shortly
-after edge *n*.
+case offers traffic before cycle 40. How the bench times its inputs and
+samples the outputs is given in *willet-xt testbench* (How the ports are
+driven).

@@ -1,0 +1,154 @@
+willet-xt integration notes
+===========================
+
+willet-xt is one hard block of the trigger processor chip, placed twice,
+once per azimuthal sector. It is built in ASAP7 for 1.125 GHz at SS,
+0.63 V, 100 C, on a die 364.176 um square, as one top level with one
+ingest partition and four copies of one superlayer partition. This note
+gives what you need to place the block on the chip and to connect it. The
+behaviour at its ports is in *willet-xt interface*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - core
+     - ``clk``
+     - 888.9 ps
+     - functional
+   * - AXI4-Lite
+     - ``axi_clk``
+     - 1777.8 ps
+     - functional
+   * - shift
+     - ``clk`` and ``axi_clk``
+     - 5 ns
+     - scan shift
+
+``axi_clk`` is ``clk`` divided by two, and the chip drives both. Their
+rising edges must be aligned at the pins, because the block times every
+path between the two domains as synchronous, with one core period, and has
+no synchronizer between them except for the resets. The constraints carry
+27 ps of setup and 8 ps of hold uncertainty on both clocks, so any skew
+that the chip adds between the two pins must fit inside that. In the shift
+mode the tester drives the same shift clock into both pins.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave. Both are
+asynchronous and active low, and the block synchronizes their release on
+its own clocks, so the chip can assert and release them at any time. The
+only timing on them is a bound of one core period from the pin to the
+synchronizers. ``rst_n`` must stay low for at least 8 cycles of ``clk``
+and ``axi_rst_n`` for at least 4 cycles of ``axi_clk``. The order is free,
+and either reset may come first, alone or overlapping the other. The tables
+in the SRAMs survive both resets, so they must be loaded after power-up.
+
+Pins
+----
+
+The pins on the west and east edges are on M4 and those on the north edge
+on M5, within the stretches that *willet-xt floorplan and power grid* (Top
+level pins) gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``link_*``, ``evt_*``
+   * - east
+     - ``seg_*``, beside the channel between the superlayer rows
+   * - north
+     - ``s_axi_*``, then ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n`` and
+       ``scan_*``
+   * - south
+     - none
+
+The external delays that the block assumes at these pins, and the drivers
+and loads it is timed with, are in *willet-xt constraints* (Ports and
+drive, Top budgets).
+
+Keep-out for the monitor
+------------------------
+
+The block leaves a 30 x 30 um area free for the chip's process and
+temperature monitor. Its lower-left corner is at 40% of the die width and
+35% of its height, (145.670, 127.462) um from the block's origin. The area
+holds no cells of the block and no M1 to M4 wiring, rails included. The
+block may use M5 and the layers above over it. The block reserves no
+routing channel for the monitor's own signals.
+
+Power
+-----
+
+The block is fed from bumps on a 50 um pitch through its M8 and M9 mesh.
+The M9 straps of VDD and VSS lie 25 um apart, so each rail has a strap
+under every bump column, and each rail's bumps sit every 50 um along its
+straps, with VSS offset 25 um from VDD. The flow writes the bump sites it
+assumed, which the chip's bump map must match. Inside the block the mesh
+reaches the partitions through M6 and M7 straps, and the partitions use
+M1 to M5. The static IR-drop limit of 3% per rail is divided as 2% for the
+top level and 1% for each partition. The drop has not been analysed yet.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
+enabled by ``scan_en`` and shifted at 200 MHz. Every functional flop is a
+scan flop with only a ``QN`` output, so the chains invert. Every clock gate
+takes ``scan_en`` as its test enable, and the SRAMs stay idle while
+``scan_en`` is high, so shifting leaves the tables intact. The reset
+synchronizers are not scan flops and are not on the chains. ``scan_en``
+must be low in functional operation. The chains are stitched in the layout,
+so the RTL drives ``scan_out`` with 0.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Today
+   * - netlist
+     - ``make synth``, ``make place-LEVEL``
+     - synthesized and placed netlists of every level
+   * - SDC
+     - ``constraints/``, one file per mode and level
+     - functional and shift files of every level
+   * - LEF
+     - ``make views-LEVEL``
+     - partition abstracts from the placed layout
+   * - Liberty
+     - ``make views-LEVEL``
+     - partition timing models at the slow, typical and fast corners,
+       from the placed layout before the clock tree
+   * - SPEF
+     - the routing stages
+     - none
+   * - GDS
+     - the final stage and the GDS merge
+     - none
+
+The views that exist are good for floorplanning the chip and for early
+timing. The routed netlist, SPEF, routed LEF and Liberty, and GDS follow
+once the block has a clock tree and is routed. The same targets, run at the
+top level, write the block's own abstract and timing models for the chip.
+
+Open items
+----------
+
+The block is not signed off. Every check that is still missing stands in
+``signoff/pending`` with its best figure, and ``runs/`` records each run of
+the flow with its results. The largest gaps today are the clock tree,
+routing, the IR-drop analysis and the physical checks that follow them.
