@@ -24,11 +24,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Links and event time
-# These ports pass straight through the top, so they take the top's budget and 50 ps of top wiring.
+# These ports pass straight through the top, so they take the top's budget plus the top's own
+# share: 50 ps of wiring for the event time, and 150 ps for link_valid and 200 ps for
+# link_ready, which also pass the top's reset gate and its port buffer.
 set link_inputs [get_ports {link_valid* link_data*}]
-set_input_delay {*}$core -max 410 $link_inputs
+set_input_delay {*}$core -max 510 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
-set_output_delay {*}$core -max 410 [get_ports link_ready*]
+set_output_delay {*}$core -max 560 [get_ports link_ready*]
 set_output_delay {*}$core -min 0 [get_ports link_ready*]
 set_input_delay {*}$core -max 450 [get_ports {evt_valid evt_time*}]
 set_input_delay {*}$core -min 0 [get_ports {evt_valid evt_time*}]

@@ -52,11 +52,12 @@ set_output_delay {*}$axi -max 710 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan ports
-# The chains do not move in this mode, but their ports keep a fifth of the period so that no
-# endpoint is left unconstrained.
-set_input_delay {*}$core -max 177.8 [get_ports scan_in*]
+# The chains do not move in this mode, but their ports keep 100 ps so that no endpoint is
+# left unconstrained. A chain can end in a superlayer copy 430 um from the scan pins, and
+# that wire is all a larger share would measure.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 177.8 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Asynchronous resets

@@ -108,15 +108,17 @@ The top's budgets are the specification's targets.
      - 710
    * - ``scan_in``, ``scan_out`` (func)
      - ``clk``
-     - 177.8
-     - 177.8
+     - 100
+     - 100
    * - every data port (shift)
      - ``scan_clk``
      - 1000
      - 1000
 
-The scan chains do not move in the functional mode, but their ports keep a
-fifth of the core period there, so that no endpoint is left unconstrained.
+The scan chains do not move in the functional mode, but their ports keep
+100 ps there, so that no endpoint is left unconstrained. A chain can end in
+a superlayer copy 430 um from the scan pins, and that wire is all a larger
+share would measure (run ``place-3``).
 In the shift mode every data port gets a fifth of the shift period. The
 functional ports only hold their levels during shift.
 
@@ -157,14 +159,19 @@ hit pins near (54, 105) to the hit pins of ``u_sl3`` near (267, 183). On M5
 is 5.6 kohm and 50 fF. With two repeaters, each third of about 97 um carries
 17 fF. An LVT ``BUFx4`` at SS drives 18 fF in about 52 ps, and the wire adds
 0.38 RC, about 12 ps, so the whole wire takes about 190 ps, or 200 ps with
-the 5% derate. ``hit_frontier`` and ``cfg_*`` fan out to all copies, which
-costs one more buffer level, about 60 ps. The estimate of about 260 ps
-leaves some 80 ps of the top's 338.1 ps for detours and slow edges.
+the 5% derate. Each copy gets its own byte of ``hit_frontier`` from the
+ingest, and only ``cfg_*`` fans out to all copies, which costs one more
+buffer level, about 60 ps. The estimate of about 260 ps leaves some 80 ps
+of the top's 338.1 ps for detours and slow edges.
 
 The link and event-time ports of ``willet_ingest`` are the top's own ports,
-passed straight through. They take the top's budget and 50 ps for the top's
-port buffer, its wire to the ingest's west edge and, on ``link_ready``, the
-gate that closes the port in reset.
+passed straight through. The event time takes the top's budget and 50 ps
+for the top's port buffer and its wire to the ingest's west edge. The links
+also pass the top's reset gate, which hides offers while the ports are
+closed and closes ``link_ready`` at once in reset. Run ``place-3`` measured
+about 310 ps from the ingest's ``link_ready`` pin to the port through that
+gate and two buffers, so ``link_ready`` takes 200 ps of the top's share
+(560 ps) and the link inputs 150 ps (510 ps).
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +183,8 @@ gate that closes the port in reset.
      - Shift
    * - ``willet_ingest``
      - ``link_valid``, ``link_data``, ``link_ready``
-     - 410
-     - 410
+     - 510
+     - 560
      - 2000
    * - ``willet_ingest``
      - ``evt_valid``, ``evt_time``

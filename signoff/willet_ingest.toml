@@ -38,8 +38,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["link_*"]
 modes = ["func"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.410]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["evt_*"]

@@ -47,8 +47,8 @@ lib = { slow = "build/willet_ingest/pnr/willet_ingest_slow.lib", typical = "buil
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.1778]
-output_ns = [0.0, 0.1778]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["*"]
