@@ -219,8 +219,9 @@ specification alone.
      - serious
      - One frontier per superlayer, formed from the hits of that
        superlayer alone.
-     - a flood of one superlayer's port beside complete tracks in
-       another, with zero drops in the other
+     - ``test=contention``, whose last phase floods one superlayer's
+       port beside complete tracks in another; the design before the fix
+       fails it with 190 mismatches
    * - F3
      - The core reset forces the AXI4-Lite readies low asynchronously
        while the AXI4-Lite slave keeps running, so a core reset that

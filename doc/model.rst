@@ -156,8 +156,8 @@ and compare the files unit by unit.
        ``hit_valid[p]`` is high at the ingest output
    * - ``ingest.txt``
      - ``hit_frontier``
-     - the 8-bit frontier output, in every cycle in which the partitions are
-       out of reset
+     - the 32-bit frontier output, one byte per superlayer, in every cycle
+       in which the partitions are out of reset
    * - ``cfg.txt``
      - ``cfg``
      - ``{cfg_valid[4:0], cfg_addr[10:0], cfg_data[63:0]}`` in the cycle of
@@ -222,8 +222,11 @@ Cases
        link in turn
    * - ``contention``
      - three to eight links offering hits for one port in the same cycles,
-       held hits while a new event time arrives, and a run of table writes
-       that holds one lane several cycles behind the other
+       held hits while a new event time arrives, a run of table writes
+       that holds one lane several cycles behind the other, and links
+       0 to 5 flooding port 0 for some 600 cycles while links 6 and 7
+       carry complete tracks of superlayer 1, whose drop counters are read
+       before and after the flood
    * - ``reset_core``
      - ``rst_n`` low for 8 cycles mid-traffic, with ``rst_n`` falling at
        each cycle from *P* - 3 to *P* + 2 of a partition write processed

@@ -85,7 +85,9 @@ about five seconds on the RTL.
      - every register, writes and reads of one address together, errors
      -
    * - ``contention``
-     - three to eight links on one port, held hits and event times
+     - three to eight links on one port, held hits and event times, a lane
+       backlog from table writes, one superlayer's port flooded beside
+       complete tracks in another
      -
    * - ``reset_core``
      - core resets in mid-traffic

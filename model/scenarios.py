@@ -680,7 +680,26 @@ def contention():
     for address in range(first, first + 6):
         case.write(cycle + 100, ADDRESS_HIGH, contents.wire(1, 0, address) >> 32)
     case.read_drops(stop + 60)
-    case.length = stop + 200
+
+    # Links 0 to 5 flood port 0 while links 6 and 7 send superlayer 1 a
+    # complete track every four cycles. The port takes one hit a cycle, so
+    # the six links stay held for some 600 cycles. The hits waiting in their
+    # link buffers must not delay superlayer 1.
+    cycle = stop + 200
+    case.event(cycle, 500)
+    case.read(cycle, ADDRESS_SL_DROPS + 4)
+    cycle += 20
+    for burst in range(100):
+        for link in range(6):
+            case.hit(cycle + burst, link, noise_word(0, rnd.randrange(4)))
+    for number in range(125):
+        track = random_track(case, 1, CENTER_CELLS[number % 3])
+        for step in range(4):
+            for link, layer in ((6, step), (7, 4 + step)):
+                case.hit(cycle + 40 + 4 * number + step, link,
+                         track.word(layer, 500, t0))
+    case.read_drops(cycle + 700)
+    case.length = cycle + 800
     return case
 
 
