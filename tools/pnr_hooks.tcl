@@ -13,3 +13,18 @@ proc pnr_hook_report {stage dir} {
     report_failing_paths -format tsv -slack_max 0 -file $dir/$stage.failing.tsv
     puts "pnr_hooks: failing paths by register in $dir/$stage.failing.tsv"
 }
+
+# Build the clock tree within the flow's slew and skew aims, from buffers alone
+proc pnr_hook_clock_tree {buffers max_skew max_slew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers 0] \
+        -max_skew $max_skew -max_slew $max_slew -no_inverters -apply_ndr none
+}
+
+# Repair timing and limits on extracted wires, then even out the routed clock tree
+# Each round routes and extracts again, and a round that ends worse is taken back.
+proc pnr_hook_routed_repair {hold_margin max_slew max_skew rules drc_report} {
+    repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+    repair_clock_tree -max_slew $max_slew -max_skew $max_skew \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+}
