@@ -1,4 +1,4 @@
-# Physical design through placement
+# Physical design from the netlist to GDS
 #
 # The top Makefile includes tools/tools.mk, which sets PNR, before this file.
 
@@ -55,6 +55,62 @@ check-gpl-$(1): build/$(1)/pnr/2_1_gpl.odb
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
+
+# Clock tree, routing and the final layout of each level
+KLAYOUT ?= klayout
+flow_gds_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/pnr FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
+
+define flow_route_rules
+build/$(1)/pnr/3_cts.odb: build/$(1)/pnr/2_place.odb flow/lib/stage_cts.tcl flow/lib/clock_tree.tcl flow/$(1)/clock.tcl
+	$(call flow_run,$(1),3_cts,cts)
+
+build/$(1)/pnr/4_grt.odb: build/$(1)/pnr/3_cts.odb flow/lib/stage_grt.tcl
+	$(call flow_run,$(1),4_grt,grt)
+
+build/$(1)/pnr/5_route.odb: build/$(1)/pnr/4_grt.odb flow/lib/stage_route.tcl
+	$(call flow_run,$(1),5_route,route)
+
+build/$(1)/pnr/6_final.odb: build/$(1)/pnr/5_route.odb flow/lib/stage_finish.tcl
+	$(call flow_run,$(1),6_final,finish)
+
+build/$(1)/pnr/6_final.gds: build/$(1)/pnr/6_final.odb flow/lib/merge_gds.py
+	$(call flow_gds_env,$(1)) $(KLAYOUT) -zz -r flow/lib/merge_gds.py > build/$(1)/pnr/6_final_gds.log 2>&1 \
+		|| (tail -20 build/$(1)/pnr/6_final_gds.log; false)
+	grep '^gds:' build/$(1)/pnr/6_final_gds.log
+
+# Clock slew at each corner, in a session of its own
+build/$(1)/pnr/reports/%.clock_slew.rpt: build/$(1)/pnr/%.odb flow/lib/stage_clock_slew.tcl
+	FLOW_STAGE=$$* FLOW_CORNER=slow $(call flow_run,$(1),$$*_clock_slow,clock_slew)
+	FLOW_STAGE=$$* FLOW_CORNER=typical $(call flow_run,$(1),$$*_clock_typical,clock_slew)
+	FLOW_STAGE=$$* FLOW_CORNER=fast $(call flow_run,$(1),$$*_clock_fast,clock_slew)
+	cat build/$(1)/pnr/reports/$$*_clock_*.summary > $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) clock-slew-$(1)
+cts-$(1): build/$(1)/pnr/3_cts.odb
+grt-$(1): build/$(1)/pnr/4_grt.odb
+route-$(1): build/$(1)/pnr/5_route.odb
+final-$(1): build/$(1)/pnr/6_final.odb build/$(1)/pnr/6_final.gds
+gds-$(1): build/$(1)/pnr/6_final.gds
+clock-slew-$(1): build/$(1)/pnr/reports/6_final.clock_slew.rpt
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route_rules,$(level))))
+
+# Partition views from the routed layout
+# They replace the placed views under the same names, which the top and its sign-off read.
+define flow_final_view_rules
+build/$(1)/pnr/views_final.stamp: build/$(1)/pnr/6_final.odb flow/lib/stage_final_views.tcl
+	$(call flow_run,$(1),views_final_lef,final_views)
+	FLOW_CORNER=slow $(call flow_run,$(1),views_final_slow,final_views)
+	FLOW_CORNER=typical $(call flow_run,$(1),views_final_typical,final_views)
+	FLOW_CORNER=fast $(call flow_run,$(1),views_final_fast,final_views)
+	touch $$@
+
+.PHONY: final-views-$(1)
+final-views-$(1): build/$(1)/pnr/views_final.stamp
+endef
+
+$(foreach level,willet_sl willet_ingest,$(eval $(call flow_final_view_rules,$(level))))
 
 # Outline that a partition's netlist needs at its target utilization
 define flow_size_rules

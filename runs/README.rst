@@ -91,6 +91,61 @@ are estimates. A run that decided something has a record beside this file.
      - not routed
      - not routed
      - 132,624 die
+   * - ``place-3``
+     - ``willet_sl``
+     - detailed placement
+     - 8.4
+     - 0
+     - -11.2
+     - not routed
+     - not routed
+     - 21,590 core, 48.8% used
+   * - ``place-3``
+     - ``willet_ingest``
+     - detailed placement
+     - 29.2
+     - 0
+     - -10.2
+     - not routed
+     - not routed
+     - 10,087 core, 52.7% used
+   * - ``place-3``
+     - ``willet_xt``
+     - detailed placement
+     - 24.7
+     - 0
+     - -9.4
+     - not routed
+     - not routed
+     - 132,624 die
+   * - ``route-1``
+     - ``willet_sl``
+     - GDS
+     - -6.0
+     - -39.9
+     - 9.5
+     - 0
+     - 2 (between the stacked SRAMs)
+     - 21,590 core, 50.8% used
+   * - ``route-1``
+     - ``willet_ingest``
+     - GDS
+     - 16.4
+     - 0
+     - 11.5
+     - 0
+     - 0
+     - 10,087 core, 52.4% used
+   * - ``route-1``
+     - ``willet_xt``
+     - GDS
+     - 3.8
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 132,624 die
 
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
-its ``place-1`` figures stand.
+its ``place-1`` figures stand. The ``route-1`` figures are on extracted
+wires, and the top's rest on the partitions' timing views.

@@ -8,5 +8,15 @@ set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set cts_wire_layer M5
 set cts_max_skew 30.0
 
+# Clock pin slew
+# Sign-off holds clock pins to 60 ps at the typical corner. The tree aims at 45 ps at the
+# slow corner, where edges are slowest, which leaves room under the limit at typical.
+set cts_max_slew 45.0
+set clock_slew_limit 60.0
+
 # Hold margin
 set hold_margin 10.0
+
+# Setup margin after the tree
+# Routing costs a few ps on the longest wires, which this keeps in hand.
+set setup_margin 5.0

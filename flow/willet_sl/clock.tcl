@@ -5,9 +5,17 @@ set clock_layers M4-M5
 
 # Tree cells and wire
 # The tree is estimated on M5, which has 19 ohm/um against the platform's 51 for clock wire.
-set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Its buffers are LVT: every port path loses the 5% derate on the whole insertion delay at
+# both ends, and the RVT tree's 450 ps cost the input ports 46 ps of setup.
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_wire_layer M5
 set cts_max_skew 30.0
+
+# Clock pin slew
+# Sign-off holds clock pins to 60 ps at the typical corner. The tree aims at 45 ps at the
+# slow corner, where edges are slowest, which leaves room under the limit at typical.
+set cts_max_slew 45.0
+set clock_slew_limit 60.0
 
 # SRAM clock pins
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks them well
@@ -18,3 +26,7 @@ set cts_sram_masters {fakeram7_128x64 fakeram_256x64}
 # Hold margin
 # Every SRAM input needs 50 ps of hold at each corner, which the channel's free sites carry.
 set hold_margin 10.0
+
+# Setup margin after the tree
+# Routing costs a few ps on the longest wires, which this keeps in hand.
+set setup_margin 5.0

@@ -4,15 +4,27 @@
 set clock_layers M4-M7
 
 # Tree cells and wire
-set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# LVT buffers as in the superlayer partition, whose ports lose the derate on the whole
+# insertion delay.
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_wire_layer M7
 set cts_max_skew 30.0
 
 # Partition clock pins
-# The partitions' views carry their own tree latency, so the top's tree balances its
-# registers against the mean latency of the placed views, and a view from the routed
-# partition replaces that of the placed one before the top is signed off.
+# The partitions' timing views carry their own tree as clock tree paths, which the tree
+# builder takes as the insertion delay behind each partition clock pin. The top is built
+# on the views written from the routed partitions, so that it balances its registers
+# against the latency that sign-off will see.
 set cts_block_masters {willet_sl willet_ingest}
+
+# Clock pin slew
+# Sign-off holds clock pins to 60 ps at the typical corner. The tree aims at 45 ps at the
+# slow corner, where edges are slowest.
+set cts_max_slew 45.0
+set clock_slew_limit 60.0
 
 # Hold margin
 set hold_margin 10.0
+
+# Setup margin after the tree
+set setup_margin 5.0

@@ -1,0 +1,350 @@
+# Clock tree procedures
+
+# Take the clock pins of the given macros off their nets, and return {iterm net} pairs
+proc detach_clock_pins {masters} {
+    set held {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            $iterm disconnect
+            lappend held [list $iterm $net]
+        }
+    }
+    flow_step "clock: [llength $held] macro clock pins held off the tree"
+    return $held
+}
+
+proc is_tree_cell {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]}
+}
+
+# Nets below a root net, through buffers and inverters only, that reach register clock pins
+proc register_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [$iterm isClocked]} {
+                incr sinks
+            }
+        }
+        if {$sinks > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return {}
+}
+
+# Drive a macro clock pin from a buffer beside the nearest register leaf
+# The buffer hangs on the same parent net as that leaf, so the macro is clocked with the
+# flops beside it, and its 25 fF clock pin loads no register leaf.
+proc attach_to_leaf {iterm root master} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    # Judge the way to the pin by the other macros, since the pin lies inside its own
+    set own [[$iterm getInst] getBBox]
+    set boxes {}
+    foreach box [macro_boxes] {
+        if {$box ne [list [$own xMin] [$own yMin] [$own xMax] [$own yMax]]} {
+            lappend boxes $box
+        }
+    }
+    set best ""
+    set best_distance 0
+    foreach net [register_leaves $root] {
+        set center [net_driver_center $net]
+        if {$center eq ""} {
+            continue
+        }
+        lassign $center net_x net_y
+        if {[blocked_by_macro $net_x $net_y $x $y $boxes]} {
+            continue
+        }
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no register leaf below [$root getName] for [[$iterm getInst] getName]"
+    }
+    foreach candidate [$best getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set leaf [$candidate getInst]
+        }
+    }
+    set parent [[$leaf findITerm A] getNet]
+
+    # Place the buffer at the macro pin; detailed placement moves it to a free site
+    set name "clock_[string map {. _ / _} [[$iterm getInst] getName]]"
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    flow_step [format "clock: %s on %s, beside %s under %s" \
+        [[$iterm getInst] getName] $name [$leaf getName] [$parent getName]]
+}
+
+# Every pin of the clock network: tree cells, gates and sinks
+proc clock_network_pins {port} {
+    set pins {}
+    set pending [list [[[block] findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[is_tree_cell $inst] || [string match ICG* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Ports that the clocks come in on
+proc clock_ports {} {
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend ports [get_full_name $source]
+        }
+    }
+    lsort -unique $ports
+}
+
+# Worst slew over the clock networks, with its pin
+proc clock_slew_worst {ports} {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    set names {}
+    foreach port $ports {
+        lappend names {*}[clock_network_pins $port]
+    }
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew eq "INF"} {
+            continue
+        }
+        incr count
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    list $worst $worst_pin $count
+}
+
+# Insertion delay, skew and slew of the tree
+proc report_tree {stage} {
+    global flow_out
+    set dir $flow_out/reports
+    file mkdir $dir
+    report_cts -out_file $dir/$stage.cts.rpt
+    report_clock_skew > $dir/$stage.skew.rpt
+    report_clock_latency > $dir/$stage.latency.rpt
+    lassign [clock_slew_worst [clock_ports]] slew pin count
+    set summary [open $dir/$stage.summary w]
+    puts $summary [format "clock_pin_slew_worst_ps %.1f" $slew]
+    puts $summary "clock_pin_slew_worst_pin $pin"
+    puts $summary "clock_network_pins $count"
+    close $summary
+    flow_step [format "clock: worst slew %.1f ps at %s over %d pins" $slew $pin $count]
+}
+
+# Read the constraints again behind the built tree
+# The port budgets take the register nearest the mean clock arrival as their reference, so
+# this is called once the stage's wires are estimated or extracted; a register chosen on
+# bare wires need not stay near the mean once they are in. The design is timed once
+# before, so that the fast libraries' own warnings on their XOR cells come out there and
+# are not taken for faults of the constraints.
+proc read_behind_tree {} {
+    set_propagated_clock [all_clocks]
+    sta::worst_slack -max
+    set ::clock_tree_built 1
+    read_checked_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Macro outlines, as {x1 y1 x2 y2} in database units
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc segment_hits {x1 y1 x2 y2 boxes} {
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$y1 == $y2} {
+            if {$y1 > $by1 && $y1 < $by2 && max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2} {
+                return 1
+            }
+        } elseif {$x1 > $bx1 && $x1 < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# True when both L-shaped ways between two points run through a macro
+proc blocked_by_macro {x1 y1 x2 y2 boxes} {
+    set first [expr {[segment_hits $x1 $y1 $x2 $y1 $boxes] || [segment_hits $x2 $y1 $x2 $y2 $boxes]}]
+    set second [expr {[segment_hits $x1 $y1 $x1 $y2 $boxes] || [segment_hits $x1 $y2 $x2 $y2 $boxes]}]
+    expr {$first && $second}
+}
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+# Move clock sinks that a macro separates from their driver to a leaf on their own side
+# The tree builder groups sinks by distance, so a leaf east of an SRAM column can feed
+# gates in the channel behind it, and that net is then routed round the whole column.
+proc rehang_blocked_sinks {port} {
+    set boxes [macro_boxes]
+    set leaves {}
+    set pending [list [[[block] findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[is_tree_cell [$iterm getInst]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                incr sinks
+            }
+        }
+        if {$driver ne "" && $sinks > 0} {
+            lappend leaves [list $net {*}[pin_point $driver]]
+        }
+    }
+
+    set moved 0
+    foreach leaf $leaves {
+        lassign $leaf net net_x net_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [is_tree_cell [$iterm getInst]]} {
+                continue
+            }
+            lassign [pin_point $iterm] x y
+            if {![blocked_by_macro $net_x $net_y $x $y $boxes]} {
+                continue
+            }
+            set best ""
+            set best_distance 0
+            foreach other $leaves {
+                lassign $other other_net other_x other_y
+                if {$other_net eq $net || [blocked_by_macro $other_x $other_y $x $y $boxes]} {
+                    continue
+                }
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                flow_step "clock: no clear leaf for [[$iterm getInst] getName]"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            flow_step [format "clock: %s moved from %s to %s, %.1f um away" \
+                [[$iterm getInst] getName] [$net getName] [$best getName] [microns $best_distance]]
+        }
+    }
+    flow_step "clock: $moved sinks moved to a leaf on their side of the macros"
+    return $moved
+}

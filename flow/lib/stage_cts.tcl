@@ -1,0 +1,66 @@
+# Clock tree stage
+
+set flow_lib [file dirname [info script]]
+source $flow_lib/common.tcl
+source $flow_lib/report.tcl
+source $flow_lib/route_report.tcl
+source $flow_lib/clock_tree.tcl
+source $flow_lib/../$flow_level/setup.tcl
+source $flow_lib/../$flow_level/clock.tcl
+
+open_stage 2_place [expr {[info exists extra_libs] ? $extra_libs : {}}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook read
+
+# Estimate clock wires on the tree's layer
+set_wire_rc -clock -layer $cts_wire_layer
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
+# the flops beside them, so their pins are hung on the register tree once it is built.
+set held_pins {}
+if {[info exists cts_sram_masters]} {
+    set held_pins [detach_clock_pins $cts_sram_masters]
+}
+
+# Build the tree
+flow_step "clock tree from [get_full_name [get_ports clk]]"
+if {[info commands ::pnr_hook_clock_tree] ne ""} {
+    flow_hook clock_tree $cts_buffers $cts_max_skew $cts_max_slew
+} else {
+    clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0]
+}
+set_propagated_clock [all_clocks]
+
+# Keep every leaf on one side of the SRAM columns
+foreach port [clock_ports] {
+    rehang_blocked_sinks $port
+}
+
+# Hang the SRAMs on the register tree
+foreach held $held_pins {
+    attach_to_leaf {*}$held [lindex $cts_buffers 0]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again behind the tree
+# The port budgets count from the mean register arrival, which the constraints find only
+# once clock_tree_built is set.
+read_behind_tree
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+flow_step "repair_timing after the tree"
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+flow_step "detailed placement"
+detailed_placement
+check_placement -verbose
+
+report_placed 3_cts [expr {[info exists keepout_box] ? $keepout_box : {}}]
+report_tree 3_cts_tree
+stage_figures $flow_out/reports/3_cts.summary
+save_stage 3_cts

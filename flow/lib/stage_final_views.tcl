@@ -1,0 +1,43 @@
+# Partition views from the routed layout
+
+set flow_lib [file dirname [info script]]
+source $flow_lib/common.tcl
+source $flow_lib/../$flow_level/setup.tcl
+
+# Write the abstract, or the timing view of one corner
+# Each corner is written in a session of its own, because with several corners loaded
+# every view takes the slow clock-to-output and hides hold misses at the top.
+if {![info exists ::env(FLOW_CORNER)]} {
+    read_db $flow_out/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $flow_out/$design.lef
+    flow_step "views: wrote $flow_out/$design.lef from 6_final"
+    exit
+}
+set corner $::env(FLOW_CORNER)
+foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+}
+read_db $flow_out/6_final.odb
+
+# Read the constraints behind the tree, without the port drivers
+# The model would count the clock port's driving cell into every arc.
+set source [open $::env(FLOW_SDC) r]
+set text [read $source]
+close $source
+set kept {}
+foreach line [split $text \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        lappend kept $line
+    }
+}
+set bare_sdc $flow_out/${design}_final_views.sdc
+set target [open $bare_sdc w]
+puts $target [join $kept \n]
+close $target
+set ::clock_tree_built 1
+read_sdc $bare_sdc
+set_propagated_clock [all_clocks]
+read_spef $flow_out/6_final.spef
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $flow_out/${design}_$corner.lib
+flow_step "views: wrote $flow_out/${design}_$corner.lib from 6_final"
