@@ -60,7 +60,7 @@ $(addprefix eq-,$(LEVELS)): eq-%: $$(EQ_NETLIST_$$*) build/$$*/synth/$$*.v
 
 # Constraints before routing, on the placed design where there is one
 SIGNOFF_JOBS ?= 4
-early_input = $(firstword $(wildcard build/$(1)/pnr/2_place.def build/$(1)/pnr/2_1_gpl.def) build/$(1)/synth/$(1).v)
+early_input = $(firstword $(wildcard build/$(1)/pnr/6_final.def build/$(1)/pnr/2_place.def build/$(1)/pnr/2_1_gpl.def) build/$(1)/synth/$(1).v)
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: build/$$*/synth/$$*.v
@@ -100,7 +100,7 @@ flow-check-fails: build/willet_sl/pnr/2_1_gpl.odb
 	fi
 
 # Registers around the fitter's line loop, on the last netlist of the flow
-LOOP_NETLIST ?= $(lastword $(wildcard build/willet_sl/synth/willet_sl.v build/willet_sl/pnr/2_1_gpl.v build/willet_sl/pnr/2_place.v))
+LOOP_NETLIST ?= $(lastword $(wildcard build/willet_sl/synth/willet_sl.v build/willet_sl/pnr/2_1_gpl.v build/willet_sl/pnr/2_place.v build/willet_sl/pnr/6_final.v))
 
 .PHONY: loop-check loop-check-fails
 loop-check: build/willet_sl/synth/willet_sl.v

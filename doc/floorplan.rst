@@ -401,6 +401,17 @@ other files. Every stage writes a database, a DEF and a netlist under
      - the floorplan check on ``2_place.def`` or ``2_1_gpl.def``
    * - ``make flow-ci``
      - the superlayer partition through global placement and its check
+   * - ``make cts-LEVEL``, ``grt-LEVEL``, ``route-LEVEL``
+     - ``3_cts``, ``4_grt`` and ``5_route``: the clock tree, global and
+       detailed routing with their repairs
+   * - ``make final-LEVEL``
+     - ``6_final``: fill, extraction, ``6_final.spef`` and the merged
+       ``6_final.gds``
+   * - ``make clock-slew-LEVEL``
+     - the slew at every clock-tree pin at each corner, each in a session
+       of its own; it fails above 60 ps at the typical corner
+   * - ``make final-views-LEVEL``
+     - the partition's LEF and Liberty again, from the routed layout
 
 You must run ``views-willet_sl`` and ``views-willet_ingest`` before the top,
 which they feed. The reports of a placed level are ``2_place.summary`` (the

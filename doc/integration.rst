@@ -134,16 +134,19 @@ Hand-off views
      - partition timing models at the slow, typical and fast corners,
        from the placed layout before the clock tree
    * - SPEF
-     - the routing stages
-     - none
+     - ``make final-LEVEL``
+     - ``6_final.spef`` of each level from run ``route-1``
    * - GDS
-     - the final stage and the GDS merge
-     - none
+     - ``make final-LEVEL``
+     - ``6_final.gds`` of each level from run ``route-1``, not signed off
+   * - routed LEF and Liberty
+     - ``make final-views-LEVEL``
+     - partition views from the routed layout of run ``route-1``
 
-The views that exist are good for floorplanning the chip and for early
-timing. The routed netlist, SPEF, routed LEF and Liberty, and GDS follow
-once the block has a clock tree and is routed. The same targets, run at the
-top level, write the block's own abstract and timing models for the chip.
+Run ``route-1`` reached GDS at every level on the RTL before the last
+frontier change, so its views are good for floorplanning the chip and for
+early timing but not for hand-off. The superlayer partition misses setup
+there by 6.0 ps, and no level has passed the sign-off yet.
 
 Open items
 ----------
