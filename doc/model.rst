@@ -212,7 +212,10 @@ Cases
        in its cells and three cells away, and ``MIN_HITS`` raised to 5 and
        written with 2, which is stored as 3. Tracks with one layer missing
        then meet a noise hit in every layer, at each cell offset from -16
-       to +16 of the center and one cycle ahead of or behind the track
+       to +16 of the center and one cycle ahead of or behind the track.
+       Last, for every layer besides the center in every superlayer, three
+       hits near one center fill slots 0 to 2 of their layer, while the
+       center waits in slot 3 behind three lone centers in other cells
    * - ``config``
      - ``WINDOW`` narrowed and widened and mask bits set and cleared
        mid-traffic, every register read back, write and read of one address

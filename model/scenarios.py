@@ -553,6 +553,45 @@ def candidates():
                                            case.random.randint(20, 235), 2))
                 cycle += 12
 
+    # Three near hits in one layer for a center in slot 3. Lone centers in
+    # other cells fill slots 0 to 2 first and go out first, being older. A
+    # hit a cycle on cell 20 keeps the frontier moving, so that they go out
+    # one a cycle before the center retires.
+    cycle += 40
+    used = {}
+
+    def place(at, word):
+        link = used.get(at, 0)
+        used[at] = link + 1
+        case.hit(at, link, word)
+
+    layers = (0, 1, 2, 4, 5, 6, 7) * 5
+    for number, layer in enumerate(layers[:28]):
+        sl = number % 4
+        center = CENTER_CELLS[number % 3]
+        lone = [cell for cell in CENTER_CELLS if cell != center]
+        for index in range(3):
+            place(cycle, link_word(sl, 3, lone[index % 2], 300 + t0 + 700,
+                                   128, 2))
+        track = random_track(case, sl, center)
+        words = [track.word(other, 300, t0) for other in range(8)]
+        cell = track.hits[layer][0]
+        for shift in (-1, 1):
+            near = cell + shift if abs(cell + shift - center) <= 1 else cell
+            dt = case.random.randint(560, 1480)
+            words.append(link_word(sl, layer, near, 300 + t0 + dt,
+                                   case.random.randint(20, 235), 2))
+        for index, word in enumerate(words):
+            place(cycle + 2 + index // 5, word)
+        # Keep the layer of the superlayer's next turn empty
+        fillers = [other for other in range(8)
+                   if other not in (3, layer, layers[number + 4])]
+        for step in range(10):
+            place(cycle + 3 + step, link_word(sl, fillers[step % 5], 20,
+                                              300 + t0 + 700, 128, 2))
+        cycle += 6
+    cycle += 60
+
     for sl in range(4):
         case.read(cycle, ADDRESS_SL_DROPS + 4 * sl)
         case.read(cycle, ADDRESS_SL_RETIRED + 4 * sl)
