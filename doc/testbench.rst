@@ -222,3 +222,30 @@ stimulus without an end record or out of cycle order, and a figure that
 cannot be measured are errors (``ERROR`` lines), so such a run fails and is
 never skipped. A watchdog ends the run with ``BENCH FAIL`` if it has not
 finished 200 cycles after the end record.
+
+Mutant check
+------------
+
+The sign-off's mutant check runs in CI on every landing (``make bench``).
+Its last run on the committed cases caught 27 of the 30 mutants drawn over
+all modules and all 20 drawn in control logic. Three survive, and no case
+answers them yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``rtl/ingest/ingest_frontier.v``, a sign bit of the minimum over one
+       port's output queue stuck at 1
+     - the wrong minimum only matters when that queue has wrapped and its
+       oldest entry also sets its superlayer's frontier, and then it is off
+       by about one stamp, which no case has made move a center's
+       eligibility
+   * - ``rtl/sl/sl_frontier.v``, one bit of a partial minimum stuck at 1
+     - the stamp would have to sit in slot 6 or 7 of lane 0's receive
+       queue and be the oldest in the superlayer, which the credit flow
+       and the one-cycle table-write holds have not allowed in any case
+   * - ``rtl/sl/sl_xt_table.v``, the ``scan_en`` gating of the chip enable
+     - a functional run cannot raise ``scan_en``, because on the netlists
+       that shifts the scan chains
