@@ -79,7 +79,9 @@ about five seconds on the RTL.
      - table writes at every cycle offset against full hit traffic
      -
    * - ``candidates``
-     - one-hit and two-hit candidates, noise hits, ``MIN_HITS`` changes
+     - one-hit and two-hit candidates, noise hits, ``MIN_HITS`` changes,
+       every mask of three hits or more, all four angle bins, and distances
+       clamped at 0 and 4095
      -
    * - ``config``
      - every register, writes and reads of one address together, errors

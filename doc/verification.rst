@@ -95,3 +95,36 @@ of ``axi_clk``. The bench holds ``rst_n`` and ``axi_rst_n`` low from time
 case offers traffic before cycle 40. How the bench times its inputs and
 samples the outputs is given in *willet-xt testbench* (How the ports are
 driven).
+
+Coverage
+--------
+
+The sign-off's coverage check runs the twelve cases on the RTL of each
+level and counts the lines and branches that the runs reach together. The
+bar is 90% of each. The last measurement on the committed cases gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``willet_xt``
+     - 99.6% (917 of 921)
+     - 99.4% (527 of 530)
+   * - ``willet_sl``
+     - 99.3% (541 of 545)
+     - 99.4% (313 of 315)
+   * - ``willet_ingest``
+     - 100% (206 of 206)
+     - 99.1% (113 of 114)
+
+The sign-off configurations of ``willet_xt`` and ``willet_sl`` leave out
+the unused arms of the carry-save tree's sizing function, with the reason
+in their ``[[coverage.exclude]]`` entries. Three branches are reachable but
+not reached: the stop at 65,535 of the ingest drop counters and of the
+superlayer's queue drop and retired hit counters. Each needs 65,536 events
+after a reset. In a superlayer that takes at least 32,768 cycles, more than
+a case may run. The ingest counters would need a case of about 8,300
+cycles in which all eight links drop a hit in every cycle, which would add
+a sixth to the bench's cycles, so it is not run.

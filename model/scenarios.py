@@ -80,6 +80,22 @@ class Contents:
         return nominal + self.offset + ((sag * (z * (255 - z))) >> 14)
 
 
+class ClampedContents(Contents):
+    """Angle bin 3 relations that run below 0 and above 4095 on each side."""
+
+    def xt(self, sl, lane, address):
+        if (address >> 4) & 3 != 3:
+            return super().xt(sl, lane, address)
+        segment = address & 7
+        region = (address >> 3) & 1
+        low = 256 * segment - 384
+        high = 256 * segment + 3584 + 8 * region
+        left_offset, right_offset = (low, high) if lane == 0 else (high, low)
+        slope = 256
+        return (signed16(left_offset) | (signed16(slope) << 16)
+                | (signed16(right_offset) << 32) | (signed16(slope) << 48))
+
+
 class Track:
     """Hits of one straight track through a superlayer."""
 
@@ -464,7 +480,7 @@ def table_writes():
 
 
 def candidates():
-    case = Case("candidates", 707)
+    case = Case("candidates", 707, ClampedContents())
     contents = case.contents
     case.event(0, 300)
     t0 = contents.t0
@@ -591,6 +607,22 @@ def candidates():
                                               300 + t0 + 700, 128, 2))
         cycle += 6
     cycle += 60
+
+    # Every mask of three hits or more, each superlayer taking one every
+    # eight cycles, with the angle bins in turn. Bin 3 reads relations that
+    # leave 0 to 4095, so the lane clamps its distances. The cells stay in
+    # field region 0 to keep the table load short.
+    others = (0, 1, 2, 4, 5, 6, 7)
+    masks = [mask for mask in range(128) if bin(mask).count("1") >= 2]
+    for number, mask in enumerate(masks):
+        sl = number % 4
+        turn = number // 4
+        layers = tuple(sorted([3] + [others[bit] for bit in range(7)
+                                     if mask >> bit & 1]))
+        cell = (2, 27)[turn // 4 % 2]
+        track = random_track(case, sl, cell, layers, angle=turn % 4)
+        send(track, layers, cycle + 8 * turn)
+    cycle += 8 * len(masks) // 4 + 60
 
     for sl in range(4):
         case.read(cycle, ADDRESS_SL_DROPS + 4 * sl)

@@ -52,3 +52,8 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[coverage.exclude]]
+module = "sl_carry_save_tree"
+text = ["count <= OUTPUT_ROWS", "count / 3 < count - OUTPUT_ROWS"]
+reason = "groups_of is a constant function of the ROWS and OUTPUT_ROWS parameters, which the simulator also evaluates at run time with the same arguments in every cycle, so the arms that the fitter's tree sizes never select are reached by no input"

@@ -71,3 +71,8 @@ reason = "the core reset is an outside pin that clears its two synchronizers at 
 scheme = "reset"
 from = ["axi_rst_n"]
 reason = "the AXI4-Lite reset is an outside pin that clears its synchronizer at once, which releases on the second edge of axi_clk"
+
+[[coverage.exclude]]
+module = "sl_carry_save_tree"
+text = ["count <= OUTPUT_ROWS", "count / 3 < count - OUTPUT_ROWS"]
+reason = "groups_of is a constant function of the ROWS and OUTPUT_ROWS parameters, which the simulator also evaluates at run time with the same arguments in every cycle, so the arms that the fitter's tree sizes never select are reached by no input"
