@@ -215,7 +215,10 @@ Cases
        to +16 of the center and one cycle ahead of or behind the track.
        Last, for every layer besides the center in every superlayer, three
        hits near one center fill slots 0 to 2 of their layer, while the
-       center waits in slot 3 behind three lone centers in other cells
+       center waits in slot 3 behind three lone centers in other cells.
+       Then one track of each of the 120 masks of three hits or more runs
+       through the four angle bins in turn, with x-t relations in bin 3
+       that clamp below 0 and above 4095 on both sides
    * - ``config``
      - ``WINDOW`` narrowed and widened and mask bits set and cleared
        mid-traffic, every register read back, write and read of one address
