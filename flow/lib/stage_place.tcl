@@ -12,6 +12,12 @@ open_stage 2_1_gpl [expr {[info exists extra_libs] ? $extra_libs : {}}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 flow_hook read
 
+# Buffer every port that switches
+# The partition's pins face long wires at the top, so each port gets a buffer of its own
+# beside the pin. The clock and the scan enable tree are left to their own trees.
+flow_step "port buffers"
+buffer_ports -buffer_cell $port_buffer
+
 # Repair slew, load and fanout, then legalize
 flow_step "repair_design"
 estimate_parasitics -placement

@@ -42,3 +42,4 @@ set scan_chains 4
 
 # Placement
 set place_density 0.64
+set port_buffer BUFx4_ASAP7_75t_L

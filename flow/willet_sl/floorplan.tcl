@@ -19,10 +19,13 @@ lassign [macro_size $xt_table(0)] - xt_height
 # Stack each lane's tables in the north-west corner
 # The wire tables sit on top, nearer the hit pins. Lane 1's column is mirrored so that
 # both pin edges face one channel between them, which holds the address, data and output
-# flops and the hold buffers.
-set column_top [expr {floor($core_y2 / 0.048) * 0.048}]
+# flops and the hold buffers. A strip of rows stays free above the columns, so that a pin
+# over a column reaches the channel on M2 to M4 instead of running down the column on M5.
+# The two tables of a column stand one halo apart, since a wire table's pins flush on the
+# x-t table's obstruction break the M4 spacing rule.
+set column_top [expr {floor(($core_y2 - $sram_north_strip) / 0.048) * 0.048}]
 set wire_y [expr {$column_top - $wire_height}]
-set xt_y [expr {$wire_y - $xt_height}]
+set xt_y [expr {floor(($wire_y - $sram_stack_gap - $xt_height) / 0.048) * 0.048}]
 set lane1_x $core_x1
 set lane0_x [snap_up [expr {$lane1_x + $table_width + $sram_channel}] $site_width]
 place_fixed $wire_table(1) $lane1_x $wire_y MY

@@ -24,6 +24,8 @@ set supply_pin_layer M5
 # Lane 1's column is mirrored so that both pin edges face the channel.
 set macro_halo {1.08 0.54}
 set sram_channel 18.0
+set sram_north_strip 10.8
+set sram_stack_gap 1.08
 set macro_orients {
     *wire_table0* R0
     *xt_table0* R0
@@ -52,3 +54,4 @@ set scan_chains 4
 
 # Placement
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L

@@ -82,3 +82,4 @@ set bump_pitch 50.0
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
