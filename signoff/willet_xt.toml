@@ -1,5 +1,6 @@
 # willet_xt sign-off
-include = "signoff/willet_xt.limits.toml"
+# The bump sites come from the top's power grid script, and rebuilt holds the copy to it
+include = ["signoff/willet_xt.limits.toml", "signoff/willet_xt.power.toml"]
 name = "willet_xt-$variant"
 design = "designs/willet_xt.json"
 related_clocks = [["clk", "axi_clk"]]
@@ -14,6 +15,10 @@ sl_build = "build/willet_sl"
 synth = "build/willet_xt/synth/willet_xt.v"
 def = "build/willet_xt/pnr/6_final.def"
 gds = "build/willet_xt/pnr/6_final.gds"
+
+[[rebuilt]]
+committed = "signoff/willet_xt.power.toml"
+built = "build/willet_xt/pnr/power_sources.toml"
 
 [[mode]]
 name = "func"

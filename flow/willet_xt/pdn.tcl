@@ -40,6 +40,8 @@ pdngen
 
 # Record the bump sites on the M9 straps for the grid analysis
 set sources [open $flow_out/power_sources.toml w]
+puts $sources "# Bump sites of the top, written by the top's power grid script"
+puts $sources "\[power\]"
 foreach net {VDD VSS} {
     set sites {}
     foreach swire [[[block] findNet $net] getSWires] {
