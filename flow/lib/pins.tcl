@@ -34,3 +34,23 @@ proc place_level_pins {file} {
     place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
         -write_pin_placement $file
 }
+
+# Put the buffers on ports that match a pattern into a fence
+proc fence_port_buffers {pattern name} {
+    set region [[block] findRegion $name]
+    if {$region eq "NULL" || $region eq ""} {
+        flow_fail "no fence $name for the buffers of $pattern"
+    }
+    set count 0
+    foreach port [ports_matching [list $pattern]] {
+        set net [[[block] findBTerm $port] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::port_buffer} {
+                $region addInst $inst
+                incr count
+            }
+        }
+    }
+    flow_step "fence $name: $count buffers of $pattern ports"
+}

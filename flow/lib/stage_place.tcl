@@ -3,6 +3,7 @@
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
 source $flow_lib/scan.tcl
+source $flow_lib/pins.tcl
 source $flow_lib/report.tcl
 source $flow_lib/../$flow_level/setup.tcl
 source $flow_lib/../$flow_level/clock.tcl
@@ -17,6 +18,11 @@ flow_hook read
 # beside the pin. The clock and the scan enable tree are left to their own trees.
 flow_step "port buffers"
 buffer_ports -buffer_cell $port_buffer
+if {[info exists port_buffer_fences]} {
+    foreach {pattern name} $port_buffer_fences {
+        fence_port_buffers $pattern $name
+    }
+}
 
 # Repair slew, load and fanout, then legalize
 flow_step "repair_design"

@@ -83,3 +83,11 @@ set bump_pitch 50.0
 # Placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Fences of the port buffers
+# The fences are exclusive, so a buffer left out of them is pushed off its pin into the
+# channel mouth beside the merger, which then overflows.
+set port_buffer_fences {
+    seg_* merger
+    s_axi_* register_file
+}
