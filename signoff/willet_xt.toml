@@ -1,6 +1,6 @@
 # willet_xt sign-off
 # The bump sites come from the top's power grid script, and rebuilt holds the copy to it
-include = ["signoff/willet_xt.limits.toml", "signoff/willet_xt.power.toml"]
+include = ["signoff/willet_xt.limits.toml", "signoff/bumps/willet_xt.toml"]
 name = "willet_xt-$variant"
 design = "designs/willet_xt.json"
 related_clocks = [["clk", "axi_clk"]]
@@ -17,7 +17,7 @@ def = "build/willet_xt/pnr/6_final.def"
 gds = "build/willet_xt/pnr/6_final.gds"
 
 [[rebuilt]]
-committed = "signoff/willet_xt.power.toml"
+committed = "signoff/bumps/willet_xt.toml"
 built = "build/willet_xt/pnr/power_sources.toml"
 
 [[mode]]
