@@ -48,3 +48,11 @@ define prove_equal
 	EQ_LIBS='$(SYNTH_LIBS)' EQ_THREADS='$(TOOL_THREADS)' EQ_WALL_S=3600 \
 	SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' tclsh tools/equivalence.tcl
 endef
+
+# Refuse to run without the tools
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH) $(PNR) $(SIM) $(EQUIV) found"
