@@ -3,6 +3,7 @@
 LEVELS := willet_xt willet_ingest willet_sl
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 
 # RTL of each level
@@ -114,7 +115,214 @@ loop-check-fails: build/willet_sl/synth/willet_sl.v
 		echo "the loop check passed a five-register loop"; false; \
 	fi
 
+# Final netlists for the gate-level simulations
+FINAL_NETLIST_willet_sl ?= build/willet_sl/pnr/6_final.v
+FINAL_NETLIST_willet_ingest ?= build/willet_ingest/pnr/6_final.v
+FINAL_NETLIST_willet_xt ?= build/willet_xt/pnr/6_final.v
+
+# Scan shift simulation of the final netlists
+SCAN_LOG_willet_sl ?= build/willet_sl/pnr/2_1_gpl.log
+SCAN_LOG_willet_ingest ?= build/willet_ingest/pnr/2_1_gpl.log
+SCAN_LOG_willet_xt ?= build/willet_xt/pnr/2_1_gpl.log
+SCAN_WORK_willet_sl ?= build/simchecks/scan_willet_sl
+SCAN_WORK_willet_ingest ?= build/simchecks/scan_willet_ingest
+SCAN_WORK_willet_xt ?= build/simchecks/scan_willet_xt
+SCAN_PARTITIONS_willet_xt := willet_ingest willet_sl
+SCAN_HOLD := rst_n=1 axi_rst_n=1
+
+# Cell models: the platform's RVT models, with wrappers for the LVT and SLVT names
+CELL_MODEL_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
+CELL_FLAVORS := build/simchecks/cell_flavors.v
+SRAM_MODELS := tb/macros/fakeram7_128x64.v tb/macros/fakeram_256x64.v
+GATE_MODELS := $(CELL_MODELS) $(CELL_FLAVORS) $(SRAM_MODELS)
+
+$(CELL_FLAVORS): scripts/cell_flavors.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_flavors.py $@ $(CELL_MODELS)
+
+define scan_flush_rules
+.PHONY: scan-flush-$(1)
+scan-flush-$(1): $(CELL_FLAVORS)
+	python3 scripts/scan_flush.py prepare --top $(1) --netlist $$(FINAL_NETLIST_$(1)) \
+		$$(foreach partition,$$(SCAN_PARTITIONS_$(1)),--partition $$(partition)=$$(FINAL_NETLIST_$$(partition))) \
+		$$(foreach level,$(1) $$(SCAN_PARTITIONS_$(1)),--log $$(level)=$$(SCAN_LOG_$$(level))) \
+		--sdc constraints/$(1).shift.sdc $$(addprefix --hold ,$$(SCAN_HOLD)) \
+		--models $$(GATE_MODELS) --out $$(SCAN_WORK_$(1))
+	$$(call simulate_netlist,$$(SCAN_WORK_$(1))/files.f,scan_flush_tb,$$(SCAN_WORK_$(1))/sim.log)
+	python3 scripts/scan_flush.py verdict --out $$(SCAN_WORK_$(1)) --sim-log $$(SCAN_WORK_$(1))/sim.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_flush_rules,$(level))))
+
+# Scan flush seen to fail: two scan inputs swapped, then one scan enable tied low
+# The first is found by the trace, the second only by the simulation.
+.PHONY: scan-flush-fails
+scan-flush-fails: $(CELL_FLAVORS)
+	@mkdir -p build/simchecks/bad
+	python3 scripts/break_scan_chain.py swap $(FINAL_NETLIST_willet_sl) build/simchecks/bad/swap.v
+	if $(MAKE) --no-print-directory scan-flush-willet_sl FINAL_NETLIST_willet_sl=build/simchecks/bad/swap.v \
+		SCAN_WORK_willet_sl=build/simchecks/bad/swap > build/simchecks/bad/swap.log 2>&1; then \
+		echo "the scan flush passed a netlist with two scan inputs swapped"; false; \
+	else \
+		grep -E "scan flush: FAIL: (willet_sl chain [0-9]+:|[0-9]+ scan flops are off)" build/simchecks/bad/swap.log; \
+	fi
+	python3 scripts/break_scan_chain.py enable $(FINAL_NETLIST_willet_sl) build/simchecks/bad/enable.v
+	if $(MAKE) --no-print-directory scan-flush-willet_sl FINAL_NETLIST_willet_sl=build/simchecks/bad/enable.v \
+		SCAN_WORK_willet_sl=build/simchecks/bad/enable > build/simchecks/bad/enable.log 2>&1; then \
+		echo "the scan flush passed a netlist with one scan enable tied low"; false; \
+	else \
+		grep -E "scan flush: FAIL: [0-9]+ of [0-9]+ chains wrong" build/simchecks/bad/enable.log; \
+	fi
+
+# Four-state check after reset, on the RTL and on the final netlists
+XCHECK_TEST ?= latency
+XCHECK_RTL_FILES ?= tb/willet_xt_xcheck.sv $(willet_xt_RTL) $(SRAM_MODELS)
+XCHECK_NETLIST_FILES ?= tb/willet_xt_xcheck.sv $(foreach level,$(LEVELS),$(FINAL_NETLIST_$(level))) $(GATE_MODELS)
+XCHECK_WORK ?= build/simchecks/xcheck
+XCHECK_NETLIST_WORK ?= build/simchecks/xcheck_netlist
+
+.PHONY: xcheck xcheck-netlist xcheck-fails
+xcheck:
+	@mkdir -p $(XCHECK_WORK)
+	printf '%s\n' $(XCHECK_RTL_FILES) > $(XCHECK_WORK)/files.f
+	$(call simulate,$(XCHECK_WORK)/files.f,willet_xt_xcheck,$(XCHECK_WORK)/sim.log,+test=$(XCHECK_TEST))
+	grep '^xcheck: PASS' $(XCHECK_WORK)/sim.log
+
+xcheck-netlist: $(CELL_FLAVORS)
+	@mkdir -p $(XCHECK_NETLIST_WORK)
+	printf '%s\n' $(XCHECK_NETLIST_FILES) > $(XCHECK_NETLIST_WORK)/files.f
+	$(call simulate_netlist,$(XCHECK_NETLIST_WORK)/files.f,willet_xt_xcheck,$(XCHECK_NETLIST_WORK)/sim.log,+test=$(XCHECK_TEST))
+	grep '^xcheck: PASS' $(XCHECK_NETLIST_WORK)/sim.log
+
+# Four-state check seen to fail: the reset of the merger's output valid removed from a copy of the RTL
+XCHECK_BAD_RTL := $(addprefix build/simchecks/bad_rtl/,$(notdir $(willet_xt_RTL)))
+
+xcheck-fails:
+	rm -rf build/simchecks/bad_rtl
+	mkdir -p build/simchecks/bad_rtl build/simchecks/bad
+	cp $(willet_xt_RTL) build/simchecks/bad_rtl/
+	sed -i "/out_valid\[o\] <= 1'b0;/d" build/simchecks/bad_rtl/top_merger.v
+	test "$$(diff rtl/top/top_merger.v build/simchecks/bad_rtl/top_merger.v | grep -c '^<')" = 1
+	if $(MAKE) --no-print-directory xcheck XCHECK_WORK=build/simchecks/bad/xcheck \
+		XCHECK_RTL_FILES="tb/willet_xt_xcheck.sv $(XCHECK_BAD_RTL) $(SRAM_MODELS)" \
+		> build/simchecks/bad/xcheck.log 2>&1; then \
+		echo "the four-state check passed an output valid without reset"; false; \
+	else \
+		grep -E "^UNKNOWN cycle [0-9]+:|xcheck: FAIL: [0-9]+ unknown" build/simchecks/bad/xcheck.log; \
+	fi
+
 # Checks of every landing
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Whole sign-off run of one level, on its final layout
+.PHONY: $(addprefix signoff-run-,$(LEVELS))
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+
+# Every level from the sources to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
+# Flat timing across the hierarchy
+# The top's final netlist and parasitics with those of the partitions as its modules.
+# FLAT_SOURCE names another folder of routed levels, and each file can also be named alone.
+FLAT_SOURCE ?= build
+FLAT_TOP_NETLIST ?= $(FLAT_SOURCE)/willet_xt/pnr/6_final.v
+FLAT_TOP_SPEF ?= $(FLAT_SOURCE)/willet_xt/pnr/6_final.spef
+FLAT_INGEST_NETLIST ?= $(FLAT_SOURCE)/willet_ingest/pnr/6_final.v
+FLAT_INGEST_SPEF ?= $(FLAT_SOURCE)/willet_ingest/pnr/6_final.spef
+FLAT_SL_NETLIST ?= $(FLAT_SOURCE)/willet_sl/pnr/6_final.v
+FLAT_SL_SPEF ?= $(FLAT_SOURCE)/willet_sl/pnr/6_final.spef
+FLAT_OUT ?= build/flattiming
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+# Time one mode at one corner in a session of its own
+# $(1) mode, $(2) corner, $(3) output folder, $(4) superlayer parasitics
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+	FLAT_SDC=constraints/willet_xt.$(1).sdc FLAT_EXTRA_SDC=constraints/willet_xt.flat.sdc \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_INGEST_NETLIST=$(FLAT_INGEST_NETLIST) FLAT_INGEST_SPEF=$(FLAT_INGEST_SPEF) \
+	FLAT_SL_NETLIST=$(FLAT_SL_NETLIST) FLAT_SL_SPEF=$(4) FLOW_THREADS=$(FLOW_THREADS) \
+	$(PNR) -threads $(FLOW_THREADS) -log $(3)/$(1)_$(2).log -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			rm -f $(FLAT_OUT)/$${mode}_$${corner}.summary; \
+			$(call flat_timing,$${mode},$${corner},$(FLAT_OUT),$(FLAT_SL_SPEF)) || status=1; \
+		done; \
+	done; \
+	echo; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			cat $(FLAT_OUT)/$${mode}_$${corner}.summary 2>/dev/null \
+				|| { echo "flat timing $$mode $$corner: no result"; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+# Flat timing seen to fail: the superlayer's parasitics tripled, then 100 of its nets left out
+flat-timing-fails:
+	@mkdir -p $(FLAT_OUT)/bad/scaled $(FLAT_OUT)/bad/cut
+	python3 scripts/scale_spef.py --scale 3 $(FLAT_SL_SPEF) $(FLAT_OUT)/bad/scaled/willet_sl.spef
+	if $(call flat_timing,func,slow,$(FLAT_OUT)/bad/scaled,$(FLAT_OUT)/bad/scaled/willet_sl.spef) \
+		> $(FLAT_OUT)/bad/scaled/run.out 2>&1; then \
+		echo "flat timing passed a superlayer with three times its parasitics"; false; \
+	else \
+		grep 'FAILED: setup' $(FLAT_OUT)/bad/scaled/func_slow.rpt; \
+	fi
+	python3 scripts/scale_spef.py --drop 100 $(FLAT_SL_SPEF) $(FLAT_OUT)/bad/cut/willet_sl.spef
+	if $(call flat_timing,func,slow,$(FLAT_OUT)/bad/cut,$(FLAT_OUT)/bad/cut/willet_sl.spef) \
+		> $(FLAT_OUT)/bad/cut/run.out 2>&1; then \
+		echo "flat timing passed a superlayer with 100 nets missing"; false; \
+	else \
+		grep 'have no parasitics' $(FLAT_OUT)/bad/cut/func_slow.rpt; \
+	fi
+
+# Routed layout checks seen to fail
+# The superlayer partition gets a cell and an M3 wire in its hole, a pin on the wrong edge
+# and SLVT in place of every LVT cell; the top gets a superlayer partition clocked 200 ps
+# late, and the clock slew check a clock-path limit of 10 ps.
+LAYOUT_BAD := build/layoutcheck/bad
+
+.PHONY: layout-check-fails
+layout-check-fails: port-clock-willet_sl port-clock-willet_ingest
+	mkdir -p $(LAYOUT_BAD)/clock/willet_xt $(LAYOUT_BAD)/clock/willet_sl $(LAYOUT_BAD)/clock/willet_ingest $(LAYOUT_BAD)/slew
+	python3 scripts/move_into_hole.py $(LAYOUT_DEF_willet_sl) $(LAYOUT_BAD)/cell.def
+	for kind in wire pin slvt; do \
+		python3 scripts/spoil_layout.py $$kind $(LAYOUT_DEF_willet_sl) $(LAYOUT_BAD)/$$kind.def || exit 1; \
+	done
+	for case in cell:keepout_cells wire:keepout_wiring pin:pin_sides slvt:slvt_share; do \
+		kind=$${case%%:*}; item=$${case#*:}; \
+		if CHECK_LEVEL=willet_sl CHECK_DEF=$(LAYOUT_BAD)/$$kind.def $(PNR) -threads $(FLOW_THREADS) \
+			-exit scripts/check_layout.tcl > $(LAYOUT_BAD)/$$kind.log 2>&1; then \
+			echo "the layout check passed the $$kind case"; exit 1; \
+		fi; \
+		grep "FAIL $$item" $(LAYOUT_BAD)/$$kind.log || { echo "the $$kind case failed, but not on $$item"; exit 1; }; \
+	done
+	cp $(LAYOUT_CHECK_OUT)/willet_ingest/port_clock_slow.txt $(LAYOUT_BAD)/clock/willet_ingest/
+	awk '$$1 == "clock" { for (field = 4; field <= NF; field += 2) $$field += 200 } { print }' \
+		$(LAYOUT_CHECK_OUT)/willet_sl/port_clock_slow.txt \
+		> $(LAYOUT_BAD)/clock/willet_sl/port_clock_slow.txt
+	if $(call port_clock_env,willet_xt) FLOW_OUT=$(LAYOUT_BAD)/clock/willet_xt CHECK_CORNER=slow \
+		$(PNR) -threads $(FLOW_THREADS) -exit scripts/check_port_clock.tcl > $(LAYOUT_BAD)/clock.log 2>&1; then \
+		echo "the clock check passed a partition clocked 200 ps late"; false; \
+	fi
+	grep "FAIL level_skew_slow" $(LAYOUT_BAD)/clock.log
+	ln -sf $(abspath $(basename $(LAYOUT_DEF_willet_sl)).odb) $(LAYOUT_BAD)/slew/6_final.odb
+	ln -sf $(abspath $(basename $(LAYOUT_DEF_willet_sl)).spef) $(LAYOUT_BAD)/slew/6_final.spef
+	(cat constraints/willet_sl.func.sdc; printf '\n# Clock-path slew\nset_max_transition 10 -clock_path [get_clocks clk]\n') \
+		> $(LAYOUT_BAD)/slew/willet_sl.func.sdc
+	if FLOW_STAGE=6_final FLOW_CORNER=slow FLOW_MODE=func FLOW_MODE_SDC=$(LAYOUT_BAD)/slew/willet_sl.func.sdc \
+		FLOW_LEVEL=willet_sl FLOW_OUT=$(LAYOUT_BAD)/slew FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=constraints/willet_sl.func.sdc \
+		$(PNR) -threads $(FLOW_THREADS) -exit flow/lib/stage_clock_slew.tcl > $(LAYOUT_BAD)/slew.log 2>&1; then \
+		echo "the clock slew check passed a 10 ps clock-path limit"; false; \
+	fi
+	grep "FAILED: clock slew" $(LAYOUT_BAD)/slew.log

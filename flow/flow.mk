@@ -58,6 +58,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
 # Clock tree, routing and the final layout of each level
 KLAYOUT ?= klayout
+CLOCK_SLEW_MODES := func shift
 flow_gds_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/pnr FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
 define flow_route_rules
@@ -78,12 +79,14 @@ build/$(1)/pnr/6_final.gds: build/$(1)/pnr/6_final.odb flow/lib/merge_gds.py
 		|| (tail -20 build/$(1)/pnr/6_final_gds.log; false)
 	grep '^gds:' build/$(1)/pnr/6_final_gds.log
 
-# Clock slew at each corner, in a session of its own
-build/$(1)/pnr/reports/%.clock_slew.rpt: build/$(1)/pnr/%.odb flow/lib/stage_clock_slew.tcl
-	FLOW_STAGE=$$* FLOW_CORNER=slow $(call flow_run,$(1),$$*_clock_slow,clock_slew)
-	FLOW_STAGE=$$* FLOW_CORNER=typical $(call flow_run,$(1),$$*_clock_typical,clock_slew)
-	FLOW_STAGE=$$* FLOW_CORNER=fast $(call flow_run,$(1),$$*_clock_fast,clock_slew)
-	cat build/$(1)/pnr/reports/$$*_clock_*.summary > $$@
+# Clock slew at each corner and mode, in a session of its own
+build/$(1)/pnr/reports/%.clock_slew.rpt: build/$(1)/pnr/%.odb flow/lib/stage_clock_slew.tcl \
+		$(foreach mode,$(CLOCK_SLEW_MODES),constraints/$(1).$(mode).sdc)
+	$(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,slow typical fast,\
+		FLOW_STAGE=$$* FLOW_CORNER=$(corner) FLOW_MODE=$(mode) FLOW_MODE_SDC=constraints/$(1).$(mode).sdc \
+		$(call flow_run,$(1),$$*_clock_$(mode)_$(corner),clock_slew)
+	))cat $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,slow typical fast,\
+		build/$(1)/pnr/reports/$$*_clock_$(mode)_$(corner).summary)) > $$@
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) clock-slew-$(1)
 cts-$(1): build/$(1)/pnr/3_cts.odb
@@ -125,3 +128,40 @@ $(foreach level,willet_sl willet_ingest,$(eval $(call flow_size_rules,$(level)))
 # The main partition through global placement, with its checks, for CI
 .PHONY: flow-ci
 flow-ci: check-gpl-willet_sl
+
+# Checks of the routed layouts
+# Each level's DEF can be replaced by setting LAYOUT_DEF_LEVEL; its SPEF is read beside it.
+LAYOUT_CHECK_OUT := build/layoutcheck
+$(foreach level,$(FLOW_LEVELS),$(eval LAYOUT_DEF_$(level) ?= build/$(level)/pnr/6_final.def))
+
+layout_check_env = CHECK_LEVEL=$(1) CHECK_DEF=$(LAYOUT_DEF_$(1)) \
+	CHECK_DEF_willet_sl=$(LAYOUT_DEF_willet_sl) CHECK_DEF_willet_ingest=$(LAYOUT_DEF_willet_ingest)
+port_clock_env = FLOW_LEVEL=$(1) FLOW_OUT=$(LAYOUT_CHECK_OUT)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_SDC=constraints/$(1).func.sdc CHECK_DEF=$(LAYOUT_DEF_$(1))
+
+define layout_check_rules
+.PHONY: port-clock-$(1) layout-check-$(1)
+port-clock-$(1):
+	@mkdir -p $(LAYOUT_CHECK_OUT)/$(1)
+	status=0; \
+	for corner in slow fast; do \
+		$(call port_clock_env,$(1)) CHECK_CORNER=$$$$corner $(PNR) -threads $(FLOW_THREADS) \
+			-exit scripts/check_port_clock.tcl > $(LAYOUT_CHECK_OUT)/$(1)/port_clock_$$$$corner.log 2>&1 || status=1; \
+		grep -h '^check: \|^flow: ' $(LAYOUT_CHECK_OUT)/$(1)/port_clock_$$$$corner.log; \
+	done; \
+	exit $$$$status
+
+layout-check-$(1): $(layout_check_partitions_$(1))
+	@mkdir -p $(LAYOUT_CHECK_OUT)/$(1)
+	status=0; \
+	$(call layout_check_env,$(1)) $(PNR) -threads $(FLOW_THREADS) -exit scripts/check_layout.tcl \
+		> $(LAYOUT_CHECK_OUT)/$(1)/layout.log 2>&1 || status=1; \
+	grep -h '^check: ' $(LAYOUT_CHECK_OUT)/$(1)/layout.log; \
+	$(MAKE) --no-print-directory port-clock-$(1) || status=1; \
+	exit $$$$status
+endef
+
+# The top's clock check reads each partition's clock figures at the same corner.
+layout_check_partitions_willet_xt := port-clock-willet_sl port-clock-willet_ingest
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call layout_check_rules,$(level))))

@@ -13,75 +13,9 @@ set spec_supply_pin [dict create willet_sl M5 willet_ingest M5 willet_xt M9]
 set spec_chains [dict create willet_sl 4 willet_ingest 4 willet_xt 8]
 set tap_reach 30.0
 
-set failures 0
-set items 0
+source $root/scripts/layout_common.tcl
 
-proc item {name ok text} {
-    global failures items
-    incr items
-    if {$ok} {
-        puts [format "check: PASS %-20s %s" $name $text]
-    } else {
-        puts [format "check: FAIL %-20s %s" $name $text]
-        incr failures
-    }
-}
-
-proc um {value} {
-    format %.3f $value
-}
-
-proc to_um {units} {
-    expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-
-proc box_um {box} {
-    list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]
-}
-
-proc overlaps {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
-}
-
-proc covers {outer inner} {
-    lassign $outer ox1 oy1 ox2 oy2
-    lassign $inner ix1 iy1 ix2 iy2
-    expr {$ox1 <= $ix1 + 1e-6 && $oy1 <= $iy1 + 1e-6 && $ox2 >= $ix2 - 1e-6 && $oy2 >= $iy2 - 1e-6}
-}
-
-# Read the flow's settings for the level
-puts "check: $level from $def_file"
-set flow_out [file dirname $def_file]
-source $root/flow/lib/chip_plan.tcl
-source $root/flow/$level/setup.tcl
-set plan [chip_plan]
-
-# Read the views and the layout
-if {![file exists $def_file]} {
-    puts "check: FAIL no layout at $def_file"
-    exit 1
-}
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-foreach master {fakeram7_128x64 fakeram_256x64} {
-    read_lef $platform_dir/lef/$master.lef
-}
-if {$design_kind eq "top"} {
-    foreach partition {willet_sl willet_ingest} {
-        set lef [file join [file dirname $def_file] .. .. $partition pnr $partition.lef]
-        if {![file exists $lef]} {
-            puts "check: FAIL no view of $partition at $lef"
-            exit 1
-        }
-        read_lef $lef
-    }
-}
-read_def $def_file
-set block [ord::get_db_block]
+source $root/scripts/open_layout.tcl
 set die [box_um [$block getDieArea]]
 set core [box_um [$block getCoreArea]]
 
@@ -98,52 +32,18 @@ item outline [expr {abs($width - $want_width) < 0.001 && abs($height - $want_hei
     "die [um $width] x [um $height] um, plan [um $want_width] x [um $want_height] um"
 
 # Utilization as sign-off counts it
-set cells 0.0
-set taps 0.0
-set macros 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macros [expr {$macros + $area}]
-    } elseif {[$master getType] eq "CORE_WELLTAP"} {
-        set taps [expr {$taps + $area}]
-    } elseif {![$master isFiller]} {
-        set cells [expr {$cells + $area}]
-    }
-}
-lassign $core core_x1 core_y1 core_x2 core_y2
-set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
-if {[info exists keepout_box]} {
-    lassign $keepout_box kx1 ky1 kx2 ky2
-    set core_area [expr {$core_area - ($kx2 - $kx1) * ($ky2 - $ky1)}]
-}
+set keepout [expr {[info exists keepout_box] ? $keepout_box : {}}]
+set use [utilization_figures $block $core $keepout]
 if {[info exists target_utilization]} {
-    set use [expr {($cells + $taps + $macros) / $core_area}]
-    item utilization [expr {$use <= $target_utilization}] \
+    item utilization [expr {[dict get $use utilization] <= $target_utilization}] \
         [format "%.1f%% placed against a %.0f%% target (cells %.0f, taps %.0f, macros %.0f um2 over %.0f um2)" \
-            [expr {100 * $use}] [expr {100 * $target_utilization}] $cells $taps $macros $core_area]
+            [expr {100 * [dict get $use utilization]}] [expr {100 * $target_utilization}] \
+            [dict get $use cells] [dict get $use taps] [dict get $use macros] [dict get $use core]]
 }
 
 # Keep-out: no cells, no M1 to M4 shapes, and the obstructions that keep the router out
 if {[info exists keepout_box]} {
-    # A superlayer copy may hold the keep-out only where its own hole lies over it.
-    set inside {}
-    lassign [dict get $plan hole] hx1 hy1 hx2 hy2
-    foreach inst [$block getInsts] {
-        set box [box_um [$inst getBBox]]
-        if {![overlaps $box $keepout_box]} {
-            continue
-        }
-        if {[[$inst getMaster] getName] eq "willet_sl" && [$inst getOrient] eq "R0"} {
-            lassign $box x y
-            set hole [list [expr {$x + $hx1}] [expr {$y + $hy1}] [expr {$x + $hx2}] [expr {$y + $hy2}]]
-            if {[covers $hole $keepout_box]} {
-                continue
-            }
-        }
-        lappend inside [$inst getName]
-    }
+    set inside [keepout_instances $block $keepout_box [dict get $plan hole]]
     item keepout_cells [expr {[llength $inside] == 0}] \
         "[llength $inside] instances in ([join $keepout_box {, }]) [lrange $inside 0 2]"
 
@@ -194,41 +94,7 @@ if {[info exists keepout_box]} {
 }
 
 # Pin sides
-proc pin_side {box die} {
-    lassign $box x1 y1 x2 y2
-    lassign $die dx1 dy1 dx2 dy2
-    if {abs($y2 - $dy2) < 0.001} { return top }
-    if {abs($y1 - $dy1) < 0.001} { return bottom }
-    if {abs($x1 - $dx1) < 0.001} { return left }
-    if {abs($x2 - $dx2) < 0.001} { return right }
-    return inside
-}
-
-set wrong {}
-set matched 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set want ""
-    foreach {pattern side} $pin_sides {
-        if {[string match $pattern $name]} {
-            set want $side
-            break
-        }
-    }
-    if {$want eq ""} {
-        continue
-    }
-    incr matched
-    set sides {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend sides [pin_side [box_um $box] $die]
-        }
-    }
-    if {[llength $sides] == 0 || [lsort -unique $sides] ne $want} {
-        lappend wrong "$name ([join [lsort -unique $sides] /] for $want)"
-    }
-}
+lassign [pin_side_faults $block $die $pin_sides] matched wrong
 item pin_sides [expr {$matched > 0 && [llength $wrong] == 0}] \
     "$matched pins checked, [llength $wrong] on the wrong side [lrange $wrong 0 3]"
 
@@ -275,8 +141,9 @@ if {[info exists sram_channel] && [llength $macro_faults] == 0} {
     if {$gap < $sram_channel} {
         lappend macro_faults "channel [um $gap] um, under $sram_channel um"
     }
+    set stack_gap [expr {[info exists sram_stack_gap] ? $sram_stack_gap : 0.0}]
     if {abs($w1x1 - $x1x1) > 0.001 || abs($w0x1 - $x0x1) > 0.001 ||
-        abs($w1y1 - $x1y2) > 0.05 || abs($w0y1 - $x0y2) > 0.05} {
+        abs($w1y1 - $x1y2 - $stack_gap) > 0.05 || abs($w0y1 - $x0y2 - $stack_gap) > 0.05} {
         lappend macro_faults "a lane's tables are not stacked in one column"
     }
     set channel_text ", channel [um $gap] um"

@@ -2,27 +2,8 @@
 # Checks of every landing
 
 cd "$(dirname "$0")/.."
-passed=0
-failed=0
-failures=""
-mkdir -p build/ci
-
-# Run one make target and count it
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "== $name"
-    if make --no-print-directory "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "   FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
-        tail -25 "build/ci/$name.log" | sed 's/^/   | /'
-    fi
-}
+step_logs=build/ci
+source scripts/steps.sh
 
 step configs configs
 step lock lock
@@ -40,9 +21,4 @@ step early-willet_sl early-willet_sl
 step early-willet_ingest early-willet_ingest
 step early-willet_xt early-willet_xt
 
-echo
-if [ -n "$failures" ]; then
-    echo "failed:$failures"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

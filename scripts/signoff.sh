@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Sign-off of every level from the sources
+
+cd "$(dirname "$0")/.."
+step_logs=build/signoff_all
+source scripts/steps.sh
+jobs=${SIGNOFF_JOBS:-4}
+
+# Build every level to GDS, the partitions' views before the top
+step synth synth
+step final-willet_sl final-willet_sl
+step final-willet_ingest final-willet_ingest
+step final-views-willet_sl final-views-willet_sl
+step final-views-willet_ingest final-views-willet_ingest
+step final-willet_xt final-willet_xt
+
+# Run the sign-off command on each level, one whole run at a time
+for level in willet_sl willet_ingest willet_xt; do
+    step "signoff-$level" signoff-run-$level SIGNOFF_JOBS="$jobs"
+done
+
+# Run the project's own checks on the final layouts
+for level in willet_sl willet_ingest willet_xt; do
+    step "clock-slew-$level" clock-slew-$level
+    step "layout-check-$level" layout-check-$level
+    step "scan-flush-$level" scan-flush-$level
+done
+step loop-check loop-check LOOP_NETLIST=build/willet_sl/pnr/6_final.v
+step xcheck xcheck
+step xcheck-netlist xcheck-netlist
+step flat-timing flat-timing
+
+# Show once more that each own check fails on a bad input
+step layout-check-fails layout-check-fails
+step scan-flush-fails scan-flush-fails
+step xcheck-fails xcheck-fails
+step flat-timing-fails flat-timing-fails
+step loop-check-fails loop-check-fails LOOP_NETLIST=build/willet_sl/pnr/6_final.v
+
+finish
