@@ -348,3 +348,98 @@ proc rehang_blocked_sinks {port} {
     flow_step "clock: $moved sinks moved to a leaf on their side of the macros"
     return $moved
 }
+
+# Worst slew over the input pins on a net
+proc net_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Split the loads of a tree buffer in two halves along their longer spread
+proc split_tree_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_point $iterm] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set halves [split_loads $loads [expr {([llength $loads] + 1) / 2}]]
+    set moved [lindex $halves 1]
+    set name "[$inst getName]_split"
+    set twin [odb::dbInst_create [block] [$inst getMaster] $name]
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    set xs [lmap item $moved {lindex $item 1}]
+    set ys [lmap item $moved {lindex $item 2}]
+    $twin setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $net
+    foreach item $moved {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Strengthen the tree buffers and clock gates whose loads see more slew than the aim
+# The tree builder aims its slew at register pins, and clusters the clock gates of the
+# fitter on leaves of their own, whose pins it leaves up to 25 ps over the aim. Each such
+# buffer takes the strongest tree cell, and one that has it already is split in two. A
+# clock gate whose registers are over the aim takes the next drive strength, up to x5.
+proc strengthen_clock_leaves {aim buffers} {
+    set strongest [[ord::get_db] findMaster [lindex $buffers 0]]
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set sized 0
+        set split 0
+        foreach inst [[block] getInsts] {
+            if {[regexp {^ICGx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavor]} {
+                set output [[$inst findITerm GCLK] getNet]
+                if {$output ne "NULL" && $size < 5 && [net_sink_slew $output] > $aim} {
+                    $inst swapMaster [[ord::get_db] findMaster ICGx[expr {$size + 1}]_ASAP7_75t_$flavor]
+                    incr sized
+                }
+                continue
+            }
+            if {![is_tree_cell $inst] || [$inst findITerm Y] eq "NULL"} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK" && ![string match clk* [$output getName]]} {
+                continue
+            }
+            if {[net_sink_slew $output] <= $aim} {
+                continue
+            }
+            if {[[$inst getMaster] getName] ne [$strongest getName]} {
+                $inst swapMaster $strongest
+                incr sized
+            } else {
+                split_tree_buffer $inst
+                incr split
+            }
+        }
+        flow_step "clock: round $round, $sized tree buffers sized up and $split split for slew over $aim ps"
+        if {$sized + $split == 0} {
+            break
+        }
+    }
+}

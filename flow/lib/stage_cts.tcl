@@ -5,6 +5,7 @@ source $flow_lib/common.tcl
 source $flow_lib/report.tcl
 source $flow_lib/route_report.tcl
 source $flow_lib/clock_tree.tcl
+source $flow_lib/scan.tcl
 source $flow_lib/../$flow_level/setup.tcl
 source $flow_lib/../$flow_level/clock.tcl
 
@@ -41,6 +42,9 @@ foreach port [clock_ports] {
 foreach held $held_pins {
     attach_to_leaf {*}$held [lindex $cts_buffers 0]
 }
+
+# Strengthen the leaves whose pins are over the slew aim
+strengthen_clock_leaves $cts_max_slew $cts_buffers
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -56,6 +60,9 @@ flow_step "repair_timing after the tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Strengthen the leaves again, since the repair sizes up registers behind them
+strengthen_clock_leaves $cts_max_slew $cts_buffers
 flow_step "detailed placement"
 detailed_placement
 check_placement -verbose
