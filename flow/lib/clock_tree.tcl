@@ -381,7 +381,7 @@ proc split_tree_buffer {inst} {
     }
     set halves [split_loads $loads [expr {([llength $loads] + 1) / 2}]]
     set moved [lindex $halves 1]
-    set name "[$inst getName]_split"
+    set name "[$inst getName]_split[incr ::clock_splits]"
     set twin [odb::dbInst_create [block] [$inst getMaster] $name]
     set net [odb::dbNet_create [block] ${name}_net]
     $net setSigType CLOCK
@@ -432,7 +432,7 @@ proc strengthen_clock_leaves {aim buffers} {
             if {[[$inst getMaster] getName] ne [$strongest getName]} {
                 $inst swapMaster $strongest
                 incr sized
-            } else {
+            } elseif {[llength [$output getITerms]] > 2} {
                 split_tree_buffer $inst
                 incr split
             }
