@@ -14,8 +14,8 @@ flow_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/pnr FLOW_THREADS=$(FLOW_THREADS) 
 flow_run = $(if $(PNR),,$(error PNR is not set: include tools/tools.mk)) \
 	$(call flow_env,$(1)) $(PNR) -threads $(FLOW_THREADS) -log build/$(1)/pnr/$(2).log -exit flow/lib/stage_$(3).tcl
 
-# Partition views that the top reads
-flow_views = build/willet_sl/pnr/willet_sl.lef build/willet_ingest/pnr/willet_ingest.lef
+# Partition views that the top reads, written from the routed partitions
+flow_views = build/willet_sl/pnr/views_final.stamp build/willet_ingest/pnr/views_final.stamp
 flow_inputs_willet_xt = $(flow_views)
 
 define flow_level_rules
@@ -34,18 +34,11 @@ build/$(1)/pnr/$(1).png: build/$(1)/pnr/2_place.odb flow/lib/picture.tcl flow/li
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/lib/picture.tcl
 	python3 flow/lib/palette_png.py build/$(1)/pnr/$(1)_full.png $$@
 
-build/$(1)/pnr/$(1).lef: build/$(1)/pnr/2_place.odb
-	$(call flow_run,$(1),views_lef,views)
-	FLOW_CORNER=slow $(call flow_run,$(1),views_slow,views)
-	FLOW_CORNER=typical $(call flow_run,$(1),views_typical,views)
-	FLOW_CORNER=fast $(call flow_run,$(1),views_fast,views)
-
-.PHONY: floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) views-$(1) check-$(1) check-gpl-$(1)
+.PHONY: floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) check-$(1) check-gpl-$(1)
 floorplan-$(1): build/$(1)/pnr/1_floorplan.odb
 gpl-$(1): build/$(1)/pnr/2_1_gpl.odb
 place-$(1): build/$(1)/pnr/2_place.odb build/$(1)/pnr/$(1).png
 picture-$(1): build/$(1)/pnr/$(1).png
-views-$(1): build/$(1)/pnr/$(1).lef
 
 check-$(1): build/$(1)/pnr/2_place.odb
 	CHECK_LEVEL=$(1) CHECK_DEF=build/$(1)/pnr/2_place.def $(OPENROAD) -exit scripts/check_floorplan.tcl
@@ -100,7 +93,8 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route_rules,$(level))))
 
 # Partition views from the routed layout
-# They replace the placed views under the same names, which the top and its sign-off read.
+# The top and its sign-off read them. The placed views were dropped, because they took the
+# same names and a rebuilt placement wrote them over the routed ones.
 define flow_final_view_rules
 build/$(1)/pnr/views_final.stamp: build/$(1)/pnr/6_final.odb flow/lib/stage_final_views.tcl
 	$(call flow_run,$(1),views_final_lef,final_views)
@@ -109,8 +103,8 @@ build/$(1)/pnr/views_final.stamp: build/$(1)/pnr/6_final.odb flow/lib/stage_fina
 	FLOW_CORNER=fast $(call flow_run,$(1),views_final_fast,final_views)
 	touch $$@
 
-.PHONY: final-views-$(1)
-final-views-$(1): build/$(1)/pnr/views_final.stamp
+.PHONY: final-views-$(1) views-$(1)
+final-views-$(1) views-$(1): build/$(1)/pnr/views_final.stamp
 endef
 
 $(foreach level,willet_sl willet_ingest,$(eval $(call flow_final_view_rules,$(level))))

@@ -15,7 +15,7 @@ set core_margin 1.08
 set signal_layers M2-M7
 set supply_pin_layer M9
 
-# Partition views from their placed layouts
+# Partition views from their routed layouts
 set extra_lefs {}
 set extra_libs {}
 foreach partition {willet_sl willet_ingest} {
