@@ -154,7 +154,7 @@ A partition port's external delay is what the other two shares leave,
 The longest top wire runs from the east edge of the ingest partition to the
 hit pins of a far superlayer copy. On the die plan of *willet-xt floorplan
 and power grid* (Die plan) it is about 290 um, Manhattan, from the ingest's
-hit pins near (54, 105) to the hit pins of ``u_sl3`` near (267, 183). On M5
+hit pins near (56, 105) to the hit pins of ``u_sl3`` near (266, 183). On M5
 (0.0193 kohm and 0.172 fF per um in the platform's extraction settings) that
 is 5.6 kohm and 50 fF. With two repeaters, each third of about 97 um carries
 17 fF. An LVT ``BUFx4`` at SS drives 18 fF in about 52 ps, and the wire adds
@@ -208,6 +208,13 @@ it is an ordinary synchronous input with the partition budget. In the shift
 mode a partition port gets 2000 ps outside, which leaves ample room for the
 top's wire between the chains of two partitions.
 
+The split assumes that the registers of all three levels are clocked at one
+time. The routed layout check of the top therefore holds the levels' clock
+references within 30 ps of each other at the slow and the fast corner. The
+top's reference is its own mean register arrival, and a partition copy's
+reference is the arrival at its ``clk`` pin plus the partition's own mean
+(*willet-xt sign-off*, Own checks).
+
 The partitions' limits hold only their clocks, so their sign-off
 configurations add these budgets, drivers and loads as port entries. Where
 the floorplan changes the longest top wire, redo the split above and change
@@ -243,6 +250,15 @@ Exceptions
 
 There are no multicycle paths and no clock groups. The fitter's loop in
 particular is timed as a single-cycle path in every stage.
+
+Flat timing
+-----------
+
+Flat timing across the hierarchy reads the top's functional or shift file
+with ``constraints/willet_xt.flat.sdc`` added. That file repeats for the
+SRAMs of the superlayer copies the 10% derate that only the partition files
+carry. The partitions' port budgets are not repeated, because the flat read
+times the paths that they split.
 
 Checking the constraints
 ------------------------

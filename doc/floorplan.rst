@@ -4,10 +4,10 @@ willet-xt floorplan and power grid
 willet-xt is laid out as one top level, ``willet_xt``, that holds one ingest
 partition, ``u_ingest``, and four copies of the superlayer partition,
 ``u_sl0`` to ``u_sl3``. Each partition is placed and routed once as a block
-of its own, and the top places it from the views written from its placed
+of its own, and the top places it from the views written from its routed
 layout. This guide gives the sizes of the die and the partitions, where the
 macros, pins and power straps go and why, and how you run and check the
-layout flow through placement.
+layout flow.
 
 The flow runs in the router's Tcl with OpenROAD's commands. Its scripts are
 in ``flow/``: the stages common to all levels are in ``flow/lib/``, and each
@@ -19,11 +19,11 @@ versions, are listed in ``tools/``.
 Die plan
 --------
 
-The die is 364.176 um square. The superlayer copies form a 2 x 2 grid in
-the east, and the ingest partition stands in the west column beside the link
-pins. The south row of copies is placed R0 and the north row MX, so that the
-north edge of the master, which carries all its pins, faces the horizontal
-channel between the rows in all four copies.
+The die is 360.720 um wide and 364.176 um tall. The superlayer copies form
+a 2 x 2 grid in the east, and the ingest partition stands in the west
+column beside the link pins. The south row of copies is placed R0 and the
+north row MX, so that the north edge of the master, which carries all its
+pins, faces the horizontal channel between the rows in all four copies.
 
 .. list-table::
    :header-rows: 1
@@ -37,27 +37,27 @@ channel between the rows in all four copies.
      - ``willet_ingest``
      - (2.160, 2.160)
      - R0
-     - 51.840 x 205.200
+     - 53.568 x 205.200
    * - ``u_sl0``
      - ``willet_sl``
-     - (64.368, 2.160)
+     - (66.096, 2.160)
      - R0
-     - 135.648 x 170.640
+     - 133.056 x 170.640
    * - ``u_sl1``
      - ``willet_sl``
-     - (210.384, 2.160)
+     - (209.520, 2.160)
      - R0
-     - 135.648 x 170.640
+     - 133.056 x 170.640
    * - ``u_sl2``
      - ``willet_sl``
-     - (64.368, 183.168)
+     - (66.096, 183.168)
      - MX
-     - 135.648 x 170.640
+     - 133.056 x 170.640
    * - ``u_sl3``
      - ``willet_sl``
-     - (210.384, 183.168)
+     - (209.520, 183.168)
      - MX
-     - 135.648 x 170.640
+     - 133.056 x 170.640
 
 Every corner lies on a 0.432 um step, which is a whole number of sites
 (0.054 um) and of M4 and M5 tracks (0.048 um), so the partitions' pins stay
@@ -67,18 +67,20 @@ ingest partition, a 10 um channel, two superlayer columns 10 um apart and an
 channel 10.368 um wide, inside the specification's limit of 12 um. Above the
 north row a 10 um strip carries the AXI4-Lite and clock pins.
 
-The register file, the loader and the status block are fenced above the
-ingest partition, under the AXI4-Lite pins, in the box from (1.080, 217.728)
-to (63.288, 363.096). The merger is fenced in the 18 um strip along the east
+The register file, the loader and the status block are fenced above the ingest
+partition, under the AXI4-Lite pins, in the box from (1.080, 217.728) to
+(65.016, 363.096). The merger is fenced in the 18 um strip along the east
 edge, on the 140 um of it beside the channel between the rows, where the
 segment pins leave; a fence along the whole strip let the merger spread over
-360 um and missed its own paths by 44 ps. The strip is 18 um wide, and not 12, so
-that its rows are longer than 14 um beside the partitions.
+360 um and missed its own paths by 44 ps. The strip is 18 um wide, and not 12,
+so that its rows are longer than 14 um beside the partitions. The port buffers
+of ``seg_*`` join the merger fence and those of ``s_axi_*`` the register file
+fence (see Placement).
 
 The die's keep-out is 30 x 30 um with its lower-left corner at 40% of the die
-width and 35% of its height, at (145.670, 127.462). It holds no cells and no
+width and 35% of its height, at (144.288, 127.462). It holds no cells and no
 M1 to M4 wiring. It falls inside ``u_sl0``, so the superlayer master carries
-a hole at the same place in its own coordinates, (81.302, 125.302), and the
+a hole at the same place in its own coordinates, (78.192, 125.302), and the
 other three copies carry it unused. The hole is computed from the die, so it
 moves whenever an outline changes.
 
@@ -90,21 +92,29 @@ utilization, counted as sign-off counts it: cells, taps and macros over the
 core less the keep-out. At placement the layout must stay below the target by
 the growth that the clock tree, the hold buffers and timing repair add later.
 
-The outline is derived from the synthesized netlist in four steps:
+For a new netlist, ``make size-LEVEL`` estimates the outline in four steps:
 
 1. The scan swap is counted exactly, as the area of ``SDFHx1`` less that of
    the ``DFFHQN`` flop it replaces.
 2. The clock tree, the hold buffers and repair add 12% of the cell area with
-   scan. This assumes a netlist that meets its clock at placement; a level
-   that misses by more needs a larger share.
+   scan (``repair_growth`` in the level's ``setup.tcl``). This assumes a
+   netlist that meets its clock at placement. A level that misses by more
+   needs a larger share.
 3. Taps take 1.2% of the cell area, and the macros their own area.
 4. The sum over the target, plus the keep-out, is the core. The outline adds
    the 1.08 um core margin on each side, rounded up to 0.432 um in width and
    2.16 um (eight rows) in height.
 
-``make size-LEVEL`` prints these figures for the present netlist. The
-outlines below come from the first synthesis of the RTL, which gave both
-partitions far more cells than planned (25,000 and 18,000).
+The first outlines came from the first synthesis in this way. That netlist
+gave both partitions far more cells than the plan's 25,000 and 18,000.
+
+The estimate is only a start, because the growth in step 2 differs between
+the levels. Once a level is routed, its routed area is measured and the
+outline is set from it. Run ``route-2``, on outlines 135.648 um (superlayer)
+and 51.840 um (ingest) wide, routed the superlayer partition at 50.7% and the
+ingest partition at 55.4%, over its 54% target. The widths were set again
+from those routed layouts, and the heights were kept. Run ``route-3`` on the
+present outlines gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -112,47 +122,46 @@ partitions far more cells than planned (25,000 and 18,000).
    * - Figure
      - ``willet_sl``
      - ``willet_ingest``
-   * - cells after synthesis
-     - 45,255
-     - 26,803
-   * - cell area (um2)
-     - 7,152
-     - 4,326
-   * - flops swapped for scan
-     - 10,986
-     - 6,329
-   * - scan growth (um2)
-     - 799
-     - 461
-   * - cell area after repair (um2)
-     - 8,905
-     - 5,362
-   * - taps (um2)
-     - 107
-     - 64
-   * - macros (um2)
-     - 2,127
-     - 0
+   * - outline (um)
+     - 133.056 x 170.640
+     - 53.568 x 205.200
+   * - core (um)
+     - 130.896 x 168.480
+     - 51.408 x 203.040
+   * - core area (um2)
+     - 22,053
+     - 10,438
    * - keep-out (um2)
      - 900
      - 0
+   * - core less keep-out (um2)
+     - 21,153
+     - 10,438
+   * - cells after routing (um2)
+     - 8,732
+     - 5,536
+   * - taps (um2)
+     - 91
+     - 66
+   * - macros (um2)
+     - 2,127
+     - 0
+   * - routed utilization
+     - 51.8%
+     - 53.7%
    * - target utilization
      - 52%
      - 54%
-   * - core needed (um2)
-     - 22,321
-     - 10,048
-   * - outline (um)
-     - 135.648 x 170.640
-     - 51.840 x 205.200
 
-The superlayer partition keeps the plan's aspect of about 1.26. The ingest
-partition is made tall and narrow instead, so that the die stays square and
-the west column is no wider than the hit pins need. Its north edge then ends
-20 um below the channel between the superlayer rows.
+Fill is not counted. The superlayer partition is 1.28 times as tall as it is
+wide. The ingest partition is made tall and narrow instead, so that the die
+stays near-square and the west column is no wider than the hit pins need.
+Its north edge lies 24 um above the channel between the superlayer rows, so
+the channel meets the north half of its east edge, where the hit ports
+leave.
 
 Redo the outlines when the netlist changes by more than a few percent, and
-again at RTL freeze. Change ``outline`` in ``flow/lib/chip_plan.tcl``; the
+again at RTL freeze. Change ``outline`` in ``flow/lib/chip_plan.tcl``. The
 die, the partition positions and the hole follow from it.
 
 Superlayer partition
@@ -162,11 +171,22 @@ SRAM block
 ~~~~~~~~~~
 
 The four SRAMs stand in the north-west corner, beside the hit pins. Each
-lane's wire table sits on its x-t table in one column 63.6 um tall, flush
-with the north and west edges of the core. All SRAM pins are on the macro's
-west edge on M4, so lane 1's column is mirrored (MY) and placed on the west,
-and lane 0's column is placed R0 east of it. Both pin edges then face one
-channel between the columns.
+lane's wire table sits on its x-t table in one column 64.7 um tall, flush
+with the west edge of the core. All SRAM pins are on the macro's west edge
+on M4, so lane 1's column is mirrored (MY) and placed on the west, and lane
+0's column is placed R0 east of it. Both pin edges then face one channel
+between the columns.
+
+The columns stop 10.8 um (``sram_north_strip``) below the north edge of the
+core, and that strip holds rows. A hit or configuration pin over a column
+reaches the channel on M2 to M4 through the strip. In run ``route-1`` the
+columns reached the north edge, so such a pin could leave only on M5, down
+the whole column, and the partition missed setup by 6 ps at those inputs.
+
+The two tables of a column stand one halo apart (``sram_stack_gap``,
+1.08 um, which the 0.048 um grid makes 1.104 um). Stacked flush, a wire
+table's pins lay against the x-t table's obstruction, and run ``route-1``
+left two M4 spacing markers there.
 
 .. list-table::
    :header-rows: 1
@@ -177,19 +197,19 @@ channel between the columns.
      - Orientation
    * - ``u_wire_table1``
      - ``fakeram7_128x64``
-     - (1.080, 147.936)
+     - (1.080, 137.136)
      - MY
    * - ``u_xt_table1``
      - ``fakeram_256x64``
-     - (1.080, 105.936)
+     - (1.080, 94.032)
      - MY
    * - ``u_wire_table0``
      - ``fakeram7_128x64``
-     - (35.802, 147.936)
+     - (35.802, 137.136)
      - R0
    * - ``u_xt_table0``
      - ``fakeram_256x64``
-     - (35.802, 105.936)
+     - (35.802, 94.032)
      - R0
 
 The channel is 18.0 um wide. Rows keep 1.08 um from each macro, so the rows
@@ -213,13 +233,13 @@ edge, and the router orders them within each stretch for the shortest wires.
      - 2.0 to 56.5
      - over the SRAM block, where the lanes start
    * - ``cfg_*``
-     - 56.5 to 81.3
+     - 56.5 to 78.2
      - beside the hit pins, because table writes go to the lanes
    * - ``seg_*``, ``stat_*``
-     - 81.3 to 121.6
+     - 78.2 to 119.1
      - over the hole and the fitter
    * - ``clk``, ``rst_n``, ``scan_*``
-     - 121.6 to 133.6
+     - 119.1 to 131.1
      - the rest of the edge
 
 Hole
@@ -261,10 +281,10 @@ Top level pins
      - 143.0 to 213.0, beside the channel between the rows
    * - ``s_axi_*``
      - north
-     - 2.0 to 62.4, over the register file
+     - 2.0 to 64.1, over the register file
    * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``
      - north
-     - 64.4 to 94.4
+     - 66.1 to 96.1
 
 Power grid
 ----------
@@ -319,13 +339,15 @@ at a point every 10.8 um along each strap. The VDD and VSS straps on M9 stand
 50 um. The bumps of each rail sit every 50 um along those straps, VSS offset
 by 25 um from VDD. The flow writes the bump sites to
 ``build/willet_xt/pnr/power_sources.toml`` as ``sources.VDD`` and
-``sources.VSS`` for the sign-off's ``[power]`` table. The vias between M6 and
-M7 are spaced 0.078 um and those between M8 and M9 0.114 um, as the rule deck
-asks above M6. M8 and M9 get the resistance of the extraction rules, which
-the platform leaves out.
+``sources.VSS`` in a ``[power]`` table, and the top's sign-off reads a
+committed copy of that file, so the copy must be renewed whenever the die or
+the grid moves (*willet-xt sign-off*, Running the sign-off). The vias between
+M6 and M7 are spaced 0.078 um and those between M8 and M9 0.114 um, as the
+rule deck asks above M6. M8 and M9 get the resistance of the extraction rules,
+which the platform leaves out.
 
-The drop has not been analysed yet. It needs the power of the workload, which
-comes after routing.
+The sign-off command analyses the drop on each routed level with the power
+of the workload, against the shares above.
 
 Taps
 ----
@@ -368,9 +390,47 @@ constraints, at a target density of 0.62 in the superlayer partition, 0.64
 in the ingest partition and 0.60 at the top. A density below 1 spreads every
 unit, so the fitter keeps free sites for the second stepping; the flow
 reports the free area in the box that holds 90% of the fitter's cells. After
-the chains are stitched, a second, incremental pass places them, then the
-cells are legalized, ``repair_design`` fixes slew, load and fanout, and
-detailed placement finishes.
+the chains are stitched, a second, incremental pass places them, and the
+cells are legalized. Every port that switches then gets a
+``BUFx4_ASAP7_75t_L`` of its own beside its pin (``port_buffer``), while the
+clock and ``scan_en`` keep their own trees. ``repair_design`` fixes slew,
+load and fanout, and detailed placement finishes.
+
+The port buffers are there because the sign-off's electrical check asks for
+a buffer between every port and the logic behind it. In run ``route-1`` it
+found 13 superlayer inputs without one. At the top the buffers of the
+``seg_*`` ports join the merger fence and those of the ``s_axi_*`` ports the
+register file fence (``port_buffer_fences`` in the top's ``setup.tcl``).
+The fences are exclusive, so in run ``route-2`` the buffers left out of them
+were pushed off their pins into the mouth of the channel between the
+superlayer rows. Global routing overflowed there by two tracks on M5, at x
+339 to 341 um and y 172 to 183 um.
+
+Clock tree
+----------
+
+Each level's tree is built from its ``clk`` pin and aims at 45 ps of slew at
+the slow corner (``cts_max_slew`` in the level's ``clock.tcl``). The
+sign-off's limit is 60 ps. The tree is built to meet it at the slow corner,
+although ``make clock-slew-LEVEL`` holds it at the typical corner, where
+sign-off reads it.
+
+The tree builder aims its slew at register pins only. In run ``route-2`` it
+left the leaves that drive the fitter's clock gates at up to 69.7 ps at the
+slow corner after routing. The flow therefore reads the slew at the load
+pins of every tree buffer and clock gate after the tree is built, and again
+after the timing repair, which sizes up registers behind the leaves:
+
+* A tree buffer whose loads are over the aim takes ``BUFx12``. One that has
+  it already is split in two, with its loads halved by position, if it
+  drives more than one load.
+* A clock gate whose registers are over the aim takes the next drive
+  strength, up to ``ICGx5``.
+
+This repeats for at most three rounds, and stops at a round that changes
+nothing. After routing, run ``route-3`` reads a worst clock pin slew of
+58.5 ps in the superlayer partition and 59.1 ps in the ingest partition at
+the slow corner.
 
 Running the flow
 ----------------
@@ -395,8 +455,6 @@ other files. Every stage writes a database, a DEF and a netlist under
        legalized
    * - ``make place-LEVEL``
      - ``2_place``, the reports in ``reports/`` and ``LEVEL.png``
-   * - ``make views-LEVEL``
-     - ``LEVEL.lef`` and ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` for the top
    * - ``make check-LEVEL``, ``make check-gpl-LEVEL``
      - the floorplan check on ``2_place.def`` or ``2_1_gpl.def``
    * - ``make flow-ci``
@@ -407,18 +465,36 @@ other files. Every stage writes a database, a DEF and a netlist under
    * - ``make final-LEVEL``
      - ``6_final``: fill, extraction, ``6_final.spef`` and the merged
        ``6_final.gds``
+   * - ``make views-LEVEL``, ``make final-views-LEVEL``
+     - a partition's ``LEVEL.lef`` and ``LEVEL_slow.lib``,
+       ``LEVEL_typical.lib``, ``LEVEL_fast.lib`` for the top, from
+       ``6_final``
    * - ``make clock-slew-LEVEL``
-     - the slew at every clock-tree pin at each corner, each in a session
-       of its own; it fails above 60 ps at the typical corner
-   * - ``make final-views-LEVEL``
-     - the partition's LEF and Liberty again, from the routed layout
+     - ``reports/6_final.clock_slew.rpt``: the slew at every clock-tree pin
+       in both modes at each corner, each read in a session of its own. It
+       fails above 60 ps at the typical corner, and above any clock-path
+       limit that the level's SDC sets at any corner
+   * - ``make layout-check-LEVEL``
+     - the routed layout check of ``6_final.def``, with its log in
+       ``build/layoutcheck/LEVEL/``
 
-You must run ``views-willet_sl`` and ``views-willet_ingest`` before the top,
-which they feed. The reports of a placed level are ``2_place.summary`` (the
-figures below), the worst setup endpoints at the slow corner, the three worst
-setup paths, hold endpoints at the fast corner, limit violations, and for the
-superlayer partition ``2_place.stage2.rpt``, the slack of every side endpoint
-of the fitter's stage 2.
+The partitions' views are written from the routed layout only, and the
+top's floorplan depends on them (``views_final.stamp``), so make takes both
+partitions to their final layouts before it starts the top. No views are
+made from the placed layout any more. They took the same file names as the
+routed views, and a rebuilt placement wrote over those. The placed views
+gave a partition's ``clk`` pin the whole ideal clock network, 2.5 to
+4.2 pF, and the top's clock tree broke on it.
+
+The routed layout check holds each level's final layout to the
+specification's targets. *willet-xt sign-off* (Own checks) describes it,
+the project's other checks of the final layouts and ``make signoff``.
+
+The reports of a placed level are ``2_place.summary`` (the figures below),
+the worst setup endpoints at the slow corner, the three worst setup paths,
+hold endpoints at the fast corner, limit violations, and for the superlayer
+partition ``2_place.stage2.rpt``, the slack of every side endpoint of the
+fitter's stage 2.
 
 Checking the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -449,8 +525,9 @@ scan targets. It prints one line for each item and exits 1 on any miss.
      - every port is on its edge
    * - ``macros``
      - each macro has its orientation, is fixed inside the core and, at the
-       top, stands at its planned place; the SRAM columns are stacked and
-       face each other across at least 18 um
+       top, stands at its planned place; in each SRAM column the two tables
+       stand one ``sram_stack_gap`` apart, and the columns face each other
+       across at least 18 um
    * - ``taps``
      - every row holds a tap and every cell is within 30 um of one in its
        row or a row beside it
@@ -478,8 +555,8 @@ The items ``keepout_cells`` and ``taps`` then fail, and the script exits 1.
 Results after placement
 -----------------------
 
-These figures are from the first synthesis of the RTL, at the slow corner
-with on-chip variation and uncertainty for setup and at the fast corner for
+These figures are from run ``place-1``, on the first synthesis of the RTL
+and the first outlines, at the slow corner with on-chip variation and uncertainty for setup and at the fast corner for
 hold, with ideal clocks and estimated wires. Hold before the clock tree only
 shows that no path is far off. The SRAM views are typical only, so every
 figure on an SRAM path is an estimate. Two runs of the superlayer
@@ -517,11 +594,12 @@ all levels gave the same figures.
 The superlayer partition misses on four endpoints, by at most 6.5 ps: the
 fitter's ``r4_intercept_rows``, the builder's coefficient registers
 (``b3_ca``, ``b3_cb``) and the frontier. This stage repairs slew, load and
-fanout only; setup repair follows the clock tree. The top misses only at ``scan_out[3]``: its chain
-ends in ``u_sl1``, 430 um from the scan pins on the north edge, and the
-constraints give the scan outputs a functional budget of 177.8 ps.
+fanout only, and setup repair follows the clock tree. The top misses only at
+``scan_out[3]``. Its chain ends in ``u_sl1``, 430 um from the scan pins on the
+north edge, and the constraints give the scan outputs a functional budget of
+177.8 ps.
 
-The fitter's stage 2 misses its 130 ps reserve. The side registers
+In this run the fitter's stage 2 misses its 130 ps reserve. The side registers
 ``r3_sides`` keep 207 ps, but the changed flag ``r3_changed`` keeps 95 ps and
 the selected positions ``r3_x``, which the side decision also drives, keep
 14.2 ps. The side is known about halfway through the cycle, and the select
@@ -530,3 +608,9 @@ two positions ``xl`` and ``xr`` in stage 2, behind the select, rather than
 in the builder's ``B2``. The netlist does not keep the named signal
 ``residual``, so the flow measures stage 2 at its registers, and says so in
 its log.
+
+Run ``place-3``, on the RTL with one frontier per superlayer, placed every
+level with positive setup slack (8.4 ps in the superlayer partition,
+29.2 ps in the ingest partition and 24.7 ps at the top), and its worst
+stage 2 endpoint keeps 154.2 ps against the clock. The table of runs in
+``runs/`` gives the figures of every run, the routed ones included.

@@ -3,10 +3,10 @@ willet-xt integration notes
 
 willet-xt is one hard block of the trigger processor chip, placed twice,
 once per azimuthal sector. It is built in ASAP7 for 1.125 GHz at SS,
-0.63 V, 100 C, on a die 364.176 um square, as one top level with one
-ingest partition and four copies of one superlayer partition. This note
-gives what you need to place the block on the chip and to connect it. The
-behaviour at its ports is in *willet-xt interface*.
+0.63 V, 100 C, on a die 360.720 um wide and 364.176 um tall, as one top
+level with one ingest partition and four copies of one superlayer
+partition. This note gives what you need to place the block on the chip
+and to connect it. The behaviour at its ports is in *willet-xt interface*.
 
 Clocks
 ------
@@ -56,7 +56,8 @@ Pins
 
 The pins on the west and east edges are on M4 and those on the north edge
 on M5, within the stretches that *willet-xt floorplan and power grid* (Top
-level pins) gives.
+level pins) gives. Inside the block every port that switches has a
+``BUFx4_ASAP7_75t_L`` of its own beside its pin.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +83,7 @@ Keep-out for the monitor
 
 The block leaves a 30 x 30 um area free for the chip's process and
 temperature monitor. Its lower-left corner is at 40% of the die width and
-35% of its height, (145.670, 127.462) um from the block's origin. The area
+35% of its height, (144.288, 127.462) um from the block's origin. The area
 holds no cells of the block and no M1 to M4 wiring, rails included. The
 block may use M5 and the layers above over it. The block reserves no
 routing channel for the monitor's own signals.
@@ -97,7 +98,8 @@ straps, with VSS offset 25 um from VDD. The flow writes the bump sites it
 assumed, which the chip's bump map must match. Inside the block the mesh
 reaches the partitions through M6 and M7 straps, and the partitions use
 M1 to M5. The static IR-drop limit of 3% per rail is divided as 2% for the
-top level and 1% for each partition. The drop has not been analysed yet.
+top level and 1% for each partition, and the sign-off command analyses
+each routed level against its share.
 
 Scan
 ----
@@ -121,37 +123,41 @@ Hand-off views
      - Made by
      - Today
    * - netlist
-     - ``make synth``, ``make place-LEVEL``
-     - synthesized and placed netlists of every level
+     - ``make synth``, ``make final-LEVEL``
+     - synthesized and routed netlists of every level
    * - SDC
      - ``constraints/``, one file per mode and level
-     - functional and shift files of every level
+     - functional and shift files of every level, and the flat timing
+       addition of the top
    * - LEF
      - ``make views-LEVEL``
-     - partition abstracts from the placed layout
+     - partition abstracts from the routed layout
    * - Liberty
      - ``make views-LEVEL``
-     - partition timing models at the slow, typical and fast corners,
-       from the placed layout before the clock tree
+     - partition timing models at the slow, typical and fast corners, from
+       the routed layout with extracted parasitics
    * - SPEF
      - ``make final-LEVEL``
-     - ``6_final.spef`` of each level from run ``route-1``
+     - ``6_final.spef`` of each level
    * - GDS
      - ``make final-LEVEL``
-     - ``6_final.gds`` of each level from run ``route-1``, not signed off
-   * - routed LEF and Liberty
-     - ``make final-views-LEVEL``
-     - partition views from the routed layout of run ``route-1``
+     - ``6_final.gds`` of each level, not signed off
 
-Run ``route-1`` reached GDS at every level on the RTL before the last
-frontier change, so its views are good for floorplanning the chip and for
-early timing but not for hand-off. The superlayer partition misses setup
-there by 6.0 ps, and no level has passed the sign-off yet.
+``make views-LEVEL`` and ``make final-views-LEVEL`` are the same target.
+Views are no longer written from the placed layout, and the top's flow
+starts from the routed views of both partitions.
+
+The outlines changed after run ``route-1``, so the views of that run no
+longer fit the die plan given here. Run ``route-3`` routed both partitions
+on the present outlines. No level has passed the sign-off yet, so the views
+are good for floorplanning the chip and for early timing but not for
+hand-off.
 
 Open items
 ----------
 
 The block is not signed off. Every check that is still missing stands in
 ``signoff/pending`` with its best figure, and ``runs/`` records each run of
-the flow with its results. The largest gaps today are the clock tree,
-routing, the IR-drop analysis and the physical checks that follow them.
+the flow with its results. *willet-xt sign-off* describes the whole
+sign-off of each routed level and the project's own checks of the final
+layouts, which decide when the block is signed off.

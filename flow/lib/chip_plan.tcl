@@ -11,9 +11,10 @@ proc um {value} {
 }
 
 # Partition outlines, width and height in um
-# Redo them from synthesis; the floorplan guide derives them under Partition outlines.
-set outline(willet_sl) {135.648 170.64}
-set outline(willet_ingest) {51.84 205.2}
+# Set from the routed utilization against the targets; the floorplan guide derives them
+# under Partition outlines.
+set outline(willet_sl) {133.056 170.64}
+set outline(willet_ingest) {53.568 205.2}
 
 # Channels and strips
 set plan_grid 0.432
