@@ -368,6 +368,16 @@ proc net_sink_slew {net} {
     return $worst
 }
 
+# Tell whether a net drives a buffer or inverter of the tree, so that it is a trunk
+proc drives_tree_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Split the loads of a tree buffer in two halves along their longer spread
 proc split_tree_buffer {inst} {
     set input [[$inst findITerm A] getNet]
@@ -402,9 +412,10 @@ proc split_tree_buffer {inst} {
 # Strengthen the tree buffers and clock gates whose loads see more slew than the aim
 # The tree builder aims its slew at register pins, and clusters the clock gates of the
 # fitter on leaves of their own, whose pins it leaves up to 25 ps over the aim. Each such
-# buffer takes the strongest tree cell, and one that has it already is split in two. A
-# clock gate whose registers are over the aim takes the next drive strength, up to x5.
-proc strengthen_clock_leaves {aim buffers} {
+# buffer takes the strongest tree cell, and one that has it already is split in two. With
+# trunks at 0 only the leaves are touched. A clock gate whose registers are over the aim
+# takes the next drive strength, up to x5.
+proc strengthen_clock_leaves {aim buffers {trunks 1}} {
     set strongest [[ord::get_db] findMaster [lindex $buffers 0]]
     for {set round 1} {$round <= 3} {incr round} {
         estimate_parasitics -placement
@@ -426,7 +437,7 @@ proc strengthen_clock_leaves {aim buffers} {
             if {$output eq "NULL" || [$output getSigType] ne "CLOCK" && ![string match clk* [$output getName]]} {
                 continue
             }
-            if {[net_sink_slew $output] <= $aim} {
+            if {(!$trunks && [drives_tree_cell $output]) || [net_sink_slew $output] <= $aim} {
                 continue
             }
             if {[[$inst getMaster] getName] ne [$strongest getName]} {
@@ -442,4 +453,55 @@ proc strengthen_clock_leaves {aim buffers} {
             break
         }
     }
+}
+
+# Mean late arrival at the register clock pins of a clock
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        flow_fail "no register of $clock has a clock arrival"
+    }
+    expr {$total / $count}
+}
+
+# Delay a clock's tree at its port until its registers meet those of another clock
+# The tree builder balances each clock alone. The AXI4-Lite clock is timed together with
+# the core clock, whose tree at the top waits for the partitions' insertion delay, so the
+# AXI4-Lite registers came out a few hundred ps early and hold repair filled the paths
+# between the two with delay cells. A chain of tree buffers at the port closes the gap.
+proc balance_clock_root {follower leader master {tolerance 12.0}} {
+    set port [[block] findBTerm [get_full_name [get_property [get_clocks $follower] sources]]]
+    set port_net [$port getNet]
+    lassign [$port getFirstPinLocation] - x y
+    set cell [[ord::get_db] findMaster $master]
+    for {set added 0} {$added < 40} {incr added} {
+        estimate_parasitics -placement
+        set gap [expr {[mean_register_arrival $leader] - [mean_register_arrival $follower]}]
+        if {$gap < $tolerance} {
+            break
+        }
+        set name "clock_delay_${follower}_$added"
+        set buffer [odb::dbInst_create [block] $cell $name]
+        set net [odb::dbNet_create [block] ${name}_net]
+        $net setSigType CLOCK
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    flow_step [format "clock: %d buffers ahead of %s's tree, %.1f ps from %s's registers" \
+        $added $follower $gap $leader]
 }

@@ -44,7 +44,14 @@ foreach held $held_pins {
 }
 
 # Strengthen the leaves whose pins are over the slew aim
-strengthen_clock_leaves $cts_max_slew $cts_buffers
+strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks
+
+# Delay the trees of clocks that are timed with a later one
+if {[info exists cts_balanced_clocks]} {
+    foreach {follower leader} $cts_balanced_clocks {
+        balance_clock_root $follower $leader [lindex $cts_buffers 0]
+    }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -62,7 +69,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Strengthen the leaves again, since the repair sizes up registers behind them
-strengthen_clock_leaves $cts_max_slew $cts_buffers
+strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks
 flow_step "detailed placement"
 detailed_placement
 check_placement -verbose

@@ -11,6 +11,9 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_wire_layer M5
 set cts_max_skew 30.0
 
+# Leaf strengthening
+set cts_strengthen_trunks 1
+
 # Clock pin slew
 # Sign-off holds clock pins to 60 ps at the typical corner. The tree aims at 45 ps at the
 # slow corner, where edges are slowest, which leaves room under the limit at typical.

@@ -17,6 +17,15 @@ set cts_max_skew 30.0
 # against the latency that sign-off will see.
 set cts_block_masters {willet_sl willet_ingest}
 
+# Clocks timed together
+# axi_clk is timed with clk, whose tree waits for the partitions, so its tree is delayed at
+# the port to meet clk's registers.
+set cts_balanced_clocks {axi_clk clk}
+
+# Leaf strengthening
+# At the top a split root buffer moved the whole tree, so only the leaves are strengthened.
+set cts_strengthen_trunks 0
+
 # Clock pin slew
 # Sign-off holds clock pins to 60 ps at the typical corner. The tree aims at 45 ps at the
 # slow corner, where edges are slowest.
