@@ -191,19 +191,20 @@ proc stitch_tails {chains} {
 }
 
 # Build a buffer tree for scan_en by recursive halving of its loads
-proc split_loads {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
+proc split_loads {loads limit {span 0}} {
     set xs [lmap item $loads {lindex $item 1}]
     set ys [lmap item $loads {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {$span > 0 && [llength $loads] > 1 && max($width, $height) > $span}]
+    if {[llength $loads] <= $limit && !$wide} {
+        return [list $loads]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_loads [lrange $sorted $half end] $limit]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_loads [lrange $sorted $half end] $limit $span]
 }
 
 # Move the loads of buffers under a net back onto the net and remove the buffers
@@ -236,7 +237,7 @@ proc flatten_buffers {root} {
     return $removed
 }
 
-proc buffer_enable_tree {enable_port buffer limit} {
+proc buffer_enable_tree {enable_port buffer limit {span 0}} {
     set root [port_net $enable_port]
     $root setDoNotTouch 0
     set master [[ord::get_db] findMaster $buffer]
@@ -256,7 +257,7 @@ proc buffer_enable_tree {enable_port buffer limit} {
         }
         incr level
         set count 0
-        foreach group [split_loads $loads $limit] {
+        foreach group [split_loads $loads $limit [expr {$span > 0 ? [dbu $span] : 0}]] {
             set name "scan_en_buffer_${level}_$count"
             set net [odb::dbNet_create [block] "${name}_net"]
             set inst [odb::dbInst_create [block] $master $name]

@@ -80,6 +80,11 @@ set merger_strip 18.0
 # Bumps of each rail on M9
 set bump_pitch 50.0
 
+# Scan enable tree
+# The top's flops lie in fences far apart, and groups of 32 of them spanned the die and broke
+# the slew limit on the scan enable pins by more than twice, so no group spans over 40 um.
+set scan_enable_span 40.0
+
 # Placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
