@@ -505,3 +505,51 @@ proc balance_clock_root {follower leader master {tolerance 12.0}} {
     flow_step [format "clock: %d buffers ahead of %s's tree, %.1f ps from %s's registers" \
         $added $follower $gap $leader]
 }
+
+# Delay each partition's clock pin until its registers meet the top's
+# The tree builder waits at a partition pin for the latest register behind it, which its
+# timing view gives, so the top's registers came out about 60 ps after the partitions' mean
+# and the port budgets, which count from each level's mean, no longer met. Each pin gets a
+# chain of tree buffers until the pin's arrival plus the partition's own mean latency meets
+# the mean of the top's registers of the same clock.
+proc balance_block_clocks {masters view_dir clock master {tolerance 12.0}} {
+    set cell [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set target [mean_register_arrival $clock]
+    foreach inst [[block] getInsts] {
+        set block_master [[$inst getMaster] getName]
+        if {$block_master ni $masters} {
+            continue
+        }
+        set file [file join $view_dir $block_master pnr ${block_master}_slow.latency]
+        if {![file exists $file]} {
+            flow_fail "no clock latency of $block_master at $file"
+        }
+        set channel [open $file r]
+        set inside [string trim [read $channel]]
+        close $channel
+        set pin [$inst findITerm clk]
+        lassign [pin_point $pin] x y
+        for {set added 0} {$added < 20} {incr added} {
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+            set gap [expr {$target - $arrival - $inside}]
+            if {$gap < $tolerance} {
+                break
+            }
+            set name "clock_delay_[$inst getName]_$added"
+            set buffer [odb::dbInst_create [block] $cell $name]
+            set net [odb::dbNet_create [block] ${name}_net]
+            $net setSigType CLOCK
+            set feed [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        flow_step [format "clock: %d buffers ahead of %s/clk, %.1f ps from the top's registers" \
+            $added [$inst getName] $gap]
+    }
+}

@@ -46,6 +46,11 @@ foreach held $held_pins {
 # Strengthen the leaves whose pins are over the slew aim
 strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks
 
+# Delay the partitions' clock pins to meet the top's registers
+if {[info exists cts_block_masters]} {
+    balance_block_clocks $cts_block_masters [file join $flow_out .. ..] clk [lindex $cts_buffers 0]
+}
+
 # Delay the trees of clocks that are timed with a later one
 if {[info exists cts_balanced_clocks]} {
     foreach {follower leader} $cts_balanced_clocks {

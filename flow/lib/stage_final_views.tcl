@@ -2,6 +2,7 @@
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
+source $flow_lib/clock_tree.tcl
 source $flow_lib/../$flow_level/setup.tcl
 
 # Write the abstract, or the timing view of one corner
@@ -40,4 +41,9 @@ set_propagated_clock [all_clocks]
 read_spef $flow_out/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $flow_out/${design}_$corner.lib
+
+# Write the mean register latency behind the clock pin, which the top's tree allows for
+set latency [open $flow_out/${design}_$corner.latency w]
+puts $latency [format %.1f [mean_register_arrival clk]]
+close $latency
 flow_step "views: wrote $flow_out/${design}_$corner.lib from 6_final"

@@ -12,9 +12,9 @@ set cts_max_skew 30.0
 
 # Partition clock pins
 # The partitions' timing views carry their own tree as clock tree paths, which the tree
-# builder takes as the insertion delay behind each partition clock pin. The top is built
-# on the views written from the routed partitions, so that it balances its registers
-# against the latency that sign-off will see.
+# builder takes as the insertion delay behind each partition clock pin. It waits for the
+# latest register, so after the tree each pin is delayed further until the partition's mean
+# register latency, written beside its views, meets the mean of the top's registers.
 set cts_block_masters {willet_sl willet_ingest}
 
 # Clocks timed together
