@@ -57,3 +57,8 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[32]", "cfg_data[33]", "cfg_data[34]", "cfg_data[35]", "cfg_data[36]", "cfg_data[37]", "cfg_data[38]", "cfg_data[39]", "cfg_data[40]", "cfg_data[41]", "cfg_data[42]", "cfg_data[43]", "cfg_data[44]", "cfg_data[45]", "cfg_data[46]", "cfg_data[47]", "cfg_data[48]", "cfg_data[49]", "cfg_data[50]", "cfg_data[51]", "cfg_data[52]", "cfg_data[53]", "cfg_data[54]", "cfg_data[55]", "cfg_data[56]", "cfg_data[57]", "cfg_data[58]", "cfg_data[59]", "cfg_data[60]", "cfg_data[61]", "cfg_data[62]", "cfg_data[63]"]
+reason = "the configuration bus is one 64-bit bus to every partition, sized for the superlayer tables' words, and the ingest partition's own registers take only its lower 32 bits"
