@@ -54,3 +54,49 @@ proc fence_port_buffers {pattern name} {
     }
     flow_step "fence $name: $count buffers of $pattern ports"
 }
+
+# Put each repair cell into the fence of the cells it connects
+# Buffers that a repair adds join no fence, and legalizing pushed those beside fenced cells
+# out of the fence, past its edge into the channel's mouth, which then crowded and left
+# long wires behind. A buffer or inverter outside every fence whose neighbours all lie in
+# one fence joins that fence. One that also meets a port, a partition or loose logic stays
+# free, since the fence would pull it away from its other end.
+proc join_fences {} {
+    if {[llength [[block] getRegions]] == 0} {
+        return
+    }
+    set joined 0
+    foreach inst [[block] getInsts] {
+        if {[$inst getRegion] ne "NULL" || ![string match {BUF*} [[$inst getMaster] getName]] &&
+            ![string match {INV*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set found {}
+        set loose 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                set loose 1
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} {
+                    continue
+                }
+                set region [[$other getInst] getRegion]
+                if {$region eq "NULL"} {
+                    set loose 1
+                } elseif {$region ni $found} {
+                    lappend found $region
+                }
+            }
+        }
+        if {!$loose && [llength $found] == 1} {
+            [lindex $found 0] addInst $inst
+            incr joined
+        }
+    }
+    flow_step "fences: $joined repair cells joined the fence of their neighbours"
+}

@@ -46,11 +46,13 @@ set register_box [list [um $core_x1] [um [expr {$ingest_y + $ingest_height + [di
 fence register_file $register_box $register_units
 
 # Fence the merger in the strip along the east edge, beside the channel between the rows
-# The fence is kept to 140 um of the strip, so that the merger's own paths stay short.
+# The fence is kept to 140 um of the strip, so that the merger's own paths stay short. A
+# fence of 200 um left the router 120 shorts on M7 over the superlayer copies beside it.
+set merger_height 140.0
 lassign [dict get $plan u_sl1] - south_y
 set channel_y [expr {$south_y + [lindex $outline(willet_sl) 1] + [dict get $plan channel] / 2}]
-set merger_box [list [um [expr {$core_x2 - $merger_strip + 1.08}]] [um [expr {$channel_y - 70.0}]] \
-    [um $core_x2] [um [expr {$channel_y + 70.0}]]]
+set merger_box [list [um [expr {$core_x2 - $merger_strip + 1.08}]] [um [expr {$channel_y - $merger_height / 2}]] \
+    [um $core_x2] [um [expr {$channel_y + $merger_height / 2}]]]
 fence merger $merger_box $merger_units
 
 # Put the pins on their edges
