@@ -28,7 +28,6 @@ if {[info exists port_buffer_fences]} {
 flow_step "repair_design"
 estimate_parasitics -placement
 repair_design
-join_fences
 flow_step "detailed placement"
 detailed_placement
 improve_placement
