@@ -19,7 +19,8 @@ proc is_scan_flop {inst} {
 
 # Swap every functional flop for its scan twin
 # DFFHQN has QN alone, as SDFHx1 has, so D, CLK and QN keep their nets. The reset
-# synchronizers' DFFASRHQNx1 are not matched and stay off the chains.
+# synchronizers' DFFASRHQNx1 are not matched and stay off the chains. A new instance
+# joins no fence of its own, so each twin is put back into its flop's fence.
 proc swap_scan_flops {enable_port} {
     set enable [port_net $enable_port]
     set db [ord::get_db]
@@ -35,8 +36,12 @@ proc swap_scan_flops {enable_port} {
         foreach pin {D CLK QN} {
             lappend nets $pin [[$inst findITerm $pin] getNet]
         }
+        set region [$inst getRegion]
         odb::dbInst_destroy $inst
         set inst [odb::dbInst_create [block] $scan_master $name]
+        if {$region ne "NULL"} {
+            $region addInst $inst
+        }
         foreach {pin net} $nets {
             if {$net ne "NULL"} {
                 [$inst findITerm $pin] connect $net
