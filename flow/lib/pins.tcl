@@ -54,3 +54,42 @@ proc fence_port_buffers {pattern name} {
     }
     flow_step "fence $name: $count buffers of $pattern ports"
 }
+
+# Put the hold buffers in front of fenced registers into their fence
+# Buffers that a repair adds join no fence, and legalizing pushed the hold buffers of the
+# merger's registers out of its fence into the channel's mouth, so that a gate drove 28 fF
+# of wire to them. A hold buffer whose loads all lie in one fence joins it, working back
+# along a chain of hold buffers from the register.
+proc fence_hold_buffers {} {
+    if {[llength [[block] getRegions]] == 0} {
+        return
+    }
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [[block] getInsts] {
+            if {[$inst getRegion] ne "NULL" || ![string match hold* [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+                continue
+            }
+            set found {}
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] eq $inst} {
+                    continue
+                }
+                lappend found [[$iterm getInst] getRegion]
+            }
+            set found [lsort -unique $found]
+            if {[llength $found] == 1 && [lindex $found 0] ne "NULL"} {
+                [lindex $found 0] addInst $inst
+                incr joined
+                set changed 1
+            }
+        }
+    }
+    flow_step "fences: $joined hold buffers joined the fence of their registers"
+}

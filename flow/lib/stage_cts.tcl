@@ -5,6 +5,7 @@ source $flow_lib/common.tcl
 source $flow_lib/report.tcl
 source $flow_lib/route_report.tcl
 source $flow_lib/clock_tree.tcl
+source $flow_lib/pins.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/../$flow_level/setup.tcl
 source $flow_lib/../$flow_level/clock.tcl
@@ -75,6 +76,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Strengthen the leaves again, since the repair sizes up registers behind them
 strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks
+fence_hold_buffers
 flow_step "detailed placement"
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@ source $flow_lib/common.tcl
 source $flow_lib/report.tcl
 source $flow_lib/route_report.tcl
 source $flow_lib/clock_tree.tcl
+source $flow_lib/pins.tcl
 source $flow_lib/../$flow_level/setup.tcl
 source $flow_lib/../$flow_level/clock.tcl
 
@@ -17,6 +18,7 @@ flow_hook read
 proc legalize_and_route {} {
     global flow_out
     global_route -start_incremental
+    fence_hold_buffers
     detailed_placement
     global_route -end_incremental -guide_file $flow_out/4_grt.guide
     check_placement -verbose
