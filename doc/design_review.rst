@@ -106,7 +106,9 @@ First review
      - serious
      - Each lane's two tables are stacked, one column mirrored, both
        facing one channel of at least 18 um between them.
-     - run ``place-2`` and its picture; the floorplan check's macro item
+     - run ``place-2`` and its picture; the floorplan check's macro item;
+       run ``route-3``, whose superlayer partition passes the whole
+       sign-off with the tables stacked one halo apart
    * - R13
      - The first outline gave 53 to 58% utilization once growth was
        counted.
@@ -114,7 +116,9 @@ First review
      - Utilization is counted as sign-off counts it and the outline is
        redone from the first synthesis and at RTL freeze.
      - the floorplan check's utilization item on every placed partition
-       (``place-2``: 48.8% and 49.7% before routing)
+       (``place-2``: 48.8% and 49.7% before routing); the routed layout
+       check (``route-3``: 51.8% and 53.7% routed, outlines set from
+       ``route-2``)
    * - R14
      - A 60 ps reserve at the side endpoints covered only the ECO's
        multiplexer.

@@ -81,3 +81,8 @@ reason = "the AXI4-Lite reset is an outside pin that clears its synchronizer at 
 module = "sl_carry_save_tree"
 text = ["count <= OUTPUT_ROWS", "count / 3 < count - OUTPUT_ROWS"]
 reason = "groups_of is a constant function of the ROWS and OUTPUT_ROWS parameters, which the simulator also evaluates at run time with the same arguments in every cycle, so the arms that the fitter's tree sizes never select are reached by no input"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "the AXI4-Lite slave ignores protection and byte strobes, and every register is written whole, as the interface guide states"

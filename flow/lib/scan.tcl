@@ -189,6 +189,11 @@ proc stitch_tails {chains} {
         set bterm [[block] findBTerm $port]
         set tail [$bterm getNet]
         link_chain $tail [lindex $orders $index] $port
+        # Rename the partition chain's net, which kept the port's name once the port moved to
+        # the last top flop; the netlist then aliased the port and its parasitics missed it.
+        if {[$tail getName] eq $port} {
+            $tail rename "scan_tail_$chain"
+        }
         lappend lengths [llength [lindex $orders $index]]
         incr index
     }
