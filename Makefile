@@ -78,7 +78,7 @@ lock:
 BENCH_JOBS ?= 12
 
 bench:
-	signoff run signoff/willet_xt.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants --out build/signoff/willet_xt-bench
+	signoff run signoff/willet_xt.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/willet_xt-bench
 
 cases:
 	python3 model/gen_cases.py

@@ -318,23 +318,27 @@ them the grid is:
      - Pitch of a VDD and VSS pair (um)
    * - M6
      - horizontal
-     - 0.288
-     - 10.8
+     - 0.576
+     - 5.4
    * - M7
      - vertical
-     - 0.544
-     - 10.8
+     - 1.088
+     - 5.4
    * - M8
      - horizontal
-     - 1.6
-     - 25
+     - 2.0
+     - 10
    * - M9
      - vertical
-     - 1.6
+     - 8.0
      - 50
 
 M6 crosses every partition and joins its M5 straps, so each partition is fed
-at a point every 10.8 um along each strap. The VDD and VSS straps on M9 stand
+at a point every 5.4 um along each strap. The sign-off reads M6 to M9 at
+about 0.4 ohm a square, so the straps are much wider than the flow's own
+resistances would ask for. With 1.6 um M8 and M9 straps and the M6 and M7
+straps at half their width and number, the top dropped 10.1% (run
+``route-3``); M8 is at the widest the rules allow. The VDD and VSS straps on M9 stand
 25 um apart, so that each rail has a strap under a column of bumps every
 50 um. The bumps of each rail sit every 50 um along those straps, VSS offset
 by 25 um from VDD. The flow writes the bump sites to

@@ -145,7 +145,65 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 132,624 die
+   * - ``route-2``
+     - ``willet_sl``
+     - GDS
+     - 14.8
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 21,590 core, 50.7% used
+   * - ``route-2``
+     - ``willet_ingest``
+     - GDS
+     - 19.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 10,087 core, 55.4% used
+   * - ``route-2``
+     - ``willet_xt``
+     - global route
+     - 
+     - 
+     - 
+     - 2
+     - not routed
+     - 132,624 die
+   * - ``route-3``
+     - ``willet_sl``
+     - GDS, SIGNOFF PASS
+     - 9.2 (sign-off 15.8)
+     - 0
+     - 5.0 (sign-off 5.0)
+     - 0
+     - 0
+     - 21,153 core, 51.8% used
+   * - ``route-3``
+     - ``willet_ingest``
+     - GDS, SIGNOFF PASS
+     - 9.5 (sign-off 9.7)
+     - 0
+     - 3.4 (sign-off 2.2)
+     - 0
+     - 0
+     - 10,438 core, 53.7% used
+   * - ``route-3``
+     - ``willet_xt``
+     - GDS
+     - -2.8 (sign-off TOPSETUP)
+     - -8.0
+     - 12.1 (sign-off TOPHOLD)
+     - 0
+     - 0
+     - 131,366 die
 
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
 its ``place-1`` figures stand. The ``route-1`` figures are on extracted
 wires, and the top's rest on the partitions' timing views.
+The ``route-2`` and ``route-3`` flow figures are on the flow's own
+extraction after the routed repair; the sign-off figures are the whole
+sign-off runs of ``route-3``. The ``route-3`` top ran on the partitions'
+routed timing views.
