@@ -12,22 +12,19 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Rails, channel straps and the mesh
-# M5 to M7 carry the supply down to the top's own rows; M8 and M9 form the mesh that the
-# bumps feed. VDD and VSS straps on M9 stand 25 um apart, so each rail has a strap under a
-# column of bumps every 50 um. The sign-off reads M8 and M9 at 0.4 ohm a square, and with
-# 1.6 um straps every 25 um the partitions sat 10% below the supply, so M9 straps are 8 um
-# wide and M8 straps 2 um, its widest, every 10 um. That still left 4.4% on VDD, most of it
-# in the single cuts where 0.288 um M6 straps crossed the partitions' M5 straps every
-# 10.8 um, so M6 straps are 0.576 um wide every 5.4 um. The cuts between M6 and M7 then
-# carried up to 4.1 mA each with 3.05% left, so M7 straps are 1.088 um wide every 5.4 um.
+# M5 to M7 carry the supply down to the top's own rows and the partitions; M8 and M9 form the
+# mesh that the bumps feed. VDD and VSS straps on M9 stand 25 um apart, so each rail has a
+# strap under a column of bumps every 50 um. The sign-off reads M6 to M9 at about 0.4 ohm a
+# square, far above the platform's values, so the straps are wide and dense: M8 is 1.5 um
+# every 5 um, the closest that the 1 um spacing of wide M8 allows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 2.124 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing [expr {$bump_pitch / 2 - 8.0}] -pitch $bump_pitch -offset 9.0
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 12.0 -spacing [expr {$bump_pitch / 2 - 12.0}] -pitch $bump_pitch -offset 7.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
