@@ -41,6 +41,9 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 pdngen
 
 # Record the bump sites on the M9 straps for the grid analysis
+# Each bump is taken as a 12 um pad over its strap, drawn as nine points, since a single
+# point crowds the whole current of a bump into the strap beneath it.
+set bump_points {-4.0 0.0 4.0}
 set sources [open $flow_out/power_sources.toml w]
 puts $sources "# Bump sites of the top, written by the top's power grid script"
 puts $sources "\[power\]"
@@ -52,13 +55,20 @@ foreach net {VDD VSS} {
                 continue
             }
             set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            set low [expr {[microns [$wire yMin]] + 0.8}]
+            set high [expr {[microns [$wire yMax]] - 0.8}]
             set first [expr {$net eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
             for {set y $first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-                lappend sites "\[\"M9\", [um $x], [um $y]\]"
+                foreach dx $bump_points {
+                    foreach dy $bump_points {
+                        set point_y [expr {min(max($y + $dy, $low), $high)}]
+                        lappend sites "\[\"M9\", [um [expr {$x + $dx}]], [um $point_y]\]"
+                    }
+                }
             }
         }
     }
     puts $sources "sources.$net = \[[join $sites {, }]\]"
-    flow_step "pdn: [llength $sites] bump sites on $net"
+    flow_step "pdn: [expr {[llength $sites] / [llength $bump_points] ** 2}] bumps of [llength $bump_points] by [llength $bump_points] points on $net"
 }
 close $sources
