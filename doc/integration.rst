@@ -95,7 +95,9 @@ The block is fed from bumps on a 50 um pitch through its M8 and M9 mesh.
 The M9 straps of VDD and VSS lie 25 um apart, so each rail has a strap
 under every bump column, and each rail's bumps sit every 50 um along its
 straps, with VSS offset 25 um from VDD. The flow writes the bump sites it
-assumed, which the chip's bump map must match. Inside the block the mesh
+assumed, which the chip's bump map must match. The analysis takes each bump
+as a pad of 12 x 12 um centred on its M9 strap, which is 12 um wide, so the
+chip's bump pads and their vias to M9 must cover at least that square. Inside the block the mesh
 reaches the partitions through M6 and M7 straps, and the partitions use
 M1 to M5. The static IR-drop limit of 3% per rail is divided as 2% for the
 top level and 1% for each partition, and the sign-off command analyses

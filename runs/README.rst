@@ -192,12 +192,12 @@ are estimates. A run that decided something has a record beside this file.
      - 10,438 core, 53.7% used
    * - ``route-3``
      - ``willet_xt``
-     - GDS
-     - -2.8 (sign-off TOPSETUP)
-     - -8.0
-     - 12.1 (sign-off TOPHOLD)
+     - GDS, SIGNOFF FAIL (ir, drc, levels)
+     - -13.2 (sign-off 6.6)
+     - -18.3
+     - 3.5 (sign-off 3.2)
      - 0
-     - 0
+     - 0 of the router; 147 of the deck (M7 and M9 widths)
      - 131,366 die
 
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;

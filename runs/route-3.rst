@@ -145,7 +145,7 @@ The configuration now lists them with their reason.
 The top
 -------
 
-The top took seven runs of the flow from the placed database after the
+The top took eight runs of the flow from the placed database after the
 partitions were signed off; the figures below are the last, which the
 sign-off ran on. Each change came from the run before it.
 
@@ -199,6 +199,12 @@ sign-off ran on. Each change came from the run before it.
      - 63.7 / 8.3
      - -13.2
      - 3.7 / 12.4
+     - IR drop 2.32% and 2.37%
+   * - 8
+     - M9 straps 12 um, M8 straps every 5 um
+     - 6.4 / 0.3
+     - -66.0
+     - -13.2 / 3.5
      - see below
 
 Each pair is setup / hold WNS. A merger fence of 200 um, tried between
@@ -226,4 +232,74 @@ and the drop fell to 4.38% and 4.86%. The currents of that run showed the
 single cuts where M6 crossed the partitions' M5 straps carrying up to
 2.1 mA each, and the M5 straps between crossings, so the M6 straps were
 doubled in width and in number (3.05% and 3.09%). The cuts between M6 and
-M7 then carried up to 4.1 mA each, and the M7 straps were doubled too.
+M7 then carried up to 4.1 mA each, and the M7 straps were doubled too
+(2.32% and 2.37%). With M9 straps of 12 um and M8 straps every 5 um the
+drop was 2.13% and 2.17%, with each bump drawn as a single point of
+1.6 um. Each bump is now drawn as nine points over a 12 um pad on its
+strap, which the integration notes give as the pad the chip must provide.
+
+Sign-off of the top
+-------------------
+
+The whole sign-off of the top on run 8, with one point a bump, gave::
+
+    SIGNOFF FAIL willet_xt-base (not signed off): 27 passed; failed: ir, drc, levels
+    fail drop/VDD: 2.134 % (at most 2), 14.9 mV at u_sl0 (132.468, 87.48)
+    fail rule/M7.W.2: 133 of 'Max. horizontal width of M7 : 640nm' at (345.98, 182.98) ...
+    fail rule/M9.W.5: 14 of 'Max. width of M9 : 2000nm' at (58.08, 181.98) ...
+    fail willet_sl: build/signoff/willet_sl/report.json says PASS, but changed since: rtl/sl/sl_recip_table.v
+
+Setup holds 6.6 ps and hold 3.2 ps, with 172.8 mW on the workload. A second
+run with each bump as nine points over a 12 um pad read 2.06% and 2.14%
+and was stopped after its IR check. The M7 and M9 straps of runs 7 and 8
+are wider than the deck allows (0.64 um and 2 um), which the technology LEF
+does not state for those layers, so the grid must go back within those
+widths and find the drop elsewhere. The partitions' reports are older than
+a change to the header comment of the generated reciprocal table, which
+was put back to name its own generator, so the levels check wants their
+whole runs again.
+
+Its figures are in ``route-3/willet_xt.signoff.txt``. The sign-off's
+extraction is kinder than the flow's at the top: run 7 read +3.7 ps of
+setup in the flow and +32.6 ps in the sign-off, and run 8 -13.2 ps and
++6.6 ps.
+
+The project's own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routed layout check
+     - passes; SLVT 2.3% at the top and 18.8% over the chip, channels
+       10.368 um, keep-out clear, 582 pins on their sides, levels' clock
+       references 10.9 ps apart at slow and 16.4 ps at fast
+   * - scan shift simulation
+     - passes; eight chains of 6,126 to 7,219 flops through the partitions
+   * - four-state simulation, RTL and netlists
+     - passes
+   * - loop check, final superlayer netlist
+     - passes, six registers
+   * - flat timing
+     - fails at SS in ``func`` by 22.4 ps at five ``seg_data`` outputs, on
+       the flow's extraction; ``shift`` and FF pass, and no path between
+       registers across a partition edge fails (worst 15.8 ps)
+   * - clock slew
+     - fails at the top: 146.4 ps at typical on the input of a split leaf
+       buffer, where the sign-off's check of register clock pins passes;
+       the partitions pass (58.5 and 59.1 ps at slow)
+
+What failed or was not checked
+------------------------------
+
+The top's own clock slew and flat timing checks fail, as above, and stand in
+``signoff/pending``. Splitting the top's trunks with each twin beside its
+buffer (a trial between runs 5 and 6) brought the worst clock pin to
+69.4 ps but moved it to a long net with one load, and was not kept. The
+whole sign-off runs of runs 4 to 7 were stopped once their IR figures were
+known, before their DRC and mutant checks ended; only the runs in the
+sign-off excerpts ran to the end. ``make signoff``
+was not run in one piece from a clean checkout; each of its steps was run
+on these layouts as described. The ECO of the second stepping has not been
+started.
