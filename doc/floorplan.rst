@@ -289,8 +289,8 @@ Top level pins
 Power grid
 ----------
 
-The specification allows a static drop of 3% on each rail, divided as 2% for
-the top and 1% for each partition, since the drops add.
+The specification allows a static drop of 3% on each rail, divided as 2.4% for
+the top and 0.6% for each partition, since the drops add.
 
 Partitions
 ~~~~~~~~~~

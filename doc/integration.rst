@@ -99,8 +99,8 @@ assumed, which the chip's bump map must match. The analysis takes each bump
 as a pad of 12 x 12 um centred on its M9 strap, which is 12 um wide, so the
 chip's bump pads and their vias to M9 must cover at least that square. Inside the block the mesh
 reaches the partitions through M6 and M7 straps, and the partitions use
-M1 to M5. The static IR-drop limit of 3% per rail is divided as 2% for the
-top level and 1% for each partition, and the sign-off command analyses
+M1 to M5. The static IR-drop limit of 3% per rail is divided as 2.4% for the
+top level and 0.6% for each partition, and the sign-off command analyses
 each routed level against its share.
 
 Scan

@@ -57,6 +57,9 @@ limit of 3, while depth 4 holds 3.00.
 Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
 share of SLVT cells is reported for every run and must stay at or below 32%.
 
+The static IR drop may reach 3% on each rail. Because the drops of the levels
+add, the top may take 2.4% and each partition 0.6%.
+
 Conventions
 -----------
 

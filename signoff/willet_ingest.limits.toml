@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 36000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M5"
@@ -21,3 +21,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline from the specification's 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11000

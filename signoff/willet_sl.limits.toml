@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 50000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M5"
@@ -25,3 +25,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline from the specification's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22710

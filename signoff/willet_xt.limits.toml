@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"
@@ -71,3 +71,8 @@ max = 48
 [[goal]]
 figure = "bench_mismatches"
 max = 0
+
+# Outline from the specification's utilizations (superlayer 52%, ingest 54%)
+[[goal]]
+figure = "die_area_um2"
+max = 131400
