@@ -100,6 +100,25 @@ flow-check-fails: build/willet_sl/pnr/2_1_gpl.odb
 		grep -i "keepout_cells" build/flow/bad/check.log; \
 	fi
 
+# Grid check seen to fail: the top's M9 straps at a width over the rule deck's
+GRID_BAD := build/flow/bad/grid
+
+.PHONY: grid-width-fails
+grid-width-fails: build/willet_xt/synth/willet_xt.v $(flow_views)
+	rm -rf $(GRID_BAD)
+	mkdir -p $(GRID_BAD)/willet_xt/pnr
+	cp -r flow $(GRID_BAD)/flow
+	ln -s $(CURDIR)/build/willet_sl $(GRID_BAD)/willet_sl
+	ln -s $(CURDIR)/build/willet_ingest $(GRID_BAD)/willet_ingest
+	sed -i 's/^set m9_width .*/set m9_width 12.0/' $(GRID_BAD)/flow/willet_xt/pdn.tcl
+	if FLOW_LEVEL=willet_xt FLOW_OUT=$(GRID_BAD)/willet_xt/pnr FLOW_THREADS=$(FLOW_THREADS) \
+		FLOW_NETLIST=build/willet_xt/synth/willet_xt.v FLOW_SDC=constraints/willet_xt.func.sdc \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(GRID_BAD)/flow/lib/stage_floorplan.tcl > $(GRID_BAD)/floorplan.log 2>&1; then \
+		echo "the grid script took a 12 um M9 strap"; false; \
+	else \
+		grep "wider than the rule deck" $(GRID_BAD)/floorplan.log; \
+	fi
+
 # Registers around the fitter's line loop, on the last netlist of the flow
 LOOP_NETLIST ?= $(lastword $(wildcard build/willet_sl/synth/willet_sl.v build/willet_sl/pnr/2_1_gpl.v build/willet_sl/pnr/2_place.v build/willet_sl/pnr/6_final.v))
 

@@ -315,40 +315,80 @@ them the grid is:
    * - Layer
      - Direction
      - Width (um)
-     - Pitch of a VDD and VSS pair (um)
+     - Arrangement
    * - M6
      - horizontal
-     - 0.576
-     - 5.4
+     - 0.608
+     - a VDD and a VSS strap 0.072 um apart, pairs every 5.324 um
    * - M7
      - vertical
-     - 1.088
-     - 5.4
+     - 0.544
+     - a VDD and a VSS strap in every 2.7 um
    * - M8
      - horizontal
-     - 2.0
-     - 10
+     - 1.5
+     - a VDD and a VSS strap in every 5 um
    * - M9
      - vertical
-     - 8.0
-     - 50
+     - 2.0
+     - two straps 6 um apart under each bump column, a column of each rail
+       every 50 um
 
-M6 crosses every partition and joins its M5 straps, so each partition is fed
-at a point every 5.4 um along each strap. The sign-off reads M6 to M9 at
-about 0.4 ohm a square, so the straps are much wider than the flow's own
-resistances would ask for. With 1.6 um M8 and M9 straps and the M6 and M7
-straps at half their width and number, the top dropped 10.1% (run
-``route-3``); M8 is at the widest the rules allow. The VDD and VSS straps on M9 stand
-25 um apart, so that each rail has a strap under a column of bumps every
-50 um. The bumps of each rail sit every 50 um along those straps, VSS offset
-by 25 um from VDD. The flow writes the bump sites to
-``build/willet_xt/pnr/power_sources.toml`` as ``sources.VDD`` and
-``sources.VSS`` in a ``[power]`` table, and the top's sign-off reads a
-committed copy of that file, so the copy must be renewed whenever the die or
-the grid moves (*willet-xt sign-off*, Running the sign-off). The vias between
-M6 and M7 are spaced 0.078 um and those between M8 and M9 0.114 um, as the
-rule deck asks above M6. M8 and M9 get the resistance of the extraction rules,
-which the platform leaves out.
+The rule deck allows at most 0.64 um on M6 and M7 and 2 um on M8 and M9
+(rules M6.W.2, M7.W.2, M8.W.5 and M9.W.5), and forbids M6 and M7 widths that
+are an even multiple of 32 nm up to 0.64 um. The technology LEF states only
+the M8 limit, so the grid script checks every strap width against the deck's
+figures and stops on a wider one (``make grid-width-fails`` shows it
+stopping on a 12 um M9 strap).
+
+The four superlayer copies draw 155 mW of the top's 173 mW. The sign-off's
+grid analysis feeds a partition at the middle of each of its supply pins,
+and these are full-height M5 straps, so a partition's whole current enters
+along its mid-line. The M6 pairs are therefore placed so that one pair lies
+on the mid-line of each row of superlayer copies (87.480 um and 268.488 um),
+and their pitch is the distance between the two mid-lines divided into 34
+steps. The script finds the mid-lines from the placed partitions and stops
+if a pair misses one. The ingest partition's mid-line (104.760 um) lies
+1.3 um from the nearest pair.
+
+The vias between M6 and M7 are spaced 0.078 um and those between M8 and M9
+0.114 um, as the rule deck asks above M6. M8 and M9 get the resistance of
+the extraction rules, which the platform leaves out.
+
+The drop before and after this arrangement, on the same placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - Run ``route-3``: M7 1.088 um, M9 12 um, M6 pairs spread evenly
+     - 2.13%
+     - 2.17%
+     - ``u_sl0`` mid-line, 0.9 um from the nearest M6 via
+   * - Widths within the deck, same arrangement
+     - 2.28%
+     - 2.26%
+     - ``u_sl0`` and ``u_sl1`` mid-line
+   * - Widths within the deck, M6 pairs on the mid-lines
+     - 1.30%
+     - 1.63%
+     - ``u_ingest`` mid-line, 1.3 um from its nearest pair
+
+The figures come from the sign-off's own analysis script run on the grid of
+each row (run ``grid-1``). What limits the drop after the change is the
+last segment of each partition's M5 strap between the nearest M6 via and the
+strap's middle, so the ingest partition, whose mid-line misses the pairs,
+now has the worst drop.
+
+The bump plan is given in *willet-xt integration notes*, Power. The flow
+writes the bump sites to ``build/willet_xt/pnr/power_sources.toml`` as
+``sources.VDD`` and ``sources.VSS`` in a ``[power]`` table, and the top's
+sign-off reads a committed copy of that file, so the copy must be renewed
+whenever the die or the grid moves (*willet-xt sign-off*, Running the
+sign-off).
 
 The sign-off command analyses the drop on each routed level with the power
 of the workload, against the shares above.

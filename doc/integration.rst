@@ -91,13 +91,26 @@ routing channel for the monitor's own signals.
 Power
 -----
 
-The block is fed from bumps on a 50 um pitch through its M8 and M9 mesh.
-The M9 straps of VDD and VSS lie 25 um apart, so each rail has a strap
-under every bump column, and each rail's bumps sit every 50 um along its
-straps, with VSS offset 25 um from VDD. The flow writes the bump sites it
-assumed, which the chip's bump map must match. The analysis takes each bump
-as a pad of 12 x 12 um centred on its M9 strap, which is 12 um wide, so the
-chip's bump pads and their vias to M9 must cover at least that square. Inside the block the mesh
+The block is fed from bumps on its M9 columns. The chip must provide this
+bump plan, given in the block's coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+   * - VDD
+     - 38.08 + 50 i, i = 0 to 6
+     - 12.5 + 50 j, j = 0 to 6
+   * - VSS
+     - 13.08 + 50 i, i = 0 to 6
+     - 37.5 + 50 j, j = 0 to 6
+
+The two rails form a checkerboard with 35 um between neighbouring bumps.
+Each bump is a pad of 12 x 12 um, and the analysis feeds each rail over that
+square on the two 2 um M9 straps of its column. The chip's bump pads and
+their vias to M9 must cover at least that square. Inside the block the mesh
 reaches the partitions through M6 and M7 straps, and the partitions use
 M1 to M5. The static IR-drop limit of 3% per rail is divided as 2.4% for the
 top level and 0.6% for each partition, and the sign-off command analyses

@@ -27,6 +27,26 @@ foreach tag $vt_tags {
 }
 set macro_masters {fakeram7_128x64 fakeram_256x64}
 
+# Widest straps that the rule deck allows
+# The deck limits M4 to M9 (rules M4.W.2 to M9.W.5), and the technology LEF states only the
+# M8 limit. M6 and M7 also may not be an even multiple of 32 nm up to 640 nm (M6.W.3, M7.W.3).
+set strap_max_width {M4 0.48 M5 0.48 M6 0.64 M7 0.64 M8 2.0 M9 2.0}
+set strap_step_rule {M6 0.032 M7 0.032}
+
+# Stop on a strap wider than the rule deck allows
+proc check_strap_width {layer width} {
+    global strap_max_width strap_step_rule
+    if {[dict exists $strap_max_width $layer] && $width > [dict get $strap_max_width $layer] + 1e-6} {
+        flow_fail "a $width um strap on $layer is wider than the rule deck's [dict get $strap_max_width $layer] um"
+    }
+    if {[dict exists $strap_step_rule $layer]} {
+        set steps [expr {$width / [dict get $strap_step_rule $layer]}]
+        if {abs($steps - round($steps)) < 1e-6 && round($steps) % 2 == 0 && $width <= 0.64 + 1e-6} {
+            flow_fail "a $width um strap on $layer is an even multiple of the layer's 32 nm width"
+        }
+    }
+}
+
 proc corner_libraries {corner} {
     global platform_dir macro_masters
     set code [dict get {slow SS typical TT fast FF} $corner]

@@ -11,20 +11,61 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Strap widths and pitches
+# The four superlayer copies draw 155 of the top's 173 mW. The grid analysis feeds a
+# partition at the middle of each of its supply pins, which are full-height M5 straps, so a
+# partition's whole current enters along its mid-line. A VDD and VSS pair of M6 straps lies
+# on the mid-line of each row of superlayer copies, with the pitch divided from the distance
+# between the rows. M7 has two straps of each rail in every 5.4 um, since the deck allows at
+# most 0.64 um, and each M9 bump column is four 2 um straps.
+set m6_width 0.608
+set m6_spacing 0.072
+set m7_width 0.544
+set m7_pitch 2.7
+set m8_width 1.5
+set m8_pitch 5.0
+set m9_width 2.0
+set m9_count 2
+set m9_step 6.0
+foreach {layer width} [list M6 $m6_width M7 $m7_width M8 $m8_width M9 $m9_width] {
+    check_strap_width $layer $width
+}
+
+# Find the mid-lines of the superlayer rows
+set mid_lines {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq "willet_sl"} {
+        set box [$inst getBBox]
+        lappend mid_lines [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set mid_lines [lsort -real -unique $mid_lines]
+if {[llength $mid_lines] != 2} {
+    flow_fail "pdn: expected two rows of superlayer copies, found mid-lines at $mid_lines"
+}
+lassign $mid_lines south_mid north_mid
+set m6_steps [expr {round(($north_mid - $south_mid) / 5.4)}]
+set m6_pitch [expr {round(($north_mid - $south_mid) / $m6_steps / 0.004) * 0.004}]
+set pair_half [expr {($m6_width + $m6_spacing) / 2}]
+set m6_offset [expr {fmod($south_mid - $core_margin - $pair_half, $m6_pitch)}]
+flow_step [format "pdn: M6 pairs every %.3f um on the mid-lines at %.3f and %.3f um" $m6_pitch $south_mid $north_mid]
+
 # Rails, channel straps and the mesh
 # M5 to M7 carry the supply down to the top's own rows and the partitions; M8 and M9 form the
-# mesh that the bumps feed. VDD and VSS straps on M9 stand 25 um apart, so each rail has a
-# strap under a column of bumps every 50 um. The sign-off reads M6 to M9 at about 0.4 ohm a
-# square, far above the platform's values, so the straps are wide and dense: M8 is 1.5 um
-# every 5 um, the closest that the 1 um spacing of wide M8 allows.
+# mesh that the bumps feed. VDD and VSS bump columns on M9 stand 25 um apart, so each rail has
+# a column every 50 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 2.124 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 12.0 -spacing [expr {$bump_pitch / 2 - 12.0}] -pitch $bump_pitch -offset 7.0
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 5.0
+for {set strap 0} {$strap < $m9_count} {incr strap} {
+    set center [expr {13.0 + ($strap - ($m9_count - 1) / 2.0) * $m9_step}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
+        -pitch $bump_pitch -offset [expr {$center - $m9_width / 2}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -40,35 +81,73 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
 
-# Record the bump sites on the M9 straps for the grid analysis
-# Each bump is taken as a 12 um pad over its strap, drawn as nine points, since a single
-# point crowds the whole current of a bump into the strap beneath it.
+# Check that a pair lies on each mid-line
+# Each rail's strap must come within half the pair of the mid-line.
+foreach mid $mid_lines {
+    foreach net {VDD VSS} {
+        set nearest ""
+        foreach swire [[[block] findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                set distance [expr {abs([microns [expr {([$wire yMin] + [$wire yMax]) / 2}]] - $mid)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+        }
+        if {$nearest eq "" || $nearest > $pair_half + 0.02} {
+            flow_fail "pdn: no $net M6 strap within $pair_half um of the mid-line at $mid um"
+        }
+    }
+}
+
+# Record the bump sites on the M9 columns for the grid analysis
+# Each bump is a 12 um pad over the two straps of its column, drawn as nine points, since a
+# single point crowds the whole current of a bump into the strap beneath it. VDD bumps sit at
+# a quarter of the pitch and VSS bumps at three quarters, so the two rails form a checkerboard,
+# and a bump whose pad would cross the die's edge is left out.
+set bump_pad 12.0
 set bump_points {-4.0 0.0 4.0}
 set sources [open $flow_out/power_sources.toml w]
 puts $sources "# Bump sites of the top, written by the top's power grid script"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
-    set sites {}
+    set spans {}
     foreach swire [[[block] findNet $net] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-                continue
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                lappend spans [list [microns [$wire xMin]] [microns [$wire xMax]] [microns [$wire yMin]] [microns [$wire yMax]]]
             }
-            set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-            set low [expr {[microns [$wire yMin]] + 0.8}]
-            set high [expr {[microns [$wire yMax]] - 0.8}]
-            set first [expr {$net eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
-            for {set y $first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-                foreach dx $bump_points {
-                    foreach dy $bump_points {
-                        set point_y [expr {min(max($y + $dy, $low), $high)}]
-                        lappend sites "\[\"M9\", [um [expr {$x + $dx}]], [um $point_y]\]"
-                    }
+        }
+    }
+    set columns {}
+    set group {}
+    foreach span [lsort -real -index 0 [lsort -unique $spans]] {
+        if {[llength $group] > 0 && [lindex $span 0] - [lindex $group end 1] > $m9_step} {
+            lappend columns $group
+            set group {}
+        }
+        lappend group $span
+    }
+    lappend columns $group
+    set sites {}
+    foreach column $columns {
+        set x [expr {([lindex $column 0 0] + [lindex $column end 1]) / 2}]
+        set low [expr {[lindex $column 0 2] + 0.8}]
+        set high [expr {[lindex $column 0 3] - 0.8}]
+        set first [expr {$net eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
+        for {set y $first} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+            foreach dx $bump_points {
+                foreach dy $bump_points {
+                    set point_y [expr {min(max($y + $dy, $low), $high)}]
+                    lappend sites "\[\"M9\", [um [expr {$x + $dx}]], [um $point_y]\]"
                 }
             }
         }
     }
     puts $sources "sources.$net = \[[join $sites {, }]\]"
-    flow_step "pdn: [expr {[llength $sites] / [llength $bump_points] ** 2}] bumps of [llength $bump_points] by [llength $bump_points] points on $net"
+    flow_step "pdn: [expr {[llength $sites] / [llength $bump_points] ** 2}] bumps of [llength $bump_points] by [llength $bump_points] points on $net in [llength $columns] columns"
 }
 close $sources

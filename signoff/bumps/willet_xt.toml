@@ -1,4 +1,4 @@
 # Bump sites of the top, written by the top's power grid script
 [power]
-sources.VDD = [["M9", 329.080, 8.500], ["M9", 329.080, 12.500], ["M9", 329.080, 16.500], ["M9", 333.080, 8.500], ["M9", 333.080, 12.500], ["M9", 333.080, 16.500], ["M9", 337.080, 8.500], ["M9", 337.080, 12.500], ["M9", 337.080, 16.500], ["M9", 329.080, 58.500], ["M9", 329.080, 62.500], ["M9", 329.080, 66.500], ["M9", 333.080, 58.500], ["M9", 333.080, 62.500], ["M9", 333.080, 66.500], ["M9", 337.080, 58.500], ["M9", 337.080, 62.500], ["M9", 337.080, 66.500], ["M9", 329.080, 108.500], ["M9", 329.080, 112.500], ["M9", 329.080, 116.500], ["M9", 333.080, 108.500], ["M9", 333.080, 112.500], ["M9", 333.080, 116.500], ["M9", 337.080, 108.500], ["M9", 337.080, 112.500], ["M9", 337.080, 116.500], ["M9", 329.080, 158.500], ["M9", 329.080, 162.500], ["M9", 329.080, 166.500], ["M9", 333.080, 158.500], ["M9", 333.080, 162.500], ["M9", 333.080, 166.500], ["M9", 337.080, 158.500], ["M9", 337.080, 162.500], ["M9", 337.080, 166.500], ["M9", 329.080, 208.500], ["M9", 329.080, 212.500], ["M9", 329.080, 216.500], ["M9", 333.080, 208.500], ["M9", 333.080, 212.500], ["M9", 333.080, 216.500], ["M9", 337.080, 208.500], ["M9", 337.080, 212.500], ["M9", 337.080, 216.500], ["M9", 329.080, 258.500], ["M9", 329.080, 262.500], ["M9", 329.080, 266.500], ["M9", 333.080, 258.500], ["M9", 333.080, 262.500], ["M9", 333.080, 266.500], ["M9", 337.080, 258.500], ["M9", 337.080, 262.500], ["M9", 337.080, 266.500], ["M9", 329.080, 308.500], ["M9", 329.080, 312.500], ["M9", 329.080, 316.500], ["M9", 333.080, 308.500], ["M9", 333.080, 312.500], ["M9", 333.080, 316.500], ["M9", 337.080, 308.500], ["M9", 337.080, 312.500], ["M9", 337.080, 316.500], ["M9", 329.080, 358.500], ["M9", 329.080, 362.089], ["M9", 329.080, 362.089], ["M9", 333.080, 358.500], ["M9", 333.080, 362.089], ["M9", 333.080, 362.089], ["M9", 337.080, 358.500], ["M9", 337.080, 362.089], ["M9", 337.080, 362.089], ["M9", 279.080, 8.500], ["M9", 279.080, 12.500], ["M9", 279.080, 16.500], ["M9", 283.080, 8.500], ["M9", 283.080, 12.500], ["M9", 283.080, 16.500], ["M9", 287.080, 8.500], ["M9", 287.080, 12.500], ["M9", 287.080, 16.500], ["M9", 279.080, 58.500], ["M9", 279.080, 62.500], ["M9", 279.080, 66.500], ["M9", 283.080, 58.500], ["M9", 283.080, 62.500], ["M9", 283.080, 66.500], ["M9", 287.080, 58.500], ["M9", 287.080, 62.500], ["M9", 287.080, 66.500], ["M9", 279.080, 108.500], ["M9", 279.080, 112.500], ["M9", 279.080, 116.500], ["M9", 283.080, 108.500], ["M9", 283.080, 112.500], ["M9", 283.080, 116.500], ["M9", 287.080, 108.500], ["M9", 287.080, 112.500], ["M9", 287.080, 116.500], ["M9", 279.080, 158.500], ["M9", 279.080, 162.500], ["M9", 279.080, 166.500], ["M9", 283.080, 158.500], ["M9", 283.080, 162.500], ["M9", 283.080, 166.500], ["M9", 287.080, 158.500], ["M9", 287.080, 162.500], ["M9", 287.080, 166.500], ["M9", 279.080, 208.500], ["M9", 279.080, 212.500], ["M9", 279.080, 216.500], ["M9", 283.080, 208.500], ["M9", 283.080, 212.500], ["M9", 283.080, 216.500], ["M9", 287.080, 208.500], ["M9", 287.080, 212.500], ["M9", 287.080, 216.500], ["M9", 279.080, 258.500], ["M9", 279.080, 262.500], ["M9", 279.080, 266.500], ["M9", 283.080, 258.500], ["M9", 283.080, 262.500], ["M9", 283.080, 266.500], ["M9", 287.080, 258.500], ["M9", 287.080, 262.500], ["M9", 287.080, 266.500], ["M9", 279.080, 308.500], ["M9", 279.080, 312.500], ["M9", 279.080, 316.500], ["M9", 283.080, 308.500], ["M9", 283.080, 312.500], ["M9", 283.080, 316.500], ["M9", 287.080, 308.500], ["M9", 287.080, 312.500], ["M9", 287.080, 316.500], ["M9", 279.080, 358.500], ["M9", 279.080, 362.089], ["M9", 279.080, 362.089], ["M9", 283.080, 358.500], ["M9", 283.080, 362.089], ["M9", 283.080, 362.089], ["M9", 287.080, 358.500], ["M9", 287.080, 362.089], ["M9", 287.080, 362.089], ["M9", 229.080, 8.500], ["M9", 229.080, 12.500], ["M9", 229.080, 16.500], ["M9", 233.080, 8.500], ["M9", 233.080, 12.500], ["M9", 233.080, 16.500], ["M9", 237.080, 8.500], ["M9", 237.080, 12.500], ["M9", 237.080, 16.500], ["M9", 229.080, 58.500], ["M9", 229.080, 62.500], ["M9", 229.080, 66.500], ["M9", 233.080, 58.500], ["M9", 233.080, 62.500], ["M9", 233.080, 66.500], ["M9", 237.080, 58.500], ["M9", 237.080, 62.500], ["M9", 237.080, 66.500], ["M9", 229.080, 108.500], ["M9", 229.080, 112.500], ["M9", 229.080, 116.500], ["M9", 233.080, 108.500], ["M9", 233.080, 112.500], ["M9", 233.080, 116.500], ["M9", 237.080, 108.500], ["M9", 237.080, 112.500], ["M9", 237.080, 116.500], ["M9", 229.080, 158.500], ["M9", 229.080, 162.500], ["M9", 229.080, 166.500], ["M9", 233.080, 158.500], ["M9", 233.080, 162.500], ["M9", 233.080, 166.500], ["M9", 237.080, 158.500], ["M9", 237.080, 162.500], ["M9", 237.080, 166.500], ["M9", 229.080, 208.500], ["M9", 229.080, 212.500], ["M9", 229.080, 216.500], ["M9", 233.080, 208.500], ["M9", 233.080, 212.500], ["M9", 233.080, 216.500], ["M9", 237.080, 208.500], ["M9", 237.080, 212.500], ["M9", 237.080, 216.500], ["M9", 229.080, 258.500], ["M9", 229.080, 262.500], ["M9", 229.080, 266.500], ["M9", 233.080, 258.500], ["M9", 233.080, 262.500], ["M9", 233.080, 266.500], ["M9", 237.080, 258.500], ["M9", 237.080, 262.500], ["M9", 237.080, 266.500], ["M9", 229.080, 308.500], ["M9", 229.080, 312.500], ["M9", 229.080, 316.500], ["M9", 233.080, 308.500], ["M9", 233.080, 312.500], ["M9", 233.080, 316.500], ["M9", 237.080, 308.500], ["M9", 237.080, 312.500], ["M9", 237.080, 316.500], ["M9", 229.080, 358.500], ["M9", 229.080, 362.089], ["M9", 229.080, 362.089], ["M9", 233.080, 358.500], ["M9", 233.080, 362.089], ["M9", 233.080, 362.089], ["M9", 237.080, 358.500], ["M9", 237.080, 362.089], ["M9", 237.080, 362.089], ["M9", 179.080, 8.500], ["M9", 179.080, 12.500], ["M9", 179.080, 16.500], ["M9", 183.080, 8.500], ["M9", 183.080, 12.500], ["M9", 183.080, 16.500], ["M9", 187.080, 8.500], ["M9", 187.080, 12.500], ["M9", 187.080, 16.500], ["M9", 179.080, 58.500], ["M9", 179.080, 62.500], ["M9", 179.080, 66.500], ["M9", 183.080, 58.500], ["M9", 183.080, 62.500], ["M9", 183.080, 66.500], ["M9", 187.080, 58.500], ["M9", 187.080, 62.500], ["M9", 187.080, 66.500], ["M9", 179.080, 108.500], ["M9", 179.080, 112.500], ["M9", 179.080, 116.500], ["M9", 183.080, 108.500], ["M9", 183.080, 112.500], ["M9", 183.080, 116.500], ["M9", 187.080, 108.500], ["M9", 187.080, 112.500], ["M9", 187.080, 116.500], ["M9", 179.080, 158.500], ["M9", 179.080, 162.500], ["M9", 179.080, 166.500], ["M9", 183.080, 158.500], ["M9", 183.080, 162.500], ["M9", 183.080, 166.500], ["M9", 187.080, 158.500], ["M9", 187.080, 162.500], ["M9", 187.080, 166.500], ["M9", 179.080, 208.500], ["M9", 179.080, 212.500], ["M9", 179.080, 216.500], ["M9", 183.080, 208.500], ["M9", 183.080, 212.500], ["M9", 183.080, 216.500], ["M9", 187.080, 208.500], ["M9", 187.080, 212.500], ["M9", 187.080, 216.500], ["M9", 179.080, 258.500], ["M9", 179.080, 262.500], ["M9", 179.080, 266.500], ["M9", 183.080, 258.500], ["M9", 183.080, 262.500], ["M9", 183.080, 266.500], ["M9", 187.080, 258.500], ["M9", 187.080, 262.500], ["M9", 187.080, 266.500], ["M9", 179.080, 308.500], ["M9", 179.080, 312.500], ["M9", 179.080, 316.500], ["M9", 183.080, 308.500], ["M9", 183.080, 312.500], ["M9", 183.080, 316.500], ["M9", 187.080, 308.500], ["M9", 187.080, 312.500], ["M9", 187.080, 316.500], ["M9", 179.080, 358.500], ["M9", 179.080, 362.089], ["M9", 179.080, 362.089], ["M9", 183.080, 358.500], ["M9", 183.080, 362.089], ["M9", 183.080, 362.089], ["M9", 187.080, 358.500], ["M9", 187.080, 362.089], ["M9", 187.080, 362.089], ["M9", 129.080, 8.500], ["M9", 129.080, 12.500], ["M9", 129.080, 16.500], ["M9", 133.080, 8.500], ["M9", 133.080, 12.500], ["M9", 133.080, 16.500], ["M9", 137.080, 8.500], ["M9", 137.080, 12.500], ["M9", 137.080, 16.500], ["M9", 129.080, 58.500], ["M9", 129.080, 62.500], ["M9", 129.080, 66.500], ["M9", 133.080, 58.500], ["M9", 133.080, 62.500], ["M9", 133.080, 66.500], ["M9", 137.080, 58.500], ["M9", 137.080, 62.500], ["M9", 137.080, 66.500], ["M9", 129.080, 108.500], ["M9", 129.080, 112.500], ["M9", 129.080, 116.500], ["M9", 133.080, 108.500], ["M9", 133.080, 112.500], ["M9", 133.080, 116.500], ["M9", 137.080, 108.500], ["M9", 137.080, 112.500], ["M9", 137.080, 116.500], ["M9", 129.080, 158.500], ["M9", 129.080, 162.500], ["M9", 129.080, 166.500], ["M9", 133.080, 158.500], ["M9", 133.080, 162.500], ["M9", 133.080, 166.500], ["M9", 137.080, 158.500], ["M9", 137.080, 162.500], ["M9", 137.080, 166.500], ["M9", 129.080, 208.500], ["M9", 129.080, 212.500], ["M9", 129.080, 216.500], ["M9", 133.080, 208.500], ["M9", 133.080, 212.500], ["M9", 133.080, 216.500], ["M9", 137.080, 208.500], ["M9", 137.080, 212.500], ["M9", 137.080, 216.500], ["M9", 129.080, 258.500], ["M9", 129.080, 262.500], ["M9", 129.080, 266.500], ["M9", 133.080, 258.500], ["M9", 133.080, 262.500], ["M9", 133.080, 266.500], ["M9", 137.080, 258.500], ["M9", 137.080, 262.500], ["M9", 137.080, 266.500], ["M9", 129.080, 308.500], ["M9", 129.080, 312.500], ["M9", 129.080, 316.500], ["M9", 133.080, 308.500], ["M9", 133.080, 312.500], ["M9", 133.080, 316.500], ["M9", 137.080, 308.500], ["M9", 137.080, 312.500], ["M9", 137.080, 316.500], ["M9", 129.080, 358.500], ["M9", 129.080, 362.089], ["M9", 129.080, 362.089], ["M9", 133.080, 358.500], ["M9", 133.080, 362.089], ["M9", 133.080, 362.089], ["M9", 137.080, 358.500], ["M9", 137.080, 362.089], ["M9", 137.080, 362.089], ["M9", 79.080, 8.500], ["M9", 79.080, 12.500], ["M9", 79.080, 16.500], ["M9", 83.080, 8.500], ["M9", 83.080, 12.500], ["M9", 83.080, 16.500], ["M9", 87.080, 8.500], ["M9", 87.080, 12.500], ["M9", 87.080, 16.500], ["M9", 79.080, 58.500], ["M9", 79.080, 62.500], ["M9", 79.080, 66.500], ["M9", 83.080, 58.500], ["M9", 83.080, 62.500], ["M9", 83.080, 66.500], ["M9", 87.080, 58.500], ["M9", 87.080, 62.500], ["M9", 87.080, 66.500], ["M9", 79.080, 108.500], ["M9", 79.080, 112.500], ["M9", 79.080, 116.500], ["M9", 83.080, 108.500], ["M9", 83.080, 112.500], ["M9", 83.080, 116.500], ["M9", 87.080, 108.500], ["M9", 87.080, 112.500], ["M9", 87.080, 116.500], ["M9", 79.080, 158.500], ["M9", 79.080, 162.500], ["M9", 79.080, 166.500], ["M9", 83.080, 158.500], ["M9", 83.080, 162.500], ["M9", 83.080, 166.500], ["M9", 87.080, 158.500], ["M9", 87.080, 162.500], ["M9", 87.080, 166.500], ["M9", 79.080, 208.500], ["M9", 79.080, 212.500], ["M9", 79.080, 216.500], ["M9", 83.080, 208.500], ["M9", 83.080, 212.500], ["M9", 83.080, 216.500], ["M9", 87.080, 208.500], ["M9", 87.080, 212.500], ["M9", 87.080, 216.500], ["M9", 79.080, 258.500], ["M9", 79.080, 262.500], ["M9", 79.080, 266.500], ["M9", 83.080, 258.500], ["M9", 83.080, 262.500], ["M9", 83.080, 266.500], ["M9", 87.080, 258.500], ["M9", 87.080, 262.500], ["M9", 87.080, 266.500], ["M9", 79.080, 308.500], ["M9", 79.080, 312.500], ["M9", 79.080, 316.500], ["M9", 83.080, 308.500], ["M9", 83.080, 312.500], ["M9", 83.080, 316.500], ["M9", 87.080, 308.500], ["M9", 87.080, 312.500], ["M9", 87.080, 316.500], ["M9", 79.080, 358.500], ["M9", 79.080, 362.089], ["M9", 79.080, 362.089], ["M9", 83.080, 358.500], ["M9", 83.080, 362.089], ["M9", 83.080, 362.089], ["M9", 87.080, 358.500], ["M9", 87.080, 362.089], ["M9", 87.080, 362.089], ["M9", 29.080, 8.500], ["M9", 29.080, 12.500], ["M9", 29.080, 16.500], ["M9", 33.080, 8.500], ["M9", 33.080, 12.500], ["M9", 33.080, 16.500], ["M9", 37.080, 8.500], ["M9", 37.080, 12.500], ["M9", 37.080, 16.500], ["M9", 29.080, 58.500], ["M9", 29.080, 62.500], ["M9", 29.080, 66.500], ["M9", 33.080, 58.500], ["M9", 33.080, 62.500], ["M9", 33.080, 66.500], ["M9", 37.080, 58.500], ["M9", 37.080, 62.500], ["M9", 37.080, 66.500], ["M9", 29.080, 108.500], ["M9", 29.080, 112.500], ["M9", 29.080, 116.500], ["M9", 33.080, 108.500], ["M9", 33.080, 112.500], ["M9", 33.080, 116.500], ["M9", 37.080, 108.500], ["M9", 37.080, 112.500], ["M9", 37.080, 116.500], ["M9", 29.080, 158.500], ["M9", 29.080, 162.500], ["M9", 29.080, 166.500], ["M9", 33.080, 158.500], ["M9", 33.080, 162.500], ["M9", 33.080, 166.500], ["M9", 37.080, 158.500], ["M9", 37.080, 162.500], ["M9", 37.080, 166.500], ["M9", 29.080, 208.500], ["M9", 29.080, 212.500], ["M9", 29.080, 216.500], ["M9", 33.080, 208.500], ["M9", 33.080, 212.500], ["M9", 33.080, 216.500], ["M9", 37.080, 208.500], ["M9", 37.080, 212.500], ["M9", 37.080, 216.500], ["M9", 29.080, 258.500], ["M9", 29.080, 262.500], ["M9", 29.080, 266.500], ["M9", 33.080, 258.500], ["M9", 33.080, 262.500], ["M9", 33.080, 266.500], ["M9", 37.080, 258.500], ["M9", 37.080, 262.500], ["M9", 37.080, 266.500], ["M9", 29.080, 308.500], ["M9", 29.080, 312.500], ["M9", 29.080, 316.500], ["M9", 33.080, 308.500], ["M9", 33.080, 312.500], ["M9", 33.080, 316.500], ["M9", 37.080, 308.500], ["M9", 37.080, 312.500], ["M9", 37.080, 316.500], ["M9", 29.080, 358.500], ["M9", 29.080, 362.089], ["M9", 29.080, 362.089], ["M9", 33.080, 358.500], ["M9", 33.080, 362.089], ["M9", 33.080, 362.089], ["M9", 37.080, 358.500], ["M9", 37.080, 362.089], ["M9", 37.080, 362.089]]
-sources.VSS = [["M9", 304.080, 33.500], ["M9", 304.080, 37.500], ["M9", 304.080, 41.500], ["M9", 308.080, 33.500], ["M9", 308.080, 37.500], ["M9", 308.080, 41.500], ["M9", 312.080, 33.500], ["M9", 312.080, 37.500], ["M9", 312.080, 41.500], ["M9", 304.080, 83.500], ["M9", 304.080, 87.500], ["M9", 304.080, 91.500], ["M9", 308.080, 83.500], ["M9", 308.080, 87.500], ["M9", 308.080, 91.500], ["M9", 312.080, 83.500], ["M9", 312.080, 87.500], ["M9", 312.080, 91.500], ["M9", 304.080, 133.500], ["M9", 304.080, 137.500], ["M9", 304.080, 141.500], ["M9", 308.080, 133.500], ["M9", 308.080, 137.500], ["M9", 308.080, 141.500], ["M9", 312.080, 133.500], ["M9", 312.080, 137.500], ["M9", 312.080, 141.500], ["M9", 304.080, 183.500], ["M9", 304.080, 187.500], ["M9", 304.080, 191.500], ["M9", 308.080, 183.500], ["M9", 308.080, 187.500], ["M9", 308.080, 191.500], ["M9", 312.080, 183.500], ["M9", 312.080, 187.500], ["M9", 312.080, 191.500], ["M9", 304.080, 233.500], ["M9", 304.080, 237.500], ["M9", 304.080, 241.500], ["M9", 308.080, 233.500], ["M9", 308.080, 237.500], ["M9", 308.080, 241.500], ["M9", 312.080, 233.500], ["M9", 312.080, 237.500], ["M9", 312.080, 241.500], ["M9", 304.080, 283.500], ["M9", 304.080, 287.500], ["M9", 304.080, 291.500], ["M9", 308.080, 283.500], ["M9", 308.080, 287.500], ["M9", 308.080, 291.500], ["M9", 312.080, 283.500], ["M9", 312.080, 287.500], ["M9", 312.080, 291.500], ["M9", 304.080, 333.500], ["M9", 304.080, 337.500], ["M9", 304.080, 341.500], ["M9", 308.080, 333.500], ["M9", 308.080, 337.500], ["M9", 308.080, 341.500], ["M9", 312.080, 333.500], ["M9", 312.080, 337.500], ["M9", 312.080, 341.500], ["M9", 254.080, 33.500], ["M9", 254.080, 37.500], ["M9", 254.080, 41.500], ["M9", 258.080, 33.500], ["M9", 258.080, 37.500], ["M9", 258.080, 41.500], ["M9", 262.080, 33.500], ["M9", 262.080, 37.500], ["M9", 262.080, 41.500], ["M9", 254.080, 83.500], ["M9", 254.080, 87.500], ["M9", 254.080, 91.500], ["M9", 258.080, 83.500], ["M9", 258.080, 87.500], ["M9", 258.080, 91.500], ["M9", 262.080, 83.500], ["M9", 262.080, 87.500], ["M9", 262.080, 91.500], ["M9", 254.080, 133.500], ["M9", 254.080, 137.500], ["M9", 254.080, 141.500], ["M9", 258.080, 133.500], ["M9", 258.080, 137.500], ["M9", 258.080, 141.500], ["M9", 262.080, 133.500], ["M9", 262.080, 137.500], ["M9", 262.080, 141.500], ["M9", 254.080, 183.500], ["M9", 254.080, 187.500], ["M9", 254.080, 191.500], ["M9", 258.080, 183.500], ["M9", 258.080, 187.500], ["M9", 258.080, 191.500], ["M9", 262.080, 183.500], ["M9", 262.080, 187.500], ["M9", 262.080, 191.500], ["M9", 254.080, 233.500], ["M9", 254.080, 237.500], ["M9", 254.080, 241.500], ["M9", 258.080, 233.500], ["M9", 258.080, 237.500], ["M9", 258.080, 241.500], ["M9", 262.080, 233.500], ["M9", 262.080, 237.500], ["M9", 262.080, 241.500], ["M9", 254.080, 283.500], ["M9", 254.080, 287.500], ["M9", 254.080, 291.500], ["M9", 258.080, 283.500], ["M9", 258.080, 287.500], ["M9", 258.080, 291.500], ["M9", 262.080, 283.500], ["M9", 262.080, 287.500], ["M9", 262.080, 291.500], ["M9", 254.080, 333.500], ["M9", 254.080, 337.500], ["M9", 254.080, 341.500], ["M9", 258.080, 333.500], ["M9", 258.080, 337.500], ["M9", 258.080, 341.500], ["M9", 262.080, 333.500], ["M9", 262.080, 337.500], ["M9", 262.080, 341.500], ["M9", 204.080, 33.500], ["M9", 204.080, 37.500], ["M9", 204.080, 41.500], ["M9", 208.080, 33.500], ["M9", 208.080, 37.500], ["M9", 208.080, 41.500], ["M9", 212.080, 33.500], ["M9", 212.080, 37.500], ["M9", 212.080, 41.500], ["M9", 204.080, 83.500], ["M9", 204.080, 87.500], ["M9", 204.080, 91.500], ["M9", 208.080, 83.500], ["M9", 208.080, 87.500], ["M9", 208.080, 91.500], ["M9", 212.080, 83.500], ["M9", 212.080, 87.500], ["M9", 212.080, 91.500], ["M9", 204.080, 133.500], ["M9", 204.080, 137.500], ["M9", 204.080, 141.500], ["M9", 208.080, 133.500], ["M9", 208.080, 137.500], ["M9", 208.080, 141.500], ["M9", 212.080, 133.500], ["M9", 212.080, 137.500], ["M9", 212.080, 141.500], ["M9", 204.080, 183.500], ["M9", 204.080, 187.500], ["M9", 204.080, 191.500], ["M9", 208.080, 183.500], ["M9", 208.080, 187.500], ["M9", 208.080, 191.500], ["M9", 212.080, 183.500], ["M9", 212.080, 187.500], ["M9", 212.080, 191.500], ["M9", 204.080, 233.500], ["M9", 204.080, 237.500], ["M9", 204.080, 241.500], ["M9", 208.080, 233.500], ["M9", 208.080, 237.500], ["M9", 208.080, 241.500], ["M9", 212.080, 233.500], ["M9", 212.080, 237.500], ["M9", 212.080, 241.500], ["M9", 204.080, 283.500], ["M9", 204.080, 287.500], ["M9", 204.080, 291.500], ["M9", 208.080, 283.500], ["M9", 208.080, 287.500], ["M9", 208.080, 291.500], ["M9", 212.080, 283.500], ["M9", 212.080, 287.500], ["M9", 212.080, 291.500], ["M9", 204.080, 333.500], ["M9", 204.080, 337.500], ["M9", 204.080, 341.500], ["M9", 208.080, 333.500], ["M9", 208.080, 337.500], ["M9", 208.080, 341.500], ["M9", 212.080, 333.500], ["M9", 212.080, 337.500], ["M9", 212.080, 341.500], ["M9", 154.080, 33.500], ["M9", 154.080, 37.500], ["M9", 154.080, 41.500], ["M9", 158.080, 33.500], ["M9", 158.080, 37.500], ["M9", 158.080, 41.500], ["M9", 162.080, 33.500], ["M9", 162.080, 37.500], ["M9", 162.080, 41.500], ["M9", 154.080, 83.500], ["M9", 154.080, 87.500], ["M9", 154.080, 91.500], ["M9", 158.080, 83.500], ["M9", 158.080, 87.500], ["M9", 158.080, 91.500], ["M9", 162.080, 83.500], ["M9", 162.080, 87.500], ["M9", 162.080, 91.500], ["M9", 154.080, 133.500], ["M9", 154.080, 137.500], ["M9", 154.080, 141.500], ["M9", 158.080, 133.500], ["M9", 158.080, 137.500], ["M9", 158.080, 141.500], ["M9", 162.080, 133.500], ["M9", 162.080, 137.500], ["M9", 162.080, 141.500], ["M9", 154.080, 183.500], ["M9", 154.080, 187.500], ["M9", 154.080, 191.500], ["M9", 158.080, 183.500], ["M9", 158.080, 187.500], ["M9", 158.080, 191.500], ["M9", 162.080, 183.500], ["M9", 162.080, 187.500], ["M9", 162.080, 191.500], ["M9", 154.080, 233.500], ["M9", 154.080, 237.500], ["M9", 154.080, 241.500], ["M9", 158.080, 233.500], ["M9", 158.080, 237.500], ["M9", 158.080, 241.500], ["M9", 162.080, 233.500], ["M9", 162.080, 237.500], ["M9", 162.080, 241.500], ["M9", 154.080, 283.500], ["M9", 154.080, 287.500], ["M9", 154.080, 291.500], ["M9", 158.080, 283.500], ["M9", 158.080, 287.500], ["M9", 158.080, 291.500], ["M9", 162.080, 283.500], ["M9", 162.080, 287.500], ["M9", 162.080, 291.500], ["M9", 154.080, 333.500], ["M9", 154.080, 337.500], ["M9", 154.080, 341.500], ["M9", 158.080, 333.500], ["M9", 158.080, 337.500], ["M9", 158.080, 341.500], ["M9", 162.080, 333.500], ["M9", 162.080, 337.500], ["M9", 162.080, 341.500], ["M9", 104.080, 33.500], ["M9", 104.080, 37.500], ["M9", 104.080, 41.500], ["M9", 108.080, 33.500], ["M9", 108.080, 37.500], ["M9", 108.080, 41.500], ["M9", 112.080, 33.500], ["M9", 112.080, 37.500], ["M9", 112.080, 41.500], ["M9", 104.080, 83.500], ["M9", 104.080, 87.500], ["M9", 104.080, 91.500], ["M9", 108.080, 83.500], ["M9", 108.080, 87.500], ["M9", 108.080, 91.500], ["M9", 112.080, 83.500], ["M9", 112.080, 87.500], ["M9", 112.080, 91.500], ["M9", 104.080, 133.500], ["M9", 104.080, 137.500], ["M9", 104.080, 141.500], ["M9", 108.080, 133.500], ["M9", 108.080, 137.500], ["M9", 108.080, 141.500], ["M9", 112.080, 133.500], ["M9", 112.080, 137.500], ["M9", 112.080, 141.500], ["M9", 104.080, 183.500], ["M9", 104.080, 187.500], ["M9", 104.080, 191.500], ["M9", 108.080, 183.500], ["M9", 108.080, 187.500], ["M9", 108.080, 191.500], ["M9", 112.080, 183.500], ["M9", 112.080, 187.500], ["M9", 112.080, 191.500], ["M9", 104.080, 233.500], ["M9", 104.080, 237.500], ["M9", 104.080, 241.500], ["M9", 108.080, 233.500], ["M9", 108.080, 237.500], ["M9", 108.080, 241.500], ["M9", 112.080, 233.500], ["M9", 112.080, 237.500], ["M9", 112.080, 241.500], ["M9", 104.080, 283.500], ["M9", 104.080, 287.500], ["M9", 104.080, 291.500], ["M9", 108.080, 283.500], ["M9", 108.080, 287.500], ["M9", 108.080, 291.500], ["M9", 112.080, 283.500], ["M9", 112.080, 287.500], ["M9", 112.080, 291.500], ["M9", 104.080, 333.500], ["M9", 104.080, 337.500], ["M9", 104.080, 341.500], ["M9", 108.080, 333.500], ["M9", 108.080, 337.500], ["M9", 108.080, 341.500], ["M9", 112.080, 333.500], ["M9", 112.080, 337.500], ["M9", 112.080, 341.500], ["M9", 54.080, 33.500], ["M9", 54.080, 37.500], ["M9", 54.080, 41.500], ["M9", 58.080, 33.500], ["M9", 58.080, 37.500], ["M9", 58.080, 41.500], ["M9", 62.080, 33.500], ["M9", 62.080, 37.500], ["M9", 62.080, 41.500], ["M9", 54.080, 83.500], ["M9", 54.080, 87.500], ["M9", 54.080, 91.500], ["M9", 58.080, 83.500], ["M9", 58.080, 87.500], ["M9", 58.080, 91.500], ["M9", 62.080, 83.500], ["M9", 62.080, 87.500], ["M9", 62.080, 91.500], ["M9", 54.080, 133.500], ["M9", 54.080, 137.500], ["M9", 54.080, 141.500], ["M9", 58.080, 133.500], ["M9", 58.080, 137.500], ["M9", 58.080, 141.500], ["M9", 62.080, 133.500], ["M9", 62.080, 137.500], ["M9", 62.080, 141.500], ["M9", 54.080, 183.500], ["M9", 54.080, 187.500], ["M9", 54.080, 191.500], ["M9", 58.080, 183.500], ["M9", 58.080, 187.500], ["M9", 58.080, 191.500], ["M9", 62.080, 183.500], ["M9", 62.080, 187.500], ["M9", 62.080, 191.500], ["M9", 54.080, 233.500], ["M9", 54.080, 237.500], ["M9", 54.080, 241.500], ["M9", 58.080, 233.500], ["M9", 58.080, 237.500], ["M9", 58.080, 241.500], ["M9", 62.080, 233.500], ["M9", 62.080, 237.500], ["M9", 62.080, 241.500], ["M9", 54.080, 283.500], ["M9", 54.080, 287.500], ["M9", 54.080, 291.500], ["M9", 58.080, 283.500], ["M9", 58.080, 287.500], ["M9", 58.080, 291.500], ["M9", 62.080, 283.500], ["M9", 62.080, 287.500], ["M9", 62.080, 291.500], ["M9", 54.080, 333.500], ["M9", 54.080, 337.500], ["M9", 54.080, 341.500], ["M9", 58.080, 333.500], ["M9", 58.080, 337.500], ["M9", 58.080, 341.500], ["M9", 62.080, 333.500], ["M9", 62.080, 337.500], ["M9", 62.080, 341.500], ["M9", 4.080, 33.500], ["M9", 4.080, 37.500], ["M9", 4.080, 41.500], ["M9", 8.080, 33.500], ["M9", 8.080, 37.500], ["M9", 8.080, 41.500], ["M9", 12.080, 33.500], ["M9", 12.080, 37.500], ["M9", 12.080, 41.500], ["M9", 4.080, 83.500], ["M9", 4.080, 87.500], ["M9", 4.080, 91.500], ["M9", 8.080, 83.500], ["M9", 8.080, 87.500], ["M9", 8.080, 91.500], ["M9", 12.080, 83.500], ["M9", 12.080, 87.500], ["M9", 12.080, 91.500], ["M9", 4.080, 133.500], ["M9", 4.080, 137.500], ["M9", 4.080, 141.500], ["M9", 8.080, 133.500], ["M9", 8.080, 137.500], ["M9", 8.080, 141.500], ["M9", 12.080, 133.500], ["M9", 12.080, 137.500], ["M9", 12.080, 141.500], ["M9", 4.080, 183.500], ["M9", 4.080, 187.500], ["M9", 4.080, 191.500], ["M9", 8.080, 183.500], ["M9", 8.080, 187.500], ["M9", 8.080, 191.500], ["M9", 12.080, 183.500], ["M9", 12.080, 187.500], ["M9", 12.080, 191.500], ["M9", 4.080, 233.500], ["M9", 4.080, 237.500], ["M9", 4.080, 241.500], ["M9", 8.080, 233.500], ["M9", 8.080, 237.500], ["M9", 8.080, 241.500], ["M9", 12.080, 233.500], ["M9", 12.080, 237.500], ["M9", 12.080, 241.500], ["M9", 4.080, 283.500], ["M9", 4.080, 287.500], ["M9", 4.080, 291.500], ["M9", 8.080, 283.500], ["M9", 8.080, 287.500], ["M9", 8.080, 291.500], ["M9", 12.080, 283.500], ["M9", 12.080, 287.500], ["M9", 12.080, 291.500], ["M9", 4.080, 333.500], ["M9", 4.080, 337.500], ["M9", 4.080, 341.500], ["M9", 8.080, 333.500], ["M9", 8.080, 337.500], ["M9", 8.080, 341.500], ["M9", 12.080, 333.500], ["M9", 12.080, 337.500], ["M9", 12.080, 341.500]]
+sources.VDD = [["M9", 34.080, 8.500], ["M9", 34.080, 12.500], ["M9", 34.080, 16.500], ["M9", 38.080, 8.500], ["M9", 38.080, 12.500], ["M9", 38.080, 16.500], ["M9", 42.080, 8.500], ["M9", 42.080, 12.500], ["M9", 42.080, 16.500], ["M9", 34.080, 58.500], ["M9", 34.080, 62.500], ["M9", 34.080, 66.500], ["M9", 38.080, 58.500], ["M9", 38.080, 62.500], ["M9", 38.080, 66.500], ["M9", 42.080, 58.500], ["M9", 42.080, 62.500], ["M9", 42.080, 66.500], ["M9", 34.080, 108.500], ["M9", 34.080, 112.500], ["M9", 34.080, 116.500], ["M9", 38.080, 108.500], ["M9", 38.080, 112.500], ["M9", 38.080, 116.500], ["M9", 42.080, 108.500], ["M9", 42.080, 112.500], ["M9", 42.080, 116.500], ["M9", 34.080, 158.500], ["M9", 34.080, 162.500], ["M9", 34.080, 166.500], ["M9", 38.080, 158.500], ["M9", 38.080, 162.500], ["M9", 38.080, 166.500], ["M9", 42.080, 158.500], ["M9", 42.080, 162.500], ["M9", 42.080, 166.500], ["M9", 34.080, 208.500], ["M9", 34.080, 212.500], ["M9", 34.080, 216.500], ["M9", 38.080, 208.500], ["M9", 38.080, 212.500], ["M9", 38.080, 216.500], ["M9", 42.080, 208.500], ["M9", 42.080, 212.500], ["M9", 42.080, 216.500], ["M9", 34.080, 258.500], ["M9", 34.080, 262.500], ["M9", 34.080, 266.500], ["M9", 38.080, 258.500], ["M9", 38.080, 262.500], ["M9", 38.080, 266.500], ["M9", 42.080, 258.500], ["M9", 42.080, 262.500], ["M9", 42.080, 266.500], ["M9", 34.080, 308.500], ["M9", 34.080, 312.500], ["M9", 34.080, 316.500], ["M9", 38.080, 308.500], ["M9", 38.080, 312.500], ["M9", 38.080, 316.500], ["M9", 42.080, 308.500], ["M9", 42.080, 312.500], ["M9", 42.080, 316.500], ["M9", 84.080, 8.500], ["M9", 84.080, 12.500], ["M9", 84.080, 16.500], ["M9", 88.080, 8.500], ["M9", 88.080, 12.500], ["M9", 88.080, 16.500], ["M9", 92.080, 8.500], ["M9", 92.080, 12.500], ["M9", 92.080, 16.500], ["M9", 84.080, 58.500], ["M9", 84.080, 62.500], ["M9", 84.080, 66.500], ["M9", 88.080, 58.500], ["M9", 88.080, 62.500], ["M9", 88.080, 66.500], ["M9", 92.080, 58.500], ["M9", 92.080, 62.500], ["M9", 92.080, 66.500], ["M9", 84.080, 108.500], ["M9", 84.080, 112.500], ["M9", 84.080, 116.500], ["M9", 88.080, 108.500], ["M9", 88.080, 112.500], ["M9", 88.080, 116.500], ["M9", 92.080, 108.500], ["M9", 92.080, 112.500], ["M9", 92.080, 116.500], ["M9", 84.080, 158.500], ["M9", 84.080, 162.500], ["M9", 84.080, 166.500], ["M9", 88.080, 158.500], ["M9", 88.080, 162.500], ["M9", 88.080, 166.500], ["M9", 92.080, 158.500], ["M9", 92.080, 162.500], ["M9", 92.080, 166.500], ["M9", 84.080, 208.500], ["M9", 84.080, 212.500], ["M9", 84.080, 216.500], ["M9", 88.080, 208.500], ["M9", 88.080, 212.500], ["M9", 88.080, 216.500], ["M9", 92.080, 208.500], ["M9", 92.080, 212.500], ["M9", 92.080, 216.500], ["M9", 84.080, 258.500], ["M9", 84.080, 262.500], ["M9", 84.080, 266.500], ["M9", 88.080, 258.500], ["M9", 88.080, 262.500], ["M9", 88.080, 266.500], ["M9", 92.080, 258.500], ["M9", 92.080, 262.500], ["M9", 92.080, 266.500], ["M9", 84.080, 308.500], ["M9", 84.080, 312.500], ["M9", 84.080, 316.500], ["M9", 88.080, 308.500], ["M9", 88.080, 312.500], ["M9", 88.080, 316.500], ["M9", 92.080, 308.500], ["M9", 92.080, 312.500], ["M9", 92.080, 316.500], ["M9", 134.080, 8.500], ["M9", 134.080, 12.500], ["M9", 134.080, 16.500], ["M9", 138.080, 8.500], ["M9", 138.080, 12.500], ["M9", 138.080, 16.500], ["M9", 142.080, 8.500], ["M9", 142.080, 12.500], ["M9", 142.080, 16.500], ["M9", 134.080, 58.500], ["M9", 134.080, 62.500], ["M9", 134.080, 66.500], ["M9", 138.080, 58.500], ["M9", 138.080, 62.500], ["M9", 138.080, 66.500], ["M9", 142.080, 58.500], ["M9", 142.080, 62.500], ["M9", 142.080, 66.500], ["M9", 134.080, 108.500], ["M9", 134.080, 112.500], ["M9", 134.080, 116.500], ["M9", 138.080, 108.500], ["M9", 138.080, 112.500], ["M9", 138.080, 116.500], ["M9", 142.080, 108.500], ["M9", 142.080, 112.500], ["M9", 142.080, 116.500], ["M9", 134.080, 158.500], ["M9", 134.080, 162.500], ["M9", 134.080, 166.500], ["M9", 138.080, 158.500], ["M9", 138.080, 162.500], ["M9", 138.080, 166.500], ["M9", 142.080, 158.500], ["M9", 142.080, 162.500], ["M9", 142.080, 166.500], ["M9", 134.080, 208.500], ["M9", 134.080, 212.500], ["M9", 134.080, 216.500], ["M9", 138.080, 208.500], ["M9", 138.080, 212.500], ["M9", 138.080, 216.500], ["M9", 142.080, 208.500], ["M9", 142.080, 212.500], ["M9", 142.080, 216.500], ["M9", 134.080, 258.500], ["M9", 134.080, 262.500], ["M9", 134.080, 266.500], ["M9", 138.080, 258.500], ["M9", 138.080, 262.500], ["M9", 138.080, 266.500], ["M9", 142.080, 258.500], ["M9", 142.080, 262.500], ["M9", 142.080, 266.500], ["M9", 134.080, 308.500], ["M9", 134.080, 312.500], ["M9", 134.080, 316.500], ["M9", 138.080, 308.500], ["M9", 138.080, 312.500], ["M9", 138.080, 316.500], ["M9", 142.080, 308.500], ["M9", 142.080, 312.500], ["M9", 142.080, 316.500], ["M9", 184.080, 8.500], ["M9", 184.080, 12.500], ["M9", 184.080, 16.500], ["M9", 188.080, 8.500], ["M9", 188.080, 12.500], ["M9", 188.080, 16.500], ["M9", 192.080, 8.500], ["M9", 192.080, 12.500], ["M9", 192.080, 16.500], ["M9", 184.080, 58.500], ["M9", 184.080, 62.500], ["M9", 184.080, 66.500], ["M9", 188.080, 58.500], ["M9", 188.080, 62.500], ["M9", 188.080, 66.500], ["M9", 192.080, 58.500], ["M9", 192.080, 62.500], ["M9", 192.080, 66.500], ["M9", 184.080, 108.500], ["M9", 184.080, 112.500], ["M9", 184.080, 116.500], ["M9", 188.080, 108.500], ["M9", 188.080, 112.500], ["M9", 188.080, 116.500], ["M9", 192.080, 108.500], ["M9", 192.080, 112.500], ["M9", 192.080, 116.500], ["M9", 184.080, 158.500], ["M9", 184.080, 162.500], ["M9", 184.080, 166.500], ["M9", 188.080, 158.500], ["M9", 188.080, 162.500], ["M9", 188.080, 166.500], ["M9", 192.080, 158.500], ["M9", 192.080, 162.500], ["M9", 192.080, 166.500], ["M9", 184.080, 208.500], ["M9", 184.080, 212.500], ["M9", 184.080, 216.500], ["M9", 188.080, 208.500], ["M9", 188.080, 212.500], ["M9", 188.080, 216.500], ["M9", 192.080, 208.500], ["M9", 192.080, 212.500], ["M9", 192.080, 216.500], ["M9", 184.080, 258.500], ["M9", 184.080, 262.500], ["M9", 184.080, 266.500], ["M9", 188.080, 258.500], ["M9", 188.080, 262.500], ["M9", 188.080, 266.500], ["M9", 192.080, 258.500], ["M9", 192.080, 262.500], ["M9", 192.080, 266.500], ["M9", 184.080, 308.500], ["M9", 184.080, 312.500], ["M9", 184.080, 316.500], ["M9", 188.080, 308.500], ["M9", 188.080, 312.500], ["M9", 188.080, 316.500], ["M9", 192.080, 308.500], ["M9", 192.080, 312.500], ["M9", 192.080, 316.500], ["M9", 234.080, 8.500], ["M9", 234.080, 12.500], ["M9", 234.080, 16.500], ["M9", 238.080, 8.500], ["M9", 238.080, 12.500], ["M9", 238.080, 16.500], ["M9", 242.080, 8.500], ["M9", 242.080, 12.500], ["M9", 242.080, 16.500], ["M9", 234.080, 58.500], ["M9", 234.080, 62.500], ["M9", 234.080, 66.500], ["M9", 238.080, 58.500], ["M9", 238.080, 62.500], ["M9", 238.080, 66.500], ["M9", 242.080, 58.500], ["M9", 242.080, 62.500], ["M9", 242.080, 66.500], ["M9", 234.080, 108.500], ["M9", 234.080, 112.500], ["M9", 234.080, 116.500], ["M9", 238.080, 108.500], ["M9", 238.080, 112.500], ["M9", 238.080, 116.500], ["M9", 242.080, 108.500], ["M9", 242.080, 112.500], ["M9", 242.080, 116.500], ["M9", 234.080, 158.500], ["M9", 234.080, 162.500], ["M9", 234.080, 166.500], ["M9", 238.080, 158.500], ["M9", 238.080, 162.500], ["M9", 238.080, 166.500], ["M9", 242.080, 158.500], ["M9", 242.080, 162.500], ["M9", 242.080, 166.500], ["M9", 234.080, 208.500], ["M9", 234.080, 212.500], ["M9", 234.080, 216.500], ["M9", 238.080, 208.500], ["M9", 238.080, 212.500], ["M9", 238.080, 216.500], ["M9", 242.080, 208.500], ["M9", 242.080, 212.500], ["M9", 242.080, 216.500], ["M9", 234.080, 258.500], ["M9", 234.080, 262.500], ["M9", 234.080, 266.500], ["M9", 238.080, 258.500], ["M9", 238.080, 262.500], ["M9", 238.080, 266.500], ["M9", 242.080, 258.500], ["M9", 242.080, 262.500], ["M9", 242.080, 266.500], ["M9", 234.080, 308.500], ["M9", 234.080, 312.500], ["M9", 234.080, 316.500], ["M9", 238.080, 308.500], ["M9", 238.080, 312.500], ["M9", 238.080, 316.500], ["M9", 242.080, 308.500], ["M9", 242.080, 312.500], ["M9", 242.080, 316.500], ["M9", 284.080, 8.500], ["M9", 284.080, 12.500], ["M9", 284.080, 16.500], ["M9", 288.080, 8.500], ["M9", 288.080, 12.500], ["M9", 288.080, 16.500], ["M9", 292.080, 8.500], ["M9", 292.080, 12.500], ["M9", 292.080, 16.500], ["M9", 284.080, 58.500], ["M9", 284.080, 62.500], ["M9", 284.080, 66.500], ["M9", 288.080, 58.500], ["M9", 288.080, 62.500], ["M9", 288.080, 66.500], ["M9", 292.080, 58.500], ["M9", 292.080, 62.500], ["M9", 292.080, 66.500], ["M9", 284.080, 108.500], ["M9", 284.080, 112.500], ["M9", 284.080, 116.500], ["M9", 288.080, 108.500], ["M9", 288.080, 112.500], ["M9", 288.080, 116.500], ["M9", 292.080, 108.500], ["M9", 292.080, 112.500], ["M9", 292.080, 116.500], ["M9", 284.080, 158.500], ["M9", 284.080, 162.500], ["M9", 284.080, 166.500], ["M9", 288.080, 158.500], ["M9", 288.080, 162.500], ["M9", 288.080, 166.500], ["M9", 292.080, 158.500], ["M9", 292.080, 162.500], ["M9", 292.080, 166.500], ["M9", 284.080, 208.500], ["M9", 284.080, 212.500], ["M9", 284.080, 216.500], ["M9", 288.080, 208.500], ["M9", 288.080, 212.500], ["M9", 288.080, 216.500], ["M9", 292.080, 208.500], ["M9", 292.080, 212.500], ["M9", 292.080, 216.500], ["M9", 284.080, 258.500], ["M9", 284.080, 262.500], ["M9", 284.080, 266.500], ["M9", 288.080, 258.500], ["M9", 288.080, 262.500], ["M9", 288.080, 266.500], ["M9", 292.080, 258.500], ["M9", 292.080, 262.500], ["M9", 292.080, 266.500], ["M9", 284.080, 308.500], ["M9", 284.080, 312.500], ["M9", 284.080, 316.500], ["M9", 288.080, 308.500], ["M9", 288.080, 312.500], ["M9", 288.080, 316.500], ["M9", 292.080, 308.500], ["M9", 292.080, 312.500], ["M9", 292.080, 316.500], ["M9", 334.080, 8.500], ["M9", 334.080, 12.500], ["M9", 334.080, 16.500], ["M9", 338.080, 8.500], ["M9", 338.080, 12.500], ["M9", 338.080, 16.500], ["M9", 342.080, 8.500], ["M9", 342.080, 12.500], ["M9", 342.080, 16.500], ["M9", 334.080, 58.500], ["M9", 334.080, 62.500], ["M9", 334.080, 66.500], ["M9", 338.080, 58.500], ["M9", 338.080, 62.500], ["M9", 338.080, 66.500], ["M9", 342.080, 58.500], ["M9", 342.080, 62.500], ["M9", 342.080, 66.500], ["M9", 334.080, 108.500], ["M9", 334.080, 112.500], ["M9", 334.080, 116.500], ["M9", 338.080, 108.500], ["M9", 338.080, 112.500], ["M9", 338.080, 116.500], ["M9", 342.080, 108.500], ["M9", 342.080, 112.500], ["M9", 342.080, 116.500], ["M9", 334.080, 158.500], ["M9", 334.080, 162.500], ["M9", 334.080, 166.500], ["M9", 338.080, 158.500], ["M9", 338.080, 162.500], ["M9", 338.080, 166.500], ["M9", 342.080, 158.500], ["M9", 342.080, 162.500], ["M9", 342.080, 166.500], ["M9", 334.080, 208.500], ["M9", 334.080, 212.500], ["M9", 334.080, 216.500], ["M9", 338.080, 208.500], ["M9", 338.080, 212.500], ["M9", 338.080, 216.500], ["M9", 342.080, 208.500], ["M9", 342.080, 212.500], ["M9", 342.080, 216.500], ["M9", 334.080, 258.500], ["M9", 334.080, 262.500], ["M9", 334.080, 266.500], ["M9", 338.080, 258.500], ["M9", 338.080, 262.500], ["M9", 338.080, 266.500], ["M9", 342.080, 258.500], ["M9", 342.080, 262.500], ["M9", 342.080, 266.500], ["M9", 334.080, 308.500], ["M9", 334.080, 312.500], ["M9", 334.080, 316.500], ["M9", 338.080, 308.500], ["M9", 338.080, 312.500], ["M9", 338.080, 316.500], ["M9", 342.080, 308.500], ["M9", 342.080, 312.500], ["M9", 342.080, 316.500]]
+sources.VSS = [["M9", 9.080, 33.500], ["M9", 9.080, 37.500], ["M9", 9.080, 41.500], ["M9", 13.080, 33.500], ["M9", 13.080, 37.500], ["M9", 13.080, 41.500], ["M9", 17.080, 33.500], ["M9", 17.080, 37.500], ["M9", 17.080, 41.500], ["M9", 9.080, 83.500], ["M9", 9.080, 87.500], ["M9", 9.080, 91.500], ["M9", 13.080, 83.500], ["M9", 13.080, 87.500], ["M9", 13.080, 91.500], ["M9", 17.080, 83.500], ["M9", 17.080, 87.500], ["M9", 17.080, 91.500], ["M9", 9.080, 133.500], ["M9", 9.080, 137.500], ["M9", 9.080, 141.500], ["M9", 13.080, 133.500], ["M9", 13.080, 137.500], ["M9", 13.080, 141.500], ["M9", 17.080, 133.500], ["M9", 17.080, 137.500], ["M9", 17.080, 141.500], ["M9", 9.080, 183.500], ["M9", 9.080, 187.500], ["M9", 9.080, 191.500], ["M9", 13.080, 183.500], ["M9", 13.080, 187.500], ["M9", 13.080, 191.500], ["M9", 17.080, 183.500], ["M9", 17.080, 187.500], ["M9", 17.080, 191.500], ["M9", 9.080, 233.500], ["M9", 9.080, 237.500], ["M9", 9.080, 241.500], ["M9", 13.080, 233.500], ["M9", 13.080, 237.500], ["M9", 13.080, 241.500], ["M9", 17.080, 233.500], ["M9", 17.080, 237.500], ["M9", 17.080, 241.500], ["M9", 9.080, 283.500], ["M9", 9.080, 287.500], ["M9", 9.080, 291.500], ["M9", 13.080, 283.500], ["M9", 13.080, 287.500], ["M9", 13.080, 291.500], ["M9", 17.080, 283.500], ["M9", 17.080, 287.500], ["M9", 17.080, 291.500], ["M9", 9.080, 333.500], ["M9", 9.080, 337.500], ["M9", 9.080, 341.500], ["M9", 13.080, 333.500], ["M9", 13.080, 337.500], ["M9", 13.080, 341.500], ["M9", 17.080, 333.500], ["M9", 17.080, 337.500], ["M9", 17.080, 341.500], ["M9", 59.080, 33.500], ["M9", 59.080, 37.500], ["M9", 59.080, 41.500], ["M9", 63.080, 33.500], ["M9", 63.080, 37.500], ["M9", 63.080, 41.500], ["M9", 67.080, 33.500], ["M9", 67.080, 37.500], ["M9", 67.080, 41.500], ["M9", 59.080, 83.500], ["M9", 59.080, 87.500], ["M9", 59.080, 91.500], ["M9", 63.080, 83.500], ["M9", 63.080, 87.500], ["M9", 63.080, 91.500], ["M9", 67.080, 83.500], ["M9", 67.080, 87.500], ["M9", 67.080, 91.500], ["M9", 59.080, 133.500], ["M9", 59.080, 137.500], ["M9", 59.080, 141.500], ["M9", 63.080, 133.500], ["M9", 63.080, 137.500], ["M9", 63.080, 141.500], ["M9", 67.080, 133.500], ["M9", 67.080, 137.500], ["M9", 67.080, 141.500], ["M9", 59.080, 183.500], ["M9", 59.080, 187.500], ["M9", 59.080, 191.500], ["M9", 63.080, 183.500], ["M9", 63.080, 187.500], ["M9", 63.080, 191.500], ["M9", 67.080, 183.500], ["M9", 67.080, 187.500], ["M9", 67.080, 191.500], ["M9", 59.080, 233.500], ["M9", 59.080, 237.500], ["M9", 59.080, 241.500], ["M9", 63.080, 233.500], ["M9", 63.080, 237.500], ["M9", 63.080, 241.500], ["M9", 67.080, 233.500], ["M9", 67.080, 237.500], ["M9", 67.080, 241.500], ["M9", 59.080, 283.500], ["M9", 59.080, 287.500], ["M9", 59.080, 291.500], ["M9", 63.080, 283.500], ["M9", 63.080, 287.500], ["M9", 63.080, 291.500], ["M9", 67.080, 283.500], ["M9", 67.080, 287.500], ["M9", 67.080, 291.500], ["M9", 59.080, 333.500], ["M9", 59.080, 337.500], ["M9", 59.080, 341.500], ["M9", 63.080, 333.500], ["M9", 63.080, 337.500], ["M9", 63.080, 341.500], ["M9", 67.080, 333.500], ["M9", 67.080, 337.500], ["M9", 67.080, 341.500], ["M9", 109.080, 33.500], ["M9", 109.080, 37.500], ["M9", 109.080, 41.500], ["M9", 113.080, 33.500], ["M9", 113.080, 37.500], ["M9", 113.080, 41.500], ["M9", 117.080, 33.500], ["M9", 117.080, 37.500], ["M9", 117.080, 41.500], ["M9", 109.080, 83.500], ["M9", 109.080, 87.500], ["M9", 109.080, 91.500], ["M9", 113.080, 83.500], ["M9", 113.080, 87.500], ["M9", 113.080, 91.500], ["M9", 117.080, 83.500], ["M9", 117.080, 87.500], ["M9", 117.080, 91.500], ["M9", 109.080, 133.500], ["M9", 109.080, 137.500], ["M9", 109.080, 141.500], ["M9", 113.080, 133.500], ["M9", 113.080, 137.500], ["M9", 113.080, 141.500], ["M9", 117.080, 133.500], ["M9", 117.080, 137.500], ["M9", 117.080, 141.500], ["M9", 109.080, 183.500], ["M9", 109.080, 187.500], ["M9", 109.080, 191.500], ["M9", 113.080, 183.500], ["M9", 113.080, 187.500], ["M9", 113.080, 191.500], ["M9", 117.080, 183.500], ["M9", 117.080, 187.500], ["M9", 117.080, 191.500], ["M9", 109.080, 233.500], ["M9", 109.080, 237.500], ["M9", 109.080, 241.500], ["M9", 113.080, 233.500], ["M9", 113.080, 237.500], ["M9", 113.080, 241.500], ["M9", 117.080, 233.500], ["M9", 117.080, 237.500], ["M9", 117.080, 241.500], ["M9", 109.080, 283.500], ["M9", 109.080, 287.500], ["M9", 109.080, 291.500], ["M9", 113.080, 283.500], ["M9", 113.080, 287.500], ["M9", 113.080, 291.500], ["M9", 117.080, 283.500], ["M9", 117.080, 287.500], ["M9", 117.080, 291.500], ["M9", 109.080, 333.500], ["M9", 109.080, 337.500], ["M9", 109.080, 341.500], ["M9", 113.080, 333.500], ["M9", 113.080, 337.500], ["M9", 113.080, 341.500], ["M9", 117.080, 333.500], ["M9", 117.080, 337.500], ["M9", 117.080, 341.500], ["M9", 159.080, 33.500], ["M9", 159.080, 37.500], ["M9", 159.080, 41.500], ["M9", 163.080, 33.500], ["M9", 163.080, 37.500], ["M9", 163.080, 41.500], ["M9", 167.080, 33.500], ["M9", 167.080, 37.500], ["M9", 167.080, 41.500], ["M9", 159.080, 83.500], ["M9", 159.080, 87.500], ["M9", 159.080, 91.500], ["M9", 163.080, 83.500], ["M9", 163.080, 87.500], ["M9", 163.080, 91.500], ["M9", 167.080, 83.500], ["M9", 167.080, 87.500], ["M9", 167.080, 91.500], ["M9", 159.080, 133.500], ["M9", 159.080, 137.500], ["M9", 159.080, 141.500], ["M9", 163.080, 133.500], ["M9", 163.080, 137.500], ["M9", 163.080, 141.500], ["M9", 167.080, 133.500], ["M9", 167.080, 137.500], ["M9", 167.080, 141.500], ["M9", 159.080, 183.500], ["M9", 159.080, 187.500], ["M9", 159.080, 191.500], ["M9", 163.080, 183.500], ["M9", 163.080, 187.500], ["M9", 163.080, 191.500], ["M9", 167.080, 183.500], ["M9", 167.080, 187.500], ["M9", 167.080, 191.500], ["M9", 159.080, 233.500], ["M9", 159.080, 237.500], ["M9", 159.080, 241.500], ["M9", 163.080, 233.500], ["M9", 163.080, 237.500], ["M9", 163.080, 241.500], ["M9", 167.080, 233.500], ["M9", 167.080, 237.500], ["M9", 167.080, 241.500], ["M9", 159.080, 283.500], ["M9", 159.080, 287.500], ["M9", 159.080, 291.500], ["M9", 163.080, 283.500], ["M9", 163.080, 287.500], ["M9", 163.080, 291.500], ["M9", 167.080, 283.500], ["M9", 167.080, 287.500], ["M9", 167.080, 291.500], ["M9", 159.080, 333.500], ["M9", 159.080, 337.500], ["M9", 159.080, 341.500], ["M9", 163.080, 333.500], ["M9", 163.080, 337.500], ["M9", 163.080, 341.500], ["M9", 167.080, 333.500], ["M9", 167.080, 337.500], ["M9", 167.080, 341.500], ["M9", 209.080, 33.500], ["M9", 209.080, 37.500], ["M9", 209.080, 41.500], ["M9", 213.080, 33.500], ["M9", 213.080, 37.500], ["M9", 213.080, 41.500], ["M9", 217.080, 33.500], ["M9", 217.080, 37.500], ["M9", 217.080, 41.500], ["M9", 209.080, 83.500], ["M9", 209.080, 87.500], ["M9", 209.080, 91.500], ["M9", 213.080, 83.500], ["M9", 213.080, 87.500], ["M9", 213.080, 91.500], ["M9", 217.080, 83.500], ["M9", 217.080, 87.500], ["M9", 217.080, 91.500], ["M9", 209.080, 133.500], ["M9", 209.080, 137.500], ["M9", 209.080, 141.500], ["M9", 213.080, 133.500], ["M9", 213.080, 137.500], ["M9", 213.080, 141.500], ["M9", 217.080, 133.500], ["M9", 217.080, 137.500], ["M9", 217.080, 141.500], ["M9", 209.080, 183.500], ["M9", 209.080, 187.500], ["M9", 209.080, 191.500], ["M9", 213.080, 183.500], ["M9", 213.080, 187.500], ["M9", 213.080, 191.500], ["M9", 217.080, 183.500], ["M9", 217.080, 187.500], ["M9", 217.080, 191.500], ["M9", 209.080, 233.500], ["M9", 209.080, 237.500], ["M9", 209.080, 241.500], ["M9", 213.080, 233.500], ["M9", 213.080, 237.500], ["M9", 213.080, 241.500], ["M9", 217.080, 233.500], ["M9", 217.080, 237.500], ["M9", 217.080, 241.500], ["M9", 209.080, 283.500], ["M9", 209.080, 287.500], ["M9", 209.080, 291.500], ["M9", 213.080, 283.500], ["M9", 213.080, 287.500], ["M9", 213.080, 291.500], ["M9", 217.080, 283.500], ["M9", 217.080, 287.500], ["M9", 217.080, 291.500], ["M9", 209.080, 333.500], ["M9", 209.080, 337.500], ["M9", 209.080, 341.500], ["M9", 213.080, 333.500], ["M9", 213.080, 337.500], ["M9", 213.080, 341.500], ["M9", 217.080, 333.500], ["M9", 217.080, 337.500], ["M9", 217.080, 341.500], ["M9", 259.080, 33.500], ["M9", 259.080, 37.500], ["M9", 259.080, 41.500], ["M9", 263.080, 33.500], ["M9", 263.080, 37.500], ["M9", 263.080, 41.500], ["M9", 267.080, 33.500], ["M9", 267.080, 37.500], ["M9", 267.080, 41.500], ["M9", 259.080, 83.500], ["M9", 259.080, 87.500], ["M9", 259.080, 91.500], ["M9", 263.080, 83.500], ["M9", 263.080, 87.500], ["M9", 263.080, 91.500], ["M9", 267.080, 83.500], ["M9", 267.080, 87.500], ["M9", 267.080, 91.500], ["M9", 259.080, 133.500], ["M9", 259.080, 137.500], ["M9", 259.080, 141.500], ["M9", 263.080, 133.500], ["M9", 263.080, 137.500], ["M9", 263.080, 141.500], ["M9", 267.080, 133.500], ["M9", 267.080, 137.500], ["M9", 267.080, 141.500], ["M9", 259.080, 183.500], ["M9", 259.080, 187.500], ["M9", 259.080, 191.500], ["M9", 263.080, 183.500], ["M9", 263.080, 187.500], ["M9", 263.080, 191.500], ["M9", 267.080, 183.500], ["M9", 267.080, 187.500], ["M9", 267.080, 191.500], ["M9", 259.080, 233.500], ["M9", 259.080, 237.500], ["M9", 259.080, 241.500], ["M9", 263.080, 233.500], ["M9", 263.080, 237.500], ["M9", 263.080, 241.500], ["M9", 267.080, 233.500], ["M9", 267.080, 237.500], ["M9", 267.080, 241.500], ["M9", 259.080, 283.500], ["M9", 259.080, 287.500], ["M9", 259.080, 291.500], ["M9", 263.080, 283.500], ["M9", 263.080, 287.500], ["M9", 263.080, 291.500], ["M9", 267.080, 283.500], ["M9", 267.080, 287.500], ["M9", 267.080, 291.500], ["M9", 259.080, 333.500], ["M9", 259.080, 337.500], ["M9", 259.080, 341.500], ["M9", 263.080, 333.500], ["M9", 263.080, 337.500], ["M9", 263.080, 341.500], ["M9", 267.080, 333.500], ["M9", 267.080, 337.500], ["M9", 267.080, 341.500], ["M9", 309.080, 33.500], ["M9", 309.080, 37.500], ["M9", 309.080, 41.500], ["M9", 313.080, 33.500], ["M9", 313.080, 37.500], ["M9", 313.080, 41.500], ["M9", 317.080, 33.500], ["M9", 317.080, 37.500], ["M9", 317.080, 41.500], ["M9", 309.080, 83.500], ["M9", 309.080, 87.500], ["M9", 309.080, 91.500], ["M9", 313.080, 83.500], ["M9", 313.080, 87.500], ["M9", 313.080, 91.500], ["M9", 317.080, 83.500], ["M9", 317.080, 87.500], ["M9", 317.080, 91.500], ["M9", 309.080, 133.500], ["M9", 309.080, 137.500], ["M9", 309.080, 141.500], ["M9", 313.080, 133.500], ["M9", 313.080, 137.500], ["M9", 313.080, 141.500], ["M9", 317.080, 133.500], ["M9", 317.080, 137.500], ["M9", 317.080, 141.500], ["M9", 309.080, 183.500], ["M9", 309.080, 187.500], ["M9", 309.080, 191.500], ["M9", 313.080, 183.500], ["M9", 313.080, 187.500], ["M9", 313.080, 191.500], ["M9", 317.080, 183.500], ["M9", 317.080, 187.500], ["M9", 317.080, 191.500], ["M9", 309.080, 233.500], ["M9", 309.080, 237.500], ["M9", 309.080, 241.500], ["M9", 313.080, 233.500], ["M9", 313.080, 237.500], ["M9", 313.080, 241.500], ["M9", 317.080, 233.500], ["M9", 317.080, 237.500], ["M9", 317.080, 241.500], ["M9", 309.080, 283.500], ["M9", 309.080, 287.500], ["M9", 309.080, 291.500], ["M9", 313.080, 283.500], ["M9", 313.080, 287.500], ["M9", 313.080, 291.500], ["M9", 317.080, 283.500], ["M9", 317.080, 287.500], ["M9", 317.080, 291.500], ["M9", 309.080, 333.500], ["M9", 309.080, 337.500], ["M9", 309.080, 341.500], ["M9", 313.080, 333.500], ["M9", 313.080, 337.500], ["M9", 313.080, 341.500], ["M9", 317.080, 333.500], ["M9", 317.080, 337.500], ["M9", 317.080, 341.500]]
