@@ -99,6 +99,12 @@ the check fails there.
      - no control output unknown in any cycle after reset, and data
        outputs known while their valid is high
      - ``xcheck-fails``
+   * - top grid script (``final-willet_xt``)
+     - width of every strap of the top's grid against the rule deck's
+       maximum widths; an M6 pair on each superlayer row's mid-line
+     - M6 and M7 at most 0.64 um and not an even multiple of 32 nm, M8 and
+       M9 at most 2 um; each rail's strap within half the pair of the line
+     - ``grid-width-fails``
    * - ``loop-check``
      - registers on the fitter's line loop in the final netlist
      - exactly six

@@ -36,5 +36,6 @@ step scan-flush-fails scan-flush-fails
 step xcheck-fails xcheck-fails
 step flat-timing-fails flat-timing-fails
 step loop-check-fails loop-check-fails LOOP_NETLIST=build/willet_sl/pnr/6_final.v
+step grid-width-fails grid-width-fails
 
 finish
