@@ -104,12 +104,13 @@ foreach mid $mid_lines {
 }
 
 # Record the bump sites on the M9 columns for the grid analysis
-# Each bump is a 12 um pad over the two straps of its column, drawn as nine points, since a
-# single point crowds the whole current of a bump into the strap beneath it. VDD bumps sit at
-# a quarter of the pitch and VSS bumps at three quarters, so the two rails form a checkerboard,
-# and a bump whose pad would cross the die's edge is left out.
+# Each bump is a 12 um pad over the two straps of its column, drawn as three points along
+# each strap, since a single point crowds the whole current of a bump into the strap beneath
+# it; the analysis takes a point only on a wire of its net. VDD bumps sit at a quarter of the
+# pitch and VSS bumps at three quarters, so the two rails form a checkerboard, and a bump whose
+# pad would cross the die's edge is left out.
 set bump_pad 12.0
-set bump_points {-4.0 0.0 4.0}
+set bump_offsets {-4.0 0.0 4.0}
 set sources [open $flow_out/power_sources.toml w]
 puts $sources "# Bump sites of the top, written by the top's power grid script"
 puts $sources "\[power\]"
@@ -122,9 +123,10 @@ foreach net {VDD VSS} {
             }
         }
     }
+    set spans [lsort -real -index 0 [lsort -unique $spans]]
     set columns {}
     set group {}
-    foreach span [lsort -real -index 0 [lsort -unique $spans]] {
+    foreach span $spans {
         if {[llength $group] > 0 && [lindex $span 0] - [lindex $group end 1] > $m9_step} {
             lappend columns $group
             set group {}
@@ -133,21 +135,29 @@ foreach net {VDD VSS} {
     }
     lappend columns $group
     set sites {}
+    set bumps 0
     foreach column $columns {
-        set x [expr {([lindex $column 0 0] + [lindex $column end 1]) / 2}]
-        set low [expr {[lindex $column 0 2] + 0.8}]
-        set high [expr {[lindex $column 0 3] - 0.8}]
         set first [expr {$net eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
         for {set y $first} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-            foreach dx $bump_points {
-                foreach dy $bump_points {
-                    set point_y [expr {min(max($y + $dy, $low), $high)}]
-                    lappend sites "\[\"M9\", [um [expr {$x + $dx}]], [um $point_y]\]"
+            set points 0
+            foreach span $column {
+                lassign $span x1 x2 y1 y2
+                set x [expr {($x1 + $x2) / 2}]
+                foreach dy $bump_offsets {
+                    set point_y [expr {$y + $dy}]
+                    if {$point_y > $y1 && $point_y < $y2} {
+                        lappend sites "\[\"M9\", [um $x], [um $point_y]\]"
+                        incr points
+                    }
                 }
             }
+            if {$points == 0} {
+                flow_fail "pdn: the $net bump at y $y um has no strap under its pad"
+            }
+            incr bumps
         }
     }
     puts $sources "sources.$net = \[[join $sites {, }]\]"
-    flow_step "pdn: [expr {[llength $sites] / [llength $bump_points] ** 2}] bumps of [llength $bump_points] by [llength $bump_points] points on $net in [llength $columns] columns"
+    flow_step "pdn: $bumps bumps on $net in [llength $columns] columns, [llength $sites] feed points"
 }
 close $sources
