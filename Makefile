@@ -134,6 +134,218 @@ loop-check-fails: build/willet_sl/synth/willet_sl.v
 		echo "the loop check passed a five-register loop"; false; \
 	fi
 
+# Second stepping
+# The ECO patches a copy of the superlayer RTL and its constraints, so the frozen sources
+# and the base netlist stay as they are. Each patch must apply exactly, with no fuzz.
+# The patched copy and its synthesis go to ECO_BUILD, the ECO layout to ECO_LAYOUT.
+ECO_BUILD ?= build/eco
+ECO_LAYOUT ?= build/willet_sl/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SDC_SL := constraints/willet_sl.func.sdc constraints/willet_sl.shift.sdc
+ECO_RTL_SL := $(addprefix $(ECO_BUILD)/,$(RTL_SL))
+
+$(ECO_BUILD)/patched.stamp: $(RTL_SL) $(ECO_SDC_SL) $(ECO_PATCHES)
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/constraints
+	mkdir -p $(ECO_BUILD)/rtl/sl $(ECO_BUILD)/constraints
+	cp $(RTL_SL) $(ECO_BUILD)/rtl/sl/
+	cp $(ECO_SDC_SL) $(ECO_BUILD)/constraints/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis reads the base constraints. Without their stage 2 limit it also gates the clocks
+# of the stage 2 registers (27 more clock gates), which the frozen clock tree does not allow.
+# The patched constraints time the ECO's layout.
+ECO_SYNTH_SDC := constraints/willet_sl.func.sdc
+
+$(ECO_BUILD)/synth/willet_sl.v: $(ECO_BUILD)/patched.stamp $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	$(call synthesize,willet_sl,$(@D),$(ECO_SYNTH_SDC),$(ECO_RTL_SL),,)
+
+ECO_LOOP_NETLIST ?= $(lastword $(wildcard $(ECO_BUILD)/synth/willet_sl.v $(ECO_LAYOUT)/pnr/6_final.v))
+
+.PHONY: eco-rtl synth-eco loop-check-eco
+eco-rtl: $(ECO_BUILD)/patched.stamp
+synth-eco: $(ECO_BUILD)/synth/willet_sl.v
+
+loop-check-eco: $(ECO_BUILD)/synth/willet_sl.v
+	python3 scripts/check_loop.py $(ECO_LOOP_NETLIST)
+
+# ECO layout on the routed base database, which it only reads
+# The patch copies the new logic of the changed registers from the patched netlist into the
+# base netlist and sweeps the gates that it leaves dead. The ECO stage applies it to the routed
+# base layout, places the new cells in the fitter's free sites and routes the touched nets again.
+ECO_BASE := build/willet_sl/pnr
+ECO_PNR = $(ECO_LAYOUT)/pnr
+ECO_SDC = $(ECO_BUILD)/constraints/willet_sl.func.sdc
+ECO_REGISTERS := *u_fitter.r3_sides*
+ECO_CELL_LIMIT := 250
+
+$(ECO_PNR)/eco.patch: $(ECO_BASE)/6_final.v $(ECO_BUILD)/synth/willet_sl.v scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --base $(ECO_BASE)/6_final.v --patched $(ECO_BUILD)/synth/willet_sl.v \
+		--liberty $(SYNTH_CELL_LIBS) --registers '$(ECO_REGISTERS)' --out $@ > $(@D)/eco_patch.log 2>&1 \
+		|| (tail -5 $(@D)/eco_patch.log; false)
+	grep '^eco: ' $(@D)/eco_patch.log | tail -3
+
+$(ECO_PNR)/6_final.odb: $(ECO_PNR)/eco.patch $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_SDC) \
+		flow/lib/stage_eco.tcl flow/willet_sl/eco.tcl
+	$(call eco_run,6_final,eco)
+
+$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.odb flow/lib/merge_gds.py
+	FLOW_LEVEL=willet_sl FLOW_OUT=$(ECO_PNR) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
+		$(KLAYOUT) -zz -r flow/lib/merge_gds.py > $(ECO_PNR)/6_final_gds.log 2>&1 \
+		|| (tail -20 $(ECO_PNR)/6_final_gds.log; false)
+	grep '^gds:' $(ECO_PNR)/6_final_gds.log
+
+$(ECO_PNR)/views_final.stamp: $(ECO_PNR)/6_final.odb flow/lib/stage_final_views.tcl
+	$(call eco_run,views_final_lef,final_views)
+	FLOW_CORNER=slow $(call eco_run,views_final_slow,final_views)
+	FLOW_CORNER=typical $(call eco_run,views_final_typical,final_views)
+	FLOW_CORNER=fast $(call eco_run,views_final_fast,final_views)
+	touch $@
+
+.PHONY: eco eco-compare eco-compare-fails eq-eco
+eco: $(ECO_PNR)/6_final.gds $(ECO_PNR)/views_final.stamp eco-compare
+
+# Cells that the ECO added, removed, resized or moved, against the base layout
+eco-compare: $(ECO_PNR)/6_final.odb
+	python3 scripts/compare_layouts.py $(ECO_BASE)/6_final.def $(ECO_PNR)/6_final.def \
+		--limit $(ECO_CELL_LIMIT) --report $(ECO_PNR)/reports/cells_changed.txt
+
+# Cell count seen to fail: 251 more cells of the ECO layout moved by one site
+eco-compare-fails: $(ECO_PNR)/6_final.odb
+	@mkdir -p $(ECO_PNR)/bad
+	python3 scripts/spoil_layout.py move $(ECO_PNR)/6_final.def $(ECO_PNR)/bad/6_final.def
+	if python3 scripts/compare_layouts.py $(ECO_BASE)/6_final.def $(ECO_PNR)/bad/6_final.def \
+		--limit $(ECO_CELL_LIMIT) > $(ECO_PNR)/bad/compare.log; then \
+		echo "the cell count passed 251 more moved cells"; false; \
+	else \
+		grep 'compare: FAIL' $(ECO_PNR)/bad/compare.log; \
+	fi
+
+# Equivalence of the ECO's final netlist with the patched RTL, on the patched synthesis hints
+eq-eco: $(ECO_PNR)/6_final.odb $(ECO_BUILD)/synth/willet_sl.v
+	$(call prove_equal,willet_sl,$(ECO_PNR)/6_final.v,$(ECO_BUILD)/synth,$(ECO_PNR)/eq,$(ECO_RTL_SL),,$(willet_sl_CLOCKS))
+
+# Equivalence seen to fail: the base's final netlist against the patched RTL
+.PHONY: eq-eco-fails
+eq-eco-fails: $(ECO_BUILD)/synth/willet_sl.v
+	@mkdir -p $(ECO_PNR)/bad
+	if $(MAKE) --no-print-directory eq-eco-base > $(ECO_PNR)/bad/eq.log 2>&1; then \
+		echo "the equivalence proof passed the base netlist against the patched RTL"; false; \
+	else \
+		grep 'equivalence: willet_sl exit' $(ECO_PNR)/bad/eq.log; \
+	fi
+
+.PHONY: eq-eco-base
+eq-eco-base:
+	$(call prove_equal,willet_sl,$(ECO_BASE)/6_final.v,$(ECO_BUILD)/synth,$(ECO_PNR)/bad/eq,$(ECO_RTL_SL),,$(willet_sl_CLOCKS))
+
+# The top with the ECO's superlayer
+# Only the GDS merge is redone: it reads the top's own final DEF and the ingest partition's GDS
+# as built for the base, and the ECO superlayer's abstract and GDS. The comparison with the base
+# top's GDS lists the cells whose shapes differ, which must be the superlayer's alone.
+ECO_TOP ?= build/willet_xt/eco
+STRMCMP ?= strmcmp
+
+$(ECO_TOP)/6_final.gds: build/willet_xt/pnr/6_final.def build/willet_ingest/pnr/6_final.gds \
+		$(ECO_PNR)/6_final.gds $(ECO_PNR)/views_final.stamp flow/lib/merge_gds.py
+	@mkdir -p $(@D)
+	FLOW_LEVEL=willet_xt FLOW_OUT=$(ECO_TOP) FLOW_DEF=build/willet_xt/pnr/6_final.def \
+		FLOW_VIEWS_willet_sl=$(ECO_PNR) FLOW_VIEWS_willet_ingest=build/willet_ingest/pnr \
+		FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) $(KLAYOUT) -zz -r flow/lib/merge_gds.py \
+		> $(@D)/6_final_gds.log 2>&1 || (tail -20 $(@D)/6_final_gds.log; false)
+	grep '^gds:' $(@D)/6_final_gds.log
+
+.PHONY: eco-top eco-top-compare eco-top-compare-fails
+eco-top: $(ECO_TOP)/6_final.gds
+signoff-run-eco-willet_sl: $(ECO_PNR)/6_final.gds
+signoff-run-eco-willet_xt: $(ECO_TOP)/6_final.gds
+
+# Compare two top GDS files: cell willet_sl must differ, and nothing else
+eco_top_compare = $(STRMCMP) -u -m 0 $(1) $(2) > $(3) 2>&1; \
+	awk '/^ERROR: Layouts differ$$/ { next } / in cell willet_sl$$/ { changed = 1; next } \
+		{ other = 1; print "compare: FAIL: " $$0 } \
+		END { if (!changed) print "compare: FAIL: cell willet_sl is unchanged"; \
+			if (other || !changed) exit 1; print "compare: PASS: only cell willet_sl differs" }' $(3)
+
+eco-top-compare: $(ECO_TOP)/6_final.gds
+	$(call eco_top_compare,build/willet_xt/pnr/6_final.gds,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/compare.txt)
+
+# Top comparison seen to fail: the ECO top against itself
+eco-top-compare-fails: $(ECO_TOP)/6_final.gds
+	if $(call eco_top_compare,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/compare_self.txt) \
+		> $(ECO_TOP)/compare_self.log; then \
+		echo "the top comparison passed a GDS against itself"; false; \
+	else \
+		grep 'compare: FAIL' $(ECO_TOP)/compare_self.log; \
+	fi
+
+# Every case on the patched RTL against the second stepping's records, in the simulator
+ECO_CASES ?= $(patsubst tests/cases/%/,%,$(sort $(wildcard tests/cases/*/)))
+ECO_SIM_RTL ?= $(ECO_RTL_SL)
+ECO_SIM_OUT ?= $(ECO_BUILD)/bench
+ECO_SIM_FILES = tb/willet_xt_tb.sv $(RTL_TOP) $(RTL_INGEST) $(ECO_SIM_RTL) $(SRAM_MODELS)
+
+.PHONY: eco-cases $(addprefix eco-case-,$(ECO_CASES))
+eco-cases: $(addprefix eco-case-,$(ECO_CASES))
+
+$(addprefix eco-case-,$(ECO_CASES)): eco-case-%: $(ECO_BUILD)/patched.stamp
+	@mkdir -p $(ECO_SIM_OUT)
+	printf '%s\n' $(ECO_SIM_FILES) > $(ECO_SIM_OUT)/$*.f
+	$(call simulate,$(ECO_SIM_OUT)/$*.f,willet_xt_tb,$(ECO_SIM_OUT)/$*.log,+test=$* +revision=eco)
+	grep '^BENCH PASS' $(ECO_SIM_OUT)/$*.log
+
+# The latency case seen to fail with each edge of the window moved by one unit, in and out,
+# on both sides of the wire
+ECO_EDGE_WORK := $(ECO_BUILD)/edges
+
+.PHONY: eco-window-fails
+eco-window-fails: $(ECO_BUILD)/patched.stamp
+	for edge in plus:17 plus:15 minus:17 minus:15; do \
+		side=$${edge%%:*}; bound=$${edge#*:}; work=$(ECO_EDGE_WORK)/$$side$$bound; \
+		if [ $$side = plus ]; then change="s/< 21.sd16)/< 21\x27sd$$bound)/"; \
+		else change="s/> -21.sd16)/> -21\x27sd$$bound)/"; fi; \
+		rm -rf $$work; mkdir -p $$work/rtl/sl; cp $(ECO_RTL_SL) $$work/rtl/sl/; \
+		sed -i "$$change" $$work/rtl/sl/sl_fitter.v; \
+		if cmp -s $$work/rtl/sl/sl_fitter.v $(ECO_BUILD)/rtl/sl/sl_fitter.v; then \
+			echo "eco: the $$side$$bound edge left the fitter unchanged"; exit 1; \
+		fi; \
+		if $(MAKE) --no-print-directory eco-case-latency ECO_SIM_OUT=$$work \
+			ECO_SIM_RTL="$(addprefix $$work/,$(RTL_SL))" > $$work/run.log 2>&1; then \
+			echo "eco: the latency case passed the window edge moved to $$side$$bound"; exit 1; \
+		fi; \
+		grep -E '^FIGURE mismatches [1-9]' $$work/latency.log \
+			|| { echo "eco: the $$side$$bound edge failed without mismatches"; exit 1; }; \
+	done
+
+# Design descriptions of the second stepping, on the patched copy, with every bench run
+# compared with the second stepping's expected transfers
+$(ECO_BUILD)/willet_sl.json $(ECO_BUILD)/willet_xt.json: $(ECO_BUILD)/%.json: designs/%.json \
+		$(ECO_BUILD)/patched.stamp eco/design.py
+	python3 eco/design.py $< $(ECO_BUILD) $@
+
+# Sign-off of the second stepping: the eco variants read the design descriptions above,
+# the patched constraints and synthesis, and the ECO layout
+ECO_SIGNOFF_willet_sl = -D variant=eco -D design=$(ECO_BUILD)/willet_sl.json \
+	-D constraints=$(ECO_BUILD)/constraints -D synth=$(ECO_BUILD)/synth -D build=$(ECO_LAYOUT)
+ECO_SIGNOFF_willet_xt = -D variant=eco -D design=$(ECO_BUILD)/willet_xt.json -D sl_build=$(ECO_LAYOUT) \
+	-D top_gds=$(ECO_TOP)/6_final.gds
+ECO_SIGNOFF_OUT ?= build/signoff
+ECO_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+
+.PHONY: bench-eco signoff-run-eco-willet_sl signoff-run-eco-willet_xt
+bench-eco: $(ECO_BUILD)/willet_sl.json $(ECO_BUILD)/willet_xt.json
+	signoff run signoff/willet_sl.toml -j $(BENCH_JOBS) $(ECO_SIGNOFF_willet_sl) \
+		--only $(ECO_BENCH_CHECKS) --out $(ECO_SIGNOFF_OUT)/willet_sl-eco-bench
+	signoff run signoff/willet_xt.toml -j $(BENCH_JOBS) $(ECO_SIGNOFF_willet_xt) \
+		--only $(ECO_BENCH_CHECKS) --out $(ECO_SIGNOFF_OUT)/willet_xt-eco-bench
+
+signoff-run-eco-willet_sl signoff-run-eco-willet_xt: signoff-run-eco-%: $(ECO_BUILD)/%.json
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_$*) --out $(ECO_SIGNOFF_OUT)/$*-eco
+
 # Final netlists for the gate-level simulations
 FINAL_NETLIST_willet_sl ?= build/willet_sl/pnr/6_final.v
 FINAL_NETLIST_willet_ingest ?= build/willet_ingest/pnr/6_final.v

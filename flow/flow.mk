@@ -8,7 +8,7 @@ FLOW_LEVELS := willet_sl willet_ingest willet_xt
 
 flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/synth/$(1).v)
 flow_sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
-flow_scripts = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl)
+flow_scripts = $(filter-out flow/lib/stage_eco.tcl,$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/pnr FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1))
 flow_run = $(if $(PNR),,$(error PNR is not set: include tools/tools.mk)) \
@@ -159,3 +159,10 @@ endef
 layout_check_partitions_willet_xt := port-clock-willet_sl port-clock-willet_ingest
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call layout_check_rules,$(level))))
+
+# ECO stages on a routed base layout, each writing into a folder of its own
+# The Makefile sets ECO_BUILD, ECO_LAYOUT, ECO_BASE and ECO_SDC before it calls these.
+eco_env = FLOW_LEVEL=willet_sl FLOW_OUT=$(ECO_LAYOUT)/pnr FLOW_THREADS=$(FLOW_THREADS) FLOW_BASE=$(ECO_BASE) \
+	FLOW_NETLIST=$(ECO_BUILD)/synth/willet_sl.v FLOW_SDC=$(ECO_SDC) FLOW_ECO_PATCH=$(ECO_LAYOUT)/pnr/eco.patch
+eco_run = $(if $(PNR),,$(error PNR is not set: include tools/tools.mk)) \
+	$(eco_env) $(PNR) -threads $(FLOW_THREADS) -log $(ECO_LAYOUT)/pnr/$(1).log -exit flow/lib/stage_$(2).tcl

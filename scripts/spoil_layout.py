@@ -67,7 +67,24 @@ elif kind == "slvt":
         sys.exit("no LVT cell in %s" % source)
     print("swapped %d LVT cells for SLVT" % swapped)
 
+# Move 251 logic cells by one site, which an ECO's cell count must not pass
+elif kind == "move":
+    start, end = section("COMPONENTS")
+    moved = 0
+    for index in range(start, end):
+        line = lines[index]
+        match = re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", line)
+        if match and "FILLER" not in line and "TAPCELL" not in line:
+            x = int(match.group(1)) + 54
+            lines[index] = line.replace(match.group(0), "+ PLACED ( %d %s )" % (x, match.group(2)))
+            moved += 1
+            if moved == 251:
+                break
+    if moved < 251:
+        sys.exit("fewer than 251 placed cells in %s" % source)
+    print("moved %d cells by one site" % moved)
+
 else:
-    sys.exit("unknown kind %s: use wire, pin or slvt" % kind)
+    sys.exit("unknown kind %s: use wire, pin, slvt or move" % kind)
 
 open(target, "w").write("\n".join(lines))

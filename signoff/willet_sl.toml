@@ -1,25 +1,31 @@
 # willet_sl sign-off
-include = "signoff/willet_sl.limits.toml"
+include = ["signoff/willet_sl.limits.toml", "signoff/variants/willet_sl.$variant.toml"]
 name = "willet_sl-$variant"
-design = "designs/willet_sl.json"
+design = "$design"
 
-# The eco variant runs with -D variant=eco -D build=build/willet_sl/eco
+# The eco variant reads the patched RTL, constraints and synthesis in build/eco and the
+# ECO layout in build/willet_sl/eco (make signoff-run-eco-willet_sl):
+#   -D variant=eco -D design=build/eco/willet_sl.json -D constraints=build/eco/constraints
+#   -D synth=build/eco/synth -D build=build/willet_sl/eco
 [vars]
 variant = "base"
+design = "designs/willet_sl.json"
+constraints = "constraints"
+synth = "build/willet_sl/synth"
 build = "build/willet_sl"
 
 [files]
-synth = "$build/synth/willet_sl.v"
+synth = "$synth/willet_sl.v"
 def = "$build/pnr/6_final.def"
 gds = "$build/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/willet_sl.func.sdc"]
+sdc = ["$constraints/willet_sl.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/willet_sl.shift.sdc"]
+sdc = ["$constraints/willet_sl.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -32,7 +32,9 @@ gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds
 partition_files = []
 if level == "willet_xt":
     for partition in ("willet_sl", "willet_ingest"):
-        partition_dir = os.path.abspath(os.path.join(out, "..", "..", partition, "pnr"))
+        # Take a partition from another folder, such as an ECO's, where FLOW_VIEWS_<name> says
+        default_dir = os.path.join(out, "..", "..", partition, "pnr")
+        partition_dir = os.path.abspath(os.environ.get(f"FLOW_VIEWS_{partition}", default_dir))
         lefs.append(os.path.join(partition_dir, f"{partition}.lef"))
         partition_files.append(os.path.join(partition_dir, "6_final.gds"))
 for path in lefs + gds_files + partition_files:
@@ -52,9 +54,9 @@ config.macro_layouts = macro_layouts
 config.macro_resolution_mode = 0
 options.lefdef_config = config
 
-# Read the final DEF
+# Read the final DEF, which FLOW_DEF can take from another folder
 main = pya.Layout()
-main.read(os.path.join(out, f"{stage}.def"), options)
+main.read(os.environ.get("FLOW_DEF", os.path.join(out, f"{stage}.def")), options)
 top = main.top_cell()
 if top is None or top.name != level:
     fail(f"the DEF's top cell is not {level}")

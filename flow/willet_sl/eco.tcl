@@ -8,8 +8,9 @@ set eco_room_min 180.0
 
 # Side endpoints of the fitter's stage 2
 # The registers behind the named residual must keep 130 ps of setup slack for the window
-# detect and its multiplexer. The functional constraints already hold them to 758.9 ps,
+# detect and its multiplexer. The base's functional constraints hold them to 758.9 ps,
 # 130 ps inside the clock, so a slack of zero under those constraints keeps the reserve.
+# The ECO's constraints drop that limit and time them at the full period, against zero too.
 set stage2_net_pattern *residual*
 set stage2_registers {*u_fitter?r3_sides* *u_fitter?r3_x* *u_fitter?r3_changed*}
 set stage2_required_slack 0.0
