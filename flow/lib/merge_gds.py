@@ -97,7 +97,9 @@ if missing:
 print(f"gds: {main.cells()} cells, {len(empty)} without layout ({', '.join(sorted(empty)) or 'none'})")
 
 target = os.path.join(out, f"{stage}.gds")
+# Write no time stamps, so the same layout always gives the same file
 writer = pya.SaveLayoutOptions()
 writer.write_context_info = False
+writer.gds2_write_timestamps = False
 main.write(target, writer)
 print(f"gds: wrote {target}")
