@@ -557,3 +557,6 @@ layout-check-fails: port-clock-willet_sl port-clock-willet_ingest
 		echo "the clock slew check passed a 10 ps clock-path limit"; false; \
 	fi
 	grep "FAILED: clock slew" $(LAYOUT_BAD)/slew.log
+
+# Hand-off views of both revisions
+include flow/handoff.mk
