@@ -344,7 +344,7 @@ bench-eco: $(ECO_BUILD)/willet_sl.json $(ECO_BUILD)/willet_xt.json
 		--only $(ECO_BENCH_CHECKS) --out $(ECO_SIGNOFF_OUT)/willet_xt-eco-bench
 
 signoff-run-eco-willet_sl signoff-run-eco-willet_xt: signoff-run-eco-%: $(ECO_BUILD)/%.json
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_$*) --out $(ECO_SIGNOFF_OUT)/$*-eco
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(ECO_SIGNOFF_$*) --out $(ECO_SIGNOFF_OUT)/$*-eco
 
 # Final netlists for the gate-level simulations
 FINAL_NETLIST_willet_sl ?= build/willet_sl/pnr/6_final.v
@@ -447,10 +447,12 @@ xcheck-fails:
 ci:
 	scripts/ci.sh
 
-# Whole sign-off run of one level, on its final layout
+# Whole sign-off run of one level, on its final layout, with its figures written to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
+
 .PHONY: $(addprefix signoff-run-,$(LEVELS))
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$*
 
 # Every level from the sources to GDS, the sign-off command and the project's own checks
 .PHONY: signoff

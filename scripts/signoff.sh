@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 step_logs=build/signoff_all
 source scripts/steps.sh
 jobs=${SIGNOFF_JOBS:-4}
+revisions=${SIGNOFF_REVISIONS:-"base eco"}
 
 # Build every level to GDS, the partitions' views before the top
 step synth synth
@@ -37,5 +38,24 @@ step xcheck-fails xcheck-fails
 step flat-timing-fails flat-timing-fails
 step loop-check-fails loop-check-fails LOOP_NETLIST=build/willet_sl/pnr/6_final.v
 step grid-width-fails grid-width-fails
+
+# Take the second stepping through its ECO on the routed superlayer and sign it off
+if [[ " $revisions " == *" eco "* ]]; then
+    step eco eco
+    step eco-top eco-top
+    step eq-eco eq-eco
+    step loop-check-eco loop-check-eco
+    step eco-top-compare eco-top-compare
+    for level in willet_sl willet_xt; do
+        step "signoff-eco-$level" signoff-run-eco-$level SIGNOFF_JOBS="$jobs"
+    done
+    step eco-compare-fails eco-compare-fails
+    step eq-eco-fails eq-eco-fails
+    step eco-top-compare-fails eco-top-compare-fails
+    step eco-window-fails eco-window-fails
+    step handoff handoff
+else
+    step handoff-base handoff-base
+fi
 
 finish
