@@ -2,19 +2,24 @@
 # The bump sites come from the top's power grid script, and rebuilt holds the copy to it
 include = ["signoff/willet_xt.limits.toml", "signoff/bumps/willet_xt.toml"]
 name = "willet_xt-$variant"
-design = "designs/willet_xt.json"
+design = "$design"
 related_clocks = [["clk", "axi_clk"]]
 
-# The eco variant runs with -D variant=eco -D sl_build=build/willet_sl/eco, and the
-# top's own layout is unchanged
+# The eco variant reads the patched superlayer RTL in build/eco and the ECO superlayer's
+# views in build/willet_sl/eco, and the top's own layout is unchanged. Its GDS is the top's
+# merged again with the ECO superlayer's (make signoff-run-eco-willet_xt):
+#   -D variant=eco -D design=build/eco/willet_xt.json -D sl_build=build/willet_sl/eco
+#   -D top_gds=build/willet_xt/eco/6_final.gds
 [vars]
 variant = "base"
+design = "designs/willet_xt.json"
 sl_build = "build/willet_sl"
+top_gds = "build/willet_xt/pnr/6_final.gds"
 
 [files]
 synth = "build/willet_xt/synth/willet_xt.v"
 def = "build/willet_xt/pnr/6_final.def"
-gds = "build/willet_xt/pnr/6_final.gds"
+gds = "$top_gds"
 
 [[rebuilt]]
 committed = "signoff/bumps/willet_xt.toml"
@@ -70,7 +75,7 @@ reason = "the scan flops and chains are added in the layout, and scan_en is low 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset is an outside pin that clears its two synchronizers at once, one on clk and one on axi_clk, and each releases on the second edge of its own clock"
+reason = "the core reset is an outside pin that clears its synchronizer on clk at once, which releases on the second edge of clk; the AXI4-Lite slave samples the first stage of the synchronous copy on axi_clk as a timed path"
 
 [[crossing]]
 scheme = "reset"
@@ -84,5 +89,13 @@ reason = "groups_of is a constant function of the ROWS and OUTPUT_ROWS parameter
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
-reason = "the AXI4-Lite slave ignores protection and byte strobes, and every register is written whole, as the interface guide states"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the AXI4-Lite slave ignores the protection bits, as the interface guide states"
+
+# The scan_en case raises scan_en in mid-traffic, which on a netlist with scan flops shifts
+# the chains, so it runs on the RTL alone, for coverage and mutants. Both revisions expect
+# the same transfers in it, so one run serves both variants.
+[[extra_bench]]
+top = "willet_xt_tb"
+files = ["tb/willet_xt_tb.sv"]
+plusargs = ["+test=scan_tables"]

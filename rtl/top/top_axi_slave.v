@@ -3,9 +3,8 @@
 module top_axi_slave (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         ready_enable,
-    input  wire         valid_enable,
-    input  wire         core_sync_rst_n,
+    input  wire         port_enable,
+    input  wire         core_rst_n,
 
     input  wire         s_axi_awvalid,
     output wire         s_axi_awready,
@@ -13,6 +12,7 @@ module top_axi_slave (
     input  wire         s_axi_wvalid,
     output wire         s_axi_wready,
     input  wire [31:0]  s_axi_wdata,
+    input  wire [3:0]   s_axi_wstrb,
     output wire         s_axi_bvalid,
     input  wire         s_axi_bready,
     output reg  [1:0]   s_axi_bresp,
@@ -55,6 +55,7 @@ module top_axi_slave (
     reg         read_address_held;
     reg  [11:0] write_address;
     reg  [31:0] write_data;
+    reg         write_whole;
     reg  [11:0] read_address;
     reg         core_up;
     reg  [4:0]  table_select;
@@ -96,11 +97,14 @@ module top_axi_slave (
     reg         read_error;
 
     // Gate the port handshakes with the resets
-    assign s_axi_awready = awready_reg & ready_enable;
-    assign s_axi_wready = wready_reg & ready_enable;
-    assign s_axi_arready = arready_reg & ready_enable;
-    assign s_axi_bvalid = bvalid_reg & valid_enable;
-    assign s_axi_rvalid = rvalid_reg & valid_enable;
+    // The AXI4-Lite reset forces the outputs low at once. A core reset closes the readies
+    // only through core_up, which changes on axi_clk edges, so no ready falls inside the
+    // cycle in which the master samples it.
+    assign s_axi_awready = awready_reg & core_up & port_enable;
+    assign s_axi_wready = wready_reg & core_up & port_enable;
+    assign s_axi_arready = arready_reg & core_up & port_enable;
+    assign s_axi_bvalid = bvalid_reg & port_enable;
+    assign s_axi_rvalid = rvalid_reg & port_enable;
 
     assign write_address_fire = s_axi_awvalid & s_axi_awready;
     assign write_data_fire = s_axi_wvalid & s_axi_wready;
@@ -108,27 +112,31 @@ module top_axi_slave (
     assign write_response_fire = s_axi_bvalid & s_axi_bready;
     assign read_response_fire = s_axi_rvalid & s_axi_rready;
 
-    // Sample the core synchronizer once per edge
+    // Sample the core reset's synchronous copy
+    // core_rst_n is a clk register and axi_clk is clk divided by two, so this is a timed path.
     always @(posedge clk)
-        core_up <= core_sync_rst_n;
+        core_up <= core_rst_n;
 
     // Hold the address and data channels
     always @(posedge clk) begin
         if (write_address_fire)
             write_address <= s_axi_awaddr;
-        if (write_data_fire)
+        if (write_data_fire) begin
             write_data <= s_axi_wdata;
+            write_whole <= &s_axi_wstrb;
+        end
         if (read_address_fire)
             read_address <= s_axi_araddr;
     end
 
     // Decode the held write
-    assign write_window = write_address == 12'h004;
-    assign write_min_hits = write_address == 12'h008;
-    assign write_table_addr = write_address == 12'h00c;
-    assign write_table_low = write_address == 12'h010;
-    assign write_table_high = write_address == 12'h014;
-    assign write_mask = (write_address[11:7] == 5'b00010) & (write_address[1:0] == 2'b00);
+    // A write without all four byte strobes matches no register, so it gets SLVERR.
+    assign write_window = write_whole & (write_address == 12'h004);
+    assign write_min_hits = write_whole & (write_address == 12'h008);
+    assign write_table_addr = write_whole & (write_address == 12'h00c);
+    assign write_table_low = write_whole & (write_address == 12'h010);
+    assign write_table_high = write_whole & (write_address == 12'h014);
+    assign write_mask = write_whole & (write_address[11:7] == 5'b00010) & (write_address[1:0] == 2'b00);
     assign write_partition = write_window | write_min_hits | write_mask | write_table_high;
     assign write_local = write_table_addr | write_table_low;
 
@@ -151,7 +159,7 @@ module top_axi_slave (
     assign busy_next = read_address_held_next | request_next | bvalid_next | rvalid_next;
 
     // Load the channel state
-    // The ready registers stay low while the core is down, so nothing new is taken then.
+    // The ready registers stay low while the core is down and rise one edge after core_up.
     always @(posedge clk)
         if (!rst_n) begin
             write_address_held <= 1'b0;

@@ -43,7 +43,6 @@ module willet_xt (
 );
 
     wire         core_sync_rst_n;
-    wire         core_axi_sync_rst_n;
     wire         axi_sync_rst_n;
     reg          core_rst_stage;
     reg          core_logic_rst_n;
@@ -88,16 +87,6 @@ module willet_xt (
         .rst_n  (core_sync_rst_n)
     );
 
-    // Close the AXI4-Lite readies on a core reset from a synchronizer on axi_clk
-    // Gating them with the clk synchronizer would leave half an axi_clk period to the ports. This one
-    // clears at the same moment and releases before the ready registers can rise, so the ports see
-    // the same waveform.
-    willet_reset_sync u_core_axi_reset_sync (
-        .clk    (axi_clk),
-        .arst_n (rst_n),
-        .rst_n  (core_axi_sync_rst_n)
-    );
-
     willet_reset_sync u_axi_reset_sync (
         .clk    (axi_clk),
         .arst_n (axi_rst_n),
@@ -127,18 +116,21 @@ module willet_xt (
     assign merger_taken = seg_valid & seg_ready;
 
     // Register file and loader
+    // The slave closes its readies for a core reset from the first stage of the synchronous copy.
+    // That stage falls one clk edge after the synchronizer, so the readies are low by the edge at
+    // which the top's core logic enters reset.
     top_axi_slave u_axi_slave (
         .clk             (axi_clk),
         .rst_n           (axi_logic_rst_n),
-        .ready_enable    (axi_sync_rst_n & core_axi_sync_rst_n),
-        .valid_enable    (axi_sync_rst_n),
-        .core_sync_rst_n (core_sync_rst_n),
+        .port_enable     (axi_sync_rst_n),
+        .core_rst_n      (core_rst_stage),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
         .s_axi_awaddr    (s_axi_awaddr),
         .s_axi_wvalid    (s_axi_wvalid),
         .s_axi_wready    (s_axi_wready),
         .s_axi_wdata     (s_axi_wdata),
+        .s_axi_wstrb     (s_axi_wstrb),
         .s_axi_bvalid    (s_axi_bvalid),
         .s_axi_bready    (s_axi_bready),
         .s_axi_bresp     (s_axi_bresp),
