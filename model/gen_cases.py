@@ -12,11 +12,19 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from player import (play, write_records, AXI_READ, AXI_WRITE, END,
                     SEG_READY, FIRST_TRAFFIC, WRITE_RESPONSE)
-from scenarios import CASES, load_requests, request_cycles
-from willet_model import QUEUE_DEPTH, EXIT_DEPTH
+from scenarios import (CASES, load_requests, request_cycles, window_goals,
+                       window_targets)
+from willet_model import (QUEUE_DEPTH, EXIT_DEPTH, RETIRE_AGE,
+                          RETIRE_AGE_CENTER)
 
 CASE_LIMIT = 10000
 TOTAL_LIMIT = 80000
+
+# Cases of the extra bench run, which compares the base records in both
+# revisions, so their second stepping must expect the same transfers
+SAME_IN_BOTH = ("scan_tables",)
+WINDOW_CASE = "latency"
+LATE_TAKE_CASE = "stalls"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 USAGE = """\
@@ -89,6 +97,39 @@ def figures(name, result):
     return lines
 
 
+def window_check(result, label, notes, errors):
+    """Count the window and turning points that the run's predictions reach."""
+    reached = set()
+    for sl in result.model.superlayers:
+        reached |= window_targets(sl.ring.near_wire)
+    goals = window_goals()
+    misses = sorted(goals - reached, key=str)
+    turning = sum(1 for goal in goals if goal[0] == "turning")
+    turning_misses = sum(1 for miss in misses if miss[0] == "turning")
+    notes.append("%s: %d of %d window points and %d of %d turning points "
+                 "reached" % (label, len(goals) - turning - len(misses)
+                              + turning_misses, len(goals) - turning,
+                              turning - turning_misses, turning))
+    if misses:
+        errors.append("%s misses %d window and turning points, first %s"
+                      % (label, len(misses), misses[0]))
+
+
+def late_take_check(result, notes, errors, depth=QUEUE_DEPTH):
+    """Find a take past the retire age in every slot of every layer."""
+    slots = set()
+    for sl in result.model.superlayers:
+        slots |= {(layer, slot) for layer, slot, _, age in sl.queues.takes
+                  if age > (RETIRE_AGE_CENTER if layer == 3 else RETIRE_AGE)}
+    missing = sorted({(layer, slot) for layer in range(8)
+                      for slot in range(depth)} - slots)
+    notes.append("takes past the retire age in %d of %d queue slots"
+                 % (8 * depth - len(missing), 8 * depth))
+    if missing:
+        errors.append("no take past the retire age in %d queue slots, "
+                      "first (layer, slot) %s" % (len(missing), missing[0]))
+
+
 def build(name):
     """Scenario with its table loads in front, as the final stimulus."""
     case = CASES[name]()
@@ -128,6 +169,11 @@ def run_case(name, out_dir, depth, exit_depth, trace):
     write_records(os.path.join(folder, "expected_eco.hex"), eco.expected)
     lines = figures(name, base)
     differing = sum(1 for a, b in zip(base.expected, eco.expected) if a != b)
+    if name in SAME_IN_BOTH and (differing or len(base.expected)
+                                 != len(eco.expected)):
+        errors.append("%d records differ in the second stepping, but this "
+                      "case is compared with the base records in both"
+                      % differing)
     with open(os.path.join(folder, "figures.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -138,12 +184,34 @@ def run_case(name, out_dir, depth, exit_depth, trace):
              "%d differ in the second stepping"
              % (start, end, len(stimulus), len(base.expected), differing)]
     notes += lines
+    if name == WINDOW_CASE:
+        window_check(base, "base revision", notes, errors)
+        window_check(eco, "second stepping", notes, errors)
+    if name == LATE_TAKE_CASE:
+        late_take_check(base, notes, errors, depth)
     if name == "workload":
         shallow = play(stimulus, depth=3, exit_depth=exit_depth)
         counts = [after - before for before, after in
                   zip(shallow.counters[1], shallow.counters[2])]
         notes.append("QUEUE_DEPTH 3: window queue drops %d, candidate drops "
                      "%d" % (counts[0], counts[1]))
+    if name == "overload":
+        # Show where the segments go at the accepted depths 3 and 4
+        for queue_depth in (3, 4):
+            run = play(stimulus, depth=queue_depth, exit_depth=exit_depth)
+            counts = [after - before for before, after in
+                      zip(run.counters[1], run.counters[2])]
+            _, _, spacing = window_figures(run)
+            first, last = run.marks[1], run.marks[2]
+            segments = sum(1 for cycle, _, _ in run.segments
+                           if first <= cycle < last)
+            notes.append("QUEUE_DEPTH %d in the window, four superlayers: "
+                         "spacing %.2f, %d segments, builder picks %d, "
+                         "builder cycles with no eligible center %d, "
+                         "candidates under MIN_HITS %d, queue drops by "
+                         "layer %s"
+                         % (queue_depth, max(spacing), segments, counts[4],
+                            counts[3], counts[1], counts[5:]))
     if name == "table_writes":
         issued = sum(1 for _, kind, _, data in stimulus
                      if kind == AXI_WRITE and (data >> 32) == 0x014)

@@ -14,6 +14,7 @@ MARK = 0x07
 AXI_WRITE_READ = 0x08
 CORE_RESET = 0x09
 AXI_RESET = 0x0A
+SCAN_ENABLE = 0x0B
 
 LINK_TRANSFER = 0x11
 SEGMENT = 0x12
@@ -21,7 +22,7 @@ WRITE_RESPONSE = 0x13
 READ_RESPONSE = 0x14
 
 STIMULUS_KINDS = (HIT, EVENT, SEG_READY, AXI_WRITE, AXI_READ, END, MARK,
-                  AXI_WRITE_READ, CORE_RESET, AXI_RESET)
+                  AXI_WRITE_READ, CORE_RESET, AXI_RESET, SCAN_ENABLE)
 EXPECTED_KINDS = (LINK_TRANSFER, SEGMENT, WRITE_RESPONSE, READ_RESPONSE)
 
 BENCH_RESET_RELEASE = 16
@@ -65,12 +66,13 @@ class AxiMaster:
             return
         if self.pending[0][0] > cycle:
             return
-        start_cycle, kind, address, data = self.pending.popleft()
+        start_cycle, kind, address, data, strobes = self.pending.popleft()
         self.active = {
             "start": cycle,
             "kind": kind,
             "address": address,
             "data": data,
+            "strobes": strobes,
             "aw": kind in (AXI_WRITE, AXI_WRITE_READ),
             "w": kind in (AXI_WRITE, AXI_WRITE_READ),
             "ar": kind in (AXI_READ, AXI_WRITE_READ),
@@ -85,9 +87,10 @@ class AxiMaster:
     def signals(self):
         active = self.active
         if active is None:
-            return 0, 0, 0, 0, 0, 0
+            return 0, 0, 0, 0, 0, 0, 0xF
         return (int(active["aw"]), int(active["w"]), int(active["ar"]),
-                active["address"], active["data"], active["address"])
+                active["address"], active["data"], active["address"],
+                active["strobes"])
 
     def edge(self, handshake, response):
         active = self.active
@@ -130,11 +133,16 @@ class Result:
 
 
 def counters(model):
-    """Queue, candidate and ingest drops summed over the partitions."""
+    """Queue, candidate and ingest drops summed over the partitions, then
+    the builder's idle cycles and picks and the queue drops of each layer."""
     superlayers = model.superlayers
-    return (sum(sl.queue_drops for sl in superlayers),
-            sum(sl.candidate_drops for sl in superlayers),
-            model.ingest.window_drops + model.ingest.mask_drops)
+    return ((sum(sl.queue_drops for sl in superlayers),
+             sum(sl.candidate_drops for sl in superlayers),
+             model.ingest.window_drops + model.ingest.mask_drops,
+             sum(sl.builder_idle for sl in superlayers),
+             sum(sl.builder_picks for sl in superlayers))
+            + tuple(sum(sl.queues.layer_drops[layer] for sl in superlayers)
+                    for layer in range(8)))
 
 
 def play(stimulus, depth=QUEUE_DEPTH, eco=False, preload=None, trace=False,
@@ -154,7 +162,9 @@ def play(stimulus, depth=QUEUE_DEPTH, eco=False, preload=None, trace=False,
     ready_changes = {}
     axi_requests = []
     core_resets = []
+    late_falls = set()
     axi_resets = []
+    scan_changes = {}
     for cycle, kind, index, data in stimulus:
         if kind == HIT:
             links[index].append((cycle, data & 0xFFFFFFFF))
@@ -163,22 +173,30 @@ def play(stimulus, depth=QUEUE_DEPTH, eco=False, preload=None, trace=False,
         elif kind == SEG_READY:
             ready_changes.setdefault(cycle, []).append((index, data & 1))
         elif kind in (AXI_WRITE, AXI_READ, AXI_WRITE_READ):
+            # Bits 51:48 name the byte lanes that the write leaves out
             axi_requests.append((cycle, kind, (data >> 32) & 0xFFF,
-                                 data & 0xFFFFFFFF))
+                                 data & 0xFFFFFFFF, ~(data >> 48) & 0xF))
         elif kind == END:
             result.end = cycle
         elif kind == MARK:
             result.marks[data & 0xFFFFFFFF] = cycle
         elif kind == CORE_RESET:
             core_resets.append((cycle, cycle + (data & 0xFFFF)))
+            # Bit 16 makes rst_n fall just before the edge that ends the
+            # cycle, after the bench has sampled the ports.
+            if (data >> 16) & 1:
+                late_falls.add(cycle)
         elif kind == AXI_RESET:
             axi_resets.append((cycle, cycle + (data & 0xFFFF)))
+        elif kind == SCAN_ENABLE:
+            scan_changes[cycle] = data & 1
     if result.end is None:
         raise ValueError("stimulus has no end record")
 
     master = AxiMaster(axi_requests)
     link_after = [0] * 8
     seg_ready = [0, 0]
+    scan_en = 0
     handshake = (0, 0, 0, 0, 0)
     response = (None, None)
 
@@ -191,6 +209,8 @@ def play(stimulus, depth=QUEUE_DEPTH, eco=False, preload=None, trace=False,
             result.counters[mark_cycles[cycle]] = counters(model)
         rst_n = int(cycle >= BENCH_RESET_RELEASE
                     and not low(core_resets, cycle))
+        port_rst_n = rst_n | int(cycle in late_falls
+                                 and not low(core_resets, cycle - 1))
         axi_rst_n = int(cycle >= BENCH_RESET_RELEASE
                         and not low(axi_resets, cycle))
 
@@ -202,6 +222,7 @@ def play(stimulus, depth=QUEUE_DEPTH, eco=False, preload=None, trace=False,
             master.start(cycle, axi_rst_n)
         for index, level in ready_changes.get(cycle, ()):
             seg_ready[index] = level
+        scan_en = scan_changes.get(cycle, scan_en)
 
         link_valid = [0] * 8
         link_data = [0] * 8
@@ -211,7 +232,8 @@ def play(stimulus, depth=QUEUE_DEPTH, eco=False, preload=None, trace=False,
                 if cycle >= start and cycle >= link_after[index]:
                     link_valid[index] = 1
                     link_data[index] = word
-        awvalid, wvalid, arvalid, awaddr, wdata, araddr = master.signals()
+        awvalid, wvalid, arvalid, awaddr, wdata, araddr, wstrb = \
+            master.signals()
         inputs = {
             "rst_n": rst_n,
             "axi_rst_n": axi_rst_n,
@@ -222,9 +244,11 @@ def play(stimulus, depth=QUEUE_DEPTH, eco=False, preload=None, trace=False,
             "seg_ready": list(seg_ready),
             "awaddr": awaddr,
             "wdata": wdata,
+            "wstrb": wstrb,
             "araddr": araddr,
+            "scan_en": scan_en,
         }
-        outputs = model.outputs(rst_n, axi_rst_n)
+        outputs = model.outputs(port_rst_n, axi_rst_n)
 
         # Sample the AXI4-Lite handshakes at the edge that ends the cycle
         if cycle % 2 == 1:

@@ -1,9 +1,13 @@
 # Bench scenarios
 
 import random
+from types import SimpleNamespace
 
 from player import (HIT, EVENT, SEG_READY, AXI_WRITE, AXI_READ, END, MARK,
-                    AXI_WRITE_READ, CORE_RESET, AXI_RESET, FIRST_TRAFFIC)
+                    AXI_WRITE_READ, CORE_RESET, AXI_RESET, FIRST_TRAFFIC,
+                    play)
+from player import SCAN_ENABLE
+from willet_model import ANGLE_SLOPES, Builder, FitterRing, RingSlot
 
 ADDRESS_WINDOW = 0x004
 ADDRESS_MIN_HITS = 0x008
@@ -96,6 +100,37 @@ class ClampedContents(Contents):
                 | (signed16(right_offset) << 32) | (signed16(slope) << 48))
 
 
+class NearWireContents(Contents):
+    """Default tables, with some wires moved by their survey offsets.
+
+    A moved wire has no sag, so its position does not depend on coarse z.
+    """
+
+    def __init__(self):
+        super().__init__()
+        self.moved = {}
+
+    def wire(self, sl, lane, address):
+        if (lane, address) not in self.moved:
+            return super().wire(sl, lane, address)
+        return (self.t0 | (signed16(self.moved[lane, address]) << 12)
+                | (self.region(lane, address) << 44))
+
+    def wire_position(self, sl, layer, cell, z):
+        lane = layer >> 2
+        address = ((layer & 3) << 5) | cell
+        if (lane, address) not in self.moved:
+            return super().wire_position(sl, layer, cell, z)
+        return cell * 2048 + (1024 if layer & 1 else 0) + self.moved[lane,
+                                                                     address]
+
+    def move(self, layer, cell, position):
+        lane = layer >> 2
+        address = ((layer & 3) << 5) | cell
+        nominal = cell * 2048 + (1024 if layer & 1 else 0)
+        self.moved[lane, address] = position - nominal
+
+
 class Track:
     """Hits of one straight track through a superlayer."""
 
@@ -149,21 +184,23 @@ class Case:
     def ready(self, cycle, output, level):
         self.add(cycle, SEG_READY, output, level)
 
-    def write(self, cycle, address, data):
-        self.add(cycle, AXI_WRITE, 0, (address << 32) | (data & 0xFFFFFFFF))
+    def write(self, cycle, address, data, strobes=0xF):
+        self.add(cycle, AXI_WRITE, 0, (address << 32) | (data & 0xFFFFFFFF)
+                 | ((~strobes & 0xF) << 48))
 
     def read(self, cycle, address):
         self.add(cycle, AXI_READ, 0, address << 32)
 
-    def write_read(self, cycle, address, data):
+    def write_read(self, cycle, address, data, strobes=0xF):
         self.add(cycle, AXI_WRITE_READ, 0,
-                 (address << 32) | (data & 0xFFFFFFFF))
+                 (address << 32) | (data & 0xFFFFFFFF)
+                 | ((~strobes & 0xF) << 48))
 
     def mark(self, cycle, number):
         self.add(cycle, MARK, 0, number)
 
-    def core_reset(self, cycle, length):
-        self.add(cycle, CORE_RESET, 0, length)
+    def core_reset(self, cycle, length, late=False):
+        self.add(cycle, CORE_RESET, 0, length | (int(late) << 16))
 
     def axi_reset(self, cycle, length):
         self.add(cycle, AXI_RESET, 0, length)
@@ -341,7 +378,7 @@ def overload():
 
 
 def latency():
-    case = Case("latency", 303)
+    case = Case("latency", 303, NearWireContents())
     events = EventClock(case, 0, 1, period=1)
     cycle = 0
     layer_sets = {3: (2, 3, 4), 4: (2, 3, 4, 5), 5: (1, 2, 3, 4, 5),
@@ -377,8 +414,146 @@ def latency():
                                      track.word(layer, events.at(0),
                                                 case.contents.t0))
                 cycle += 112
+    cycle = near_wire_tracks(case, cycle, events.at(0))
     case.length = cycle + 40
     return case
+
+
+# ---------------------------------------------------------------------------
+# Tracks near the wires, for the second stepping's window
+
+NEAR_WIRE_CELLS = (4, 6, 8, 10, 17, 19)
+NEAR_WIRE_RESIDUALS = (-17, -16, -15, 15, 16, 17)
+NEAR_WIRE_ANGLE = 2
+
+
+def near_wire_family(contents, number):
+    """Move the wires of one center cell and its neighbor.
+
+    The entering line of angle bin 2 passes layer l of family n at residual
+    NEAR_WIRE_RESIDUALS[(n + l) % 6], so the six families give every layer
+    each residual on the first iteration. Layers 0 to 3 use the center cell
+    and layers 4 to 7 the next one.
+    """
+    cell = NEAR_WIRE_CELLS[number]
+    slope = ANGLE_SLOPES[NEAR_WIRE_ANGLE]
+    center = cell * 2048 + 1024 + contents.offset
+    wires = []
+    for layer in range(8):
+        wire_cell = cell if layer < 4 else cell + 1
+        position = center + slope * (layer - 3)
+        if layer != 3:
+            position -= NEAR_WIRE_RESIDUALS[(number + layer) % 6]
+        contents.move(layer, wire_cell, position)
+        wires.append((wire_cell, position))
+    return wires
+
+
+def window_targets(reached):
+    """Window and turning points among a ring's hits near the wire.
+
+    A window point is an iteration, a layer and a residual of 15, 16 or 17
+    units on either side of the wire. A turning point is a layer and such a
+    residual at which the previous side differs from a new choice, so that
+    keeping the side and choosing again give different sides there.
+    """
+    targets = set()
+    for iteration, layer, residual, previous, choice in reached:
+        if residual in NEAR_WIRE_RESIDUALS:
+            targets.add((iteration, layer, residual))
+            if previous != choice:
+                targets.add(("turning", layer, residual))
+    return targets
+
+
+def window_goals():
+    """Every window and turning point that a case can reach.
+
+    The center's first prediction is its own wire, and its previous side is
+    left on the first two iterations, so a right one left of the wire would
+    need the line to move over 31 units between the second and the third.
+    """
+    goals = {(iteration, layer, residual)
+             for iteration in range(3) for layer in range(8)
+             for residual in NEAR_WIRE_RESIDUALS
+             if (iteration, layer) != (0, 3)}
+    goals |= {("turning", layer, residual)
+              for layer in range(8) for residual in NEAR_WIRE_RESIDUALS
+              if layer != 3 or residual > 0}
+    return goals
+
+
+def window_points(wires, drifts, eco):
+    """Window and turning points of one track, with its revision.
+
+    The hits are formed as the lanes form them from these tables: the left
+    distance is half the drift time and the right one 16 more.
+    """
+    hits = [SimpleNamespace(position=position, left=drift >> 1,
+                            right=(drift >> 1) + 16, origin=0, cell=cell,
+                            angle=NEAR_WIRE_ANGLE)
+            for (cell, position), drift in zip(wires, drifts)]
+    candidate = Builder.stage3(Builder.stage2(hits))
+    ring = FitterRing(eco)
+    slot = RingSlot(candidate)
+    for _ in range(3):
+        for stage in (ring.stage1, ring.stage2, ring.stage3, ring.stage4,
+                      ring.stage5, ring.stage6):
+            stage(slot)
+    return {(eco, target) for target in window_targets(ring.near_wire)}
+
+
+def near_wire_tracks(case, start, event):
+    """Eight-hit tracks whose predictions reach every window and turning
+    point in both revisions.
+
+    Each candidate line runs at an offset and slope change from its
+    family's entering line, with each hit's drift time set by its distance
+    to the line. The fewest lines that reach every point are sent, one
+    superlayer after the other, 40 cycles apart in each.
+    """
+    contents = case.contents
+    families = [near_wire_family(contents, number)
+                for number in range(len(NEAR_WIRE_CELLS))]
+    slope = ANGLE_SLOPES[NEAR_WIRE_ANGLE]
+    goals = {(eco, goal) for eco in (False, True) for goal in window_goals()}
+
+    # Try lines around each family's entering line
+    choices = []
+    for wires in families:
+        center = wires[3][1]
+        for offset in range(-96, 97, 3):
+            for tilt in range(-30, 31, 3):
+                drifts = [2 * abs(center + offset + (slope + tilt) * (layer - 3)
+                                  - position)
+                          for layer, (_, position) in enumerate(wires)]
+                points = goals & (window_points(wires, drifts, False)
+                                  | window_points(wires, drifts, True))
+                choices.append((points, wires, drifts))
+
+    # Keep the line that adds most points until none adds any
+    covered = set()
+    chosen = []
+    while True:
+        points, wires, drifts = max(choices,
+                                    key=lambda choice: len(choice[0] - covered))
+        if not points - covered:
+            break
+        covered |= points
+        chosen.append((wires, drifts))
+
+    # Send two hits a cycle, the center last, with the superlayers apart so
+    # that their segments do not meet in the merger
+    for number, (wires, drifts) in enumerate(chosen):
+        sl = number % 4
+        cycle = start + 40 * (number // 4) + 10 * sl
+        for step in range(4):
+            for layer in (step, 4 + step):
+                case.hit(cycle + step, port_of(sl, layer),
+                         link_word(sl, layer, wires[layer][0],
+                                   event + contents.t0 + drifts[layer], 128,
+                                   NEAR_WIRE_ANGLE))
+    return start + 40 * ((len(chosen) + 3) // 4) + 72
 
 
 def uniform():
@@ -434,8 +609,131 @@ def stalls():
             case.ready(cycle, output, (cycle + output) & 1)
         case.ready(start + 120, output, 1)
     case.read_drops(stop + 10)
-    case.length = stop + 200
+    case.length = late_takes(case, stop + 200, events.at(stop))
     return case
+
+
+# ---------------------------------------------------------------------------
+# Takes in the cycle in which the entries would retire
+
+LATE_TAKE_CELLS = (6, 10, 17, 21)
+LATE_TAKE_RELEASE = 170
+LATE_TAKE_ROUND = 280
+LATE_TAKE_EPISODES = 16
+
+
+def late_take_plan(episode):
+    """Superlayer, then layer and slot of the lane 0 hit, the lane 1 hit and
+    the center, so that every slot of every layer takes its turn.
+
+    Superlayers 0 and 2 go together, then 1 and 3, so that each segment
+    output serves one stalled superlayer at a time.
+    """
+    return ((0, 2, 1, 3)[episode % 4], (episode % 3, (episode // 3) % 4),
+            (4 + episode % 4, episode // 4), (3, episode // 4))
+
+
+def late_take_part(contents, event, sends):
+    """Stalls of seg_ready, two superlayers at a time.
+
+    Filler tracks fill the ring, the exit buffer and the merger queue, so
+    the builder stops with its pipeline full, and the fillers' hits retire.
+    Then a center and two hits three stamps older wait out the stall, the
+    two hits from sends[episode] and the center three cycles later, on a
+    cell of their own in each round. Hits three cells away go first into
+    the same queues, so that the track's hits land in the planned slots.
+    """
+    part = Case("late_takes", 808, contents)
+    for episode in range(LATE_TAKE_EPISODES):
+        sl, (lane0, slot0), (lane1, slot1), (_, center_slot) = \
+            late_take_plan(episode)
+        base = LATE_TAKE_ROUND * (episode // 2)
+        cell = LATE_TAKE_CELLS[episode // 4]
+        send = base + sends[episode]
+        if episode % 2 == 0:
+            part.ready(base, 0, 0)
+            part.ready(base, 1, 0)
+            part.ready(base + LATE_TAKE_RELEASE, 0, 1)
+            part.ready(base + LATE_TAKE_RELEASE, 1, 1)
+        for number in range(24):
+            track = random_track(part, sl, CENTER_CELLS[number % 3],
+                                 layers=(2, 3, 4, 5))
+            for step, pair in enumerate(((2, 4), (3, 5))):
+                for layer in pair:
+                    part.hit(base + 4 * number + step, port_of(sl, layer),
+                             track.word(layer, event, contents.t0))
+
+        # Fill the slots below the planned ones, lane 0's center first
+        blockers = Track(contents, sl, cell + 3, 700, 0)
+        lane0_hits = [3] * center_slot + [lane0] * slot0
+        for number, layer in enumerate(lane0_hits):
+            part.hit(send - len(lane0_hits) + number, port_of(sl, layer),
+                     blockers.word(layer, event, contents.t0))
+        for number in range(slot1):
+            part.hit(send - slot1 + number, port_of(sl, lane1),
+                     blockers.word(lane1, event, contents.t0))
+
+        track = Track(contents, sl, cell, 500, 8, layers=(lane0, 3, lane1))
+        for layer, cycle in ((lane0, send), (lane1, send), (3, send + 3)):
+            part.hit(cycle, port_of(sl, layer),
+                     track.word(layer, event, contents.t0))
+        part.read(base + LATE_TAKE_RELEASE + 60, ADDRESS_SL_RETIRED + 4 * sl)
+    part.length = LATE_TAKE_ROUND * ((LATE_TAKE_EPISODES + 1) // 2)
+    return part
+
+
+def late_take_ages(part, contents, event):
+    """Slot and age of each take of the late tracks, from a run of the part
+    alone, one dictionary by layer for each episode."""
+    stimulus = [(0, SEG_READY, 0, 1), (0, SEG_READY, 1, 1),
+                (FIRST_TRAFFIC, EVENT, 0, event)]
+    stimulus += [(FIRST_TRAFFIC + 20 + cycle, kind, index, data)
+                 for cycle, kind, index, data in part.records]
+    stimulus.append((FIRST_TRAFFIC + 20 + part.length, END, 0, 0))
+    stimulus.sort(key=lambda record: record[0])
+    result = play(stimulus, preload=contents)
+    ages = []
+    for episode in range(LATE_TAKE_EPISODES):
+        sl, *targets = late_take_plan(episode)
+        layers = [layer for layer, _ in targets]
+        round_ages = {}
+        for layer, slot, cell, age in result.model.superlayers[sl].queues.takes:
+            if layer in layers \
+                    and abs(cell - LATE_TAKE_CELLS[episode // 4]) <= 1:
+                round_ages.setdefault(layer, set()).add((slot, age))
+        ages.append(round_ages)
+    return ages
+
+
+def late_takes(case, start, event):
+    """Builder takes of a center at age 17 and of other hits at age 20.
+
+    Both are one stamp past their retire ages of 16 and 19, so the queues
+    must let the take win over the retire, and the retired hit counters
+    must not count them. A first run of the stalls alone shows when each
+    builder takes its center again, and the late track is then sent so that
+    the center is 17 stamps old at that take.
+    """
+    sends = [LATE_TAKE_RELEASE - 18] * LATE_TAKE_EPISODES
+    ages = late_take_ages(late_take_part(case.contents, event, sends),
+                          case.contents, event)
+    if any(len(taken.get(3, ())) != 1 for taken in ages):
+        raise RuntimeError("a late track's center retired before its take")
+    sends = [send + next(iter(taken[3]))[1] - 17
+             for send, taken in zip(sends, ages)]
+    part = late_take_part(case.contents, event, sends)
+    for episode, taken in enumerate(late_take_ages(part, case.contents,
+                                                   event)):
+        _, *targets = late_take_plan(episode)
+        wanted = {layer: {(slot, 17 if layer == 3 else 20)}
+                  for layer, slot in targets}
+        if taken != wanted:
+            raise RuntimeError("late track %d taken as %s, planned %s"
+                               % (episode, taken, wanted))
+    for cycle, kind, index, data in part.records:
+        case.add(start + cycle, kind, index, data)
+    case.read_drops(start + part.length)
+    return start + part.length + 60
 
 
 def table_writes():
@@ -700,7 +998,30 @@ def config():
     case.read(2150, ADDRESS_INGEST_DROPS)
     case.read(2150, ADDRESS_SL_RETIRED + 4)
     case.read(2150, ADDRESS_SL_DROPS + 4)
-    case.length = 2300
+
+    # Writes without all four byte strobes get SLVERR and change nothing.
+    # The mask word covers cell 3 of layer 2, whose hits follow.
+    mask_word = ADDRESS_MASK + 4 * ((1 << 3) | 2)
+    targets = ((ADDRESS_WINDOW, 0x0ABC0123, (0x0, 0x3)),
+               (ADDRESS_MIN_HITS, 9, (0x1, 0xE)),
+               (ADDRESS_TABLE, 0x1ABCD, (0x7, 0x8)),
+               (ADDRESS_LOW, 0x12345678, (0xC, 0x2)),
+               (ADDRESS_HIGH, 0x9ABCDEF0, (0xB, 0x4)),
+               (mask_word, 0xFFFFFFFF, (0xD, 0x6)))
+    for address, data, patterns in targets:
+        for strobes in patterns:
+            case.write(2200, address, data, strobes)
+    case.write_read(2200, ADDRESS_WINDOW, 0x0ABC0123, 0x7)
+    case.write_read(2200, ADDRESS_TABLE, 0x1ABCD, 0xE)
+    for address in readable[:7]:
+        case.read(2200, address)
+    for cycle in range(2400, 2420):
+        dt = case.random.randint(560, 1480)
+        case.hit(cycle, cycle % 8,
+                 link_word(1, 2, 3, time + contents.t0 + dt,
+                           case.random.randint(20, 235), 2))
+    case.read(2480, ADDRESS_INGEST_DROPS)
+    case.length = 2550
     return case
 
 
@@ -770,8 +1091,223 @@ def contention():
                 case.hit(cycle + 40 + 4 * number + step, link,
                          track.word(layer, 500, t0))
     case.read_drops(cycle + 700)
-    case.length = cycle + 800
+
+    # Make every arm of both frontier trees decide the minimum
+    cycle = frontier_phases(case, cycle + 800)
+    case.length = cycle + 200
     return case
+
+
+def far_hit(case, sl, layer, cell):
+    """A hit in a cell that no track uses, with random drift time and z."""
+    rnd = case.random
+    return link_word(sl, layer, cell,
+                     500 + case.contents.t0 + rnd.randint(560, 1480),
+                     rnd.randint(20, 235), 2)
+
+
+def flood(case, start, links, port, count):
+    """Far hits for one port on each of the links, one a cycle per link."""
+    first_layer = 4 * (port & 1)
+    for link in links:
+        for number in range(count):
+            case.hit(start + number, link,
+                     far_hit(case, port >> 1, first_layer + number % 4, 29))
+
+
+def delayed_track(case, start, sl, lane, link, flood_port, ahead,
+                  partner_links):
+    """A three-hit track whose hit in the lane waits on its link behind hits
+    for a flooded port. Its center and partner go on free links."""
+    first_layer = 4 * (flood_port & 1)
+    for number in range(ahead):
+        case.hit(start + number, link,
+                 far_hit(case, flood_port >> 1, first_layer + number % 4, 29))
+    capture = start + ahead
+    layer = 1 if lane == 0 else 5
+    partner = 5 if lane == 0 else 2
+    track = Track(case.contents, sl, 13, 500, 0, z=128, angle=2,
+                  layers=(layer, 3, partner))
+    case.hit(capture, link, track.word(layer, 500, case.contents.t0))
+    case.hit(capture, partner_links[0], track.word(3, 500, case.contents.t0))
+    case.hit(capture + 1, partner_links[1],
+             track.word(partner, 500, case.contents.t0))
+    return capture
+
+
+def receive_phase(case, cycle, sl, lane, flood_port, delayed_link,
+                  track_links, stream_link, flood_links, flood_hits,
+                  stream_start, write_start, stream_hits, join_hits, writes,
+                  pad_hits):
+    """The delayed hit then waits in its lane's receive queue, behind far
+    hits that table writes to the lane have backed up."""
+    far_layer = 0 if lane == 0 else 7
+    for number in range(pad_hits):
+        case.hit(cycle + number, stream_link, far_hit(case, sl, far_layer, 30))
+    flood(case, cycle + 12, flood_links, flood_port, flood_hits)
+    capture = delayed_track(case, cycle + 20, sl, lane, delayed_link,
+                            flood_port, 3, track_links)
+    flood(case, capture + 2, track_links, flood_port, join_hits)
+    for number in range(stream_hits):
+        case.hit(capture + stream_start + number, stream_link,
+                 far_hit(case, sl, far_layer, 30))
+
+    # Rewrite far wire words with their own values, to hold the lane
+    first = ((far_layer & 3) << 5) | 24
+    start = capture + write_start
+    case.write(start, ADDRESS_TABLE,
+               table_address("wire", lane, first, False, sl))
+    case.write(start, ADDRESS_LOW,
+               case.contents.wire(sl, lane, first) & 0xFFFFFFFF)
+    for number in range(writes):
+        case.write(start, ADDRESS_HIGH,
+                   case.contents.wire(sl, lane, first + number) >> 32)
+
+
+def port_phase(case, cycle, sl, lane, flood_port, delayed_link, center_link,
+               partner_link, port_links, flood_links, pad_hits, flood_hits,
+               ahead, join_hits, port_start, port_hits):
+    """The delayed hit then enters its own port's queue while two links
+    fill that queue with far hits."""
+    far_layer = 0 if lane == 0 else 7
+    for number in range(pad_hits):
+        case.hit(cycle + number, port_links[0],
+                 far_hit(case, sl, far_layer, 30))
+    flood(case, cycle + 12, flood_links, flood_port, flood_hits)
+    capture = delayed_track(case, cycle + 20, sl, lane, delayed_link,
+                            flood_port, ahead, (center_link, partner_link))
+    flood(case, capture + 2, (center_link, partner_link), flood_port,
+          join_hits)
+    for link in port_links:
+        for number in range(port_hits):
+            case.hit(capture + port_start + number, link,
+                     far_hit(case, sl, far_layer, 30))
+
+
+def port_pair_phase(case, cycle, sl, lane, flood_port, delayed_link,
+                    young_link, center_link, partner_link, port_links,
+                    flood_links, pad_hits, young_delay, young_ahead,
+                    flood_hits, ahead, join_hits, port_start, port_hits,
+                    lead):
+    """As port_phase, with a younger far hit of the lane also delayed on its
+    link, so that the two meet in the port's queue."""
+    far_layer = 0 if lane == 0 else 7
+    first_layer = 4 * (flood_port & 1)
+    for number in range(pad_hits):
+        case.hit(cycle + number, port_links[0],
+                 far_hit(case, sl, far_layer, 30))
+    start = cycle + lead + 12
+    flood(case, start, flood_links, flood_port, flood_hits)
+    capture = start + 8 + ahead
+    for number in range(ahead):
+        case.hit(start + 8 + number, delayed_link,
+                 far_hit(case, flood_port >> 1, first_layer + number % 4, 29))
+    for number in range(young_ahead):
+        case.hit(capture + young_delay - young_ahead + number, young_link,
+                 far_hit(case, flood_port >> 1, first_layer + number % 4, 29))
+    case.hit(capture + young_delay, young_link,
+             far_hit(case, sl, far_layer, 31))
+    delayed_track(case, capture, sl, lane, delayed_link, flood_port, 0,
+                  (center_link, partner_link))
+    flood(case, capture + 2, (center_link, partner_link), flood_port,
+          join_hits)
+    for link in port_links:
+        for number in range(port_hits):
+            case.hit(capture + port_start + number, link,
+                     far_hit(case, sl, far_layer, 30))
+
+
+# Directed phases for the two frontier minimum trees. A "receive" phase
+# makes its delayed hit the oldest stamp of the superlayer while it sits in
+# one entry of its lane's receive queue, and the lane's pipeline registers
+# hold younger hits. A "port" or "pair" phase makes it the oldest while it
+# sits in its port's output queue, next to younger hits in the entries that
+# one compare of the port's tree weighs against it. Both make the builder
+# wait for that hit. The rows were chosen with the reference model, one for
+# each receive queue pair of each lane and each compare of port 4's first
+# four entries, and the fields are those of the phase functions in order.
+FRONTIER_PHASES = [
+    ('receive',
+     (0, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 5)),
+    ('receive',
+     (0, 0, 2, 5, (1, 4), 2, (6, 0, 7, 3), 20, -16, -40, 30, 8, 4, 3)),
+    ('receive',
+     (0, 0, 4, 6, (4, 3), 0, (2, 5, 7, 1), 20, -20, -40, 31, 12, 4, 1)),
+    ('receive',
+     (0, 0, 5, 1, (0, 7), 2, (5, 3, 4, 6), 16, -16, -36, 30, 8, 5, 2)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (1, 0, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (1, 0, 5, 0, (5, 6), 7, (2, 3, 1, 4), 20, -16, -44, 29, 8, 4, 3)),
+    ('receive',
+     (1, 1, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (1, 1, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (1, 1, 0, 4, (7, 6), 0, (5, 1, 3, 2), 16, -16, -44, 27, 8, 5, 6)),
+    ('receive',
+     (1, 1, 7, 4, (1, 7), 3, (6, 0, 5, 2), 20, -20, -36, 28, 12, 5, 5)),
+    ('receive',
+     (2, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 5)),
+    ('receive',
+     (2, 0, 2, 5, (6, 1), 4, (2, 0, 7, 3), 16, -16, -36, 27, 8, 5, 6)),
+    ('receive',
+     (2, 0, 2, 7, (0, 4), 6, (5, 1, 3, 2), 16, -16, -44, 30, 12, 5, 2)),
+    ('receive',
+     (2, 0, 6, 2, (0, 5), 3, (7, 4, 6, 1), 20, -16, -36, 31, 12, 4, 1)),
+    ('receive',
+     (2, 1, 0, 2, (5, 0), 4, (7, 3, 1, 6), 20, -24, -36, 29, 12, 5, 7)),
+    ('receive',
+     (2, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (2, 1, 0, 1, (0, 3), 4, (2, 5, 6, 7), 20, -20, -36, 26, 12, 5, 7)),
+    ('receive',
+     (2, 1, 7, 2, (1, 4), 7, (5, 6, 3, 0), 20, -16, -36, 31, 12, 5, 2)),
+    ('receive',
+     (3, 0, 5, 7, (5, 3), 6, (2, 0, 4, 1), 16, -20, -40, 34, 12, 4, 3)),
+    ('receive',
+     (3, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (3, 0, 0, 2, (7, 4), 5, (0, 1, 6, 3), 16, -16, -44, 28, 8, 5, 4)),
+    ('receive',
+     (3, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (3, 1, 5, 3, (7, 2), 0, (4, 1, 6, 5), 16, -20, -36, 29, 8, 5, 4)),
+    ('receive',
+     (3, 1, 1, 6, (1, 5), 4, (0, 3, 2, 7), 16, -16, -40, 30, 12, 5, 3)),
+    ('receive',
+     (3, 1, 0, 6, (5, 7), 3, (2, 4, 1, 0), 16, -16, -36, 27, 12, 4, 6)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (1, 0, 5, 0, (4, 3), 7, (5, 1, 6, 2), 20, -20, -36, 34, 12, 5, 4)),
+    ('receive',
+     (1, 0, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 5)),
+    ('receive',
+     (3, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('pair',
+     (2, 0, 6, 6, 5, 3, 4, (2, 1), (0, 7), 4, 4, 2, 16, 3, 12, 7, 8, 24)),
+    ('port', (2, 0, 6, 2, 4, 1, (7, 3), (5, 6, 0), 1, 20, 3, 8, 8, 24)),
+    ('port', (2, 0, 3, 4, 1, 2, (7, 3), (6, 5, 0), 4, 20, 3, 12, 5, 24)),
+    ('port', (2, 0, 0, 0, 5, 1, (4, 3), (6, 7, 2), 7, 16, 3, 12, 1, 24)),
+    ('port', (2, 0, 7, 3, 2, 0, (7, 1), (5, 4, 6), 1, 20, 3, 8, 5, 16)),
+]
+
+
+def frontier_phases(case, cycle):
+    """Play the frontier phases from the cycle on, 150 cycles apart."""
+    functions = {"receive": receive_phase, "port": port_phase,
+                 "pair": port_pair_phase}
+    for kind, settings in FRONTIER_PHASES:
+        functions[kind](case, cycle, *settings)
+        cycle += 150
+    return cycle
 
 
 def reset_traffic(case, resets, before=120, after=70):
@@ -931,7 +1467,123 @@ def reset_both():
                         ADDRESS_WRITE_COUNT, ADDRESS_SL_DROPS):
             case.read(start + 8, address)
         case.write(start + 8, ADDRESS_MIN_HITS, 5)
-    case.length = bases[-1][0] + 300
+    base = bases[-1][0] + 300
+    base = reset_phase_sweep(case, base)
+
+    # The AXI4-Lite reset released in cycle a and the core reset in each
+    # cycle from a to a + 10. The readies open at the later of the two.
+    for offset in range(11):
+        case.axi_reset(base, 8)
+        case.core_reset(base + offset, 8)
+        case.read(base + 8, ADDRESS_WINDOW)
+        case.write(base + 8, ADDRESS_MIN_HITS, 6)
+        case.read(base + 8, ADDRESS_MIN_HITS)
+        base += 64
+    case.length = base + 40
+    return case
+
+
+def reset_phase_sweep(case, base):
+    """Core resets in every cycle of a write and of a read, in both halves.
+
+    Each access starts at base, an axi_clk edge, and is taken at base + 2
+    unless the readies close first. rst_n falls from base - 3 on, early in
+    the cycle and then just before its end edge. A read waits through every
+    release, so it goes in the first cycle that the readies are open.
+    """
+    contents = case.contents
+    word = 32 + 13
+    step = 0
+    for late in (False, True):
+        for offset in range(-3, 9):
+            # Partition writes: WINDOW, then TABLE_DATA_HI with its own word
+            if offset % 2:
+                case.write(base - 24, ADDRESS_TABLE,
+                           table_address("wire", 1, word))
+                case.write(base - 24, ADDRESS_LOW,
+                           contents.wire(0, 1, word) & 0xFFFFFFFF)
+                case.write(base, ADDRESS_HIGH, contents.wire(0, 1, word) >> 32)
+            else:
+                case.write(base, ADDRESS_WINDOW,
+                           ((1200 + step) << 16) | (600 + step))
+            case.core_reset(base + offset, 8, late)
+            release = base + offset + 8
+            case.read(release - 2, ADDRESS_WINDOW)
+            case.read(release - 2, ADDRESS_TABLE)
+            case.write(release, ADDRESS_MIN_HITS, 3 + step % 8)
+            base += 64
+            step += 1
+        for offset in range(-3, 7):
+            case.write(base - 24, ADDRESS_WINDOW,
+                       ((1200 + step) << 16) | (600 + step))
+            case.read(base, ADDRESS_WINDOW)
+            case.core_reset(base + offset, 8, late)
+            release = base + offset + 8
+            case.read(release - 2, ADDRESS_MIN_HITS)
+            case.write(release, ADDRESS_MIN_HITS, 3 + step % 8)
+            base += 64
+            step += 1
+    return base
+
+
+def paced_tracks(case, start, stop, events, period, cells, sls=range(4)):
+    """Four-hit tracks on fixed links, one every period cycles per superlayer.
+
+    Cycle k of a track carries layers 2 + k and 4 + k.
+    """
+    for sl in sls:
+        number = 0
+        cycle = start + sl
+        while cycle + 1 < stop:
+            track = random_track(case, sl, cells[number % len(cells)],
+                                 layers=(2, 3, 4, 5))
+            for step in range(2):
+                for layer in (2 + step, 4 + step):
+                    case.hit(cycle + step, port_of(sl, layer),
+                             track.word(layer, events.at(cycle + step),
+                                        case.contents.t0))
+            number += 1
+            cycle += period
+
+
+def scan_tables():
+    case = Case("scan_tables", 1414)
+    contents = case.contents
+    stop = 1600
+    events = EventClock(case, 0, stop)
+
+    # Tracks at half rate before and after, thinned while the tables are
+    # written. Four-hit tracks keep both revisions' segments equal.
+    paced_tracks(case, 0, 200, events, 4, CENTER_CELLS)
+    paced_tracks(case, 200, 820, events, 8, CENTER_CELLS)
+    paced_tracks(case, 820, stop, events, 4, (13,))
+
+    # Hold scan_en high across changed table words and the reads of the
+    # thinned tracks. The tracks of cell 13 after it read every word again.
+    case.add(260, SCAN_ENABLE, 0, 1)
+    for lane, layers in ((0, (2, 3)), (1, (0, 1))):
+        for layer in layers:
+            case.write(280, ADDRESS_TABLE,
+                       table_address("wire", lane, (layer << 5) | 13))
+            # Tracks of cell 13 also cross cell 14 in the even layers
+            for cell in (13, 14)[:2 - layer % 2]:
+                word = contents.wire(0, lane, (layer << 5) | cell) + (5 << 12)
+                case.write(280, ADDRESS_LOW, word & 0xFFFFFFFF)
+                case.write(280, ADDRESS_HIGH, word >> 32)
+        for layer in layers:
+            case.write(280, ADDRESS_TABLE,
+                       table_address("xt", lane, (layer << 6) | (2 << 4)
+                                     | (1 << 3) | 1))
+            for segment in (1, 2):
+                address = (layer << 6) | (2 << 4) | (1 << 3) | segment
+                word = contents.xt(0, lane, address) + (9 | (9 << 32))
+                case.write(280, ADDRESS_LOW, word & 0xFFFFFFFF)
+                case.write(280, ADDRESS_HIGH, word >> 32)
+    case.add(780, SCAN_ENABLE, 0, 0)
+
+    case.read(stop + 40, ADDRESS_WRITE_COUNT)
+    case.read_drops(stop + 40)
+    case.length = stop + 200
     return case
 
 
@@ -948,4 +1600,5 @@ CASES = {
     "reset_core": reset_core,
     "reset_axi": reset_axi,
     "reset_both": reset_both,
+    "scan_tables": scan_tables,
 }

@@ -347,6 +347,13 @@ class Lane:
         self.xt_loaded = [loaded] * 256
         self.unloaded_reads = []
         self.read_log = None
+
+        # Keep the SRAM outputs, which hold the last word read and survive
+        # every reset. While scan_en is high the SRAMs are idle, so a lane
+        # read gets the held word and a table write is lost.
+        self.scan_en = 0
+        self.wire_output = None
+        self.xt_output = None
         self.reset()
 
     def reset(self):
@@ -376,6 +383,9 @@ class Lane:
                 yield slot.hit.stamp
 
     def memory_edge(self, cfg_write):
+        if self.scan_en:
+            return
+
         # Write the wire table from the configuration input register
         if cfg_write is not None and cfg_write[0] == "wire":
             self.wire_table[cfg_write[1]] = cfg_write[2]
@@ -387,6 +397,14 @@ class Lane:
                 and slot.write[0] == "xt":
             self.xt_table[slot.write[1]] = slot.write[2]
             self.xt_loaded[slot.write[1]] = True
+
+    def held_word(self, table, cycle, address):
+        word = self.wire_output if table == "wire" else self.xt_output
+        if word is None:
+            # Count a read of a never-read SRAM as unloaded
+            self.unloaded_reads.append((cycle, table, self.index, address))
+            return 0
+        return word
 
     def step(self, hit_input, cfg_write, cycle):
         stages = self.stages
@@ -422,12 +440,16 @@ class Lane:
         # x-t read
         slot = stages[4]
         if slot is not None and slot.hit is not None:
-            slot.xt_word = self.xt_table[slot.xt_address]
-            if self.read_log is not None:
-                self.read_log.add(("xt", self.index, slot.xt_address))
-            if not self.xt_loaded[slot.xt_address]:
-                self.unloaded_reads.append(
-                    (cycle, "xt", self.index, slot.xt_address))
+            if self.scan_en:
+                slot.xt_word = self.held_word("xt", cycle, slot.xt_address)
+            else:
+                slot.xt_word = self.xt_table[slot.xt_address]
+                self.xt_output = slot.xt_word
+                if self.read_log is not None:
+                    self.read_log.add(("xt", self.index, slot.xt_address))
+                if not self.xt_loaded[slot.xt_address]:
+                    self.unloaded_reads.append(
+                        (cycle, "xt", self.index, slot.xt_address))
         stages[5] = slot
 
         # x-t address
@@ -457,12 +479,16 @@ class Lane:
             hit = self.receive.popleft()
             address = ((hit.layer & 3) << 5) | hit.cell
             slot = LaneSlot(hit=hit)
-            slot.wire_word = self.wire_table[address]
-            if self.read_log is not None:
-                self.read_log.add(("wire", self.index, address))
-            if not self.wire_loaded[address]:
-                self.unloaded_reads.append((cycle, "wire", self.index,
-                                            address))
+            if self.scan_en:
+                slot.wire_word = self.held_word("wire", cycle, address)
+            else:
+                slot.wire_word = self.wire_table[address]
+                self.wire_output = slot.wire_word
+                if self.read_log is not None:
+                    self.read_log.add(("wire", self.index, address))
+                if not self.wire_loaded[address]:
+                    self.unloaded_reads.append((cycle, "wire", self.index,
+                                                address))
             stages[2] = slot
             self.credit_output = 1
         else:
@@ -480,6 +506,9 @@ class Lane:
 class LayerQueues:
     def __init__(self, depth):
         self.depth = depth
+        self.layer_drops = [0] * 8
+        # Entries that the builder took, as layer, slot, cell and age
+        self.takes = set()
         self.reset()
 
     def reset(self):
@@ -491,6 +520,9 @@ class LayerQueues:
 
         # Remove entries taken by the builder
         for layer, slot in taken:
+            entry = self.slots[layer][slot]
+            self.takes.add((layer, slot, entry.cell,
+                            sdiff(frontier, entry.stamp)))
             self.slots[layer][slot] = None
 
         # Retire old entries
@@ -510,6 +542,7 @@ class LayerQueues:
                     break
             else:
                 dropped += 1
+                self.layer_drops[layer] += 1
         return retired, dropped
 
 
@@ -634,6 +667,9 @@ class RingSlot:
 class FitterRing:
     def __init__(self, eco):
         self.eco = eco
+        # Hits near the wire: iteration, layer, residual, previous side and
+        # the side that a new choice gives
+        self.near_wire = set()
         self.reset()
 
     def reset(self):
@@ -652,10 +688,15 @@ class FitterRing:
         for layer in range(8):
             present = (mask >> layer) & 1
             residual = slot.p[layer] - candidate.w[layer]
+            previous = (slot.sides >> layer) & 1
+            choice = present & (2 * residual >= candidate.hd[layer])
+            if present and abs(residual) <= 17:
+                self.near_wire.add((slot.iteration, layer, residual,
+                                    previous, choice))
             if self.eco and abs(residual) < 16:
-                side = (slot.sides >> layer) & 1
+                side = previous
             else:
-                side = present & (2 * residual >= candidate.hd[layer])
+                side = choice
             sides |= side << layer
             x[layer] = candidate.xr[layer] if side else candidate.xl[layer]
         slot.changed = sides != slot.sides
@@ -766,6 +807,8 @@ class Superlayer:
         self.ring = FitterRing(eco)
         self.exit = ExitBuffer(exit_depth)
         self.trace = None
+        self.builder_idle = 0
+        self.builder_picks = 0
         self.reset()
 
     def reset(self):
@@ -817,6 +860,10 @@ class Superlayer:
         picked = None
         if advance:
             picked, taken = builder.select(self.queues, self.frontier)
+            if picked is None:
+                self.builder_idle += 1
+            else:
+                self.builder_picks += 1
 
         # Update the layer queues
         writes = []
@@ -947,7 +994,12 @@ class Loader:
 
 
 class Slave:
-    """AXI4-Lite slave, stepped at edges of axi_clk."""
+    """AXI4-Lite slave, stepped at edges of axi_clk.
+
+    core_sample is the core-reset flag. It samples the first stage of the
+    core reset's synchronous copy at each edge and alone closes the readies
+    for a core reset.
+    """
 
     def __init__(self):
         self.sync = Synchronizer()
@@ -965,6 +1017,7 @@ class Slave:
         self.rdata = 0
         self.write_address = None
         self.write_data = None
+        self.write_whole = False
         self.read_address = None
         self.request = None
         self.table_address = 0
@@ -994,7 +1047,9 @@ class Slave:
             cfg_address = CFG_WIRE | (lane << 7) | (word & 0x7F)
         return (targets, cfg_address, (high << 32) | self.table_low)
 
-    def process_write(self, address, data, core_up):
+    def process_write(self, address, data, whole, core_up):
+        if not whole:
+            return SLVERR
         if address == 0x00C:
             self.table_address = data & 0x1F0FF
             return OKAY
@@ -1071,7 +1126,8 @@ class Slave:
                 self.bresp = SLVERR
         elif write_held:
             response = self.process_write(self.write_address,
-                                          self.write_data, core_up)
+                                          self.write_data, self.write_whole,
+                                          core_up)
             self.write_address = None
             self.write_data = None
             if response is not None:
@@ -1089,6 +1145,7 @@ class Slave:
             self.write_address = inputs["awaddr"]
         if w:
             self.write_data = inputs["wdata"]
+            self.write_whole = inputs["wstrb"] == 0xF
         if ar:
             self.read_address = inputs["araddr"]
 
@@ -1162,9 +1219,9 @@ class WilletXt:
                           for register in self.merger.registers],
             "seg_data": [segment_top_word(register)
                          for register in self.merger.registers],
-            "awready": slave.awready & axi_open & core_open,
-            "wready": slave.wready & axi_open & core_open,
-            "arready": slave.arready & axi_open & core_open,
+            "awready": slave.awready & axi_open & slave.core_sample,
+            "wready": slave.wready & axi_open & slave.core_sample,
+            "arready": slave.arready & axi_open & slave.core_sample,
             "bvalid": slave.bvalid & axi_open,
             "bresp": slave.bresp,
             "rvalid": slave.rvalid & axi_open,
@@ -1181,6 +1238,14 @@ class WilletXt:
                          for i in range(8)]
         seg_transfer = [outputs["seg_valid"][o] and inputs["seg_ready"][o]
                         for o in range(2)]
+
+        # Gate what the core takes with rst_n at the edge. A core reset that
+        # falls late in the cycle closes the ports after the bench sampled
+        # them, so the core drops those transfers.
+        edge_open = self.reset_chain.port_open(inputs["rst_n"])
+        link_valid = [valid & edge_open for valid in inputs["link_valid"]]
+        link_taken = [transfer & edge_open for transfer in link_transfer]
+        seg_taken = [transfer & edge_open for transfer in seg_transfer]
 
         # Sample the registers that cross partition edges
         hit_outputs = [port.register for port in ingest.ports]
@@ -1217,6 +1282,11 @@ class WilletXt:
                 return (cfg[1], cfg[2])
             return None
 
+        # Hold the SRAMs idle while scan_en is high
+        for sl in superlayers:
+            for lane in sl.lanes:
+                lane.scan_en = inputs.get("scan_en", 0)
+
         # Partitions
         if self.reset_chain.partition_in_reset():
             for sl in superlayers:
@@ -1228,8 +1298,8 @@ class WilletXt:
         else:
             for sl in superlayers:
                 sl.memory_edge()
-            ingest.step(link_transfer, inputs["link_data"],
-                        inputs["link_valid"], inputs["evt_valid"],
+            ingest.step(link_taken, inputs["link_data"],
+                        link_valid, inputs["evt_valid"],
                         inputs["evt_time"], credits, cfg_for(0), cycle)
             for sl in superlayers:
                 s = sl.index
@@ -1238,16 +1308,15 @@ class WilletXt:
 
         # AXI4-Lite slave on the even edges, ahead of the top registers it reads
         if (cycle + 1) % 2 == 0:
-            core_open = self.reset_chain.port_open(inputs["rst_n"])
             self.slave.edge(self, axi_handshake, inputs)
-            self.slave.core_sample = core_open
+            self.slave.core_sample = self.reset_chain.sync.copy_first
             self.slave.sync.step(inputs["axi_rst_n"])
 
         # Top core logic
         if self.reset_chain.top_in_reset():
             self.reset_top()
         else:
-            self.merger.step(seg_transfer, segments)
+            self.merger.step(seg_taken, segments)
             self.loader.step(request)
             self.sl_stat = sl_stat
             self.ingest_stat = ingest_stat

@@ -21,6 +21,7 @@ module willet_xt_tb;
   localparam logic [7:0] AXI_WRITE_READ = 8'h08;
   localparam logic [7:0] CORE_RESET = 8'h09;
   localparam logic [7:0] AXI_RESET = 8'h0A;
+  localparam logic [7:0] SCAN_ENABLE = 8'h0B;
 
   // expected kinds
   localparam logic [7:0] LINK_TRANSFER = 8'h11;
@@ -35,9 +36,12 @@ module willet_xt_tb;
 
   // cycles from a reset release to the first cycle with open ports
   localparam int CORE_REOPEN = 7;
-  localparam int CORE_SYNC_REOPEN = 2;
   localparam int AXI_REOPEN = 10;
   localparam int FIRST_RELEASE = 16;
+
+  // cycles from a core reset edge to the AXI4-Lite readies, which move at the next axi_clk edge
+  localparam int CORE_AXI_CLOSE = 2;
+  localparam int CORE_AXI_REOPEN = 6;
 
   localparam logic [1:0] OKAY = 2'b00;
 
@@ -138,6 +142,8 @@ module willet_xt_tb;
   // resets
   int core_release_due = FIRST_RELEASE;
   int core_release = FIRST_RELEASE;
+  int core_fall = -CORE_AXI_CLOSE;
+  bit core_fall_late = 1'b0;
   int axi_fall_due = -1;
   int axi_rise_due = FIRST_RELEASE;
   int axi_release = FIRST_RELEASE;
@@ -159,6 +165,7 @@ module willet_xt_tb;
   logic [1:0] b_held_data = '0;
   bit r_held = 1'b0;
   logic [33:0] r_held_data = '0;
+  logic [4:0] axi_handshake_level = '0;
 
   // results
   int mismatches = 0;
@@ -310,7 +317,7 @@ module willet_xt_tb;
         END_RUN:
           if (end_cycle < 0)
             end_cycle = record_cycle(record);
-        EVENT_TIME, AXI_WRITE, AXI_READ, MARK, AXI_WRITE_READ, CORE_RESET, AXI_RESET: ;
+        EVENT_TIME, AXI_WRITE, AXI_READ, MARK, AXI_WRITE_READ, CORE_RESET, AXI_RESET, SCAN_ENABLE: ;
         default:
           problem($sformatf("stimulus record %0d has unknown kind 0x%02h", n, record_kind(record)));
       endcase
@@ -379,12 +386,19 @@ module willet_xt_tb;
           mark_close = cycle;
       end
       CORE_RESET: begin
+        // Bit 16 lets rst_n fall just before the edge that ends the cycle.
         length = int'(record[15:0]);
         if (length > 0) begin
-          $display("core reset for %0d cycles", length);
+          $display("core reset for %0d cycles%s", length, record[16] ? ", falling late in the cycle" : "");
           if (rst_n || cycle + length > core_release_due)
             core_release_due = cycle + length;
-          rst_n = 1'b0;
+          if (rst_n) begin
+            core_fall = cycle;
+            if (record[16])
+              core_fall_late = 1'b1;
+            else
+              rst_n = 1'b0;
+          end
         end
       end
       AXI_RESET: begin
@@ -393,6 +407,10 @@ module willet_xt_tb;
         axi_fall_due = cycle + cycle % 2;
         axi_rise_due = cycle + length + (cycle + length) % 2;
         $display("AXI reset from cycle %0d to cycle %0d", axi_fall_due, axi_rise_due);
+      end
+      SCAN_ENABLE: begin
+        scan_en = record[0];
+        $display("scan_en %0d from cycle %0d", scan_en, cycle);
       end
       default: ;
     endcase
@@ -407,6 +425,7 @@ module willet_xt_tb;
     if (kind != AXI_READ) begin
       s_axi_awaddr = record[43:32];
       s_axi_wdata = record[31:0];
+      s_axi_wstrb = ~record[51:48];
       aw_wait = 1'b1;
       w_wait = 1'b1;
       b_wait = 1'b1;
@@ -571,10 +590,19 @@ module willet_xt_tb;
     end
   endtask
 
+  function automatic int axi_edge(int at);
+    return at + (at & 1);
+  endfunction
+
   task automatic check_reset_rules();
     bit core_closed = !rst_n || cycle < core_release + CORE_REOPEN;
-    bit core_sync_low = !rst_n || cycle < core_release + CORE_SYNC_REOPEN;
+    bit core_down = !rst_n || core_release <= core_fall;
+    bit core_axi_closed = cycle >= axi_edge(core_fall + CORE_AXI_CLOSE)
+                          && (core_down || cycle < axi_edge(core_release + CORE_AXI_REOPEN));
     bit axi_closed = !axi_rst_n || cycle < axi_release + AXI_REOPEN;
+    int core_axi_open = axi_edge(core_release + CORE_AXI_REOPEN);
+    int axi_open = core_axi_open > axi_release + AXI_REOPEN ? core_axi_open : axi_release + AXI_REOPEN;
+    logic [4:0] axi_handshake = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
 
     // check for unknown handshake outputs
     assert (!$isunknown({link_ready, seg_valid, s_axi_awready, s_axi_wready, s_axi_arready,
@@ -588,9 +616,9 @@ module willet_xt_tb;
       assert (seg_valid === 2'b00)
       else violation("seg_valid high while the core is in reset");
     end
-    if (core_sync_low)
+    if (core_axi_closed)
       assert ({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b000)
-      else violation("AXI4-Lite ready high while the core reset is asserted");
+      else violation("AXI4-Lite ready high while the core reset holds the readies");
     if (axi_closed)
       assert ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'b00000)
       else violation("AXI4-Lite ready or valid high while the AXI domain is in reset");
@@ -599,9 +627,15 @@ module willet_xt_tb;
     if (rst_n && cycle == core_release + CORE_REOPEN)
       assert ((link_ready & link_valid) === link_valid)
       else violation("an offered link hit was refused in the first cycle after the core reset");
-    if (axi_rst_n && cycle == axi_release + AXI_REOPEN && !core_sync_low)
+    if (rst_n && axi_rst_n && cycle == axi_open)
       assert ({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b111)
-      else violation("AXI4-Lite readies low in the first cycle after the AXI reset");
+      else violation("AXI4-Lite readies low in the first cycle after the resets");
+
+    // check that the AXI4-Lite handshake outputs move only at axi_clk edges
+    if (cycle % 2 == 1)
+      assert (axi_handshake === axi_handshake_level)
+      else violation("an AXI4-Lite ready or valid changed inside an axi_clk cycle");
+    axi_handshake_level = axi_handshake;
   endtask
 
   task automatic sample_outputs();
@@ -839,6 +873,11 @@ module willet_xt_tb;
       drive_inputs();
       @(negedge clk);
       sample_outputs();
+      if (core_fall_late) begin
+        #(period_ns * 0.4);
+        rst_n = 1'b0;
+        core_fall_late = 1'b0;
+      end
       if (cycle > 0 && cycle % PROGRESS_CYCLES == 0)
         $display("cycle %0d: %0d mismatches so far", cycle, mismatches);
     end
