@@ -209,13 +209,14 @@ specification alone.
        held, its hits get later stamps than the other lane's, and tracks
        split across the three-stamp window.
      - serious
-     - None yet. The specification states that a table load at full
-       traffic holds the links and can split tracks once the lane is
-       eleven cycles behind, so you load tables with traffic paused or
-       thinned. Stalling both lanes of a superlayer for every write, or
-       pacing the writes by the lane backlog, are the candidate fixes.
-     - open; ``test=contention`` covers bursts of table writes within
-       the limit
+     - A known limitation of the base revision, with no RTL change before
+       release 1.0. The specification keeps the rule that tables are loaded
+       with the traffic paused or thinned, and the interface guide, the
+       integration notes and the README state it. Stalling both lanes of a
+       superlayer for every write, or pacing the writes by the lane
+       backlog, are the candidate fixes.
+     - open; ``test=contention`` keeps a burst of six table writes to one
+       lane under full traffic, within the bound
    * - F2
      - One frontier served all four superlayers, so one
        superlayer flooded by six links delayed every other superlayer's
@@ -270,5 +271,15 @@ specification alone.
      - Requirement 2 says throughput holds over queue depths 3 to 6, but
        the model's overload case gives 4.23 cycles per segment at depth 3.
      - minor
-     - Depth 4 is used. The conflict is recorded in run ``synth-1``.
-     - ``test=overload``; run ``synth-1``
+     - No conflict: the builder's capacity holds and the overload figure
+       rises from burst loss. At depth 3 each builder picks a center every
+       2.44 cycles and finds none eligible in 294 of the 704 window
+       cycles, but the full layer queues drop 153 of 352 hits in layers 2
+       and 4, so 119 picked centers fall under ``MIN_HITS``, the ring gets
+       168 candidates and the spacing is 4.14 cycles (4.23 in run
+       ``synth-1``, with the model before the per-superlayer frontier).
+       The workload has no drop at depth 3. Depth 4 is kept, and the
+       specification gives the figures.
+     - ``test=overload``; ``python3 model/gen_cases.py --out
+       build/model/cases --case overload``, which prints both depths; run
+       ``synth-1``

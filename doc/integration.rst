@@ -51,6 +51,19 @@ and ``axi_rst_n`` for at least 4 cycles of ``axi_clk``. The order is free,
 and either reset may come first, alone or overlapping the other. The tables
 in the SRAMs survive both resets, so they must be loaded after power-up.
 
+Loading the tables
+------------------
+
+Load the correction tables with the link traffic paused or thinned. This is
+a known limitation of the base revision. Each table write takes one read
+slot of its lane, and a lane that receives a hit in every cycle never gets
+that slot back. Up to about eleven writes to one lane at full traffic the
+backlog stays inside the block and only delays that superlayer's segments.
+A longer load holds the lane's links, the held hits take later stamps than
+the other hits of their tracks, and tracks can split into incomplete
+segments. The register sequence of a load is in *willet-xt interface*
+(Registers).
+
 Pins
 ----
 
@@ -123,7 +136,9 @@ The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
 enabled by ``scan_en`` and shifted at 200 MHz. Every functional flop is a
 scan flop with only a ``QN`` output, so the chains invert. Every clock gate
 takes ``scan_en`` as its test enable, and the SRAMs stay idle while
-``scan_en`` is high, so shifting leaves the tables intact. The reset
+``scan_en`` is high, so shifting leaves the tables intact. A table write
+made while ``scan_en`` is high is lost, as *willet-xt interface* (Requests
+that meet) states. The reset
 synchronizers are not scan flops and are not on the chains. ``scan_en``
 must be low in functional operation. The chains are stitched in the layout,
 so the RTL drives ``scan_out`` with 0.
@@ -131,42 +146,12 @@ so the RTL drives ``scan_out`` with 0.
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Made by
-     - Today
-   * - netlist
-     - ``make synth``, ``make final-LEVEL``
-     - synthesized and routed netlists of every level
-   * - SDC
-     - ``constraints/``, one file per mode and level
-     - functional and shift files of every level, and the flat timing
-       addition of the top
-   * - LEF
-     - ``make views-LEVEL``
-     - partition abstracts from the routed layout
-   * - Liberty
-     - ``make views-LEVEL``
-     - partition timing models at the slow, typical and fast corners, from
-       the routed layout with extracted parasitics
-   * - SPEF
-     - ``make final-LEVEL``
-     - ``6_final.spef`` of each level
-   * - GDS
-     - ``make final-LEVEL``
-     - ``6_final.gds`` of each level, not signed off
-
-``make views-LEVEL`` and ``make final-views-LEVEL`` are the same target.
-Views are no longer written from the placed layout, and the top's flow
-starts from the routed views of both partitions.
-
-The outlines changed after run ``route-1``, so the views of that run no
-longer fit the die plan given here. Run ``route-3`` routed both partitions
-on the present outlines. No level has passed the sign-off yet, so the views
-are good for floorplanning the chip and for early timing but not for
-hand-off.
+``make handoff`` builds the views of both revisions from the routed layouts
+and their sign-off runs: the merged GDS, the routed databases and DEF, the
+netlists, SPEF at each corner, SDC for each mode, the partitions' LEF,
+Liberty and pin order, and the top's own LEF and Liberty. *willet-xt
+hand-off views* lists each file with the run that made it, and what the chip
+must provide.
 
 Open items
 ----------

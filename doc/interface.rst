@@ -21,7 +21,9 @@ same holds for cycles of ``axi_clk``.
 
 Every ready and valid output, and every data output, comes from a register.
 The only logic after those registers is the gating by the reset
-synchronizers, so no output depends on an input in the same cycle.
+synchronizers and, for the AXI4-Lite readies, by a core-reset flag that is
+itself a register on ``axi_clk``. No output depends on an input in the same
+cycle.
 
 Ports
 -----
@@ -113,7 +115,7 @@ Ports
    * - ``s_axi_wstrb[3:0]``
      - in
      - ``axi_clk``
-     - ignored, every write writes all 32 bits
+     - write byte strobes
    * - ``s_axi_bvalid``
      - out
      - ``axi_clk``
@@ -161,7 +163,8 @@ Ports
    * - ``scan_en``
      - in
      - none
-     - high selects the shift mode, and must be low in operation
+     - high selects the shift mode, and must be low in operation; the
+       SRAMs are idle while it is high (Requests that meet)
    * - ``scan_in[7:0]``
      - in
      - shift clock
@@ -246,9 +249,10 @@ it takes, with or without a tie.
 AXI4-Lite slave
 ---------------
 
-The slave takes 12-bit byte addresses and 32-bit data. It ignores
-``s_axi_awprot``, ``s_axi_arprot`` and ``s_axi_wstrb``. Its readies are
-registers that are high while it is idle, before any valid arrives.
+The slave takes 12-bit byte addresses and 32-bit data, and it writes every
+register whole. It ignores ``s_axi_awprot`` and ``s_axi_arprot``. Its
+readies are registers that are high while it is idle, before any valid
+arrives.
 
 The slave handles one transaction at a time. It takes the write address and
 the write data together or one after the other, and it takes a read address
@@ -292,11 +296,15 @@ edge at which the slave carries it out. The counters are the one exception,
 because they are copied into the top first. A counter read carried out at
 edge *E* returns the count of cycle *E* - 2.
 
-``SLVERR`` has three causes:
+``SLVERR`` has four causes:
 
 * a read of an address that is not in the register map, including every
   address that is not a multiple of 4, which returns data 0
 * a write to a read-only or unmapped address, which changes nothing
+* a write with ``s_axi_wstrb`` other than ``0xF``, including ``0x0``,
+  which changes nothing, whatever its address. It writes no register and
+  no table word, does not step ``TABLE_ADDR`` and is not counted in
+  ``WRITE_COUNT``
 * a partition write that a core reset stops before it is issued (see
   *Requests that meet*), which writes nothing into the partitions
 
@@ -428,27 +436,46 @@ overlapping.
 
 A core reset clears the partitions, the merger, the configuration loader
 and the counters. Every hit and segment inside the block is lost, and
-``WINDOW``, ``MIN_HITS`` and the mask return to their reset values. With
-``rst_n`` low from cycle *e* and high again from cycle *r*:
+``WINDOW``, ``MIN_HITS`` and the mask return to their reset values. The
+table below counts ``clk`` cycles, with ``rst_n`` falling at any time in
+cycle *e* and high again from cycle *r*. Where a row names the first
+``axi_clk`` edge from a cycle on, the first figure holds when that cycle
+starts at an ``axi_clk`` edge and the second when it is the second ``clk``
+cycle of an ``axi_clk`` cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
+   * - Cycle or edge
      - Seen at the ports
-   * - *e*
-     - ``link_ready``, ``seg_valid``, ``s_axi_awready``, ``s_axi_wready``
-       and ``s_axi_arready`` go low at once
+   * - cycle *e*
+     - ``link_ready`` and ``seg_valid`` go low at once
+   * - first ``axi_clk`` edge from *e* + 2 on (*e* + 2 or *e* + 3)
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` go low. A
+       handshake in the ``axi_clk`` cycle that ends at this edge still
+       completes, and nothing is taken after it.
+   * - edge *e* + 3
+     - the top's core logic, behind the AXI4-Lite readies, is in reset from
+       this edge, and the partitions from edge *e* + 5
    * - *e* + 4 and later
      - a read carried out at an edge from *e* + 4 on returns the reset
        values of ``WINDOW``, ``MIN_HITS``, ``WRITE_COUNT`` and the counters
-   * - first ``axi_clk`` edge from *r* + 5 on
+   * - first ``axi_clk`` edge from *r* + 6 on (*r* + 6 or *r* + 7)
      - the AXI4-Lite readies rise again, if the AXI4-Lite domain is up and
-       the slave is idle
-   * - *r* + 6
+       the slave is idle. The first access is taken at the end of this
+       ``axi_clk`` cycle, at edge *r* + 8 or *r* + 9.
+   * - cycle *r* + 6
      - the stamp counter is 0 and the newest event time is 0
-   * - *r* + 7
+   * - cycle *r* + 7
      - ``link_ready`` is high on every link
+
+The AXI4-Lite readies change only at ``axi_clk`` edges in a core reset, so
+a handshake is never cut off inside the cycle in which you sample it. A
+core reset drops no AXI4-Lite transaction that the slave has taken: it
+answers a read and a write to ``TABLE_ADDR`` or ``TABLE_DATA_LO`` as usual,
+and a partition write with ``OKAY`` or ``SLVERR`` as *Requests that meet*
+gives. Offers that the closed readies hold back are taken once the readies
+rise again.
 
 An AXI4-Lite reset clears the slave and ``TABLE_ADDR``, ``TABLE_DATA_LO``
 and ``TABLE_DATA_HI``, and leaves the core running. The cycles below assume
@@ -472,7 +499,7 @@ and high again from cycle *a*.
      - the readies rise, unless a core reset still holds them
 
 With both resets, the readies rise at the first ``axi_clk`` edge that is at
-or after both *a* + 10 and *r* + 5.
+or after both *a* + 10 and *r* + 6.
 
 Requests that meet
 ------------------
@@ -514,6 +541,19 @@ Requests that meet
        layer queues. A long one holds the links, and hits held at a link get
        later stamps than their partners, which can split tracks. Load the
        tables with the traffic paused or thinned.
+   * - ``scan_en`` high while hits flow or tables are written
+     - No SRAM is read or written at an edge that ends a cycle in which
+       ``scan_en`` is high. A table write whose SRAM edge is such an edge
+       is lost, and the table keeps its word. For a write taken at edge
+       *P* - 2 that edge is *P* + 3 for the wire table and *P* + 6 for the
+       x-t table. A hit whose read falls on such an edge gets the word
+       that the same SRAM returned at its previous read, and its
+       distances, its position and any segment that it joins are computed
+       from that word. On an idle lane a hit transferred in cycle *t* reads
+       the wire table at edge *t* + 8 and the x-t table at edge *t* + 11.
+       A table write still takes its lane's read slot, and no hit is lost
+       or duplicated. Once ``scan_en`` is low again, every read returns the
+       words that the tables held before it rose.
    * - A write and a read of one register offered in one cycle
      - The write goes first and the read returns the new value: the stored
        ``WINDOW`` bits, the ``MIN_HITS`` value after the clamp, the new
@@ -543,13 +583,16 @@ Requests that meet
        on it returns the reset values listed above.
    * - Core reset during a partition write, with the write taken at edge
        *P* - 2
-     - If ``rst_n`` falls in cycle *P* - 2, the write response is
-       ``SLVERR`` at edge *P* + 2 and nothing reaches the partitions.
-       ``TABLE_DATA_HI`` still stores its high half and ``TABLE_ADDR``
-       still steps. If ``rst_n`` falls in cycle *P* - 1 or later, the write
-       is issued, answered with ``OKAY`` at edge *P* + 2 and lands as the
-       next row says. An earlier core reset closes the readies before the
-       write is taken.
+     - If ``rst_n`` falls in cycle *P* - 5 or *P* - 4, the write response
+       is ``SLVERR`` at edge *P* and nothing changes. If it falls in cycle
+       *P* - 3 or *P* - 2, the response is ``SLVERR`` at edge *P* + 2 and
+       nothing reaches the partitions, but ``TABLE_DATA_HI`` still stores
+       its high half and ``TABLE_ADDR`` still steps. If ``rst_n`` falls in
+       cycle *P* - 1 or later, the write is issued, answered with ``OKAY``
+       at edge *P* + 2 and lands as the next row says. A core reset that
+       falls in cycle *P* - 6 or earlier closes the readies before the
+       write is taken, and the write is taken and carried out after the
+       reset.
    * - Core reset right after a write's ``OKAY``
      - A table write still lands in its SRAM, even when the core reset
        falls at once. A register write lands too, and the reset then

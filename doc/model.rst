@@ -22,7 +22,7 @@ You regenerate every case with::
 
     python3 model/gen_cases.py
 
-This writes ``tests/cases/NAME/`` for the twelve cases in about 20 seconds
+This writes ``tests/cases/NAME/`` for the thirteen cases in about 30 seconds
 and prints, for each case, its length, the figures it expects the bench to
 measure and the number of records that differ in the second stepping. The
 output is the same byte for byte on every run, because every scenario uses
@@ -49,7 +49,11 @@ Use ``--out`` together with ``--depth`` or ``--exit-depth``, so that the
 committed cases keep the values of the specification. The generator fails
 when a case would read a table word that it does not load, leaves a hit or
 an AXI4-Lite request unfinished, or runs longer than 10,000 cycles, and when
-the twelve cases together run longer than 80,000 cycles.
+the cases together run longer than 80,000 cycles. For the latency
+case it also fails unless the predictions reach every point of the second
+stepping's window in both revisions (*Second stepping* below), and for
+the stalls case unless the builder takes an entry past its retire age in
+every slot of every layer.
 
 You check the committed cases with::
 
@@ -62,7 +66,10 @@ differ from ``figures.txt``, and on any break of the bench rules (record
 order, kinds, traffic before cycle 40, reset lengths, case lengths). For
 the workload case it also checks that every cycle of the window offers one
 hit to each of the eight ports and that each superlayer gets a track center
-every four cycles. It ends with the line ``N passed, N failed`` and exits
+every four cycles, for the latency case that the replay reaches every
+window and turning point in both revisions, and for the stalls case that
+an entry in every slot of every layer is taken past its retire age. It
+ends with the line ``N passed, N failed`` and exits
 non-zero on a failure. ``--cases DIR`` and ``--case NAME`` select other
 folders or one case.
 
@@ -194,14 +201,21 @@ Cases
    * - ``latency``
      - isolated tracks of 3 to 8 hits, center first and center last, in
        every superlayer, 112 cycles apart; some pass within 16 units of
-       the odd wires, where the second stepping keeps the previous side;
-       gives ``max_latency_cycles``
+       the odd wires, where the second stepping keeps the previous side.
+       Then 47 eight-hit tracks on moved wires bring the predictions to
+       15, 16 and 17 units either side of the wire (*Second stepping*
+       below); gives ``max_latency_cycles``
    * - ``uniform``
      - every link offers a hit every cycle to a random port; gives
        ``uniform_hits_per_cycle`` over a window of 1,200 cycles
    * - ``stalls``
      - full fitter load with each ``seg_ready`` held low for 30 to 200
-       cycles at random times, then toggled every cycle
+       cycles at random times, then toggled every cycle. Last, eight
+       stalls with the rings and exit buffers full, two superlayers at a
+       time, each end as the builder takes a center 17 stamps old and two
+       hits 20 stamps old, one stamp past their retire ages, so that every
+       slot of every layer has such a take. ``SL_RETIRED`` is read after
+       each stall
    * - ``table_writes``
      - wire and x-t table writes to both lanes, single superlayers and the
        broadcast bit, landing at each cycle offset of the 4-cycle traffic
@@ -223,16 +237,36 @@ Cases
      - ``WINDOW`` narrowed and widened and mask bits set and cleared
        mid-traffic, every register read back, write and read of one address
        together, writes to read-only and unmapped addresses, reads of
-       unmapped addresses. At the end, the mask words of two layers are
+       unmapped addresses. Then the mask words of two layers are
        written while hits on their wires arrive in every cycle, on each
-       link in turn
+       link in turn. At the end, every writable register gets two writes
+       with partial byte strobes, ``WINDOW`` and ``TABLE_ADDR`` also one
+       together with a read, and each is read back. Hits then arrive on
+       wires that the refused mask writes would have masked
    * - ``contention``
      - three to eight links offering hits for one port in the same cycles,
        held hits while a new event time arrives, a run of table writes
        that holds one lane several cycles behind the other, and links
        0 to 5 flooding port 0 for some 600 cycles while links 6 and 7
        carry complete tracks of superlayer 1, whose drop counters are read
-       before and after the flood
+       before and after the flood. Last, 37 directed phases, 150 cycles
+       apart, for the two frontier minimum trees. In each, one hit of a
+       three-hit track waits on its link behind hits for a flooded port of
+       another superlayer, so that it is its superlayer's oldest stamp
+       while the track's center waits for it. In 32 phases it then waits
+       in a chosen pair of entries of its lane's receive queue, behind far
+       hits that table writes to the lane back up, one phase for each pair
+       of each lane. In 5 phases it enters port 4's output queue beside
+       younger hits, in the entries that each compare of that queue's
+       first four entries weighs
+   * - ``scan_tables``
+     - ``scan_en`` high for 520 cycles across 14 table writes that would
+       change 7 words of each lane's tables in every superlayer, and
+       across the reads of four-hit tracks, which get the word of each
+       SRAM's previous read. Then tracks read every one of those words
+       again and find it unchanged. Both revisions expect the same
+       transfers, and the generator fails if they differ. The case runs
+       as an extra bench on the RTL alone
    * - ``reset_core``
      - ``rst_n`` low for 8 cycles mid-traffic, with ``rst_n`` falling at
        each cycle from *P* - 3 to *P* + 2 of a partition write processed
@@ -251,8 +285,85 @@ Cases
        followed by accesses in the first cycle after the reset
    * - ``reset_both``
      - both resets together at their minimum lengths, mid-traffic and
-       mid-transaction
+       mid-transaction. Then ``rst_n`` alone falls in each cycle from
+       3 cycles before to 8 cycles after the start of a partition write
+       (``WINDOW`` and ``TABLE_DATA_HI`` in turn) and from 3 before to 6
+       after the start of a ``WINDOW`` read, once early in the cycle and
+       once just before its end edge. Last, ``axi_rst_n`` is released in
+       cycle *a* and ``rst_n`` in each cycle from *a* to *a* + 10
 
 In every reset case the links offer hits in every cycle of each reset,
 and an AXI4-Lite access is waiting, or starts in the cycle that the reset
 ends, so that it completes in the first cycle in which its port reopens.
+The exception is the sweeps at the end of ``reset_both``, which keep the
+links idle, because a reset that falls just before an edge closes
+``link_ready`` after the bench has sampled it.
+
+Second stepping
+---------------
+
+With ``eco=True`` the fitter ring keeps a hit's previous side when its
+residual lies strictly within 16 units of the wire, as *willet-xt
+specification* (Second stepping) gives the rule, and a slot enters with
+every side 0. The generator plays every stimulus in both revisions and
+writes ``expected_eco.hex`` beside ``expected.hex``. The two differ only
+in segment words, where a kept side changes the side bits, the converged
+bit or the fitted line.
+
+The latency case ends with tracks that test the window's edges. Six
+families of wires, around the center cells 4, 6, 8, 10, 17 and 19 (the
+next cell for layers 4 to 7), are moved by their survey offsets and carry
+no sag, so that the entering line of angle bin 2 passes each layer at
+-17, -16, -15, 15, 16 or 17 units, and every layer takes each value in one
+family. The scenario then tries lines at offsets of up to 96 units and
+slope changes of up to 30 units per layer from each family's entering
+line, runs each through the model's builder and ring in both revisions,
+and sends the fewest lines that reach every point below. The ring logs
+each hit that comes within 17 units of its wire, and the generator and
+the check count the points from that log in the replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Definition
+     - Required in each revision
+   * - window point
+     - an iteration, a layer and a residual of 15, 16 or 17 units on
+       either side of the wire
+     - all but the center's on the first iteration, whose prediction is
+       its own wire: 138
+   * - turning point
+     - a layer and such a residual at which the previous side differs
+       from a new choice, so that keeping it and choosing again give
+       different sides
+     - all but the center's negative residuals: 45
+
+The center's previous side is left on the first two iterations. A right
+one left of its wire would need the line to move more than 31 units
+between the second and the third iteration, which none of the tried lines
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency case
+     - Base revision
+     - Second stepping
+   * - window points reached
+     - 138 of 138
+     - 138 of 138
+   * - turning points reached
+     - 45 of 45
+     - 45 of 45
+   * - segments
+     - 95
+     - 95
+
+Of the case's 1,155 expected transfers, 42 differ between the revisions:
+39 of the 47 near-wire segments, 36 of them with another fitted line, and
+3 of the 48 earlier segments. ``make eco-window-fails`` moves each edge
+of the window by one unit in a copy of the patched RTL (16 and -16
+inside, 15 and -15 outside). Against the second stepping's records the
+case then fails with 35, 7, 37 and 11 mismatches, while the latency case
+without the near-wire tracks passed all four.

@@ -50,9 +50,25 @@ superlayer partition is laid out once and placed four times.
 The layer queue depth ``QUEUE_DEPTH`` is the only sizing parameter. It is
 4. The first synthesis gave 43,005 to 49,150 cells for depths 3 to 6, all
 far from the planned 25,000, so the planned size was corrected. Depth 3,
-the nearest, was not taken: in the model's overload case its queue drops
-starve the builder and the segment spacing rises to 4.23 cycles, over the
-limit of 3, while depth 4 holds 3.00.
+the nearest, was not taken, because the model's overload case then spaces
+each superlayer's segments 4.14 cycles apart, over the limit of 3, while
+depth 4 holds 3.00.
+
+The builder's capacity does not fall at depth 3. In the 704 cycles of the
+overload window each builder picks 289 centers, one every 2.44 cycles and
+more than the 274 it picks at depth 4, and it finds no eligible center in
+294 cycles. The segments are lost with their hits instead. With three slots
+the full layer queues drop 153 of the 352 hits offered to each of layers 2
+and 4 and 64 in each of layers 3 and 5 (117 and 78 at depth 4). A center
+and its partners are then dropped in different tracks, so 119 of the picked
+centers keep a single partner and fall under ``MIN_HITS`` (39 at depth 4),
+and the ring gets 168 candidates instead of 235. This is burst loss, which
+the accepted depths of 3 to 6 may change. The sustained workload has no
+drop at depth 3 and keeps 2.000 hits per cycle. ``python3
+model/gen_cases.py --out build/model/cases --case overload`` prints these
+figures for both depths, summed over the four superlayers. Run ``synth-1``
+gave 4.23 cycles with the model before the frontier was split by
+superlayer, which loses segments the same way.
 
 Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
 share of SLVT cells is reported for every run and must stay at or below 32%.
@@ -623,9 +639,9 @@ edges. All ready and valid outputs are registers.
 * A write is processed at edge *P*, the first edge after both its address
   and its data are held.
 * A write to an AXI-side register (``TABLE_ADDR``, ``TABLE_DATA_LO``), a
-  write to a read-only or unmapped address, and a write while the core is
-  down, complete at edge *P*: ``bvalid`` is high from edge *P* with
-  ``OKAY`` or ``SLVERR``.
+  write to a read-only or unmapped address, a write that the byte strobes
+  refuse, and a write while the core is down, complete at edge *P*:
+  ``bvalid`` is high from edge *P* with ``OKAY`` or ``SLVERR``.
 * A partition write (``WINDOW``, ``MIN_HITS``, ``MASK``,
   ``TABLE_DATA_HI``) raises a request level at edge *P*. The loader's last
   stage runs on ``clk``. At the ``clk`` edge *P* + 1 it issues exactly one
@@ -633,9 +649,13 @@ edges. All ready and valid outputs are registers.
   slave sees done, drops the request and raises ``bvalid`` with ``OKAY``.
   Done falls at ``clk`` edge *P* + 3. ``TABLE_DATA_HI`` moves
   ``TABLE_ADDR[7:0]`` on by one at edge *P*.
-* The core is down while a one-flop sample of the core synchronizer output,
-  taken at each edge, is low. A request still waiting at an edge where the
-  core is down is dropped, and ``bvalid`` rises there with ``SLVERR``.
+* The core is down while the core-reset flag is low. The flag is a
+  register on ``axi_clk`` that loads, at each edge, the first stage of the
+  core reset's synchronous copy, a ``clk`` register. It gates ``awready``,
+  ``wready`` and ``arready`` at the port, so they close at the edge at
+  which the flag falls, and the ready registers rise one edge after it
+  rises. A request still waiting at an edge where the core is down is
+  dropped, and ``bvalid`` rises there with ``SLVERR``.
 * A read is processed at the first edge before which its address was held
   and neither a request nor both halves of a write were held. ``rvalid``
   rises there with the data of that edge.
@@ -644,13 +664,14 @@ edges. All ready and valid outputs are registers.
 
 Further rules of the slave:
 
-* The core is judged down at an edge from the one-flop sample taken at the
-  previous edge, so a core reset is seen three ``clk`` cycles after the
-  core synchronizer clears. If done and core down meet at one edge, done
+* The core is judged down at an edge from the flag loaded at the previous
+  edge, so a core reset that falls in ``clk`` cycle *e* is seen at the
+  first edge from *e* + 4 on. If done and core down meet at one edge, done
   wins and the response is ``OKAY``, because the strobe was issued. A core
   reset that falls in ``clk`` cycle *P* - 1 or later therefore gives
-  ``OKAY``, and one that falls in cycle *P* - 2 gives ``SLVERR`` at edge
-  *P* + 2 with no strobe.
+  ``OKAY``, one that falls in cycle *P* - 3 or *P* - 2 gives ``SLVERR`` at
+  edge *P* + 2 with no strobe, and one that falls in cycle *P* - 5 or
+  *P* - 4 gives ``SLVERR`` at edge *P*.
 * While the core is down, ``TABLE_ADDR`` and ``TABLE_DATA_LO`` are still
   written with ``OKAY``, and partition writes return ``SLVERR`` and change
   nothing. A ``TABLE_DATA_HI`` write whose request is dropped keeps the
@@ -857,18 +878,25 @@ Clocks, resets and modes
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each
 enters a synchronizer in the top that asserts asynchronously and releases
 on the second edge of its own clock. The synchronizer output forces the
-ready and valid outputs of its domain's ports low at once. The core
-reset also holds ``awready``, ``wready`` and ``arready`` low, because the
-loader and the counters behind the AXI4-Lite port are on ``clk``. It does
-so through a second synchronizer of ``rst_n``, on ``axi_clk``, which clears
-at the same moment and releases before the ready registers can rise, so the
-ports see the same waveform as with the core synchronizer. While the core
+ready and valid outputs of its domain's ports low at once. While the core
 ports are closed the top also hides ``link_valid`` from the ingest
 partition, which therefore never takes a hit that a port refused. Two more
 flops on the same clock give a copy whose assertion is synchronous as well,
 and only that copy resets logic. The core copy is registered once in the
 top and once in each partition. The ports open in the cycle after the
 partitions leave reset.
+
+The core reset also closes ``awready``, ``wready`` and ``arready``, because
+the loader and the counters behind the AXI4-Lite port are on ``clk``. It
+does so only through the slave's core-reset flag, which loads the first
+stage of the core's synchronous copy at every ``axi_clk`` edge. The readies
+therefore change only at ``axi_clk`` edges, and a core reset that falls
+just before an edge cannot remove a ready inside the cycle in which the
+master samples it. The flag falls no later than the edge at which the
+top's core logic enters reset, as the table below shows. The first stage
+has a whole ``clk`` period to settle before the flag loads it, as before
+the second stage loads it, and the path between them is an ordinary
+single-cycle path between the two related clocks.
 
 Core reset timing, with ``rst_n`` driven low in cycle *e* and high again
 in cycle *r*:
@@ -879,8 +907,13 @@ in cycle *r*:
    * - Cycle
      - Event
    * - *e*
-     - the synchronizer clears at once; ``link_ready``, ``seg_valid``,
-       ``awready``, ``wready`` and ``arready`` are forced low
+     - the synchronizer clears at once; ``link_ready`` and ``seg_valid``
+       are forced low
+   * - *e* + 1
+     - the first stage of the synchronous copy is low
+   * - first ``axi_clk`` edge from *e* + 2 on
+     - the core-reset flag is low; ``awready``, ``wready`` and ``arready``
+       are low from this edge
    * - *e* + 2
      - the synchronous copy is low; the top's core logic is reset at the
        end of this cycle
@@ -889,9 +922,16 @@ in cycle *r*:
        end of this cycle
    * - *r* + 2
      - the synchronizer output is high again
+   * - *r* + 3
+     - the first stage of the synchronous copy is high
+   * - first ``axi_clk`` edge from *r* + 4 on
+     - the core-reset flag is high
    * - *r* + 4
      - the synchronous copy is high; the top's core logic runs from the end
        of this cycle
+   * - first ``axi_clk`` edge from *r* + 6 on
+     - the AXI4-Lite ready registers rise, if the AXI domain is open and
+       the slave is idle
    * - *r* + 6
      - the partitions' reset registers are high; their registers hold their
        reset values in this cycle, and ``now`` is 0
@@ -904,13 +944,14 @@ cycle *a* + 4 of ``axi_clk`` and its ports open in cycle *a* + 5 of
 ``axi_clk``, if the core domain is open. At assertion the slave's logic
 keeps running for two more ``axi_clk`` edges behind the closed ports, so a
 write whose address and data it already holds is still carried out, without
-a response. After a core reset the AXI4-Lite readies rise at the first
-``axi_clk`` edge at or after ``clk`` cycle *r* + 5, because the slave judges
-the core from its one-flop sample.
+a response. With both resets the AXI4-Lite readies rise at the later of
+the two openings.
 
-* The core synchronizer output forces ``link_ready`` and ``seg_valid`` low.
-  ``awready``, ``wready`` and ``arready`` are forced low by either
-  synchronizer, ``bvalid`` and ``rvalid`` by the AXI synchronizer only.
+* The core synchronizer output forces ``link_ready`` and ``seg_valid`` low,
+  and the AXI synchronizer output forces ``awready``, ``wready``,
+  ``arready``, ``bvalid`` and ``rvalid`` low. The core reset closes
+  ``awready``, ``wready`` and ``arready`` through the core-reset flag
+  alone.
 * ``link_ready``, the held-hit flags, ``evt_current`` and the frontier
   registers reset to 0, so a hit offered through a reset counts as first
   offered in cycle *r* + 6, and an event time given before that cycle is
@@ -918,7 +959,11 @@ the core from its one-flop sample.
 * Minimum length: ``rst_n`` low for 8 cycles of ``clk``, ``axi_rst_n`` low
   for 4 cycles of ``axi_clk``. Each is at least as long as the reset
   pipeline of its domain, which is six ``clk`` stages from ``rst_n`` to the
-  partitions' reset registers and four ``axi_clk`` stages to the slave.
+  partitions' reset registers and four ``axi_clk`` stages to the slave. The
+  core-reset flag lies three ``clk`` stages and one ``axi_clk`` stage
+  behind ``rst_n``, and a core reset of minimum length holds it low at five
+  ``axi_clk`` edges. The slave therefore ends every request that the reset
+  keeps from the loader while the loader is still in reset.
 * The tables in the SRAMs survive both resets.
 * A core reset alone clears the partitions, the merger, the loader's last
   stage and the counters, and returns ``WINDOW``, ``MIN_HITS`` and the mask
@@ -938,10 +983,48 @@ eight.
 Second stepping
 ---------------
 
-When a layer's residual lies within 16 units (1/64 of the half-width) of
-the wire, the fitter keeps that hit's previous side instead of choosing
-again: ``side[l] = (|residual[l]| < 16) ? old_side[l] : m[l] & (2 *
-residual[l] >= hd[l])``. The base revision ships without this rule. The
-second stepping is a patch to the superlayer partition alone. Its
-multiplexer uses the stage 2 reserve, so its constraints time those
-endpoints at the full period instead of 758.9 ps.
+The second stepping changes one rule of the fitter's stage 2. When a
+layer's prediction lies strictly within 16 units (1/64 of the half-width)
+of the wire, the fitter keeps that hit's previous side instead of choosing
+again:
+
+   ``side[l] = m[l] & ((-16 < residual[l] < 16) ? old_side[l] : (2*residual[l] >= hd[l]))``
+
+The window is the same on both sides of the wire. A residual of exactly 16
+or -16 lies outside it, so the side is chosen again there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``residual[l]``
+     - Side in the second stepping
+   * - -16 or less
+     - chosen again, as in the base revision
+   * - -15 to 15
+     - ``old_side[l]``, the side of the previous iteration
+   * - 16 or more
+     - chosen again, as in the base revision
+
+``old_side[l]`` is the side bit that the slot carries into stage 2, which
+is the side chosen in the slot's previous iteration. On the first
+iteration it is the entry value 0 (left) for every layer. A hit whose first
+prediction falls in the window therefore starts on the left. This always
+happens to the center hit, because the entering line passes through its
+wire (residual 0). A layer without a hit keeps side 0, as in the base
+revision. The changed flag and the converged bit keep their definitions,
+so a kept side counts as unchanged.
+
+The rule needs no new register, because the slot already carries the side
+bits. The base revision ships without it. The second stepping is a patch
+to a copy of the superlayer partition's RTL and constraints, kept in
+``eco/`` and applied by ``make``; the base sources and the base netlist are
+not changed. Its window detect runs from ``residual`` beside the side
+compare, and its multiplexer uses the stage 2 reserve, so its constraints
+time the stage 2 endpoints at the full period instead of 758.9 ps.
+Synthesis of the second stepping still reads the base constraints, because
+without the stage 2 limit it gates the clocks of the stage 2 registers,
+which would change the frozen clock tree.
+
+The second stepping keeps every other figure of the base revision: the
+loop of exactly six registers, the latency of at most 48 cycles, at most 3
+cycles per segment and at least 2 hits per cycle.

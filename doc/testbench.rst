@@ -49,9 +49,12 @@ the top ``willet_xt_tb`` and the same plusargs.
      - 0.8889
      - period of ``clk`` in ns; ``axi_clk`` runs at twice the period
 
-Sign-off runs the twelve cases below, with ``+revision=eco`` added for the
-second stepping, and adds ``+period_ns=0.8889`` last. Together they take
-about five seconds on the RTL.
+Sign-off runs the twelve cases below and adds ``+period_ns=0.8889`` last.
+Together they take about five seconds on the RTL. For the second stepping,
+``make bench-eco`` runs the same cases on the patched RTL with
+``+revision=eco`` added to each run, from the design descriptions that
+``eco/design.py`` writes into ``build/eco``, and ``make eco-cases`` runs
+each case there in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -67,13 +70,17 @@ about five seconds on the RTL.
      - candidates offered faster than one every three cycles
      - ``sl_cycles_per_segment``
    * - ``latency``
-     - isolated tracks of three to eight hits, center hit first and last
+     - isolated tracks of three to eight hits, center hit first and last,
+       then tracks whose predictions fall 15 to 17 units either side of
+       the wire, where the second stepping's window ends
      - ``max_latency_cycles``
    * - ``uniform``
      - uniform random link-to-port traffic at full load
      - ``uniform_hits_per_cycle``
    * - ``stalls``
-     - long and toggling ``seg_ready`` stalls under full fitter load
+     - long and toggling ``seg_ready`` stalls under full fitter load,
+       then stalls that end as the builder takes a center and two hits
+       one stamp past their retire ages
      -
    * - ``table_writes``
      - table writes at every cycle offset against full hit traffic
@@ -84,12 +91,15 @@ about five seconds on the RTL.
        clamped at 0 and 4095
      -
    * - ``config``
-     - every register, writes and reads of one address together, errors
+     - every register, writes and reads of one address together, errors,
+       writes with partial byte strobes
      -
    * - ``contention``
      - three to eight links on one port, held hits and event times, a lane
        backlog from table writes, one superlayer's port flooded beside
-       complete tracks in another
+       complete tracks in another, then track hits held back until they
+       are their superlayer's oldest stamp in each receive queue pair of
+       each lane and among port 4's first four queue entries
      -
    * - ``reset_core``
      - core resets in mid-traffic
@@ -98,8 +108,25 @@ about five seconds on the RTL.
      - AXI4-Lite resets in mid-traffic
      -
    * - ``reset_both``
-     - both resets, alone and together
+     - both resets, alone and together; ``rst_n`` in every cycle and both
+       halves of a cycle around an AXI4-Lite write and read
      -
+
+The coverage and mutant checks also run a thirteenth case, as an extra
+bench of the top's sign-off configuration on the RTL alone, because on a
+netlist with scan flops a high ``scan_en`` shifts the chains. Both
+revisions expect the same transfers in it, and the case generator fails
+if they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - ``scan_tables``
+     - ``scan_en`` held high for 520 cycles across 12 changed table words
+       in each lane and the reads of four-hit tracks, then tracks that
+       read every one of those words again
 
 How the ports are driven
 ------------------------
@@ -109,9 +136,12 @@ with every even edge of ``clk``. Inputs for cycle *n* change one tenth of a
 period after edge *n*. Outputs are sampled at the falling edge of ``clk`` in
 the middle of the cycle, after every input and every reset of the cycle has
 been applied. AXI4-Lite handshakes are sampled in the second ``clk`` cycle of
-each ``axi_clk`` cycle, because a core reset can pull the readies low in the
-middle of an ``axi_clk`` cycle. ``s_axi_wstrb`` is held at ``0xF``, and
-``s_axi_awprot``, ``s_axi_arprot``, ``scan_en`` and ``scan_in`` at 0.
+each ``axi_clk`` cycle, the last sample before the edge that takes them. A
+core reset record can instead let ``rst_n`` fall just before the edge that
+ends its cycle, after the outputs have been sampled. ``s_axi_wstrb`` comes
+from the write's record, and ``s_axi_awprot``, ``s_axi_arprot`` and
+``scan_in`` are held at 0. ``scan_en`` is 0 unless a record of the case
+sets it.
 
 A few choices are the bench's own and match the reference model:
 
@@ -148,13 +178,20 @@ and *a* the cycle in which ``axi_rst_n`` rises.
    * - ``link_ready`` and ``seg_valid`` are low
      - *e* to *r* + 6
    * - ``awready``, ``wready`` and ``arready`` are low
-     - *e* to *r* + 1, and while the AXI domain is closed
+     - from the first even cycle at or after *e* + 2 to the cycle before
+       the first even cycle at or after *r* + 6, and while the AXI domain
+       is closed
    * - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low
      - from the cycle ``axi_rst_n`` falls to *a* + 9
    * - every link that offers a hit transfers it
      - *r* + 7, the first cycle with open ports
    * - ``awready``, ``wready`` and ``arready`` are high
-     - *a* + 10, unless ``rst_n`` is low or rose after cycle *a* + 8
+     - the later of *a* + 10 and the first even cycle at or after *r* + 6,
+       while both resets are high
+   * - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` keep
+       their level from the first ``clk`` cycle of an ``axi_clk`` cycle to
+       the second
+     - every ``axi_clk`` cycle
    * - a segment output, B or R response that is not taken stays valid with the
        same data
      - every cycle without a reset of its domain
@@ -229,25 +266,47 @@ Mutant check
 ------------
 
 The sign-off's mutant check runs in CI on every landing (``make bench``).
-Its last run on the committed cases caught 27 of the 30 mutants drawn over
-all modules and all 20 drawn in control logic. Three survive, and no case
-answers them yet:
+Its last run on the committed cases caught all 30 mutants drawn over all
+modules and all 20 drawn in control logic, 29 and 20 of them with the
+twelve runs alone, which is what counts at a release. The three that
+survived before the frontier phases of ``contention`` and the
+``scan_tables`` run are caught by these:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``rtl/ingest/ingest_frontier.v``, a sign bit of the minimum over one
-       port's output queue stuck at 1
-     - the wrong minimum only matters when that queue has wrapped and its
-       oldest entry also sets its superlayer's frontier, and then it is off
-       by about one stamp, which no case has made move a center's
-       eligibility
-   * - ``rtl/sl/sl_frontier.v``, one bit of a partial minimum stuck at 1
-     - the stamp would have to sit in slot 6 or 7 of lane 0's receive
-       queue and be the oldest in the superlayer, which the credit flow
-       and the one-cycle table-write holds have not allowed in any case
+     - Caught by
+   * - ``rtl/ingest/ingest_frontier.v``, bit 7 of the difference of
+       entries 2 and 3 in the minimum over port 4's first four queue
+       entries stuck at 1
+     - ``test=contention``, the phase in which a delayed hit of
+       superlayer 2 sits in entry 3 beside a younger hit in entry 2, so
+       that the wrong minimum lets the builder take the track's center
+       before that hit arrives
+   * - ``rtl/sl/sl_frontier.v``, bit 4 of the partial minimum over
+       entries 6 and 7 of lane 0's receive queue in superlayer 0 stuck at
+       1
+     - ``test=contention``, the phase in which a delayed hit waits in
+       entry 7, 19 stamps older than the ingest frontier
    * - ``rtl/sl/sl_xt_table.v``, the ``scan_en`` gating of the chip enable
-     - a functional run cannot raise ``scan_en``, because on the netlists
-       that shifts the scan chains
+     - ``test=scan_tables``, in which the hits read while ``scan_en`` is
+       high get the SRAM's previous word
+
+Without its chip enable gating a table still ignores writes while
+``scan_en`` is high, because the write enable is gated too, so the reads
+after the scan window catch only a table with both enables ungated. A copy
+of the RTL with both ungated in one table fails the case with 251 to 261
+mismatches. In copies with one bit forced at a time, the frontier phases
+also catch bit 4 stuck at 1 in each of the 64 first-level minima of the
+four superlayer trees, of which the earlier cases caught 7, and the same
+fault in each pair compare of both halves of port 4's queue.
+
+The superlayer's own configuration draws its mutants from the superlayer
+partition alone, both on the base RTL and on the patched RTL of the second
+stepping (``make bench-eco``). Both draws once left one survivor in
+``rtl/sl/sl_layer_queue.v``: the ``~take[slot]`` term of a non-center
+queue's retire stuck at 1, which counts a hit as retired when the builder
+takes it in the cycle in which it would retire. The stalls case now ends
+with such takes in every slot of every layer and reads ``SL_RETIRED``
+after each, and both draws catch 30 of 30 and 20 of 20.

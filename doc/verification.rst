@@ -45,7 +45,9 @@ Stimulus kinds:
    * - ``0x03``
      - ``seg_ready[index]`` takes the level ``data[0]`` from this cycle on
    * - ``0x04``
-     - AXI4-Lite write, address ``data[43:32]``, data ``data[31:0]``
+     - AXI4-Lite write, address ``data[43:32]``, data ``data[31:0]``;
+       ``data[51:48]`` marks the byte lanes that the write leaves out, so
+       ``s_axi_wstrb`` is its complement and 0 writes all four
    * - ``0x05``
      - AXI4-Lite read, address ``data[43:32]``
    * - ``0x06``
@@ -55,13 +57,17 @@ Stimulus kinds:
        open or close a measurement window
    * - ``0x08``
      - AXI4-Lite write and read of one address issued together, address
-       ``data[43:32]``, write data ``data[31:0]``; ``awvalid``, ``wvalid``
-       and ``arvalid`` rise at the same edge
+       ``data[43:32]``, write data ``data[31:0]``, byte lanes as for
+       ``0x04``; ``awvalid``, ``wvalid`` and ``arvalid`` rise at the same
+       edge
    * - ``0x09``
-     - ``rst_n`` low from this cycle for ``data[15:0]`` cycles
+     - ``rst_n`` low from this cycle for ``data[15:0]`` cycles; with
+       ``data[16]`` set it falls just before the edge that ends the cycle
    * - ``0x0A``
      - ``axi_rst_n`` low from this cycle for ``data[15:0]`` cycles of
        ``clk``
+   * - ``0x0B``
+     - ``scan_en`` takes the level ``data[0]`` from this cycle on
 
 AXI4-Lite requests are issued one at a time, in file order. A request
 starts at the first ``axi_clk`` edge at or after its cycle, once the
@@ -100,7 +106,8 @@ Coverage
 --------
 
 The sign-off's coverage check runs the twelve cases on the RTL of each
-level and counts the lines and branches that the runs reach together. The
+level, and ``scan_tables`` at the top, and counts the lines and branches
+that the runs reach together. The
 bar is 90% of each. The last measurement on the committed cases gave:
 
 .. list-table::
@@ -110,7 +117,7 @@ bar is 90% of each. The last measurement on the committed cases gave:
      - Lines
      - Branches
    * - ``willet_xt``
-     - 99.6% (917 of 921)
+     - 99.6% (918 of 922)
      - 99.4% (527 of 530)
    * - ``willet_sl``
      - 99.3% (541 of 545)
@@ -128,3 +135,71 @@ after a reset. In a superlayer that takes at least 32,768 cycles, more than
 a case may run. The ingest counters would need a case of about 8,300
 cycles in which all eight links drop a hit in every cycle, which would add
 a sixth to the bench's cycles, so it is not run.
+
+Second stepping
+---------------
+
+The second stepping is verified with the same cases and testbench as the
+base revision. Each case holds ``expected_eco.hex`` beside
+``expected.hex``, and ``+revision=eco`` makes the testbench compare with
+it. The latency case ends with tracks whose predictions reach both sides of
+every edge of the window, and the stalls case with takes that end exactly
+at the retire ages (*willet-xt reference model*, Second stepping and
+Cases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Passes when
+   * - ``make bench-eco``
+     - the sign-off's lock, design, bench, mutant and coverage checks on
+       the eco variants of ``willet_sl`` and ``willet_xt``, on the patched
+       RTL in ``build/eco``
+     - every run of every case gives ``BENCH PASS`` against the second
+       stepping's records, and the bars of both checks hold
+   * - ``make eco-cases``
+     - every case on the patched RTL in the four-state simulator
+     - every case gives ``BENCH PASS``
+   * - ``make eco-window-fails``
+     - the latency case with each edge of the window moved by one unit,
+       16 and -16 inside, 15 and -15 outside
+     - every copy fails with mismatches
+   * - ``make loop-check-eco``
+     - the loop check on the ECO netlist
+     - exactly six registers
+
+The second stepping gave these figures on the patched RTL, the same as the
+base revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second stepping
+     - Bound
+   * - ``mismatches``
+     - 0 in each of the twelve runs
+     - 0
+   * - ``sl_hits_per_cycle``
+     - 2.00
+     - at least 2
+   * - ``sl_cycles_per_segment``
+     - 3.00
+     - at most 3
+   * - ``max_latency_cycles``
+     - 46
+     - at most 48
+   * - ``uniform_hits_per_cycle``
+     - 1.62
+     -
+   * - registers on the line loop, synthesized netlist
+     - 6
+     - exactly 6
+   * - ``willet_sl`` coverage, lines and branches
+     - 99.3% (541 of 545), 99.4% (313 of 315)
+     - 90%
+   * - ``willet_sl`` mutants, all modules and control logic
+     - 30 of 30, 20 of 20
+     - 26 of 30, 14 of 20

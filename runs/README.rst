@@ -199,6 +199,15 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0 of the router; 147 of the deck (M7 and M9 widths)
      - 131,366 die
+   * - ``eco-1``
+     - ``willet_sl``, second stepping
+     - GDS and views, on the ``route-3`` layout
+     - 9.1 (sign-off 16.2)
+     - 0
+     - 5.0 (sign-off 5.0)
+     - 0
+     - 0
+     - 21,153 core, 51.8% used
 
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
 its ``place-1`` figures stand. The ``route-1`` figures are on extracted
@@ -206,4 +215,5 @@ wires, and the top's rest on the partitions' timing views.
 The ``route-2`` and ``route-3`` flow figures are on the flow's own
 extraction after the routed repair; the sign-off figures are the whole
 sign-off runs of ``route-3``. The ``route-3`` top ran on the partitions'
-routed timing views.
+routed timing views. The ``eco-1`` sign-off figures come from a sign-off
+run of the eco variant with its layout and logic checks, not a whole one.
