@@ -233,12 +233,16 @@ specification alone.
        falls just before an ``axi_clk`` edge can remove a ready inside
        the master's sampling window.
      - serious
-     - None yet. The readies are forced by a synchronizer of ``rst_n`` on
-       ``axi_clk``, and the slave counts a handshake only while its
-       one-flop sample of the core state is up, so the slave and the
-       model agree cycle by cycle. A gated flag on ``axi_clk`` in place
-       of the asynchronous force is the candidate fix.
-     - open; ``test=reset_core`` covers resets on clock edges only
+     - The readies now close through ``core_up``, an ``axi_clk`` register
+       that samples the first stage of the core reset's synchronous copy,
+       so they change only on ``axi_clk`` edges and are low no later than
+       the top's core logic enters reset. Only ``axi_rst_n`` still forces
+       them asynchronously. The interface guide gives the cycle counts and
+       the response of a transfer that the reset interrupts.
+     - ``test=reset_both``, whose sweep lets ``rst_n`` fall early in and
+       just before the end of every ``clk`` cycle of an AXI write and
+       read, with an access in the first open cycle; ``test=reset_core``;
+       the design before the fix fails the sweep with 279 mismatches
    * - F4
      - "The front end may send the next event's time at any time" holds
        only for the hit at the head of each link. A second queued hit of
@@ -283,3 +287,15 @@ specification alone.
      - ``test=overload``; ``python3 model/gen_cases.py --out
        build/model/cases --case overload``, which prints both depths; run
        ``synth-1``
+   * - F9
+     - The AXI4-Lite slave ignored ``s_axi_wstrb`` and wrote every register
+       whole, so a master's partial write changed bytes that it did not
+       write.
+     - serious
+     - A write whose four byte strobes are not all set gets ``SLVERR`` and
+       changes nothing, as the interface guide states. Per-lane writes
+       were not taken, since the write-only mask words would need a shadow
+       copy.
+     - ``test=config``, which makes partial writes to every writable
+       register with every single lane, no lane and two- and three-lane
+       patterns, and reads them back
