@@ -34,7 +34,14 @@ build/$(1)/pnr/$(1).png: build/$(1)/pnr/2_place.odb flow/lib/picture.tcl flow/li
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/lib/picture.tcl
 	python3 flow/lib/palette_png.py build/$(1)/pnr/$(1)_full.png $$@
 
-.PHONY: floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) check-$(1) check-gpl-$(1)
+# Routed plan of a level: partitions as outlines with their SRAMs and holes, straps left out
+build/$(1)/pnr/$(1)_plan.png: build/$(1)/pnr/6_final.odb flow/lib/picture.tcl flow/lib/palette_png.py
+	FLOW_PICTURE_PLAN=1 FLOW_LEVEL=$(1) FLOW_DEF=build/$(1)/pnr/6_final.def FLOW_PNG=build/$(1)/pnr/$(1)_plan_full.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/lib/picture.tcl
+	python3 flow/lib/palette_png.py build/$(1)/pnr/$(1)_plan_full.png $$@
+
+.PHONY: floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) plan-picture-$(1) check-$(1) check-gpl-$(1)
+plan-picture-$(1): build/$(1)/pnr/$(1)_plan.png
 floorplan-$(1): build/$(1)/pnr/1_floorplan.odb
 gpl-$(1): build/$(1)/pnr/2_1_gpl.odb
 place-$(1): build/$(1)/pnr/2_place.odb build/$(1)/pnr/$(1).png
