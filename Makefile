@@ -460,63 +460,79 @@ signoff:
 	scripts/signoff.sh
 
 # Flat timing across the hierarchy
-# The top's final netlist and parasitics with those of the partitions as its modules.
-# FLAT_SOURCE names another folder of routed levels, and each file can also be named alone.
-FLAT_SOURCE ?= build
-FLAT_TOP_NETLIST ?= $(FLAT_SOURCE)/willet_xt/pnr/6_final.v
-FLAT_TOP_SPEF ?= $(FLAT_SOURCE)/willet_xt/pnr/6_final.spef
-FLAT_INGEST_NETLIST ?= $(FLAT_SOURCE)/willet_ingest/pnr/6_final.v
-FLAT_INGEST_SPEF ?= $(FLAT_SOURCE)/willet_ingest/pnr/6_final.spef
-FLAT_SL_NETLIST ?= $(FLAT_SOURCE)/willet_sl/pnr/6_final.v
-FLAT_SL_SPEF ?= $(FLAT_SOURCE)/willet_sl/pnr/6_final.spef
+# Each level's final netlist and parasitics from its whole sign-off run, the partitions' netlists
+# as modules of the top. CORNER in a parasitics path stands for the corner of the session.
+FLAT_TOP_RUN ?= build/signoff/willet_xt
+FLAT_INGEST_RUN ?= build/signoff/willet_ingest
+FLAT_SL_RUN ?= build/signoff/willet_sl
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/CORNER.spef
+FLAT_INGEST_NETLIST ?= $(FLAT_INGEST_RUN)/layout/final.v
+FLAT_INGEST_SPEF ?= $(FLAT_INGEST_RUN)/parasitics/CORNER.spef
+FLAT_SL_NETLIST ?= $(FLAT_SL_RUN)/layout/final.v
+FLAT_SL_SPEF ?= $(FLAT_SL_RUN)/parasitics/CORNER.spef
 FLAT_OUT ?= build/flattiming
 FLAT_MODES := func shift
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := SS FF
 
 # Time one mode at one corner in a session of its own
+# The sign-off's timer reads the port budgets' reference pin, so flat timing runs in it too.
 # $(1) mode, $(2) corner, $(3) output folder, $(4) superlayer parasitics
+STA ?= sta
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
 	FLAT_SDC=constraints/willet_xt.$(1).sdc FLAT_EXTRA_SDC=constraints/willet_xt.flat.sdc \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_INGEST_NETLIST=$(FLAT_INGEST_NETLIST) FLAT_INGEST_SPEF=$(FLAT_INGEST_SPEF) \
-	FLAT_SL_NETLIST=$(FLAT_SL_NETLIST) FLAT_SL_SPEF=$(4) FLOW_THREADS=$(FLOW_THREADS) \
-	$(PNR) -threads $(FLOW_THREADS) -log $(3)/$(1)_$(2).log -exit scripts/flat_timing.tcl
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) \
+	FLAT_INGEST_NETLIST=$(FLAT_INGEST_NETLIST) \
+	FLAT_INGEST_SPEF=$(subst CORNER,$(2),$(FLAT_INGEST_SPEF)) \
+	FLAT_SL_NETLIST=$(FLAT_SL_NETLIST) FLAT_SL_SPEF=$(subst CORNER,$(2),$(4)) \
+	$(STA) -no_splash -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl
 
+# Each session's summary, not its exit status through tee, decides.
 .PHONY: flat-timing flat-timing-fails
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
-	@status=0; \
-	for mode in $(FLAT_MODES); do \
+	@for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			rm -f $(FLAT_OUT)/$${mode}_$${corner}.summary; \
-			$(call flat_timing,$${mode},$${corner},$(FLAT_OUT),$(FLAT_SL_SPEF)) || status=1; \
+			$(call flat_timing,$${mode},$${corner},$(FLAT_OUT),$(FLAT_SL_SPEF)) 2>&1 \
+				| tee $(FLAT_OUT)/$${mode}_$${corner}.log; \
 		done; \
-	done; \
-	echo; \
+	done
+	@echo; status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
-			cat $(FLAT_OUT)/$${mode}_$${corner}.summary 2>/dev/null \
-				|| { echo "flat timing $$mode $$corner: no result"; status=1; }; \
+			summary=$(FLAT_OUT)/$${mode}_$${corner}.summary; \
+			cat $$summary 2>/dev/null || echo "flat timing $$mode $$corner: no result"; \
+			grep -q '; PASS$$' $$summary 2>/dev/null || status=1; \
 		done; \
 	done; \
 	exit $$status
 
-# Flat timing seen to fail: the superlayer's parasitics tripled, then 100 of its nets left out
+# Flat timing seen to fail: the superlayer's parasitics tripled, then 100 of its nets left out,
+# then the ingest's given in their place
+FLAT_BAD_SL_SPEF := $(subst CORNER,SS,$(FLAT_SL_SPEF))
+
 flat-timing-fails:
-	@mkdir -p $(FLAT_OUT)/bad/scaled $(FLAT_OUT)/bad/cut
-	python3 scripts/scale_spef.py --scale 3 $(FLAT_SL_SPEF) $(FLAT_OUT)/bad/scaled/willet_sl.spef
-	if $(call flat_timing,func,slow,$(FLAT_OUT)/bad/scaled,$(FLAT_OUT)/bad/scaled/willet_sl.spef) \
+	@mkdir -p $(FLAT_OUT)/bad/scaled $(FLAT_OUT)/bad/cut $(FLAT_OUT)/bad/swapped
+	python3 scripts/scale_spef.py --scale 3 $(FLAT_BAD_SL_SPEF) $(FLAT_OUT)/bad/scaled/willet_sl.spef
+	if $(call flat_timing,func,SS,$(FLAT_OUT)/bad/scaled,$(FLAT_OUT)/bad/scaled/willet_sl.spef) \
 		> $(FLAT_OUT)/bad/scaled/run.out 2>&1; then \
 		echo "flat timing passed a superlayer with three times its parasitics"; false; \
 	else \
-		grep 'FAILED: setup' $(FLAT_OUT)/bad/scaled/func_slow.rpt; \
+		grep 'FAILED: setup' $(FLAT_OUT)/bad/scaled/func_SS.rpt; \
 	fi
-	python3 scripts/scale_spef.py --drop 100 $(FLAT_SL_SPEF) $(FLAT_OUT)/bad/cut/willet_sl.spef
-	if $(call flat_timing,func,slow,$(FLAT_OUT)/bad/cut,$(FLAT_OUT)/bad/cut/willet_sl.spef) \
+	python3 scripts/scale_spef.py --drop 100 $(FLAT_BAD_SL_SPEF) $(FLAT_OUT)/bad/cut/willet_sl.spef
+	if $(call flat_timing,func,SS,$(FLAT_OUT)/bad/cut,$(FLAT_OUT)/bad/cut/willet_sl.spef) \
 		> $(FLAT_OUT)/bad/cut/run.out 2>&1; then \
 		echo "flat timing passed a superlayer with 100 nets missing"; false; \
 	else \
-		grep 'have no parasitics' $(FLAT_OUT)/bad/cut/func_slow.rpt; \
+		grep 'have no parasitics' $(FLAT_OUT)/bad/cut/func_SS.rpt; \
+	fi
+	if $(call flat_timing,func,SS,$(FLAT_OUT)/bad/swapped,$(FLAT_INGEST_SPEF)) \
+		> $(FLAT_OUT)/bad/swapped/run.out 2>&1; then \
+		echo "flat timing passed the ingest's parasitics as the superlayer's"; false; \
+	else \
+		grep 'not of willet_sl' $(FLAT_OUT)/bad/swapped/func_SS.rpt; \
 	fi
 
 # Routed layout checks seen to fail

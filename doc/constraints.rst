@@ -254,11 +254,51 @@ particular is timed as a single-cycle path in every stage.
 Flat timing
 -----------
 
-Flat timing across the hierarchy reads the top's functional or shift file
-with ``constraints/willet_xt.flat.sdc`` added. That file repeats for the
-SRAMs of the superlayer copies the 10% derate that only the partition files
-carry. The partitions' port budgets are not repeated, because the flat read
-times the paths that they split.
+``make flat-timing`` times the whole chip flat, ``func`` and ``shift`` at SS
+and at FF, one OpenSTA session each. It reads the files that each level's
+whole sign-off run wrote under ``build/signoff/LEVEL``: the final netlist
+``layout/final.v`` and the extracted parasitics ``parasitics/SS.spef`` or
+``FF.spef``. The partitions' netlists are linked as modules of the top, and a
+partition's parasitics are read once for each copy. A session fails when a
+file is missing, empty or of another level, when a loaded driver has no
+parasitics, or when any setup or hold slack is negative. To time other
+runs, set ``FLAT_TOP_RUN``, ``FLAT_INGEST_RUN`` or ``FLAT_SL_RUN``.
+
+Each session writes ``build/flattiming/MODE_CORNER.rpt`` and a one-line
+summary beside it. The report lists the worst paths, the worst register
+paths across a partition edge and the worst hold paths into each partition
+copy, which you can set against the partition's own sign-off.
+
+Flat timing reads the top's functional or shift file with
+``constraints/willet_xt.flat.sdc`` added. That file repeats for the SRAMs of
+the superlayer copies the 10% derate that only the partition files carry.
+The partitions' port budgets are not repeated, because the flat read times
+the paths that they split.
+
+The top's port budgets count from the mean clock arrival of the top's own
+registers, because the top's sign-off sees the partitions as timing views.
+Flat, the partitions' registers would join that mean and move it (686.1 ps
+for all 53,135 registers against 691.2 ps for the top's own 1,798, at SS in
+``func``). Flat timing therefore disables each partition copy's clock entry
+buffer while the mode's file is read, so that ``at_mean_arrival`` picks its
+reference register among the top's own registers, exactly as at the top's
+sign-off, and enables it again before timing. The report gives each clock's
+reference pin with both means, and the run fails if a reference pin lies
+inside a partition.
+
+The timer matters as much as the reference. OpenSTA, the sign-off's timer,
+counts an output's setup budget from the late clock arrival at the reference
+pin and its hold budget from the early arrival, with no pessimism removal on
+the shared clock path. The router's own timer counts the setup budget from
+the early arrival less that pessimism, which reads the segment outputs about
+59 ps worse at SS. Flat timing runs in OpenSTA, so that a path of the top
+alone gets the same slack as at the top's sign-off.
+
+Note that OpenSTA passes no rising edge through an ``ICG`` cell whose test
+enable is held at 1, so in ``shift`` it would leave every register behind a
+clock gate unclocked. Flat timing sets the test enables of all clock gates
+to an unknown value, which leaves the gates passing both edges in both
+modes and changes no ``func`` result.
 
 Checking the constraints
 ------------------------

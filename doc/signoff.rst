@@ -110,9 +110,9 @@ the check fails there.
      - exactly six
      - ``loop-check-fails``
    * - ``flat-timing``
-     - the top's final netlist with the partitions' netlists and
-       parasitics, ``func`` and ``shift`` at the slow and fast corners,
-       with 5% OCV and the SDC's uncertainty
+     - each level's final netlist and parasitics from its sign-off run,
+       linked flat, ``func`` and ``shift`` at SS and FF, with 5% OCV and
+       the SDC's uncertainty
      - no negative setup or hold slack, every driven net annotated
      - ``flat-timing-fails``
 
@@ -129,10 +129,9 @@ references may differ by at most 30 ps.
 
 Flat timing reads the top's SDC as it stands, with one addition in
 ``constraints/willet_xt.flat.sdc``: the 10% derate on the SRAMs, which only
-the partitions' SDC files carry. Read flat, the mean register arrival that
-the top's port budgets count from takes in the partitions' registers too,
-so inputs gain about as much setup as they lose hold against the top's own
-sign-off.
+the partitions' SDC files carry. The mean register arrival that the top's
+port budgets count from is taken over the top's own registers, as at the
+top's sign-off (*willet-xt constraints*, Flat timing).
 
 Open items
 ----------

@@ -22,7 +22,8 @@ set partitions {
 }
 
 proc progress {text} {
-    puts "flat timing $::run: $text"
+    set seconds [expr {([clock milliseconds] - $::started) / 1000.0}]
+    puts [format "flat timing %s: %s (%.0f s)" $::run $text $seconds]
 }
 
 proc write_report {text} {
@@ -75,6 +76,9 @@ proc stop {text} {
 }
 
 write_report "Flat timing of willet_xt, mode $mode, corner $corner\n"
+if {$corner ni {SS TT FF}} {
+    stop "corner $corner is none of SS, TT and FF"
+}
 
 # Check the inputs
 set inputs {
@@ -98,6 +102,10 @@ foreach {variable label} $inputs {
         fail "$label $path is missing"
         continue
     }
+    if {[file size $path] == 0} {
+        fail "$label $path is empty"
+        continue
+    }
     set file($variable) $path
     write_report [format "  %-22s %s" $label $path]
 }
@@ -105,28 +113,40 @@ if {[llength $failures] > 0} {
     finish
 }
 
-# Accept only the router's notes that the hooks list
-# Without the hook every warning of the parasitics and the constraints fails the run.
-proc accepted {step line} {
-    if {[info commands ::pnr_hook_flat_accepted] eq ""} {
-        return 0
+# Check that each parasitics file is of its own level
+foreach {variable level} {FLAT_TOP_SPEF willet_xt FLAT_INGEST_SPEF willet_ingest FLAT_SL_SPEF willet_sl} {
+    set channel [open $file($variable) r]
+    set head [read $channel 2000]
+    close $channel
+    if {![regexp {\*DESIGN\s+"([^"]*)"} $head -> design]} {
+        fail "$file($variable) has no *DESIGN line"
+    } elseif {$design ne $level} {
+        fail "$file($variable) is the parasitics of $design, not of $level"
     }
-    foreach pattern [::pnr_hook_flat_accepted $step] {
-        if {[string match $pattern $line]} {
-            return 1
-        }
-    }
-    return 0
+}
+if {[llength $failures] > 0} {
+    finish
 }
 
-# Read the flow's views and the corner's libraries
-set ::env(FLOW_LEVEL) willet_xt
-set ::env(FLOW_OUT) $work_dir
-source [file join [file dirname [info script]] .. flow lib common.tcl]
+# Pick out the timer's warnings and errors
+source [file join [file dirname [info script]] .. flow lib checks.tcl]
+proc notes_in {text} {
+    lsearch -all -inline -regexp [split $text \n] {^\s*\[?(WARNING|Warning|ERROR|Error)}
+}
 
-progress "reading the $corner libraries and views"
-read_views
-set libraries [corner_libraries $corner]
+# Read the corner's libraries
+# The SRAMs have a typical view only, which every corner reads.
+progress "reading the $corner libraries"
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set library_dir $flow_home/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend libraries $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    lappend libraries $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+lappend libraries $library_dir/fakeram7_128x64.lib $library_dir/fakeram_256x64.lib
 foreach library $libraries {
     read_liberty $library
 }
@@ -137,55 +157,46 @@ progress "linking the netlists"
 read_verilog $file(FLAT_TOP_NETLIST)
 read_verilog $file(FLAT_INGEST_NETLIST)
 read_verilog $file(FLAT_SL_NETLIST)
-set link_text [captured $work_dir/link.log {link_design -hier willet_xt}]
-set link_warnings [warnings_in $link_text]
-if {[llength $link_warnings] > 0} {
-    write_report [join $link_warnings \n]
-    stop "the netlists do not link, [llength $link_warnings] warnings,\
-        first [lindex $link_warnings 0]"
+set link_notes [notes_in [captured $work_dir/link.log {link_design willet_xt}]]
+if {[llength $link_notes] > 0} {
+    write_report [join $link_notes \n]
+    stop "the netlists do not link, [llength $link_notes] warnings,\
+        first [lindex $link_notes 0]"
 }
 foreach {instance master} $partitions {
     set cell [get_cells -quiet $instance]
     if {$cell eq ""} {
         stop "the top has no instance $instance"
     }
-    # Linking with the hierarchy gives each copy a module of its own (willet_sl_u_sl1).
-    if {![string match ${master}* [get_property $cell ref_name]]} {
+    if {[get_property $cell ref_name] ne $master} {
         stop "$instance is a [get_property $cell ref_name], not a $master"
     }
     if {[llength [get_cells -quiet $instance/*]] == 0} {
         stop "$instance is empty; its netlist did not link"
     }
 }
-set cell_count [llength [get_cells -hierarchical -quiet -filter "is_hierarchical == false" *]]
+set cell_count [llength [get_cells -hierarchical -quiet -filter "is_hierarchical == 0" *]]
 write_report "  $cell_count leaf cells, partitions [join [dict keys $partitions] {, }]"
 
 # Read the parasitics, each partition's once per instance
 progress "reading the parasitics"
-set spef_text [captured $work_dir/spef.log {
+set spef_notes [notes_in [captured $work_dir/spef.log {
     read_spef $file(FLAT_TOP_SPEF)
     read_spef -path u_ingest $file(FLAT_INGEST_SPEF)
     foreach index {0 1 2 3} {
         read_spef -path u_sl$index $file(FLAT_SL_SPEF)
     }
-}]
-
-# Sort the notes of the parasitics read
+}]]
 write_report "\nParasitics"
-set accepted {}
-foreach line [warnings_in $spef_text] {
-    if {[accepted parasitics $line]} {
-        lappend accepted $line
-    } else {
-        fail "the parasitics do not read cleanly: $line"
-    }
+foreach line $spef_notes {
+    fail "the parasitics do not read cleanly: $line"
 }
-foreach line $accepted {
-    write_report "  accepted: $line"
+if {[llength $failures] > 0} {
+    finish
 }
 
 # Find drivers without parasitics
-# A driver whose output has no net, or a net with no other pin, loads nothing and needs none.
+# A driver that loads nothing needs none.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set channel [open $work_dir/annotation.log w]
 puts $channel $annotation
@@ -206,13 +217,25 @@ foreach line [split $annotation \n] {
     if {$section eq "" || $name eq ""} {
         continue
     }
+
+    # Skip the loads that the report lists under a partly annotated driver
+    if {[string match "  *" $line]} {
+        continue
+    }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         stop "the annotation report names an unknown pin $name"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    set loaded [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1}]
-    if {$section eq "unannotated" && !$loaded} {
+    # Count the loads on the timing graph, which runs through the module boundaries
+    set loads 0
+    set edges [[lindex [$pin vertices] end] out_edge_iterator]
+    while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+            incr loads
+        }
+    }
+    $edges finish
+    if {$section eq "unannotated" && $loads == 0} {
         lappend dangling $name
     } else {
         lappend missing "$name ($section)"
@@ -229,53 +252,106 @@ close $channel
 write_report "  $unannotated_count drivers unannotated, $partial_count in part,\
     [llength $dangling] of them with no load ($work_dir/unannotated.txt)"
 if {[llength $missing] > 0} {
-    fail "[llength $missing] driven nets have no parasitics, first [lindex $missing 0]"
+    stop "[llength $missing] driven nets have no parasitics, first [lindex $missing 0]"
 }
 
-# Read the constraints
-# The SDC measures its port budgets from the built clock tree only when this is set.
-progress "reading the constraints"
-set ::clock_tree_built 1
-write_report "\nConstraints"
-foreach sdc [list $file(FLAT_SDC) $file(FLAT_EXTRA_SDC)] {
-    set text [captured $work_dir/[file tail $sdc].log [list read_sdc $sdc]]
-
-    set lines {}
-    foreach line [warnings_in $text] {
-        if {![accepted constraints $line]} {
-            lappend lines $line
-        }
+# Find where each partition copy takes its clock
+set clock_entries {}
+foreach instance [dict keys $partitions] {
+    set entries [get_pins -quiet -of_objects [get_nets -quiet $instance/clk]]
+    if {[llength $entries] == 0} {
+        stop "$instance/clk drives no cell"
     }
+    foreach pin $entries {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_hierarchical]} {
+            stop "$instance/clk reaches the module [get_full_name $cell] before any cell"
+        }
+        lappend clock_entries $cell
+    }
+}
+
+# Leave the clock gates' test enables unknown
+# Held at 1 in shift, a test enable makes the condition of the gate's falling-edge arc
+# constant, and OpenSTA then disables the default arc, the only one that passes the rising
+# edge. Every register behind a gate would go unclocked. Unknown, the test enable selects no
+# arc. Warning 1521 would name each of these pins against the propagated scan enable.
+set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+set test_enables {}
+foreach cell $clock_gates {
+    set pin [sta::find_pin [get_full_name $cell]/SE]
+    if {$pin eq "NULL"} {
+        stop "the clock gate [get_full_name $cell] has no test enable SE"
+    }
+    lappend test_enables $pin
+}
+suppress_msg 1521
+set_logic_dc $test_enables
+
+# Stop on any note of an SDC file
+proc read_clean_sdc {sdc} {
+    set lines [notes_in [captured $::work_dir/[file tail $sdc].log [list read_sdc $sdc]]]
     if {[llength $lines] > 0} {
         write_report [join $lines \n]
         stop "$sdc does not read cleanly flat, first [lindex $lines 0]"
     }
     write_report "  $sdc"
-
-    # Apply sign-off's on-chip variation after the mode's own file
-    if {$sdc eq $file(FLAT_SDC)} {
-        set_timing_derate -early -cell_delay 0.95
-        set_timing_derate -late -cell_delay 1.05
-        set_timing_derate -early -net_delay 0.95
-        set_timing_derate -late -net_delay 1.05
-    }
 }
+
+# Read the mode's constraints
+# The SDC measures its port budgets from the built clock tree only when this is set.
+# Its reference is the mean clock arrival of the registers that it sees. The top's sign-off
+# sees the partitions as timing views, so only the top's own registers count there. The
+# partitions' clock entry cells are disabled while the file is read, so that the same
+# registers count here, and enabled again before timing.
+progress "reading the constraints"
+set ::clock_tree_built 1
+write_report "\nConstraints"
+set_disable_timing $clock_entries
+read_clean_sdc $file(FLAT_SDC)
+unset_disable_timing $clock_entries
+write_report "  test enables of [llength $clock_gates] clock gates left unknown"
+
+# Apply sign-off's on-chip variation, then the flat additions
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+read_clean_sdc $file(FLAT_EXTRA_SDC)
 set_propagated_clock [all_clocks]
 if {[llength [all_clocks]] == 0} {
     stop "the constraints create no clock"
 }
 
+# Find the reference pin of each clock's port delays
+progress "measuring the clock reference"
+write_sdc $work_dir/effective.sdc
+set channel [open $work_dir/effective.sdc r]
+set effective [read $channel]
+close $channel
+set references {}
+foreach {-> clock pin} [regexp -all -inline -- \
+    {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $effective] {
+    dict set references $clock $pin 1
+}
+set port_clocks {}
+foreach {-> clock} [regexp -all -inline {_delay \S+ -clock \[get_clocks \{([^\}]+)\}\]} $effective] {
+    dict set port_clocks $clock 1
+}
+
 # Measure the mean register clock arrival
-# The top's port budgets count from the mean clock arrival of the registers that its file
-# sees. Flat, the partitions' registers join that mean and move the budgets, so both means
-# are given.
+# Flat, the partitions' registers would move the mean, so both means are given beside the
+# arrival at the reference pin.
 foreach clock [all_clocks] {
+    set name [get_name $clock]
     set every {}
     set own {}
     foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
-        if {![string is double -strict $late] || ![string is double -strict $early]} {
+        # Skip registers that the clock does not reach
+        if {![string is double -strict $late] || ![string is double -strict $early]
+            || abs($late) > 1e20 || abs($early) > 1e20} {
             continue
         }
         set arrival [expr {($late + $early) / 2}]
@@ -285,14 +361,33 @@ foreach clock [all_clocks] {
         }
     }
     set means {}
-    foreach arrivals [list $every $own] label {"all" "top's own"} {
+    foreach arrivals [list $own $every] label {"top's own" "all"} {
         if {[llength $arrivals] > 0} {
             set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
             lappend means [format "%.1f ps (%s %d)" $mean $label [llength $arrivals]]
         }
     }
     write_report [format "  clock %-8s period %.1f ps, mean register arrival %s" \
-        [get_name $clock] [get_property $clock period] [join $means ", "]]
+        $name [get_property $clock period] [join $means ", "]]
+
+    # Check that the port delays count from one of the top's own registers
+    if {![dict exists $port_clocks $name]} {
+        continue
+    }
+    if {![dict exists $references $name]} {
+        stop "the port delays of $name have no reference pin; the clock tree was not seen"
+    }
+    foreach pin [dict keys [dict get $references $name]] {
+        if {[dict exists $partitions [lindex [split $pin /] 0]]} {
+            stop "the port delays of $name count from $pin, inside a partition"
+        }
+        set pin_object [get_pins -quiet $pin]
+        if {[llength $pin_object] != 1} {
+            stop "the reference pin $pin of $name is not found"
+        }
+        write_report [format "    port delays from %s, arrival %.1f ps early, %.1f ps late" $pin \
+            [get_property $pin_object arrival_min_rise] [get_property $pin_object arrival_max_rise]]
+    }
 }
 
 # Time setup and hold
@@ -349,6 +444,7 @@ foreach side {max min} check {setup hold} {
 
 # List the worst register paths across a partition edge
 # Port paths are left out here, because their budgets depend on the reference above.
+progress "listing the paths across partition edges"
 set edge_pins [get_pins [lmap instance [dict keys $partitions] { string cat $instance /* }]]
 foreach side {max min} check {setup hold} {
     set ends [find_timing_paths -path_delay $side -from [all_registers] -through $edge_pins \
@@ -371,7 +467,30 @@ foreach side {max min} check {setup hold} {
     }
 }
 
+# List the worst hold paths into each partition copy
+# These are to be set against the partition's own sign-off. Paths are found by endpoint alone,
+# which needs no filtered search, and each tells where it starts.
+progress "listing the hold paths into each partition copy"
+write_report "\nWorst hold paths to endpoints inside each partition copy"
+write_report [format "  %8s  %s" slack "startpoint > endpoint, levels on the path"]
+set inside {}
+foreach instance [dict keys $partitions] {
+    set ends [find_timing_paths -path_delay min -to [get_cells $instance/*] \
+        -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+    set ends [lrange $ends 0 [expr {$path_count - 1}]]
+    if {[llength $ends] == 0} {
+        stop "no hold path ends inside $instance"
+    }
+    dict set inside $instance [get_property [lindex $ends 0] slack]
+    foreach path_end $ends {
+        write_report [format "  %8.1f  %s > %s\n            %s" [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]] [path_levels $path_end]]
+    }
+}
+
 # Write the failing endpoints and the worst paths in full
+progress "writing the paths"
 foreach side {max min} check {setup hold} {
     if {$failing($check) > 0} {
         write_report "\nFailing $check endpoints (at most 50 a group)"
@@ -396,5 +515,7 @@ foreach check {setup hold} {
         worst register path across an edge %.1f ps" $check $wns($check) $tns($check) \
         $failing($check) $where($check) $edge_slack($check)]
 }
+set inside_slacks [lmap {instance slack} $inside { format "%s %.1f" $instance $slack }]
+lappend figures "worst hold into [join $inside_slacks {, }] ps"
 progress "done"
 finish [join $figures "; "]
