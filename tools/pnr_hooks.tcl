@@ -28,12 +28,3 @@ proc pnr_hook_routed_repair {hold_margin max_slew max_skew rules drc_report} {
     repair_clock_tree -max_slew $max_slew -max_skew $max_skew \
         -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
 }
-
-# List the notes that flat timing accepts, by the step that raises them
-# Reading a partition's parasitics once per copy, the router sums the two port entries of a
-# net that a scan chain loops back through the top (STA-3280), which is that net's true load.
-# Timing with nets still unannotated raises STA-3366 during the constraints, which the
-# script's own annotation check has judged already.
-proc pnr_hook_flat_accepted {step} {
-    dict get {parasitics {*STA-3280*} constraints {*STA-3366*}} $step
-}
