@@ -207,7 +207,11 @@ Cases
        below); gives ``max_latency_cycles``
    * - ``uniform``
      - every link offers a hit every cycle to a random port; gives
-       ``uniform_hits_per_cycle`` over a window of 1,200 cycles
+       ``uniform_hits_per_cycle`` over a window of 1,200 cycles. After the
+       window, 31 receive phases like those of ``contention`` below put
+       the delayed hit in the other entry of each receive queue pair, so
+       that both arms of every first compare of the superlayer trees
+       decide the frontier
    * - ``stalls``
      - full fitter load with each ``seg_ready`` held low for 30 to 200
        cycles at random times, then toggled every cycle. Last, eight
@@ -220,7 +224,9 @@ Cases
      - wire and x-t table writes to both lanes, single superlayers and the
        broadcast bit, landing at each cycle offset of the 4-cycle traffic
        pattern under full traffic; each write changes a word that hits are
-       reading; ``WRITE_COUNT`` is read back at the end
+       reading; ``WRITE_COUNT`` is read back. Last, 24 phases like the
+       port phases of ``contention`` below, for the compares of the other
+       ports' output queues that the earlier traffic leaves without effect
    * - ``candidates``
      - one-hit and two-hit candidates, noise hits before and after a track
        in its cells and three cells away, and ``MIN_HITS`` raised to 5 and

@@ -432,7 +432,10 @@ down the pipeline. The wire table is written at the edge that would have
 read it, and the x-t table three cycles later, at the edge that would have
 read it for the missing hit. No hit is lost, duplicated or delayed by more
 than that cycle. Chip enable and write enable of both SRAMs are held off
-while ``scan_en`` is high.
+while ``scan_en`` is high. An SRAM edge that ends a cycle with ``scan_en``
+high therefore neither writes nor reads: the write is lost, and a hit that
+reads there gets the SRAM's output of its previous read, because the macro
+holds its output while disabled. The lane's timing does not change.
 
 In the write's slot the wire SRAM takes its address and data straight from
 the configuration input register. The x-t write travels to its SRAM in

@@ -75,7 +75,8 @@ each case there in the four-state simulator.
        the wire, where the second stepping's window ends
      - ``max_latency_cycles``
    * - ``uniform``
-     - uniform random link-to-port traffic at full load
+     - uniform random link-to-port traffic at full load, then track hits
+       held back in the other entry of each receive queue pair
      - ``uniform_hits_per_cycle``
    * - ``stalls``
      - long and toggling ``seg_ready`` stalls under full fitter load,
@@ -83,7 +84,9 @@ each case there in the four-state simulator.
        one stamp past their retire ages
      -
    * - ``table_writes``
-     - table writes at every cycle offset against full hit traffic
+     - table writes at every cycle offset against full hit traffic, then
+       track hits held back among the entries of other ports' output
+       queues
      -
    * - ``candidates``
      - one-hit and two-hit candidates, noise hits, ``MIN_HITS`` changes,
@@ -299,8 +302,10 @@ after the scan window catch only a table with both enables ungated. A copy
 of the RTL with both ungated in one table fails the case with 251 to 261
 mismatches. In copies with one bit forced at a time, the frontier phases
 also catch bit 4 stuck at 1 in each of the 64 first-level minima of the
-four superlayer trees, of which the earlier cases caught 7, and the same
-fault in each pair compare of both halves of port 4's queue.
+four superlayer trees, of which the earlier cases caught 7, and bit 7 of
+the difference stuck at 1 in 95 of the 96 pair compares of the output
+queue halves, of which they caught 48. The compare of entries 6 and 7 of
+port 1 is left.
 
 The superlayer's own configuration draws its mutants from the superlayer
 partition alone, both on the base RTL and on the patched RTL of the second

@@ -572,7 +572,10 @@ def uniform():
                                             700 + case.contents.t0 + dt,
                                             rnd.randint(20, 235), 2))
     measurement(case, 100, 1300)
-    case.length = stop + 500
+
+    # Let the other entry of each receive queue pair decide the frontier
+    cycle = frontier_phases(case, stop + 500, ENTRY_PHASES)
+    case.length = cycle + 200
     return case
 
 
@@ -773,7 +776,10 @@ def table_writes():
     case.read(stop + 40, ADDRESS_WRITE_COUNT)
     case.read(stop + 40, ADDRESS_TABLE)
     case.read_drops(stop + 40)
-    case.length = stop + 200
+
+    # Decide the remaining compares of the output queues' trees
+    cycle = frontier_phases(case, stop + 200, PORT_PHASES)
+    case.length = cycle + 200
     return case
 
 
@@ -1092,7 +1098,7 @@ def contention():
                          track.word(layer, 500, t0))
     case.read_drops(cycle + 700)
 
-    # Make every arm of both frontier trees decide the minimum
+    # Hold track hits back until each arm of the frontier trees decides
     cycle = frontier_phases(case, cycle + 800)
     case.length = cycle + 200
     return case
@@ -1300,11 +1306,112 @@ FRONTIER_PHASES = [
 ]
 
 
-def frontier_phases(case, cycle):
-    """Play the frontier phases from the cycle on, 150 cycles apart."""
+# Phases of the same kinds for the compares of the other ports' trees that
+# the frontier phases above leave undecided, played in the table writes case
+PORT_PHASES = [
+    ('port', (0, 1, 3, 4, 1, 2, (7, 3), (6, 5, 0), 0, 20, 3, 12, 5, 24)),
+    ('port', (0, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 2, 20, 3, 8, 8, 24)),
+    ('port', (0, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 0, 20, 3, 8, 8, 24)),
+    ('port', (1, 0, 7, 3, 2, 0, (7, 1), (5, 4, 6), 0, 20, 3, 8, 5, 16)),
+    ('port', (1, 1, 5, 4, 1, 2, (7, 3), (6, 5, 0), 2, 20, 3, 12, 5, 24)),
+    ('port', (1, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 2, 20, 3, 8, 8, 24)),
+    ('port', (1, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 6, 20, 3, 8, 8, 24)),
+    ('port', (1, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 2, 20, 3, 8, 8, 24)),
+    ('port', (1, 1, 1, 4, 1, 2, (7, 3), (6, 5, 0), 2, 20, 3, 12, 5, 24)),
+    ('port', (1, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 6, 20, 3, 8, 8, 24)),
+    ('port', (2, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 6, 20, 3, 8, 8, 24)),
+    ('port', (2, 1, 3, 4, 1, 2, (7, 3), (6, 5, 0), 0, 20, 3, 12, 5, 24)),
+    ('port', (2, 1, 6, 2, 4, 1, (7, 3), (5, 6, 0), 0, 20, 3, 8, 8, 24)),
+    ('pair',
+     (2, 1, 6, 6, 5, 3, 4, (2, 1), (0, 7), 4, 4, 2, 16, 3, 12, 7, 8, 24)),
+    ('port', (3, 0, 1, 2, 4, 1, (7, 3), (5, 6, 0), 4, 20, 3, 8, 8, 24)),
+    ('pair',
+     (3, 0, 5, 6, 5, 3, 4, (2, 1), (0, 7), 0, 4, 2, 16, 3, 12, 7, 8, 24)),
+    ('port', (3, 0, 5, 6, 4, 2, (3, 5), (1, 0, 7), 5, 14, 3, 8, 7, 24)),
+    ('port', (3, 1, 3, 4, 1, 2, (7, 3), (6, 5, 0), 2, 20, 3, 12, 5, 24)),
+    ('port', (3, 1, 1, 2, 4, 1, (7, 3), (5, 6, 0), 0, 20, 3, 8, 8, 24)),
+    ('port', (3, 1, 5, 2, 4, 1, (7, 3), (5, 6, 0), 0, 20, 3, 8, 8, 24)),
+    ('port', (3, 1, 1, 2, 4, 1, (7, 3), (5, 6, 0), 0, 20, 3, 8, 8, 24)),
+    ('port', (3, 1, 3, 4, 1, 2, (7, 3), (6, 5, 0), 2, 20, 3, 12, 5, 24)),
+    ('pair',
+     (1, 1, 0, 7, 2, 0, 4, (5, 3), (1, 6), 1, 8, 2, 16, 3, 8, 10, 8, 5)),
+    ('port', (3, 1, 3, 4, 1, 2, (7, 3), (6, 5, 0), 4, 20, 3, 12, 5, 24)),
+]
+
+
+# Receive phases for the other entry of each receive queue pair, played in
+# the uniform case, so that both arms of every first compare decide
+ENTRY_PHASES = [
+    ('receive',
+     (0, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (0, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (0, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (0, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 3)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (0, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 3)),
+    ('receive',
+     (1, 0, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 3)),
+    ('receive',
+     (1, 0, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 3)),
+    ('receive',
+     (1, 0, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (1, 0, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (1, 1, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 4)),
+    ('receive',
+     (1, 1, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (1, 1, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 3)),
+    ('receive',
+     (1, 1, 4, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 3)),
+    ('receive',
+     (2, 0, 2, 5, (6, 1), 4, (2, 0, 7, 3), 16, -16, -36, 27, 8, 5, 2)),
+    ('receive',
+     (2, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 1)),
+    ('receive',
+     (2, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (2, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (2, 1, 7, 2, (1, 4), 7, (5, 6, 3, 0), 20, -16, -36, 31, 12, 5, 6)),
+    ('receive',
+     (2, 1, 0, 2, (5, 0), 4, (7, 3, 1, 6), 20, -24, -36, 29, 12, 5, 3)),
+    ('receive',
+     (2, 1, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 5)),
+    ('receive',
+     (3, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 0)),
+    ('receive',
+     (3, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (3, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (3, 0, 2, 5, (7, 6), 0, (1, 3, 4, 2), 20, -20, -40, 30, 12, 5, 2)),
+    ('receive',
+     (3, 1, 5, 3, (7, 2), 0, (4, 1, 6, 5), 16, -20, -36, 29, 8, 5, 1)),
+    ('receive',
+     (3, 1, 5, 3, (7, 2), 0, (4, 1, 6, 5), 16, -20, -36, 29, 8, 5, 4)),
+    ('receive',
+     (3, 1, 5, 3, (7, 2), 0, (4, 1, 6, 5), 16, -20, -36, 29, 8, 5, 4)),
+    ('receive',
+     (3, 1, 5, 3, (7, 2), 0, (4, 1, 6, 5), 16, -20, -36, 29, 8, 5, 4)),
+]
+
+
+def frontier_phases(case, cycle, phases=FRONTIER_PHASES):
+    """Play the phases from the cycle on, 150 cycles apart."""
     functions = {"receive": receive_phase, "port": port_phase,
                  "pair": port_pair_phase}
-    for kind, settings in FRONTIER_PHASES:
+    for kind, settings in phases:
         functions[kind](case, cycle, *settings)
         cycle += 150
     return cycle
