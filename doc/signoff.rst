@@ -19,11 +19,18 @@ Run it from a clean checkout, outside CI::
 
 It rebuilds every level from the RTL: synthesis, both partitions to GDS
 with their routed LEF and timing views, then the top on those views. It
-then runs the sign-off command once on each level, one whole run at a time,
-and the own checks below, and ends with a count of the steps that passed,
+then runs the sign-off command once on each level, one whole run at a time
+and each with ``--record``, so that ``runs/signoff.csv`` takes its figures,
+and the own checks below. The second stepping follows: the ECO stage on the
+routed superlayer, its cell count and equivalence proof, the top's GDS
+merged with it, the whole runs of both ``eco`` variants, and the hand-off
+views of both revisions (``make signoff SIGNOFF_REVISIONS=base`` leaves the
+second stepping out). The run ends with a count of the steps that passed,
 are open and failed. A step that fails while ``signoff/pending`` lists it
-under its own name counts as open. Logs go to ``build/signoff_all/``, and
-each level's sign-off report to ``build/signoff/LEVEL/report.json``.
+under its own name counts as open, and a pending row of a check that
+passes fails that check, so remove the rows that a run will close before
+it starts. Logs go to ``build/signoff_all/``, and each level's sign-off
+report to ``build/signoff/LEVEL/report.json``.
 
 To run one level's sign-off alone, use ``make signoff-run-LEVEL``. The
 whole run reads the final layout in ``build/LEVEL/pnr/``, so build it first
@@ -45,6 +52,12 @@ that the top reads).
    * - ``signoff/willet_xt.toml``
      - top, with both partitions as hardened blocks
      - ``func``, ``shift``
+
+Each configuration has a ``base`` and an ``eco`` variant (``-D
+variant=eco``, with the paths that ``make signoff-run-eco-LEVEL`` gives).
+The superlayer's ``eco`` variant adds the ``[frozen]`` table of
+``signoff/variants/willet_sl.eco.toml``, which holds the clock tree, pins,
+pin order and outline to the routed base layout.
 
 The limits of each level are in ``signoff/LEVEL.limits.toml``, which are
 locked and never edited here. The partitions' configurations add their port

@@ -199,9 +199,45 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0 of the router; 147 of the deck (M7 and M9 widths)
      - 131,366 die
+   * - ``grid-1``
+     - ``willet_xt``
+     - grid analysis on the ``route-3`` placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 1.30% and 1.63%
+   * - ``route-4``
+     - ``willet_sl``
+     - GDS, SIGNOFF PASS (``make signoff``)
+     - 9.2 (sign-off 15.8)
+     - 0
+     - 5.0 (sign-off 5.0)
+     - 0
+     - 0
+     - 21,153 core, 51.8% used
+   * - ``route-4``
+     - ``willet_ingest``
+     - GDS, SIGNOFF PASS (``make signoff``)
+     - 9.5 (sign-off 9.7)
+     - 0
+     - 3.4 (sign-off 2.2)
+     - 0
+     - 0
+     - 10,438 core, 53.7% used
+   * - ``route-4``
+     - ``willet_xt``
+     - GDS, SIGNOFF PASS (``make signoff`` and its top run again)
+     - 6.4 (sign-off 10.0)
+     - 0
+     - 10.4 (sign-off 10.1)
+     - 0
+     - 0
+     - 131,366 die
    * - ``eco-1``
      - ``willet_sl``, second stepping
-     - GDS and views, on the ``route-3`` layout
+     - GDS and views on the ``route-3`` layout, SIGNOFF PASS
      - 9.1 (sign-off 16.2)
      - 0
      - 5.0 (sign-off 5.0)
@@ -212,8 +248,9 @@ are estimates. A run that decided something has a record beside this file.
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
 its ``place-1`` figures stand. The ``route-1`` figures are on extracted
 wires, and the top's rest on the partitions' timing views.
-The ``route-2`` and ``route-3`` flow figures are on the flow's own
+The ``route-4`` partitions are the ``route-3`` layouts rebuilt byte for
+byte. The ``route-2`` to ``route-4`` flow figures are on the flow's own
 extraction after the routed repair; the sign-off figures are the whole
-sign-off runs of ``route-3``. The ``route-3`` top ran on the partitions'
-routed timing views. The ``eco-1`` sign-off figures come from a sign-off
-run of the eco variant with its layout and logic checks, not a whole one.
+sign-off runs of each run. The ``route-3`` top ran on the partitions'
+routed timing views. The ``eco-1`` sign-off figures come from the eco
+variant's whole run in the clean checkout of ``route-4``.

@@ -277,10 +277,19 @@ eco-top-compare-fails``: ``compare: FAIL: cell willet_sl is unchanged``).
 This merge was written to a folder of its own for this run, not to
 ``build/willet_xt/eco``.
 
+Whole sign-off
+--------------
+
+The ECO was made again in the clean checkout of run ``route-4`` (``make
+eco``, 148 s with the patch, the proof and the loop check), and its DEF
+came out byte for byte the same. The superlayer's eco variant then gave
+SIGNOFF PASS in a whole run with 29 checks, the frozen check among them,
+in 877 s (``runs/eco-1/willet_sl-eco.signoff.txt``): setup +16.2 ps, hold
++5.0 ps, 38.6 mW. Its figures are in ``runs/signoff.csv`` as
+``willet_sl-eco``.
+
 Not run
 -------
 
-The whole sign-off of either eco variant, and with it the bench, gate
-simulation, coverage, mutants, crossings, power, IR drop, DRC and LVS of the
-ECO layout, was not run here, and neither was flat timing across the
-hierarchy with the ECO superlayer.
+Flat timing across the hierarchy with the ECO superlayer was not run. The
+top's eco variant is covered in the closing lines of run ``route-4``.

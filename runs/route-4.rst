@@ -9,11 +9,78 @@ make once during this work and came out byte for byte the same (the
 superlayer's ``6_final.def`` has the hash that the ``route-3`` sign-off
 read). Every stage ran at four threads.
 
-The sign-off figures below come from runs of the sign-off command with
-``--only`` on this layout (all checks but bench, mutants, coverage,
-gatesim, equivalence, LVS and levels), and from a run of its DRC check
-alone. They are previews: the whole runs of every level are those of
-``make signoff`` (*willet-xt sign-off*, Running the sign-off).
+The sign-off figures below come from ``make signoff``, run once in one
+piece from a clean checkout with an empty build folder, at commit
+``2c741df``, four flow threads and eight sign-off jobs. It rebuilt every
+level from the sources to GDS (the three layouts came out byte for byte as
+in the working tree), ran the three whole sign-offs with ``--record`` and
+the project's own checks, in 4,140 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - synthesis, every level to GDS, partition views
+     - passed
+     - 332
+   * - ``willet_sl`` whole sign-off
+     - SIGNOFF PASS, 28 checks
+     - 988
+   * - ``willet_ingest`` whole sign-off
+     - SIGNOFF PASS, 27 checks
+     - 769
+   * - ``willet_xt`` whole sign-off
+     - SIGNOFF FAIL: 29 checks passed; levels and record failed only on
+       their rows in ``signoff/pending``, which the run had made stale
+     - 1,861
+   * - own checks on the three layouts, and each shown failing once
+     - passed, but for the two open rows below
+     - 190
+   * - ``clock-slew-willet_xt``
+     - open, 82.2 ps at typical
+     -
+   * - ``flat-timing``
+     - open: that commit's flat timing still read the flow's extraction in
+       the router's timer, and gave -6.1 ps at one ``seg_data`` output
+     -
+
+With the two stale rows removed (commit ``8358669``), the top's whole run
+was made again in the same checkout (``make signoff-run-willet_xt``):
+SIGNOFF PASS with 30 checks in 1,633 s (setup +10.0 ps, hold +10.1 ps,
+IR drop 1.33% and 1.68%, every DRC window clean). Flat timing in its present form (sign-off extraction, the
+sign-off's timer) then ran on that checkout's three sign-off runs:
+no negative slack anywhere (``runs/route-4/flat_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``func`` SS
+     - +10.0
+     - +5.6
+   * - ``func`` FF
+     - +203.8
+     - +2.2
+   * - ``shift`` SS
+     - +263.2
+     - +5.6
+   * - ``shift`` FF
+     - +557.8
+     - +2.2
+
+The worst hold is inside ``willet_ingest`` and equals its own sign-off's
+2.2 ps, under the 5 ps that a partition should keep alone; the superlayer
+keeps 5.0 ps. Register paths across a partition edge have at least
+74.6 ps of setup and 50.9 ps of hold. ``make handoff-base`` then built the base revision's 44 hand-off
+views (1,795 MB) from these three runs, each with verdict PASS in its
+manifest.
+
+The top's DRC preview before ``make signoff`` (a run of the drc check
+alone on the same layout) and its IR preview are kept below.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +88,9 @@ alone. They are previews: the whole runs of every level are those of
    * - Figure
      - ``route-3``
      - ``route-4``
-   * - top cells after synthesis
-     - 6,818
-     - 6,828
+   * - top cells after synthesis (sign-off count)
+     - 6,813
+     - 6,823
    * - setup WNS, flow / sign-off (ps)
      - -13.2 / 6.6
      - 6.4 / 10.0
@@ -112,6 +179,14 @@ The placement estimate puts these nets far below their routed slew, so the
 fixes have to be made on the routed tree. That stays open
 (``clock-slew-willet_xt`` in ``signoff/pending``). The sign-off's clock
 check, which reads the register clock pins, passes with 34.2 ps.
+
+Second stepping
+---------------
+
+In the same clean checkout the ECO stage was made on the routed superlayer
+(run ``eco-1``) and the superlayer's eco variant gave SIGNOFF PASS in a
+whole run. The top's eco run was started after it and had not finished when
+this record was written.
 
 Not run here
 ------------

@@ -38,3 +38,42 @@ willet_sl-base,setup_slack_ns,0.015773
 willet_sl-base,synth_cells,46206
 willet_sl-base,timed_endpoints,49170
 willet_sl-base,wire_length_um,261987
+willet_sl-eco,bench_max_latency_cycles,46
+willet_sl-eco,bench_mismatches,0
+willet_sl-eco,bench_sl_cycles_per_segment,3
+willet_sl-eco,bench_sl_hits_per_cycle,2
+willet_sl-eco,bench_uniform_hits_per_cycle,1.62
+willet_sl-eco,bench_window_end_ns,2553.8
+willet_sl-eco,bench_window_start_ns,1131.6
+willet_sl-eco,cell_area_um2,8747.07
+willet_sl-eco,core_area_um2,22053.4
+willet_sl-eco,die_area_um2,22704.7
+willet_sl-eco,excepted_endpoints,0
+willet_sl-eco,exceptions,2
+willet_sl-eco,hold_slack_ns,0.005043
+willet_sl-eco,period_ns,0.8889
+willet_sl-eco,power_mw,38.6433
+willet_sl-eco,setup_slack_ns,0.016214
+willet_sl-eco,synth_cells,46367
+willet_sl-eco,timed_endpoints,49170
+willet_sl-eco,wire_length_um,263847
+willet_xt-base,bench_max_latency_cycles,46
+willet_xt-base,bench_mismatches,0
+willet_xt-base,bench_sl_cycles_per_segment,3
+willet_xt-base,bench_sl_hits_per_cycle,2
+willet_xt-base,bench_uniform_hits_per_cycle,1.62
+willet_xt-base,bench_window_end_ns,2553.8
+willet_xt-base,bench_window_start_ns,1131.6
+willet_xt-base,cell_area_um2,1709.61
+willet_xt-base,core_area_um2,129727
+willet_xt-base,die_area_um2,131366
+willet_xt-base,excepted_endpoints,16
+willet_xt-base,exceptions,6
+willet_xt-base,hold_slack_ns,0.010058
+willet_xt-base,max_delays_ns,0.8889
+willet_xt-base,period_ns,0.8889
+willet_xt-base,power_mw,172.52
+willet_xt-base,setup_slack_ns,0.009979
+willet_xt-base,synth_cells,6823
+willet_xt-base,timed_endpoints,10826
+willet_xt-base,wire_length_um,308768
