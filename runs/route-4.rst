@@ -131,9 +131,9 @@ Grid and DRC
 The sign-off's grid analysis reads 1.33% on VDD and 1.68% on VSS, with the
 six feed points of each bump on the two M9 straps of its column (an
 earlier layout of this run put the middle points between the straps, where
-the analysis takes no source). The DRC deck found no marker beyond the 16
-rules that stock blocks break, on the 274 of the die's 1,369 windows that
-it draws::
+the analysis takes no source). In a run of the DRC check alone before ``make signoff``, the deck found no
+marker beyond the 16 rules that stock blocks break, on the 274 of the
+die's 1,369 windows that it draws, and the whole runs agree::
 
     FAIL  drc          3 of 4 items passed, 5190 s
             fail pending/*: nothing fails under the pending row willet_xt:drc: remove the row
@@ -191,5 +191,6 @@ this record was written.
 Not run here
 ------------
 
-Bench, mutants, coverage, gate-level simulation, equivalence, LVS and the
-levels check, which the whole runs of ``make signoff`` make.
+A second draw of the DRC deck's windows (``--seed``): every DRC figure here
+covers the 274 of the die's 1,369 windows that the default draw takes. The
+flat timing of the second stepping, and the top's eco run named above.
