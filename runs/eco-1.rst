@@ -286,10 +286,11 @@ came out byte for byte the same. The superlayer's eco variant then gave
 SIGNOFF PASS in a whole run with 29 checks, the frozen check among them,
 in 877 s (``runs/eco-1/willet_sl-eco.signoff.txt``): setup +16.2 ps, hold
 +5.0 ps, 38.6 mW. Its figures are in ``runs/signoff.csv`` as
-``willet_sl-eco``.
+``willet_sl-eco``. The top's eco variant, which reads the ECO superlayer's
+views and the top GDS merged with it, then gave SIGNOFF PASS with 30 checks
+in 1,445 s (``runs/eco-1/willet_xt-eco.signoff.txt``), as ``willet_xt-eco``.
 
 Not run
 -------
 
-Flat timing across the hierarchy with the ECO superlayer was not run. The
-top's eco variant is covered in the closing lines of run ``route-4``.
+Flat timing across the hierarchy with the ECO superlayer was not run.

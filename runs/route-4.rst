@@ -184,13 +184,13 @@ Second stepping
 ---------------
 
 In the same clean checkout the ECO stage was made on the routed superlayer
-(run ``eco-1``) and the superlayer's eco variant gave SIGNOFF PASS in a
-whole run. The top's eco run was started after it and had not finished when
-this record was written.
+(run ``eco-1``), and the eco variants of the superlayer and of the top gave
+SIGNOFF PASS in whole runs (877 s and 1,445 s; the top's with 30 checks,
+its levels check reading the superlayer's eco run).
 
 Not run here
 ------------
 
 A second draw of the DRC deck's windows (``--seed``): every DRC figure here
 covers the 274 of the die's 1,369 windows that the default draw takes. The
-flat timing of the second stepping, and the top's eco run named above.
+flat timing of the second stepping.
