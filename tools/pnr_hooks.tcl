@@ -21,10 +21,16 @@ proc pnr_hook_clock_tree {buffers max_skew max_slew} {
 }
 
 # Repair timing and limits on extracted wires, then even out the routed clock tree
-# Each round routes and extracts again, and a round that ends worse is taken back.
-proc pnr_hook_routed_repair {hold_margin max_slew max_skew rules drc_report} {
+# Each round routes and extracts again, and a round that ends worse is taken back. The
+# tree's rounds keep a round whose hold slack stays positive, so one that eats into the
+# hold margin is followed, where the level asks for it, by one more round of repair.
+proc pnr_hook_routed_repair {hold_margin max_slew max_skew rules drc_report {hold_after_tree 0}} {
     repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
     repair_clock_tree -max_slew $max_slew -max_skew $max_skew \
         -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+    if {$hold_after_tree} {
+        repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin $hold_margin \
+            -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+    }
 }
