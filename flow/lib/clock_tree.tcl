@@ -412,15 +412,20 @@ proc split_tree_buffer {inst} {
 # Strengthen the tree buffers and clock gates whose loads see more slew than the aim
 # The tree builder aims its slew at register pins, and clusters the clock gates of the
 # fitter on leaves of their own, whose pins it leaves up to 25 ps over the aim. Each such
-# buffer takes the strongest tree cell, and one that has it already is split in two. With
-# trunks at 0 only the leaves are touched. A clock gate whose registers are over the aim
-# takes the next drive strength, up to x5.
-proc strengthen_clock_leaves {aim buffers {trunks 1}} {
-    set strongest [[ord::get_db] findMaster [lindex $buffers 0]]
-    for {set round 1} {$round <= 3} {incr round} {
+# buffer takes the next cell of the ladder, from the weakest to the strongest (the strongest
+# tree cell where none is given), and one that has the strongest already is split in two,
+# unless splitting is off: the twin hangs on the same input net, and at the top such twins
+# piled up to 25 buffer inputs on one parent net. With trunks at 0 only the leaves are
+# touched. A clock gate whose registers are over the aim takes the next drive strength,
+# up to x5.
+proc strengthen_clock_leaves {aim buffers {trunks 1} {ladder {}} {split 1}} {
+    if {[llength $ladder] == 0} {
+        set ladder [list [lindex $buffers 0]]
+    }
+    for {set round 1} {$round <= 2 + [llength $ladder]} {incr round} {
         estimate_parasitics -placement
         set sized 0
-        set split 0
+        set split_count 0
         foreach inst [[block] getInsts] {
             if {[regexp {^ICGx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavor]} {
                 set output [[$inst findITerm GCLK] getNet]
@@ -440,16 +445,17 @@ proc strengthen_clock_leaves {aim buffers {trunks 1}} {
             if {(!$trunks && [drives_tree_cell $output]) || [net_sink_slew $output] <= $aim} {
                 continue
             }
-            if {[[$inst getMaster] getName] ne [$strongest getName]} {
-                $inst swapMaster $strongest
+            set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+            if {$step < [llength $ladder] - 1} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
                 incr sized
-            } elseif {[llength [$output getITerms]] > 2} {
+            } elseif {$split && [llength [$output getITerms]] > 2} {
                 split_tree_buffer $inst
-                incr split
+                incr split_count
             }
         }
-        flow_step "clock: round $round, $sized tree buffers sized up and $split split for slew over $aim ps"
-        if {$sized + $split == 0} {
+        flow_step "clock: round $round, $sized tree buffers sized up and $split_count split for slew over $aim ps"
+        if {$sized + $split_count == 0} {
             break
         }
     }
@@ -552,4 +558,235 @@ proc balance_block_clocks {masters view_dir clock master {tolerance 12.0}} {
         flow_step [format "clock: %d buffers ahead of %s/clk, %.1f ps from the top's registers" \
             $added [$inst getName] $gap]
     }
+}
+
+# Clock nets of the tree: nets driven by a tree cell or a clock gate, and the ports' nets
+proc clock_tree_nets {} {
+    set nets {}
+    foreach port [clock_ports] {
+        set pending [list [[[block] findBTerm $port] getNet]]
+        set seen [dict create]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend pending [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Where a net's driver sits: an output pin's cell, or the port
+proc net_source_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [pin_point $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+    }
+    return {}
+}
+
+# Tell whether a cell may stand at a point: off the macros and, unless fences are allowed,
+# outside the fences
+proc clear_for_tree_cell {x y boxes margin {fences 0}} {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
+            return 0
+        }
+    }
+    foreach region [[block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {!$fences && $x > [$box xMin] - $margin && $x < [$box xMax] + $margin \
+                && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+                return 0
+            }
+        }
+    }
+    set core [[block] getCoreArea]
+    expr {$x > [$core xMin] + $margin && $x < [$core xMax] - $margin \
+        && $y > [$core yMin] + $margin && $y < [$core yMax] - $margin}
+}
+
+# A point along an L-shaped way from one point to another, at a share of its length
+proc l_way_point {x1 y1 x2 y2 share horizontal_first} {
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
+    set go [expr {$share * (abs($dx) + abs($dy))}]
+    if {$horizontal_first} {
+        if {$go <= abs($dx)} {
+            return [list [expr {round($x1 + ($dx < 0 ? -$go : $go))}] $y1]
+        }
+        set rest [expr {$go - abs($dx)}]
+        return [list $x2 [expr {round($y1 + ($dy < 0 ? -$rest : $rest))}]]
+    }
+    if {$go <= abs($dy)} {
+        return [list $x1 [expr {round($y1 + ($dy < 0 ? -$go : $go))}]]
+    }
+    set rest [expr {$go - abs($dy)}]
+    list [expr {round($x1 + ($dx < 0 ? -$rest : $rest))}] $y2
+}
+
+# Repeat the long wires of the clock tree
+# The tree builder balanced the top's trees with levels that run along the channel and down
+# from the clock ports, and left nets of one to three loads over 150 um long, whose wire alone
+# took their far pins to 80 to 120 ps once routed. Each sink that lies farther than the
+# distance from its net's driver, with the far sinks near it, gets a repeater halfway along an
+# L-shaped way to them, at the first clear place off the macros, outside the fences where it can
+# be and else in the fence that it joins; passes repeat until
+# no net is that long. A repeater's own delay is about what the halved wire saves, so the
+# branch keeps its latency to within a few ps, and the balancing steps that follow even out
+# the rest.
+proc repeat_long_clock_nets {distance master} {
+    set cell [[ord::get_db] findMaster $master]
+    set boxes [macro_boxes]
+    set reach [dbu $distance]
+    set margin [dbu 0.5]
+    set added 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set in_pass 0
+        foreach net [clock_tree_nets] {
+            set source [net_source_point $net]
+            if {[llength $source] == 0} {
+                continue
+            }
+            lassign $source sx sy
+            set far {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                lassign [pin_point $iterm] x y
+                set length [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$length > $reach} {
+                    lappend far [list $iterm $x $y $length]
+                }
+            }
+            while {[llength $far] > 0} {
+                # The farthest sink and the far sinks within a quarter of the distance of it
+                set far [lsort -real -decreasing -index 3 $far]
+                lassign [lindex $far 0] - fx fy
+                set group {}
+                set rest {}
+                foreach item $far {
+                    lassign $item - x y
+                    if {abs($x - $fx) + abs($y - $fy) <= $reach / 4} {
+                        lappend group $item
+                    } else {
+                        lappend rest $item
+                    }
+                }
+                set far $rest
+                set cx [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+                set cy [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+                set place {}
+                foreach fences {0 1} {
+                    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+                        foreach horizontal_first {1 0} {
+                            lassign [l_way_point $sx $sy $cx $cy $share $horizontal_first] x y
+                            if {[clear_for_tree_cell $x $y $boxes $margin $fences]} {
+                                set place [list $x $y]
+                                break
+                            }
+                        }
+                        if {[llength $place] > 0} {
+                            break
+                        }
+                    }
+                    if {[llength $place] > 0} {
+                        break
+                    }
+                }
+                if {[llength $place] == 0} {
+                    flow_step [format "clock: no clear place to repeat %s towards %.1f, %.1f" \
+                        [$net getName] [microns $cx] [microns $cy]]
+                    continue
+                }
+                set name "clock_repeater_[incr ::clock_repeaters]"
+                set repeater [odb::dbInst_create [block] $cell $name]
+                set output [odb::dbNet_create [block] ${name}_net]
+                $output setSigType CLOCK
+                $repeater setLocation {*}$place
+                $repeater setPlacementStatus PLACED
+                join_fence_at $repeater {*}$place
+                [$repeater findITerm A] connect $net
+                [$repeater findITerm Y] connect $output
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                incr in_pass
+            }
+        }
+        incr added $in_pass
+        flow_step "clock: pass $pass, $in_pass repeaters on clock nets over $distance um"
+        if {$in_pass == 0} {
+            break
+        }
+    }
+    return $added
+}
+
+# Put a new tree cell in the fence that holds its place, so legalizing keeps it there
+proc join_fence_at {inst x y} {
+    foreach region [[block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                $region addInst $inst
+                return
+            }
+        }
+    }
+}
+
+# Give every trunk buffer of the tree at least a given cell of the ladder
+# Routed trunk nets of one to three loads read 15 to 30 ps more slew than the placement
+# estimate that the strengthening judges by, so the trunks, few against the leaves, are
+# sized up to the floor whatever their estimate.
+proc size_clock_trunks {floor ladder} {
+    set rank [lsearch -exact $ladder $floor]
+    if {$rank < 0} {
+        flow_fail "the trunk cell $floor is not on the ladder $ladder"
+    }
+    set cell [[ord::get_db] findMaster $floor]
+    set sized 0
+    foreach net [clock_tree_nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst] || ![drives_tree_cell $net]} {
+                continue
+            }
+            if {[lsearch -exact $ladder [[$inst getMaster] getName]] < $rank} {
+                $inst swapMaster $cell
+                incr sized
+            }
+        }
+    }
+    flow_step "clock: $sized trunk buffers sized up to $floor"
 }

@@ -77,15 +77,14 @@ foreach clock [all_clocks] {
 close $summary
 
 # Hold the tree to its limits
-# The constraints' clock-path limit holds at every corner. The flow's own limit holds at
-# the typical corner, as sign-off reads it, and the other corners are read for the record.
+# The constraints' clock-path limit and the flow's own limit hold at every corner. Sign-off
+# reads its limit at the typical corner; the flow holds the slow corner, where edges are
+# slowest, to it too.
 set limits {}
 if {$path_limit ne ""} {
     lappend limits [list $path_limit "the constraints' clock-path limit"]
 }
-if {$corner eq "typical"} {
-    lappend limits [list $clock_slew_limit "the typical-corner limit"]
-}
+lappend limits [list $clock_slew_limit "the flow's limit"]
 set text [format "clock slew at %s in %s: worst %.1f ps at %s over %d pins" $corner $mode $slew $pin $count]
 foreach limit $limits {
     lassign $limit value label
@@ -93,8 +92,4 @@ foreach limit $limits {
         flow_fail [format "%s, over %s of %.0f ps" $text $label $value]
     }
 }
-if {[llength $limits] == 0} {
-    flow_step "PASS $text; no limit applies here, since the constraints set no clock-path slew"
-} else {
-    flow_step "PASS $text, within [join [lmap limit $limits {format "%s of %.0f ps" [lindex $limit 1] [lindex $limit 0]}] { and }]"
-}
+flow_step "PASS $text, within [join [lmap limit $limits {format "%s of %.0f ps" [lindex $limit 1] [lindex $limit 0]}] { and }]"

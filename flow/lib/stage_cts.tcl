@@ -44,8 +44,17 @@ foreach held $held_pins {
     attach_to_leaf {*}$held [lindex $cts_buffers 0]
 }
 
+# Repeat the tree's long wires
+if {[info exists cts_repeat_distance]} {
+    repeat_long_clock_nets $cts_repeat_distance [lindex $cts_buffers 0]
+}
+if {[info exists cts_trunk_cell]} {
+    size_clock_trunks $cts_trunk_cell $cts_ladder
+}
+
 # Strengthen the leaves whose pins are over the slew aim
-strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks
+strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks \
+    [expr {[info exists cts_ladder] ? $cts_ladder : {}}] [expr {[info exists cts_split_leaves] ? $cts_split_leaves : 1}]
 
 # Delay the partitions' clock pins to meet the top's registers
 if {[info exists cts_block_masters]} {
@@ -75,7 +84,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Strengthen the leaves again, since the repair sizes up registers behind them
-strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks
+strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks \
+    [expr {[info exists cts_ladder] ? $cts_ladder : {}}] [expr {[info exists cts_split_leaves] ? $cts_split_leaves : 1}]
 fence_hold_buffers
 flow_step "detailed placement"
 detailed_placement

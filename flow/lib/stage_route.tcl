@@ -44,7 +44,8 @@ flow_step "scan_en: $released tree nets released to the repair"
 if {[info commands ::pnr_hook_routed_repair] ne ""} {
     flow_step "repair on extracted wires"
     flow_hook routed_repair $hold_margin $cts_max_slew $cts_max_skew \
-        $platform_dir/rcx_patterns.rules $reports/5_route.drc.rpt
+        $platform_dir/rcx_patterns.rules $reports/5_route.drc.rpt \
+        [expr {[info exists hold_after_tree] ? $hold_after_tree : 0}]
 } else {
     flow_step "no repair on extracted wires"
 }

@@ -20,6 +20,12 @@ set clock_slew_limit 60.0
 # Hold margin
 set hold_margin 10.0
 
+# Hold after the routed tree's rounds
+# The routed tree's rounds kept one that took the scan shift paths' hold at the fast corner
+# from 11.7 ps to 3.4 ps, and sign-off read 2.2 ps there (run route-4), under the 5 ps that a
+# partition keeps for flat timing. One more round of routed repair restores the margin.
+set hold_after_tree 1
+
 # Setup margin after the tree
 # Routing costs a few ps on the longest wires, which this keeps in hand.
 set setup_margin 5.0

@@ -24,7 +24,22 @@ set cts_balanced_clocks {axi_clk clk}
 
 # Leaf strengthening
 # At the top a split root buffer moved the whole tree, so only the leaves are strengthened.
+# They are sized up along the ladder and never split: a split leaves its twin on the same
+# parent net, and at the top such twins piled up to 25 buffer inputs on one parent, whose
+# pins then read 80 to 120 ps routed.
 set cts_strengthen_trunks 0
+set cts_ladder {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_split_leaves 0
+
+# Long clock wires and trunks
+# The tree builder balances the top's trees with levels that run along the channel between
+# the rows and down from the clock ports over the register file, and left nets of one to
+# three loads up to 245 um long, which routed to 80 to 130 ps at their far pins. Every sink
+# over 80 um from its driver gets a repeater halfway, and every trunk buffer takes the
+# strongest cell of the ladder, since the placement estimate that the strengthening judges
+# by reads these nets 15 to 30 ps under their routed slew.
+set cts_repeat_distance 80.0
+set cts_trunk_cell BUFx24_ASAP7_75t_L
 
 # Clock pin slew
 # Sign-off holds clock pins to 60 ps at the typical corner. The tree aims at 45 ps at the
@@ -34,6 +49,12 @@ set clock_slew_limit 60.0
 
 # Hold margin
 set hold_margin 10.0
+
+# Hold after the routed tree's rounds
+# With the ingest partition's new views the routed tree's rounds kept one that left a scan
+# shift path into the merger 3.5 ps of hold at the fast corner, so the routed repair takes
+# one more round after them, as in the ingest partition.
+set hold_after_tree 1
 
 # Setup margin after the tree
 set setup_margin 5.0
