@@ -6,18 +6,18 @@ willet_ingest,bench_sl_hits_per_cycle,2
 willet_ingest,bench_uniform_hits_per_cycle,1.62
 willet_ingest,bench_window_end_ns,2553.8
 willet_ingest,bench_window_start_ns,1131.6
-willet_ingest,cell_area_um2,5536.27
+willet_ingest,cell_area_um2,5570.29
 willet_ingest,core_area_um2,10437.9
 willet_ingest,die_area_um2,10992.2
 willet_ingest,excepted_endpoints,0
 willet_ingest,exceptions,2
-willet_ingest,hold_slack_ns,0.002185
+willet_ingest,hold_slack_ns,0.012019
 willet_ingest,period_ns,0.8889
-willet_ingest,power_mw,11.9038
-willet_ingest,setup_slack_ns,0.009687
+willet_ingest,power_mw,11.9551
+willet_ingest,setup_slack_ns,0.009952
 willet_ingest,synth_cells,29167
 willet_ingest,timed_endpoints,28628
-willet_ingest,wire_length_um,254918
+willet_ingest,wire_length_um,255373
 willet_sl-base,bench_max_latency_cycles,46
 willet_sl-base,bench_mismatches,0
 willet_sl-base,bench_sl_cycles_per_segment,3
