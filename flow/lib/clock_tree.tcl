@@ -518,7 +518,12 @@ proc balance_clock_root {follower leader master {tolerance 12.0}} {
 # and the port budgets, which count from each level's mean, no longer met. Each pin gets a
 # chain of tree buffers until the pin's arrival plus the partition's own mean latency meets
 # the mean of the top's registers of the same clock.
-proc balance_block_clocks {masters view_dir clock master {tolerance 12.0}} {
+#
+# A partition whose own tree scales from the slow to the fast corner unlike the top's (the
+# ingest partition's RVT tree) meets the top at the slow corner and falls behind at the fast
+# one, so extra gives such masters a number of buffers more ahead of the pin, which trades
+# the two corners' gaps evenly.
+proc balance_block_clocks {masters view_dir clock master {tolerance 12.0} {extra {}}} {
     set cell [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set target [mean_register_arrival $clock]
@@ -555,8 +560,23 @@ proc balance_block_clocks {masters view_dir clock master {tolerance 12.0}} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
         }
-        flow_step [format "clock: %d buffers ahead of %s/clk, %.1f ps from the top's registers" \
-            $added [$inst getName] $gap]
+        set more [expr {[dict exists $extra $block_master] ? [dict get $extra $block_master] : 0}]
+        for {set index 0} {$index < $more} {incr index} {
+            set name "clock_delay_[$inst getName]_$added"
+            set buffer [odb::dbInst_create [block] $cell $name]
+            set net [odb::dbNet_create [block] ${name}_net]
+            $net setSigType CLOCK
+            set feed [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+        flow_step [format "clock: %d buffers ahead of %s/clk (%d of them for the fast corner), %.1f ps from the top's registers before those" \
+            $added [$inst getName] $more $gap]
     }
 }
 
@@ -789,4 +809,32 @@ proc size_clock_trunks {floor ladder} {
         }
     }
     flow_step "clock: $sized trunk buffers sized up to $floor"
+}
+
+# Keep the trunk buffers and the drivers of clock gates as they are, or free them again
+# The routed tree's rounds size tree cells for skew alone, and read slew at register pins
+# only: at the top they took a BUFx16f that drives ten ICGx5 gates down to BUFx4, whose gate
+# pins then read 90 ps. Held cells keep the sizes that the slew needs; the builder's leaves
+# at the registers stay free for those rounds.
+proc keep_clock_trunks {on} {
+    set count 0
+    foreach net [clock_tree_nets] {
+        set gates 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gates 1
+                break
+            }
+        }
+        if {!$gates && ![drives_tree_cell $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
+                [$iterm getInst] setDoNotTouch $on
+                incr count
+            }
+        }
+    }
+    flow_step [format "clock: %d trunk buffers and gate drivers %s" $count [expr {$on ? "held" : "freed"}]]
 }

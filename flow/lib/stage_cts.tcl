@@ -58,7 +58,8 @@ strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks \
 
 # Delay the partitions' clock pins to meet the top's registers
 if {[info exists cts_block_masters]} {
-    balance_block_clocks $cts_block_masters [file join $flow_out .. ..] clk [lindex $cts_buffers 0]
+    balance_block_clocks $cts_block_masters [file join $flow_out .. ..] clk [lindex $cts_buffers 0] 12.0 \
+        [expr {[info exists cts_block_extra] ? $cts_block_extra : {}}]
 }
 
 # Delay the trees of clocks that are timed with a later one

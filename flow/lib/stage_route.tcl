@@ -41,6 +41,10 @@ flow_step "scan_en: $released tree nets released to the repair"
 # Repair setup, hold and the limits on extracted wires, and even out the routed tree
 # Setup is repaired here rather than on global routes, whose repair misjudged the nets
 # that the SRAM columns force round. Without the hook the routed design is left as it is.
+set keep_trunks [expr {[info exists cts_keep_trunks] && $cts_keep_trunks}]
+if {$keep_trunks} {
+    keep_clock_trunks 1
+}
 if {[info commands ::pnr_hook_routed_repair] ne ""} {
     flow_step "repair on extracted wires"
     flow_hook routed_repair $hold_margin $cts_max_slew $cts_max_skew \
@@ -48,6 +52,9 @@ if {[info commands ::pnr_hook_routed_repair] ne ""} {
         [expr {[info exists hold_after_tree] ? $hold_after_tree : 0}]
 } else {
     flow_step "no repair on extracted wires"
+}
+if {$keep_trunks} {
+    keep_clock_trunks 0
 }
 check_placement -verbose
 

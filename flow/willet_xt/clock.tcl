@@ -17,6 +17,14 @@ set cts_max_skew 30.0
 # register latency, written beside its views, meets the mean of the top's registers.
 set cts_block_masters {willet_sl willet_ingest}
 
+# The ingest partition's own tree is RVT and scales from the slow to the fast corner by
+# 1.67, the superlayer's LVT tree by 1.58 and the top's, wire-heavy, by 1.51. Balanced at
+# the slow corner alone, the ingest's clock reference fell 45.6 ps behind the top's at the
+# fast corner, over the 30 ps that the port budgets allow (run route-5). Two buffers more
+# ahead of its pin put it 17 ps after the top at the slow corner and 29 ps before it at the
+# fast one.
+set cts_block_extra {willet_ingest 2}
+
 # Clocks timed together
 # axi_clk is timed with clk, whose tree waits for the partitions, so its tree is delayed at
 # the port to meet clk's registers.
@@ -40,6 +48,13 @@ set cts_split_leaves 0
 # by reads these nets 15 to 30 ps under their routed slew.
 set cts_repeat_distance 80.0
 set cts_trunk_cell BUFx24_ASAP7_75t_L
+
+# Trunks held through the routed repair
+# The routed tree's rounds size tree cells for skew, reading slew at register pins alone,
+# and took a BUFx16f that drives ten of the AXI4-Lite slave's ICGx5 gates down to BUFx4,
+# whose gate pins then read 91 ps at the slow corner. The trunk buffers and the drivers of
+# clock gates are held through the routed repair.
+set cts_keep_trunks 1
 
 # Clock pin slew
 # Sign-off holds clock pins to 60 ps at the typical corner. The tree aims at 45 ps at the
