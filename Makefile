@@ -459,6 +459,11 @@ $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 signoff:
 	scripts/signoff.sh
 
+# The same from the sources, with every sign-off run a release run against the record
+.PHONY: release
+release:
+	SIGNOFF_RECORD=--release scripts/signoff.sh
+
 # Flat timing across the hierarchy
 # Each level's final netlist and parasitics from its whole sign-off run, the partitions' netlists
 # as modules of the top. CORNER in a parasitics path stands for the corner of the session.
@@ -507,6 +512,13 @@ flat-timing:
 		done; \
 	done; \
 	exit $$status
+
+# Flat timing of the second stepping: the ECO superlayer's netlist and parasitics under the
+# top's eco run, the ingest partition as signed off for the base
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_OUT)/willet_xt-eco \
+		FLAT_SL_RUN=$(ECO_SIGNOFF_OUT)/willet_sl-eco FLAT_OUT=$(FLAT_OUT)/eco
 
 # Flat timing seen to fail: the superlayer's parasitics tripled, then 100 of its nets left out,
 # then the ingest's given in their place

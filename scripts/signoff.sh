@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off of every level from the sources
+# SIGNOFF_RECORD picks how the sign-off command runs: --record (the default) writes each
+# run's figures to runs/signoff.csv, --release runs the release bars against the record.
 
 cd "$(dirname "$0")/.."
 step_logs=build/signoff_all
@@ -49,6 +51,7 @@ if [[ " $revisions " == *" eco "* ]]; then
     for level in willet_sl willet_xt; do
         step "signoff-eco-$level" signoff-run-eco-$level SIGNOFF_JOBS="$jobs"
     done
+    step flat-timing-eco flat-timing-eco
     step eco-compare-fails eco-compare-fails
     step eq-eco-fails eq-eco-fails
     step eco-top-compare-fails eco-top-compare-fails
