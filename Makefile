@@ -274,6 +274,19 @@ eco_top_compare = $(STRMCMP) -u -m 0 $(1) $(2) > $(3) 2>&1; \
 eco-top-compare: $(ECO_TOP)/6_final.gds
 	$(call eco_top_compare,build/willet_xt/pnr/6_final.gds,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/compare.txt)
 
+# Clock slew of the ECO layout at each corner and mode, each in a session of its own, with the
+# patched constraints; the ECO keeps the tree, so this shows that its new cells leave the
+# tree's pins within the limit
+.PHONY: clock-slew-eco
+clock-slew-eco: $(ECO_PNR)/6_final.odb
+	$(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,slow typical fast,\
+		FLOW_STAGE=6_final FLOW_CORNER=$(corner) FLOW_MODE=$(mode) \
+		FLOW_MODE_SDC=$(ECO_BUILD)/constraints/willet_sl.$(mode).sdc $(eco_env) \
+		$(PNR) -threads $(FLOW_THREADS) -log $(ECO_PNR)/6_final_clock_$(mode)_$(corner).log \
+		-exit flow/lib/stage_clock_slew.tcl > /dev/null &&)) \
+	cat $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,slow typical fast,\
+		$(ECO_PNR)/reports/6_final_clock_$(mode)_$(corner).summary))
+
 # Top comparison seen to fail: the ECO top against itself
 eco-top-compare-fails: $(ECO_TOP)/6_final.gds
 	if $(call eco_top_compare,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/compare_self.txt) \

@@ -47,6 +47,7 @@ if [[ " $revisions " == *" eco "* ]]; then
     step eco-top eco-top
     step eq-eco eq-eco
     step loop-check-eco loop-check-eco
+    step clock-slew-eco clock-slew-eco
     step eco-top-compare eco-top-compare
     for level in willet_sl willet_xt; do
         step "signoff-eco-$level" signoff-run-eco-$level SIGNOFF_JOBS="$jobs"
