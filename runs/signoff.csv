@@ -64,19 +64,19 @@ willet_xt-base,bench_sl_hits_per_cycle,2
 willet_xt-base,bench_uniform_hits_per_cycle,1.62
 willet_xt-base,bench_window_end_ns,2553.8
 willet_xt-base,bench_window_start_ns,1131.6
-willet_xt-base,cell_area_um2,1709.61
+willet_xt-base,cell_area_um2,1798.05
 willet_xt-base,core_area_um2,129727
 willet_xt-base,die_area_um2,131366
 willet_xt-base,excepted_endpoints,16
 willet_xt-base,exceptions,6
-willet_xt-base,hold_slack_ns,0.010058
+willet_xt-base,hold_slack_ns,0.00386
 willet_xt-base,max_delays_ns,0.8889
 willet_xt-base,period_ns,0.8889
-willet_xt-base,power_mw,172.52
-willet_xt-base,setup_slack_ns,0.009979
+willet_xt-base,power_mw,172.762
+willet_xt-base,setup_slack_ns,0.019024
 willet_xt-base,synth_cells,6823
 willet_xt-base,timed_endpoints,10826
-willet_xt-base,wire_length_um,308768
+willet_xt-base,wire_length_um,313486
 willet_xt-eco,bench_max_latency_cycles,46
 willet_xt-eco,bench_mismatches,0
 willet_xt-eco,bench_sl_cycles_per_segment,3
@@ -84,16 +84,16 @@ willet_xt-eco,bench_sl_hits_per_cycle,2
 willet_xt-eco,bench_uniform_hits_per_cycle,1.62
 willet_xt-eco,bench_window_end_ns,2553.8
 willet_xt-eco,bench_window_start_ns,1131.6
-willet_xt-eco,cell_area_um2,1709.61
+willet_xt-eco,cell_area_um2,1798.05
 willet_xt-eco,core_area_um2,129727
 willet_xt-eco,die_area_um2,131366
 willet_xt-eco,excepted_endpoints,16
 willet_xt-eco,exceptions,6
-willet_xt-eco,hold_slack_ns,0.010058
+willet_xt-eco,hold_slack_ns,0.00386
 willet_xt-eco,max_delays_ns,0.8889
 willet_xt-eco,period_ns,0.8889
-willet_xt-eco,power_mw,172.653
-willet_xt-eco,setup_slack_ns,0.009979
+willet_xt-eco,power_mw,172.895
+willet_xt-eco,setup_slack_ns,0.019024
 willet_xt-eco,synth_cells,6823
 willet_xt-eco,timed_endpoints,10826
-willet_xt-eco,wire_length_um,308768
+willet_xt-eco,wire_length_um,313486
