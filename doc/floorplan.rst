@@ -455,9 +455,9 @@ Clock tree
 
 Each level's tree is built from its ``clk`` pin and aims at 45 ps of slew at
 the slow corner (``cts_max_slew`` in the level's ``clock.tcl``). The
-sign-off's limit is 60 ps. The tree is built to meet it at the slow corner,
-although ``make clock-slew-LEVEL`` holds it at the typical corner, where
-sign-off reads it.
+sign-off's limit is 60 ps at the typical corner; ``make clock-slew-LEVEL``
+holds every pin of the clock network to 60 ps at the slow, typical and fast
+corners in both modes.
 
 The tree builder aims its slew at register pins only. In run ``route-2`` it
 left the leaves that drive the fitter's clock gates at up to 69.7 ps at the
@@ -465,16 +465,45 @@ slow corner after routing. The flow therefore reads the slew at the load
 pins of every tree buffer and clock gate after the tree is built, and again
 after the timing repair, which sizes up registers behind the leaves:
 
-* A tree buffer whose loads are over the aim takes ``BUFx12``. One that has
-  it already is split in two, with its loads halved by position, if it
-  drives more than one load.
+* A tree buffer whose loads are over the aim takes the next cell of the
+  level's ladder (``BUFx12`` alone in the partitions; ``BUFx12``,
+  ``BUFx16f`` and ``BUFx24`` at the top). In the partitions one that has
+  the strongest cell already is split in two, with its loads halved by
+  position, if it drives more than one load. The top splits nothing: the
+  twin hangs on the same parent net, and in run ``route-5`` such twins had
+  piled up to 25 buffer inputs on one parent, whose pins read 80 to 120 ps
+  routed.
 * A clock gate whose registers are over the aim takes the next drive
   strength, up to ``ICGx5``.
 
-This repeats for at most three rounds, and stops at a round that changes
-nothing. After routing, run ``route-3`` reads a worst clock pin slew of
-58.5 ps in the superlayer partition and 59.1 ps in the ingest partition at
-the slow corner.
+This repeats until a round changes nothing, for at most two rounds more
+than the ladder has cells. After routing, run ``route-3`` reads a worst
+clock pin slew of 58.5 ps in the superlayer partition and 59.1 ps in the
+ingest partition at the slow corner.
+
+The top's tree spans the die. Its ports stand on the north edge over the
+register file, its sinks are the register file, the merger strip along the
+east edge, the registers in the channel between the rows and the five
+partition clock pins, and the tree builder meets the partitions' insertion
+delay with levels that run along the channel and down from the ports. It
+left trunk nets of one to three loads up to 245 um long, whose far pins
+read 82 to 121 ps routed at the typical corner (runs ``route-4`` and
+``route-5``). Before the leaves are strengthened, the top therefore:
+
+* gives every clock sink that lies over 80 um from its net's driver a
+  repeater halfway along an L-shaped way to it and the far sinks near it,
+  at the first place clear of the partitions and, where the way allows,
+  outside the fences (in the register file's fence where nothing else is
+  clear, the repeater joining the fence); passes repeat until no net is
+  that long (``cts_repeat_distance``);
+* sizes every trunk buffer, one that drives other tree cells, to
+  ``BUFx24`` (``cts_trunk_cell``), because the placement estimate that the
+  strengthening judges by reads these nets 15 to 30 ps under their routed
+  slew.
+
+Run ``route-5`` gives the experiments that led there. The partitions' clock
+pins are then delayed until their mean register arrival meets the top's,
+and the AXI4-Lite tree until it meets the core clock's, as before.
 
 Running the flow
 ----------------
@@ -505,7 +534,11 @@ other files. Every stage writes a database, a DEF and a netlist under
      - the superlayer partition through global placement and its check
    * - ``make cts-LEVEL``, ``grt-LEVEL``, ``route-LEVEL``
      - ``3_cts``, ``4_grt`` and ``5_route``: the clock tree, global and
-       detailed routing with their repairs
+       detailed routing with their repairs. On extracted wires the routed
+       repair mends setup, hold and limits, then evens out the routed tree;
+       the tree's rounds keep a round while hold stays positive, so the
+       ingest partition and the top (``hold_after_tree``) take one more
+       round of routed repair at their hold margin after them
    * - ``make final-LEVEL``
      - ``6_final``: fill, extraction, ``6_final.spef`` and the merged
        ``6_final.gds``
@@ -516,8 +549,8 @@ other files. Every stage writes a database, a DEF and a netlist under
    * - ``make clock-slew-LEVEL``
      - ``reports/6_final.clock_slew.rpt``: the slew at every clock-tree pin
        in both modes at each corner, each read in a session of its own. It
-       fails above 60 ps at the typical corner, and above any clock-path
-       limit that the level's SDC sets at any corner
+       fails above 60 ps at any corner, and above any clock-path limit that
+       the level's SDC sets
    * - ``make layout-check-LEVEL``
      - the routed layout check of ``6_final.def``, with its log in
        ``build/layoutcheck/LEVEL/``

@@ -23,9 +23,19 @@ then runs the sign-off command once on each level, one whole run at a time
 and each with ``--record``, so that ``runs/signoff.csv`` takes its figures,
 and the own checks below. The second stepping follows: the ECO stage on the
 routed superlayer, its cell count and equivalence proof, the top's GDS
-merged with it, the whole runs of both ``eco`` variants, and the hand-off
-views of both revisions (``make signoff SIGNOFF_REVISIONS=base`` leaves the
-second stepping out). The run ends with a count of the steps that passed,
+merged with it, the whole runs of both ``eco`` variants, the flat timing of
+the second stepping, and the hand-off views of both revisions (``make
+signoff SIGNOFF_REVISIONS=base`` leaves the second stepping out).
+
+``make release`` runs the same steps with every sign-off run in the
+sign-off command's release mode (``--release``), which runs every check,
+allows no open item and compares each run's figures with
+``runs/signoff.csv`` instead of writing them. A release run cannot record,
+so the record comes first, from whole recording runs of the same layouts;
+since the flow rebuilds the layouts byte for byte, the release run of a
+clean checkout reads the layouts that were recorded. A release run leaves
+out the extra bench (``scan_tables``), as the sign-off command counts an
+extra bench for coverage and mutants but not at a release. The run ends with a count of the steps that passed,
 are open and failed. A step that fails while ``signoff/pending`` lists it
 under its own name counts as open, and a pending row of a check that
 passes fails that check, so remove the rows that a run will close before
@@ -95,8 +105,8 @@ the check fails there.
    * - ``clock-slew-LEVEL``
      - slew at every pin of the clock network in both modes at the slow,
        typical and fast corners, each read in a session of its own
-     - 60 ps at typical, the sign-off's limit; any clock-path limit that an
-       SDC sets, at every corner
+     - 60 ps, the sign-off's limit, at every corner; any clock-path limit
+       that an SDC sets
      - ``layout-check-fails``
    * - ``scan-flush-LEVEL``
      - traces every chain from its scan output back to its scan input,
