@@ -156,8 +156,9 @@ must provide.
 Open items
 ----------
 
-The block is not signed off. Every check that is still missing stands in
-``signoff/pending`` with its best figure, and ``runs/`` records each run of
-the flow with its results. *willet-xt sign-off* describes the whole
+Both revisions are signed off at every level (*willet-xt release 1.0*), and
+``signoff/pending`` lists no open check. ``runs/`` records each run of the
+flow with its results, and *willet-xt sign-off* describes the whole
 sign-off of each routed level and the project's own checks of the final
-layouts, which decide when the block is signed off.
+layouts. One known limitation stands: load the tables with the link traffic
+paused or thinned (Loading the tables).

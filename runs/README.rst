@@ -245,6 +245,35 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 21,153 core, 51.8% used
 
+   * - ``route-5``
+     - ``willet_ingest``
+     - GDS, SIGNOFF PASS
+     - 9.4 (sign-off 10.0)
+     - 0
+     - 12.2 (sign-off 12.0)
+     - 0
+     - 0
+     - 10,438 core, 54.0% used
+   * - ``route-5``
+     - ``willet_xt``
+     - GDS, whole sign-off (see its record)
+     - 3.0 (sign-off 19.0)
+     - 0
+     - 10.6 (sign-off 3.9, shift; 10.7 func)
+     - 0
+     - 0
+     - 131,366 die
+   * - ``release-1``
+     - every level, both revisions
+     - ``make release`` from a clean checkout, SIGNOFF PASS in every release
+       run (the top's base run made again after a full disk)
+     - as ``route-4``, ``eco-1`` and ``route-5``
+     - 
+     - 
+     - 0
+     - 0
+     - 
+
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
 its ``place-1`` figures stand. The ``route-1`` figures are on extracted
 wires, and the top's rest on the partitions' timing views.

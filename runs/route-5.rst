@@ -1,5 +1,5 @@
 route-5: the top's clock tree within 60 ps at every corner, the ingest's hold margin
-===================================================================================
+====================================================================================
 
 This run closed the two items of the base revision that ``route-4`` left
 open: the top's own clock-slew check (82.2 ps at typical,
