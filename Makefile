@@ -189,9 +189,14 @@ $(ECO_PNR)/eco.patch: $(ECO_BASE)/6_final.v $(ECO_BUILD)/synth/willet_sl.v scrip
 		|| (tail -5 $(@D)/eco_patch.log; false)
 	grep '^eco: ' $(@D)/eco_patch.log | tail -3
 
+# The shipping stage maps the patch onto the base's spare cells and changes only metal and
+# via layers (stage eco_spares). ECO_STAGE=eco takes the all-layer stage of release 1.0, which
+# places and sizes new cells; give it an ECO_LAYOUT of its own.
+ECO_STAGE ?= eco_spares
+
 $(ECO_PNR)/6_final.odb: $(ECO_PNR)/eco.patch $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_SDC) \
-		flow/lib/stage_eco.tcl flow/willet_sl/eco.tcl
-	$(call eco_run,6_final,eco)
+		flow/lib/stage_$(ECO_STAGE).tcl flow/lib/eco_common.tcl flow/lib/spares.tcl flow/willet_sl/eco.tcl
+	$(call eco_run,6_final,$(ECO_STAGE))
 
 $(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.odb flow/lib/merge_gds.py
 	FLOW_LEVEL=willet_sl FLOW_OUT=$(ECO_PNR) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
@@ -209,21 +214,59 @@ $(ECO_PNR)/views_final.stamp: $(ECO_PNR)/6_final.odb flow/lib/stage_final_views.
 .PHONY: eco eco-compare eco-compare-fails eq-eco
 eco: $(ECO_PNR)/6_final.gds $(ECO_PNR)/views_final.stamp eco-compare
 
-# Cells that the ECO added, removed, resized or moved, against the base layout
+# Cells that the ECO added, removed, resized or moved, against the base layout, fill and taps
+# included, and the spares that it put to use by function. The metal-only stage may change
+# no cell; the all-layer stage at most ECO_CELL_LIMIT.
+ECO_COMPARE_LIMIT = $(if $(filter eco_spares,$(ECO_STAGE)),0 --ignore,$(ECO_CELL_LIMIT))
+
 eco-compare: $(ECO_PNR)/6_final.odb
 	python3 scripts/compare_layouts.py $(ECO_BASE)/6_final.def $(ECO_PNR)/6_final.def \
-		--limit $(ECO_CELL_LIMIT) --report $(ECO_PNR)/reports/cells_changed.txt
+		--spares 'spare_*' --limit $(ECO_COMPARE_LIMIT) --report $(ECO_PNR)/reports/cells_changed.txt
 
-# Cell count seen to fail: 251 more cells of the ECO layout moved by one site
+# Cell count seen to fail: one cell of the ECO layout moved by one site (with the all-layer
+# stage's limit, 251 more)
+ECO_SPOIL_COUNT = $(if $(filter eco_spares,$(ECO_STAGE)),1,251)
+
 eco-compare-fails: $(ECO_PNR)/6_final.odb
 	@mkdir -p $(ECO_PNR)/bad
-	python3 scripts/spoil_layout.py move $(ECO_PNR)/6_final.def $(ECO_PNR)/bad/6_final.def
+	python3 scripts/spoil_layout.py move $(ECO_PNR)/6_final.def $(ECO_PNR)/bad/6_final.def $(ECO_SPOIL_COUNT)
 	if python3 scripts/compare_layouts.py $(ECO_BASE)/6_final.def $(ECO_PNR)/bad/6_final.def \
-		--limit $(ECO_CELL_LIMIT) > $(ECO_PNR)/bad/compare.log; then \
-		echo "the cell count passed 251 more moved cells"; false; \
+		--spares 'spare_*' --limit $(ECO_COMPARE_LIMIT) > $(ECO_PNR)/bad/compare.log; then \
+		echo "the cell count passed $(ECO_SPOIL_COUNT) more moved cells"; false; \
 	else \
 		grep 'compare: FAIL' $(ECO_PNR)/bad/compare.log; \
 	fi
+
+# Masks of the second stepping: each GDS layer of the superlayer, base against ECO
+# The metal-only stage may change metal and via layers only. Front-end and contact layers
+# (well to V0, the threshold and SRAM marks, the cell boundary) must stay as they are.
+ECO_LAYER_PROPERTIES = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/KLayout/asap7.lyp
+ECO_FRONT_LAYERS := 1 2 3 7 8 10 11 12 13 16 17 18 88 97 98 99 100 110
+eco_masks = GDS_BASE=$(1) GDS_CHANGED=$(2) GDS_CELL=willet_sl GDS_LAYERS=$(ECO_LAYER_PROPERTIES) \
+	GDS_FRONT="$(ECO_FRONT_LAYERS)" GDS_REPORT=$(3) $(4) $(KLAYOUT) -zz -r scripts/compare_gds_layers.py
+
+.PHONY: eco-masks eco-masks-fails scan-flush-eco layout-check-eco
+eco-masks: $(ECO_PNR)/6_final.gds
+	$(call eco_masks,$(ECO_BASE)/6_final.gds,$(ECO_PNR)/6_final.gds,$(ECO_PNR)/reports/masks.txt,)
+
+# Mask comparison seen to fail: the ECO's GDS with one square micron more of Active
+eco-masks-fails: $(ECO_PNR)/6_final.gds
+	@mkdir -p $(ECO_PNR)/bad
+	if $(call eco_masks,$(ECO_BASE)/6_final.gds,$(ECO_PNR)/6_final.gds,$(ECO_PNR)/bad/masks.txt,GDS_SPOIL=11/0) \
+		> $(ECO_PNR)/bad/masks.log 2>&1; then \
+		echo "the mask comparison passed an ECO with a change on Active"; false; \
+	else \
+		grep 'gds compare: FAIL' $(ECO_PNR)/bad/masks.log; \
+	fi
+
+# Scan flush and layout checks of the ECO layout
+scan-flush-eco: $(ECO_PNR)/6_final.odb
+	$(MAKE) --no-print-directory scan-flush-willet_sl FINAL_NETLIST_willet_sl=$(ECO_PNR)/6_final.v \
+		SCAN_WORK_willet_sl=build/simchecks/scan_willet_sl_eco
+
+layout-check-eco: $(ECO_PNR)/6_final.odb
+	$(MAKE) --no-print-directory layout-check-willet_sl LAYOUT_DEF_willet_sl=$(ECO_PNR)/6_final.def \
+		LAYOUT_CHECK_OUT=build/layoutcheck/eco
 
 # Equivalence of the ECO's final netlist with the patched RTL, on the patched synthesis hints
 eq-eco: $(ECO_PNR)/6_final.odb $(ECO_BUILD)/synth/willet_sl.v

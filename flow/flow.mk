@@ -8,7 +8,8 @@ FLOW_LEVELS := willet_sl willet_ingest willet_xt
 
 flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/synth/$(1).v)
 flow_sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
-flow_scripts = $(filter-out flow/lib/stage_eco.tcl,$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
+flow_scripts = $(filter-out $(eco_scripts),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
+eco_scripts := flow/lib/stage_eco.tcl flow/lib/stage_eco_spares.tcl flow/lib/eco_common.tcl
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/pnr FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(call flow_sdc,$(1))
 flow_run = $(if $(PNR),,$(error PNR is not set: include tools/tools.mk)) \

@@ -41,6 +41,11 @@ if {[info exists target_utilization]} {
             [dict get $use cells] [dict get $use taps] [dict get $use macros] [dict get $use core]]
 }
 
+# Spare cells of a level that plans them, against the specification's budget
+if {[info exists spare_clusters]} {
+    spare_items $block 45.0
+}
+
 # Keep-out: no cells, no M1 to M4 shapes, and the obstructions that keep the router out
 if {[info exists keepout_box]} {
     set inside [keepout_instances $block $keepout_box [dict get $plan hole]]

@@ -38,6 +38,11 @@ if {[dict exists $spec_utilization $design]} {
             [dict get $use cells] [dict get $use taps] [dict get $use macros] [dict get $use core]]
 }
 
+# Spare cells of a level that plans them, against the specification's budget
+if {[info exists spare_clusters]} {
+    spare_items $block 45.0
+}
+
 # SLVT share of the level's own cells
 # Taps, fill cells and macros are not counted. SLVT cells are the *_ASAP7_75t_SL masters.
 proc is_counted_cell {master} {

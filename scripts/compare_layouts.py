@@ -11,8 +11,9 @@ parser.add_argument("base", help="DEF of the layout before the change")
 parser.add_argument("changed", help="DEF of the layout after the change")
 parser.add_argument("--limit", type=int, default=250, help="most cells that may change")
 parser.add_argument("--ignore", nargs="*", default=["FILLER*", "TAPCELL*", "DECAP*"],
-                    help="masters that carry no logic and are left out")
+                    help="masters that carry no logic and are left out (none, if given without one)")
 parser.add_argument("--report", help="file that lists every changed cell")
+parser.add_argument("--spares", help="pattern of spare cells, whose use by function is counted from the nets")
 arguments = parser.parse_args()
 
 component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\b.*?\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?")
@@ -45,7 +46,8 @@ def cells(path):
 print(f"compare: {arguments.base} against {arguments.changed}")
 base = cells(arguments.base)
 changed = cells(arguments.changed)
-print(f"compare: {len(base)} cells before, {len(changed)} after, leaving out {' '.join(arguments.ignore)}")
+left_out = " ".join(arguments.ignore) or "nothing"
+print(f"compare: {len(base)} cells before, {len(changed)} after, leaving out {left_out}")
 
 # Sort every cell into one kind of change
 kinds = {"added": [], "removed": [], "resized": [], "moved": []}
@@ -59,6 +61,39 @@ for name in sorted(base.keys() & changed.keys()):
         kinds["resized"].append(f"{name} {old_master} {new_master}")
     if old_place != new_place:
         kinds["moved"].append(f"{name} {old_place} {new_place}")
+
+# Spares in use: a spare whose output pin is on a net of the layout
+# Spares keep their tie nets in the base, so only an output pin on a net marks one in use.
+def used_spares(path, spares):
+    used = set()
+    inside = False
+    pins = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path) as source:
+        for line in source:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if inside:
+                for instance, pin in pins.findall(line):
+                    if instance in spares and pin in ("Y", "CON", "SN", "QN", "Q"):
+                        used.add(instance)
+    return used
+
+
+if arguments.spares:
+    spares = {name for name in changed if fnmatch.fnmatchcase(name, arguments.spares)
+              and not changed[name][0].startswith("TIE")}
+    if not spares:
+        sys.exit(f"compare: FAIL: no cell of {arguments.changed} matches {arguments.spares}")
+    before, after = used_spares(arguments.base, spares), used_spares(arguments.changed, spares)
+    functions = {}
+    for name in sorted(after - before):
+        function = re.sub(r"x\d+\w*_ASAP7_75t_\w+$", "", changed[name][0])
+        functions[function] = functions.get(function, 0) + 1
+    print(f"compare: spares {len(spares)}, in use {len(before)} before and {len(after)} after")
+    print("compare: spares_put_to_use " + " ".join(f"{function}:{count}" for function, count in sorted(functions.items())))
 
 if arguments.report:
     with open(arguments.report, "w") as report:

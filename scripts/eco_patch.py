@@ -556,13 +556,16 @@ def plan(base, patched, targets, patterns, arguments):
                 continue
 
             # Drop twins that the others make needless
+            # A twin stays while it reaches a register that the others do not: a register
+            # that reads several new nets (the changed flag reads every layer's select) is
+            # mended only once all of them are in, so its count cannot judge the twin yet.
             for point in list(points):
                 if len(points) == 1:
                     break
                 fewer = [p for p in points if p != point]
                 trial_local, trial_registers, trial_points = substitute_group(values, patched_net, fewer)
                 trial_mended, trial_harmed = judge(trial_local, trial_registers)
-                if trial_mended >= mended and not trial_harmed:
+                if trial_mended >= mended and not trial_harmed and trial_registers >= registers:
                     local, registers, points = trial_local, trial_registers, trial_points
 
             score = (mended, -(copy_cost(patched_net) + len(points) - 1))

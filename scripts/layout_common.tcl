@@ -151,3 +151,48 @@ proc pin_side_faults {block die pin_sides} {
     }
     list $matched $wrong
 }
+
+# Spare cells: their area against the fixed budget, and no spare flop
+# Spares and their ties are the cells named spare_*; the plan (spare_clusters, a flow setting)
+# gives each layer's cluster. A spare flop would lie on no scan chain, so none may be a register.
+proc spare_items {block budget} {
+    global spare_clusters
+    set area 0.0
+    set count 0
+    set flops {}
+    set per_cluster [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        set master [$inst getMaster]
+        incr count
+        set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        if {[$master isSequential]} {
+            lappend flops $name
+        }
+        if {[regexp {^spare_(\d+)_} $name -> cluster]} {
+            dict incr per_cluster $cluster
+        }
+    }
+    set planned 0
+    set short {}
+    if {[info exists spare_clusters]} {
+        foreach {cluster cells} $spare_clusters {
+            set want 2
+            foreach {master number} $cells {
+                incr want $number
+            }
+            incr planned $want
+            set have [expr {[dict exists $per_cluster $cluster] ? [dict get $per_cluster $cluster] : 0}]
+            if {$have != $want} {
+                lappend short "cluster $cluster has $have of $want"
+            }
+        }
+    }
+    item spare_area [expr {$count > 0 && $area <= $budget && [llength $short] == 0}] \
+        [format "%d spares and ties in %d clusters (%d planned), %.2f um2 against a %.1f um2 budget %s" \
+            $count [dict size $per_cluster] $planned $area $budget [lrange $short 0 2]]
+    item spare_flops [expr {[llength $flops] == 0}] "[llength $flops] spare registers [lrange $flops 0 2]"
+}

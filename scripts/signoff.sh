@@ -22,7 +22,8 @@ for level in willet_sl willet_ingest willet_xt; do
     step "signoff-$level" signoff-run-$level SIGNOFF_JOBS="$jobs"
 done
 
-# Run the project's own checks on the final layouts
+# Run the project's own checks on the placed superlayer (spares, chains) and the final layouts
+step check-willet_sl check-willet_sl
 for level in willet_sl willet_ingest willet_xt; do
     step "clock-slew-$level" clock-slew-$level
     step "layout-check-$level" layout-check-$level
@@ -48,12 +49,16 @@ if [[ " $revisions " == *" eco "* ]]; then
     step eq-eco eq-eco
     step loop-check-eco loop-check-eco
     step clock-slew-eco clock-slew-eco
+    step layout-check-eco layout-check-eco
+    step scan-flush-eco scan-flush-eco
+    step eco-masks eco-masks
     step eco-top-compare eco-top-compare
     for level in willet_sl willet_xt; do
         step "signoff-eco-$level" signoff-run-eco-$level SIGNOFF_JOBS="$jobs"
     done
     step flat-timing-eco flat-timing-eco
     step eco-compare-fails eco-compare-fails
+    step eco-masks-fails eco-masks-fails
     step eq-eco-fails eq-eco-fails
     step eco-top-compare-fails eco-top-compare-fails
     step eco-window-fails eco-window-fails

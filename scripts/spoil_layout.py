@@ -67,8 +67,9 @@ elif kind == "slvt":
         sys.exit("no LVT cell in %s" % source)
     print("swapped %d LVT cells for SLVT" % swapped)
 
-# Move 251 logic cells by one site, which an ECO's cell count must not pass
+# Move logic cells by one site (251, or the count given), which an ECO's cell count must not pass
 elif kind == "move":
+    count = int(sys.argv[4]) if len(sys.argv) > 4 else 251
     start, end = section("COMPONENTS")
     moved = 0
     for index in range(start, end):
@@ -78,10 +79,10 @@ elif kind == "move":
             x = int(match.group(1)) + 54
             lines[index] = line.replace(match.group(0), "+ PLACED ( %d %s )" % (x, match.group(2)))
             moved += 1
-            if moved == 251:
+            if moved == count:
                 break
-    if moved < 251:
-        sys.exit("fewer than 251 placed cells in %s" % source)
+    if moved < count:
+        sys.exit("fewer than %d placed cells in %s" % (count, source))
     print("moved %d cells by one site" % moved)
 
 else:

@@ -35,7 +35,7 @@ proc slvt_share {} {
     set slvt 0
     foreach inst [[block] getInsts] {
         set name [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_* $name] || [string match TAPCELL* $name]} {
+        if {![string match *_ASAP7_75t_* $name] || [string match TAPCELL* $name] || [[$inst getMaster] isFiller]} {
             continue
         }
         incr all

@@ -55,3 +55,13 @@ set scan_chains 4
 # Placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Spare cells for a metal-only second stepping
+# One cluster beside each layer's stage 2 side select (layer: 21 residual bits, 19 position
+# registers), tied through one tie pair a cluster. The clusters' cells come from the spare plan.
+source [file join [file dirname [info script]] spares.tcl]
+set spare_layer_bits 21
+set spare_layer_positions 19
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_spacing 2.0

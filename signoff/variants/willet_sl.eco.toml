@@ -1,5 +1,6 @@
 # willet_sl sign-off, second stepping
-# The ECO keeps the clock tree, pins, pin order and outline of the routed base layout.
+# The second stepping is a metal-only change: it keeps the routed base layout's cells in their
+# places, fill included, and its clock tree, pins, pin order and outline.
 [frozen]
 start = "build/willet_sl/pnr/6_final.def"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]

@@ -1,0 +1,383 @@
+# Metal-only ECO on the routed base layout
+#
+# The patch's new gates are mapped onto the base's spare cells, whose inputs the base ties
+# and whose outputs it leaves open. No cell is added, removed, moved or resized, fill
+# included: a spare's tie connections give way to the patch's nets, the old drivers that the
+# patch takes out stay in place with their outputs unused, and only the changed nets are
+# routed again, so that the base's front-end masks serve the second stepping.
+
+set flow_lib [file dirname [info script]]
+source $flow_lib/common.tcl
+source $flow_lib/report.tcl
+source $flow_lib/route_report.tcl
+source $flow_lib/clock_tree.tcl
+source $flow_lib/scan.tcl
+source $flow_lib/spares.tcl
+source $flow_lib/../$flow_level/setup.tcl
+source $flow_lib/../$flow_level/clock.tcl
+source $flow_lib/../$flow_level/eco.tcl
+source $flow_lib/eco_common.tcl
+
+open_eco_base
+set started [clock seconds]
+global_route -start_incremental
+
+# Function of a cell: its master's name without drive and flavor
+proc cell_function {master_name} {
+    if {![regexp {^([A-Z0-9]+?)x[0-9]+[a-z0-9]*_ASAP7_75t_(R|L|SL)$} $master_name -> function]} {
+        return $master_name
+    }
+    return $function
+}
+
+proc cell_drive {master_name} {
+    if {[regexp {^[A-Z0-9]+?x([0-9]+)} $master_name -> drive]} {
+        return $drive
+    }
+    return 0
+}
+
+# Free spares of the base, by function
+set free_spares [dict create]
+set spare_count 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match *_tie* $name]} {
+        continue
+    }
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ni {"" NULL}} {
+            set open 0
+        }
+    }
+    if {!$open} {
+        flow_fail "spare $name drives a net in the base layout"
+    }
+    dict lappend free_spares [cell_function [[$inst getMaster] getName]] $inst
+    incr spare_count
+}
+if {$spare_count == 0} {
+    flow_fail "the base layout has no spare cell"
+}
+flow_step "base: $spare_count free spares of [dict size $free_spares] functions"
+
+# Read the patch
+# Records on the base's cells apply as they stand, except that a cell to remove stays in
+# place with its outputs unconnected. A new gate's records wait for its spare.
+set channel [open $::env(FLOW_ECO_PATCH) r]
+set records [split [string trim [read $channel]] \n]
+close $channel
+set db [ord::get_db]
+set new_master [dict create]
+set new_pins [dict create]
+set new_order {}
+set touched [dict create]
+set left_in_place {}
+proc net_named {name} {
+    set net [[block] findNet $name]
+    if {$net in {"" NULL}} {
+        set net [odb::dbNet_create [block] $name]
+    }
+    return $net
+}
+foreach record $records {
+    set fields [split $record " "]
+    lassign $fields action name
+    if {$action eq "add"} {
+        dict set new_master $name [lindex $fields 2]
+        dict set new_pins $name {}
+        lappend new_order $name
+        continue
+    }
+    if {[dict exists $new_master $name]} {
+        if {$action ne "connect"} {
+            flow_fail "unknown record on a new gate: $record"
+        }
+        dict lappend new_pins $name [lindex $fields 2] [lindex $fields 3]
+        continue
+    }
+    set inst [[block] findInst $name]
+    if {$inst in {"" NULL}} {
+        flow_fail "the patch names $name, which the layout does not have"
+    }
+    if {$action eq "remove"} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ni {"" NULL}} {
+                dict set touched [[$iterm getNet] getName] 1
+                $iterm disconnect
+            }
+        }
+        lappend left_in_place $name
+        continue
+    }
+    set iterm [$inst findITerm [lindex $fields 2]]
+    if {$iterm in {"" NULL}} {
+        flow_fail "$name has no pin [lindex $fields 2]"
+    }
+    if {$action eq "disconnect"} {
+        if {[$iterm getNet] ni {"" NULL}} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+        $iterm disconnect
+    } elseif {$action eq "connect"} {
+        set net [net_named [lindex $fields 3]]
+        $iterm connect $net
+        dict set touched [$net getName] 1
+    } else {
+        flow_fail "unknown patch record: $record"
+    }
+}
+flow_step "patch: [llength $new_order] new gates, [llength $left_in_place] old drivers left in place"
+
+# Assign each new gate to a free spare of its function
+# A gate aims at the mean place of the base pins on its nets and of the spares already
+# assigned to gates on them. Gates go in rounds: in each, every gate that has an aim takes the
+# nearest free spare of its function in its layer's cluster, a spare of a lower drive than the
+# patch's counting 5 um farther; only where its cluster has none left does it take the nearest
+# in another. A gate whose nets meet only unassigned gates waits for the next round.
+proc gate_aim {gate} {
+    global new_pins spare_of
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach {pin net_name} [dict get $new_pins $gate] {
+        set net [[block] findNet $net_name]
+        set base_pins [expr {$net in {"" NULL} ? {} : [$net getITerms]}]
+        foreach iterm $base_pins {
+            set owner [$iterm getInst]
+            if {[string match spare_* [$owner getName]] && ![info exists ::assigned([$owner getName])]} {
+                continue
+            }
+            lassign [inst_center $owner] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        foreach other [dict keys $spare_of] {
+            if {$other eq $gate} {
+                continue
+            }
+            foreach {other_pin other_net} [dict get $new_pins $other] {
+                if {$other_net eq $net_name} {
+                    lassign [inst_center [dict get $spare_of $other]] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# Home cluster of each new gate
+# The patch gives each layer a window detect and a side select of its own. Gates that share a
+# new net form a group, which takes the layer of the residual bits that it reads; a group
+# that reads none joins the group that it shares a net with.
+set group_of [dict create]
+foreach gate $new_order {
+    dict set group_of $gate $gate
+}
+proc group_root {gate} {
+    global group_of
+    while {[dict get $group_of $gate] ne $gate} {
+        set gate [dict get $group_of $gate]
+    }
+    return $gate
+}
+set gates_on [dict create]
+foreach gate $new_order {
+    foreach {pin net_name} [dict get $new_pins $gate] {
+        dict lappend gates_on $net_name $gate
+    }
+}
+dict for {net_name gates} $gates_on {
+    if {[string match *.eco_net_* $net_name]} {
+        set first [group_root [lindex $gates 0]]
+        foreach gate [lrange $gates 1 end] {
+            set root [group_root $gate]
+            if {$root ne $first} {
+                dict set group_of $root $first
+            }
+        }
+    }
+}
+set votes [dict create]
+dict for {net_name gates} $gates_on {
+    if {[regexp {\.residual\\?\[([0-9]+)\\?\]$} $net_name -> bit]} {
+        foreach gate $gates {
+            dict incr votes "[group_root $gate] [expr {$bit / $spare_layer_bits}]"
+        }
+    }
+}
+set layer_of_group [dict create]
+dict for {key count} $votes {
+    lassign $key root layer
+    if {![dict exists $layer_of_group $root] || $count > [lindex [dict get $layer_of_group $root] 1]} {
+        dict set layer_of_group $root [list $layer $count]
+    }
+}
+set home [dict create]
+foreach pass {1 2} {
+    foreach gate $new_order {
+        set root [group_root $gate]
+        if {[dict exists $layer_of_group $root]} {
+            dict set home $gate [lindex [dict get $layer_of_group $root] 0]
+            continue
+        }
+        foreach {pin net_name} [dict get $new_pins $gate] {
+            foreach other [dict get $gates_on $net_name] {
+                if {[dict exists $layer_of_group [group_root $other]]} {
+                    dict set layer_of_group $root [dict get $layer_of_group [group_root $other]]
+                }
+            }
+        }
+    }
+}
+foreach gate $new_order {
+    if {![dict exists $home $gate]} {
+        flow_fail "new gate $gate belongs to no layer"
+    }
+}
+
+set spare_of [dict create]
+set waiting $new_order
+set assignment {}
+set drive_penalty [dbu 5.0]
+set borrowed 0
+for {set round 1} {[llength $waiting] > 0} {incr round} {
+    set next {}
+    set progress 0
+    foreach gate $waiting {
+        set aim [gate_aim $gate]
+        if {$aim eq ""} {
+            lappend next $gate
+            continue
+        }
+        lassign $aim aim_x aim_y
+        set master_name [dict get $new_master $gate]
+        set function [cell_function $master_name]
+        if {![dict exists $free_spares $function] || [llength [dict get $free_spares $function]] == 0} {
+            flow_fail "no free spare of function $function for $gate ($master_name)"
+        }
+        set candidates {}
+        foreach spare [dict get $free_spares $function] {
+            if {[string match "spare_[dict get $home $gate]_*" [$spare getName]]} {
+                lappend candidates $spare
+            }
+        }
+        if {[llength $candidates] == 0} {
+            set candidates [dict get $free_spares $function]
+            incr borrowed
+        }
+        set best {}
+        set best_cost 0
+        foreach spare $candidates {
+            lassign [inst_center $spare] x y
+            set cost [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+            if {[cell_drive [[$spare getMaster] getName]] < [cell_drive $master_name]} {
+                set cost [expr {$cost + $drive_penalty}]
+            }
+            if {$best eq "" || $cost < $best_cost} {
+                set best $spare
+                set best_cost $cost
+            }
+        }
+        set remaining {}
+        foreach spare [dict get $free_spares $function] {
+            if {$spare ne $best} {
+                lappend remaining $spare
+            }
+        }
+        dict set free_spares $function $remaining
+        dict set spare_of $gate $best
+        set ::assigned([$best getName]) 1
+        lassign [inst_center $best] x y
+        lappend assignment [list $gate $master_name [$best getName] [[$best getMaster] getName] \
+            [format %.2f [microns [expr {abs($x - $aim_x) + abs($y - $aim_y)}]]] $round]
+        set progress 1
+    }
+    if {!$progress} {
+        flow_fail "[llength $next] new gates meet no placed pin: [lrange $next 0 4]"
+    }
+    set waiting $next
+}
+
+# Wire each spare as its gate: the tie connections go, the patch's nets come
+# Spares and tie nets are dont_touch against the repair steps; each is freed for its own
+# change and held again after it.
+foreach gate $new_order {
+    set spare [dict get $spare_of $gate]
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $net setDoNotTouch $held
+        }
+    }
+    foreach {pin net_name} [dict get $new_pins $gate] {
+        set iterm [$spare findITerm $pin]
+        if {$iterm in {"" NULL}} {
+            flow_fail "spare [$spare getName] ([[$spare getMaster] getName]) has no pin $pin of $gate"
+        }
+        set net [net_named $net_name]
+        $iterm connect $net
+        dict set touched [$net getName] 1
+    }
+    $spare setDoNotTouch 1
+}
+global_connect
+
+# Write the assignment and the spares used by function
+set channel [open $reports/6_final.spares.rpt w]
+puts $channel "gate patch_cell spare spare_cell distance_um round"
+set worst_distance 0.0
+set used_by_function [dict create]
+foreach row $assignment {
+    puts $channel [join $row " "]
+    set worst_distance [expr {max($worst_distance, [lindex $row 4])}]
+    dict incr used_by_function [cell_function [lindex $row 3]]
+}
+close $channel
+set used_text [join [lmap {function count} [lsort -stride 2 $used_by_function] {format %s:%d $function $count}] " "]
+flow_step [format "spares: %d of %d used, %d from another layer's cluster, each within %.1f um of its aim (%s)" \
+    [llength $new_order] $spare_count $borrowed $worst_distance $used_text]
+
+# Route the changed nets, and nothing else
+set rerouted [route_touched $touched 1]
+
+# Save the final layout before extraction, and a netlist without taps and fill
+set filler_masters {}
+foreach tag $vt_tags {
+    lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+check_placement -verbose
+save_stage 6_final
+write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/6_final.v
+
+# Extract and time at both corners
+flow_step "extraction"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_out/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_out/6_final.spef
+}
+read_behind_tree
+
+# Report timing, size, the tree and the fitter
+set figures [spare_figures]
+report_routed 6_final $hole [list slvt_pct [format %.1f [expr {100 * [slvt_share]}]] cells_added 0 \
+    cells_removed 0 cells_sized 0 nets_rerouted $rerouted spares_used [dict get $figures used] \
+    spares [expr {[dict get $figures count]}] eco_run_time_s [expr {[clock seconds] - $started}]]
+report_tree 6_final_tree
+report_stage2 6_final $stage2_net_pattern $stage2_registers $stage2_required_slack
+stage2_change_table
+stage_figures $flow_out/reports/6_final.summary
