@@ -15,8 +15,9 @@ flow_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/pnr FLOW_THREADS=$(FLOW_THREADS) 
 flow_run = $(if $(PNR),,$(error PNR is not set: include tools/tools.mk)) \
 	$(call flow_env,$(1)) $(PNR) -threads $(FLOW_THREADS) -log build/$(1)/pnr/$(2).log -exit flow/lib/stage_$(3).tcl
 
-# Partition views that the top reads, written from the routed partitions
-flow_views = build/willet_sl/pnr/views_final.stamp build/willet_ingest/pnr/views_final.stamp
+# Partition views that the top is laid out against, written from the routed partitions
+# The superlayer's come from its layout before the spare cells (5_fill), in pnr/impl.
+flow_views = build/willet_sl/pnr/impl/views.stamp build/willet_ingest/pnr/views_final.stamp
 flow_inputs_willet_xt = $(flow_views)
 
 define flow_level_rules
@@ -116,6 +117,22 @@ final-views-$(1) views-$(1): build/$(1)/pnr/views_final.stamp
 endef
 
 $(foreach level,willet_sl willet_ingest,$(eval $(call flow_final_view_rules,$(level))))
+
+# Superlayer views from its layout before the spare cells, which the finish stage writes
+# beside the final layout
+build/willet_sl/pnr/5_fill.odb: build/willet_sl/pnr/6_final.odb
+	test -f $@
+
+build/willet_sl/pnr/impl/views.stamp: build/willet_sl/pnr/5_fill.odb flow/lib/stage_final_views.tcl
+	@mkdir -p $(@D)
+	FLOW_VIEW_STAGE=5_fill FLOW_VIEW_OUT=$(@D) $(call flow_run,willet_sl,views_impl_lef,final_views)
+	FLOW_VIEW_STAGE=5_fill FLOW_VIEW_OUT=$(@D) FLOW_CORNER=slow $(call flow_run,willet_sl,views_impl_slow,final_views)
+	FLOW_VIEW_STAGE=5_fill FLOW_VIEW_OUT=$(@D) FLOW_CORNER=typical $(call flow_run,willet_sl,views_impl_typical,final_views)
+	FLOW_VIEW_STAGE=5_fill FLOW_VIEW_OUT=$(@D) FLOW_CORNER=fast $(call flow_run,willet_sl,views_impl_fast,final_views)
+	touch $@
+
+.PHONY: impl-views-willet_sl
+impl-views-willet_sl: build/willet_sl/pnr/impl/views.stamp
 
 # Outline that a partition's netlist needs at its target utilization
 define flow_size_rules

@@ -15,6 +15,7 @@ step final-willet_sl final-willet_sl
 step final-willet_ingest final-willet_ingest
 step final-views-willet_sl final-views-willet_sl
 step final-views-willet_ingest final-views-willet_ingest
+step impl-views-willet_sl impl-views-willet_sl
 step final-willet_xt final-willet_xt
 
 # Run the sign-off command on each level, one whole run at a time

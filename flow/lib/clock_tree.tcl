@@ -532,7 +532,11 @@ proc balance_block_clocks {masters view_dir clock master {tolerance 12.0} {extra
         if {$block_master ni $masters} {
             continue
         }
-        set file [file join $view_dir $block_master pnr ${block_master}_slow.latency]
+        set folder pnr
+        if {[info exists ::partition_views] && [dict exists $::partition_views $block_master]} {
+            set folder [dict get $::partition_views $block_master]
+        }
+        set file [file join $view_dir $block_master {*}[file split $folder] ${block_master}_slow.latency]
         if {![file exists $file]} {
             flow_fail "no clock latency of $block_master at $file"
         }

@@ -1,6 +1,6 @@
 # Spare cells
 #
-# Each cluster of spare_clusters (a level's setting: layer, then master and count pairs) goes
+# Spares go into a routed layout before fill. Each cluster of spare_clusters (a level's setting: layer, then master and count pairs) goes
 # beside that layer's stage 2 side select: at the mean place of the cells that drive the
 # layer's residual bits and of its side and position registers. The spares' inputs are tied
 # through one tie-high and one tie-low cell a cluster, their outputs are left open, and
@@ -155,4 +155,50 @@ proc spare_figures {} {
         }
     }
     dict create count $count used $used area $area
+}
+
+# Add the spares to a routed layout before fill
+# Every other cell is locked while the spares are legalized into free sites near their
+# places, and only the spares' tie nets are routed, globally and in detail.
+proc add_spares_to_routed {reports} {
+    global signal_layers
+    global_route -start_incremental
+    set spares [insert_spares]
+    set locked {}
+    set new [dict create]
+    foreach inst $spares {
+        dict set new $inst 1
+        lassign [inst_center $inst] x y
+        set aim($inst) [list $x $y]
+    }
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    flow_step "spares: detailed placement of [llength $spares] cells, [llength $locked] cells locked"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set distance 0.0
+    foreach inst $spares {
+        lassign [inst_center $inst] x y
+        lassign $aim($inst) x0 y0
+        set distance [expr {max($distance, [microns [expr {abs($x - $x0) + abs($y - $y0)}]])}]
+    }
+    flow_step [format "spares: legalized within %.2f um of their places" $distance]
+    flow_step "spares: global route of the tie nets"
+    global_route -end_incremental
+    flow_step "spares: detailed route"
+    detailed_route -output_drc $reports/6_spares.drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    set violations [drc_count $reports/6_spares.drc.rpt]
+    if {$violations > 0} {
+        flow_fail "the router left $violations violations after the spares"
+    }
+    flow_step "spares: detailed route, 0 violations left"
 }

@@ -21,10 +21,34 @@ foreach tag $vt_tags {
     lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 set slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
-flow_step "fill"
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
+proc fill_rows {} {
+    global filler_masters
+    flow_step "fill"
+    filler_placement $filler_masters
+    global_connect
+    check_placement -verbose
+}
+fill_rows
+
+# Spare cells beside the stages that a later change is planned for
+# The layout as routed and filled is saved first as 5_fill, with its parasitics: the top is
+# laid out against the views of that layout, which the spares leave as they are. The fill
+# then goes, the spares go into free sites with every other cell locked, only their tie
+# nets are routed, and the rows are filled again.
+if {[info exists spare_clusters]} {
+    save_stage 5_fill
+    write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/5_fill.v
+    flow_step "extraction of 5_fill"
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_out/5_fill.spef
+    source $flow_lib/scan.tcl
+    source $flow_lib/spares.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    remove_fillers
+    add_spares_to_routed $flow_out/reports
+    set slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
+    fill_rows
+}
 
 # Save the final layout before extraction, and a netlist without taps and fill
 save_stage 6_final

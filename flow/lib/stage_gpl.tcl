@@ -28,12 +28,6 @@ global_placement -incremental -timing_driven -density $place_density
 # Give scan_en a buffer tree by location
 buffer_enable_tree scan_en BUFx4_ASAP7_75t_R 32 [expr {[info exists scan_enable_span] ? $scan_enable_span : 0}]
 
-# Spare cells beside the stages that a later change is planned for
-if {[info exists spare_clusters]} {
-    source $flow_lib/spares.tcl
-    insert_spares
-}
-
 # Legalize, so that the checks and the early sign-off read cells on their rows
 detailed_placement
 

@@ -16,10 +16,14 @@ set signal_layers M2-M7
 set supply_pin_layer M9
 
 # Partition views from their routed layouts
+# The superlayer's come from its layout before the spare cells (folder impl), which the
+# spares leave as they are: the top is laid out against them, and signed off against the
+# final layout's views beside them.
 set extra_lefs {}
 set extra_libs {}
+set partition_views {willet_sl pnr/impl willet_ingest pnr}
 foreach partition {willet_sl willet_ingest} {
-    set view_dir [file join $flow_out .. .. $partition pnr]
+    set view_dir [file join $flow_out .. .. $partition {*}[file split [dict get $partition_views $partition]]]
     lappend extra_lefs $view_dir/$partition.lef
     dict lappend extra_libs slow $view_dir/${partition}_slow.lib
     dict lappend extra_libs fast $view_dir/${partition}_fast.lib
