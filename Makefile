@@ -259,6 +259,18 @@ eco-masks-fails: $(ECO_PNR)/6_final.gds
 		grep 'gds compare: FAIL' $(ECO_PNR)/bad/masks.log; \
 	fi
 
+# Picture of the superlayer's spares after the ECO: used in red, unused in blue, ties in black,
+# each cluster framed in green, the fitter's cells tinted
+SPARE_PICTURE_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/,\
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram7_128x64.lef fakeram_256x64.lef)
+
+.PHONY: spare-picture
+spare-picture: $(ECO_PNR)/spares.png
+
+$(ECO_PNR)/spares.png: $(ECO_PNR)/6_final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(ECO_PNR)/6_final.def $@ --scale 4 --lef $(SPARE_PICTURE_LEFS)
+
 # Scan flush and layout checks of the ECO layout
 scan-flush-eco: $(ECO_PNR)/6_final.odb
 	$(MAKE) --no-print-directory scan-flush-willet_sl FINAL_NETLIST_willet_sl=$(ECO_PNR)/6_final.v \
@@ -605,7 +617,8 @@ flat-timing-fails:
 
 # Routed layout checks seen to fail
 # The superlayer partition gets a cell and an M3 wire in its hole, a pin on the wrong edge
-# and SLVT in place of every LVT cell; the top gets a superlayer partition clocked 200 ps
+# and SLVT in place of every LVT cell, and its layout before the spares (5_fill) stands in for
+# the final one; the top gets a superlayer partition clocked 200 ps
 # late, and the clock slew check a clock-path limit of 10 ps.
 LAYOUT_BAD := build/layoutcheck/bad
 
@@ -616,7 +629,8 @@ layout-check-fails: port-clock-willet_sl port-clock-willet_ingest
 	for kind in wire pin slvt; do \
 		python3 scripts/spoil_layout.py $$kind $(LAYOUT_DEF_willet_sl) $(LAYOUT_BAD)/$$kind.def || exit 1; \
 	done
-	for case in cell:keepout_cells wire:keepout_wiring pin:pin_sides slvt:slvt_share; do \
+	cp $(dir $(LAYOUT_DEF_willet_sl))5_fill.def $(LAYOUT_BAD)/nospare.def
+	for case in cell:keepout_cells wire:keepout_wiring pin:pin_sides slvt:slvt_share nospare:spare_area; do \
 		kind=$${case%%:*}; item=$${case#*:}; \
 		if CHECK_LEVEL=willet_sl CHECK_DEF=$(LAYOUT_BAD)/$$kind.def $(PNR) -threads $(FLOW_THREADS) \
 			-exit scripts/check_layout.tcl > $(LAYOUT_BAD)/$$kind.log 2>&1; then \

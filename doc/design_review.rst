@@ -299,3 +299,61 @@ specification alone.
      - ``test=config``, which makes partial writes to every writable
        register with every single lane, no lane and two- and three-lane
        patterns, and reads them back
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, spare cells in the superlayer master and a
+metal-only second stepping, was reviewed once by a reviewer who had only
+the requirements, the plan and the released project. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The plan took stage 2's 130 ps reserve as the change's budget. In run
+       ``eco-1`` the 1.0 change cost 198.6 ps at ``r3_x[98]``, 179.8 ps at
+       ``r3_sides[5]`` and over 130 ps at 62 of 161 endpoints, with freely
+       placed and upsized cells; a base that keeps only 130 ps there ends
+       near -56 to -69 ps, and fixed, unsized spares cost more.
+     - serious
+     - The budget is per endpoint. A base is accepted only after a trial
+       that maps the patch onto its spares, routes and extracts it, and
+       meets the full period at every stage 2 endpoint; a layer that
+       misses gets a tighter stage 2 limit or a moved cluster, and the base
+       is rebuilt.
+     - run ``spare-1`` (the trials on each candidate base); run ``eco-2``:
+       the trial on the accepted base, ``runs/eco-2/stage2.txt`` (each
+       endpoint's slack in the base, the 1.0 change and the metal-only
+       change; worst 42.8 ps), and the second stepping's whole sign-off
+   * - R16
+     - Spare scan flops with tied inputs and open outputs lie on no chain,
+       so the chain item and the scan flush fail on both 1.1 revisions, and
+       a tied clock leaves an unconstrained endpoint.
+     - serious
+     - No spare flops in release 1.1; every scan flop stays on a chain.
+       The layout check's ``spare_flops`` item fails on a spare register.
+     - the floorplan check's ``scan_chains`` item (``make check-willet_sl``)
+       and ``make scan-flush-willet_sl`` on the base, ``make
+       scan-flush-eco`` on the second stepping (runs ``spare-1``,
+       ``eco-2``)
+   * - R17
+     - 52% of the core less the keep-out is 10,999.6 um2 and the 1.0
+       superlayer uses 10,950 um2, leaving 49.6 um2. Clusters at twice the
+       patch's 15.4 um2 take 30.8 um2, and one tie cell per spare (about
+       342 at 0.0437 um2) adds 14.9 um2.
+     - minor
+     - One shared tie pair per cluster, a fixed spare budget of about
+       45 um2 measured by the layout check, and a spread only from
+       recovered area; the outline does not grow.
+     - the layout check's ``utilization`` and ``spare_area`` items on the
+       1.1 base, placed and routed (``make check-willet_sl``, ``make
+       layout-check-willet_sl``; run ``spare-1``), and on the second
+       stepping (``make layout-check-eco``; run ``eco-2``)

@@ -426,6 +426,103 @@ are halved by location until no group has more than 32, each group gets a
 ``BUFx4`` at its centre, and the same is done to the buffers until the port
 drives no more than 32. The tree's nets are kept from the repair steps.
 
+Spare cells
+-----------
+
+The superlayer master carries spare gates, so that the second stepping
+(*willet-xt specification*, Second stepping) can be made in metal and via
+layers alone, on the base's front-end masks.
+
+Plan. The second stepping's patch, as run ``eco-1`` made it for release 1.0,
+added 171 gates: each of the fitter's eight layers got a window detect and a
+new side select of 16 to 22 gates of its own (19 to 24 counting the
+inverters for rewired inputs). ``scripts/spare_plan.py`` reads that patch
+(``runs/eco-1/eco.patch``), groups its gates by layer (gates that share a new
+net, and the residual bits that they read) and writes
+``flow/willet_sl/spares.tcl``: each layer's cluster holds twice each function
+and drive that the patch added to that layer, in the SLVT flavour that
+stage 2's paths need, and two ``BUFx2`` and two ``HB1xp67`` for hold. The
+functions are AND2 to AND5, OR2 to OR5, INV at two drives, NAND2, NOR2,
+AO21, AOI21, AO22, AO221, AO32, OA21, OA22, OA33, OAI21, OAI22, XNOR2 and
+FA, as the layer needs them. That is 374 spares and 16 tie cells,
+35.3 um2, 0.17% of the core less the hole. There are no spare flops, so
+every scan flop stays on a chain.
+
+Places. A layer's cluster is centred on the mean place of the cells that
+drive its 21 residual bits and of its side and 19 position registers, which
+is where the layer's side select sits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - centre (um)
+     - 87.4, 74.5
+     - 107.7, 70.3
+     - 112.3, 61.0
+     - 100.2, 70.0
+     - 61.1, 69.0
+     - 56.3, 49.2
+     - 53.5, 42.2
+     - 58.5, 60.3
+   * - spares and ties
+     - 46
+     - 46
+     - 50
+     - 44
+     - 48
+     - 52
+     - 50
+     - 54
+
+All lie well clear of the hole at (78.192, 125.302) and of the SRAM
+column's pin channel. No sparse spread over the rest of the partition goes
+in: it may be funded only by area recovered in the partition, and none was
+recovered, so the spares keep to the clusters.
+
+How. The finish stage adds them to the routed layout (``add_spares_to_routed``
+in ``flow/lib/spares.tcl``). It first saves the routed and filled layout as
+``5_fill`` with its parasitics, then takes the fill out, creates each
+cluster in a square of rows about its centre, legalizes the spares into free
+sites with every other cell locked (within 2.43 um of their places), routes
+only their tie nets, globally and in detail, and fills the rows again. Each
+cluster's inputs are tied through one ``TIEHIx1`` and one ``TIELOx1``,
+alternately; outputs stay open; spares, ties and tie nets are
+``dont_touch``. Spares put in after global placement moved the clock tree
+(mean register latency 287.4 ps against 296.7 at slow) and the top's level
+skew past its limit, so they go in after routing instead: placement, tree
+and routing stay as in release 1.0. ``5_fill`` is that layout byte for byte,
+and the views written from it (``build/willet_sl/pnr/impl/``) are the views
+that the top is laid out against. The final layout's views differ from them
+by at most 0.01 ps on a few arcs and by the spares' area, and the top is
+signed off against those.
+
+Room. 52% of the core less the hole is 10,999.6 um2. Release 1.0's routed
+superlayer used 10,949.7 um2 of cells, taps and macros; with the spares the
+1.1 base uses 10,985 um2 (51.9%, run ``spare-1``). The layout checks measure
+the spares against a fixed budget of 45 um2 and find no spare register: on
+the placed layout, which has none yet, the floorplan check counts the
+plan's 35.31 um2 (``spare_area``) and holds the placed cells and the spares
+to come to 52% (``utilization_spares``, 50.0%); on the routed layout the
+layout check counts the spares in place, cluster by cluster.
+
+The change. ``make eco`` maps the patch onto the spares (stage
+``eco_spares``): each new gate takes a free spare of its function in its
+layer's cluster, the nearest to the mean place of the base pins and assigned
+spares on its nets; only where its cluster has none left does it take one
+from another. The spares' tie connections give way to the patch's nets, the
+old select drivers stay in place with their outputs open, and only the
+changed nets are routed again. No cell is added, removed, moved or resized,
+fill included. Run ``eco-2`` gives the figures.
+
 Placement
 ---------
 

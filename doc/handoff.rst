@@ -183,6 +183,25 @@ clock tree. The latency file beside each Liberty gives the mean arrival of
 port budgets count from that mean arrival (*willet-xt constraints*, Top
 budgets).
 
+Masks of the second stepping
+----------------------------
+
+From release 1.1 the second stepping is metal-only: it maps its patch onto
+the spare cells of the base superlayer and adds, removes, moves or resizes
+no cell, fill included. ``make eco-masks`` compares the base and ECO
+superlayer GDS layer by layer (each layer of the flattened cell XORed) and
+fails on any change to a front-end, contact or marker layer. In run
+``eco-2`` eight layers changed, all in the superlayer: M2, M3, M4 and M5,
+and the vias V1, V2, V3 and V4. Every other layer is the base's: the well,
+fin, gate, gate cut, active, implant selects, local interconnect (LIG,
+LISD), V0, M1, the threshold marks and the cell boundary, and the top's own
+layers M6 to M9. The second stepping therefore needs new masks for M2 to M5
+and V1 to V4 only, and reuses the base's front end. ``make
+eco-masks-fails`` shows the comparison failing on an ECO GDS with one
+square micron more of active. The ECO's nets were routed again on all of
+the partition's signal layers, M2 to M5: holding M4 and M5 would need the
+rerouted nets' old wiring kept in place, which the ECO stage does not do.
+
 What the chip must provide
 --------------------------
 

@@ -153,6 +153,14 @@ Liberty and pin order, and the top's own LEF and Liberty. *willet-xt
 hand-off views* lists each file with the run that made it, and what the chip
 must provide.
 
+From release 1.1 the superlayer master carries 374 spare gates and 16 tie
+cells (35.3 um2) in eight clusters, one beside each fitter layer's side
+select, and the second stepping is wired from them in metal and via layers
+alone (M2 to M5, V1 to V4; *willet-xt hand-off views*, Masks of the second
+stepping). The spares change neither the partition's pins, outline and
+abstract nor, beyond 0.01 ps, its timing views, and the top's layout is
+release 1.0's (*willet-xt floorplan*, Spare cells).
+
 Open items
 ----------
 

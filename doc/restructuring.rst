@@ -269,32 +269,51 @@ Second stepping and stage 2
 The base revision keeps at least 130 ps at every stage 2 endpoint. The
 second stepping's window detect and multiplexer use that reserve, and its
 constraints time these endpoints at the full period. The figures are
-against the clock, on the flow's extraction at the slow corner.
+against the clock, on the flow's extraction at the slow corner. Release
+1.0's second stepping places and sizes new cells (all layers, run
+``eco-1`` on the ``route-3`` database); release 1.1's maps the same patch
+onto the base's spare cells and changes only metal and via layers (run
+``eco-2`` on the 1.1 base, whose logic, placement and routing are those of
+release 1.0 with the spares added).
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoints
      - Base, ``route-3``
-     - Second stepping
+     - All-layer second stepping, ``eco-1``
+     - Base 1.1, ``spare-1``
+     - Metal-only second stepping, ``eco-2``
    * - selected positions ``r3_x`` (152)
      - 142.9 ps at ``r3_x[150]``
      - 17.0 ps at ``r3_x[127]``
+     - 142.9 ps at ``r3_x[150]``
+     - 42.8 ps at ``r3_x[90]``
    * - changed flag ``r3_changed``
      - 176.8 ps
      - 34.9 ps
+     - 176.8 ps
+     - 56.5 ps
    * - sides ``r3_sides`` (8)
      - 188.2 ps at ``r3_sides[6]``
      - 57.4 ps at ``r3_sides[7]``
+     - 187.9 ps at ``r3_sides[6]``
+     - 59.6 ps at ``r3_sides[7]``
    * - loop's worst endpoint
      - 9.2 ps at ``r4_intercept_rows[10]``
      - 9.1 ps at ``r4_intercept_rows[10]``
+     - 9.2 ps at ``r4_intercept_rows[10]``
+     - 8.8 ps at ``r4_intercept_rows[10]``
 
-The worst selected position falls from 142.9 to 17.0 ps, so the second
-stepping spends about 126 ps of stage 2 and leaves every stage 2 endpoint
-with positive slack. The loop's worst endpoint stays in ``R4`` and loses
-0.1 ps. These figures come from the flow's extraction of the second
-stepping's layout on the ``route-3`` database, read before its sign-off.
+The worst selected position falls from 142.9 to 17.0 ps in the all-layer
+change and to 42.8 ps in the metal-only one, so both leave every stage 2
+endpoint with positive slack. The all-layer change costs up to 198.6 ps at
+one endpoint (``r3_x[98]``) and over 130 ps at 62 of the 161; the
+metal-only change costs up to 154.2 ps (``r3_sides[5]``) and over 130 ps at
+29, with every spare in SLVT. ``runs/eco-2/stage2.txt`` gives each
+endpoint's slack in the four layouts. The loop's worst endpoint stays in
+``R4`` and loses 0.1 and 0.4 ps. These figures come from the flow's
+extraction of the second steppings' layouts, read before their sign-off.
 
 What was not measured
 ---------------------
@@ -304,5 +323,5 @@ above. The before figures of the first two changes are placed only. No
 routed layout was built on commit ``48df837`` or ``6d05ca0`` for this
 note, and run ``route-1``, which routed the ``place-2`` netlists, recorded
 no loop figure. The sign-off's own timing of the loop was not read, and
-the second stepping's sign-off figures are not in this note. No SRAM path
+the second steppings' sign-off figures are not in this note. No SRAM path
 lies in the loop, so no figure here rests on the typical-only SRAM views.

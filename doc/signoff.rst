@@ -66,8 +66,10 @@ that the top reads).
 Each configuration has a ``base`` and an ``eco`` variant (``-D
 variant=eco``, with the paths that ``make signoff-run-eco-LEVEL`` gives).
 The superlayer's ``eco`` variant adds the ``[frozen]`` table of
-``signoff/variants/willet_sl.eco.toml``, which holds the clock tree, pins,
-pin order and outline to the routed base layout.
+``signoff/variants/willet_sl.eco.toml``, which holds the base layers (the
+same cells in the same places, fill included: a metal-only change), the
+clock tree, pins, pin order and outline to the routed base layout, with no
+exception.
 
 The limits of each level are in ``signoff/LEVEL.limits.toml``, which are
 locked and never edited here. The partitions' configurations add their port
@@ -132,6 +134,26 @@ the check fails there.
      - registers on the fitter's line loop in the final netlist
      - exactly six
      - ``loop-check-fails``
+   * - ``check-willet_sl``, ``layout-check-willet_sl``,
+       ``layout-check-eco``
+     - the superlayer's spare cells: their area, counted from the plan on
+       the placed layout (the spares go in after routing) and cluster by
+       cluster on the routed base and ECO layouts; no spare register; on
+       the placed layout, the placed cells and the spares to come against
+       the utilization target
+     - 45 um2; none; 52%
+     - ``layout-check-fails`` (the base layout before its spares)
+   * - ``eco-compare``
+     - cells that the second stepping added, removed, resized or moved
+       against the routed base, fill and taps included, and the spares that
+       it put to use by function
+     - none
+     - ``eco-compare-fails`` (one cell moved by a site)
+   * - ``eco-masks``
+     - each GDS layer of the superlayer, base against ECO, XORed over the
+       flattened cell
+     - no change on a front-end, contact or marker layer
+     - ``eco-masks-fails`` (one square micron more of active)
    * - ``flat-timing``
      - each level's final netlist and parasitics from its sign-off run,
        linked flat, ``func`` and ``shift`` at SS and FF, with 5% OCV and

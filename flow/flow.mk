@@ -59,6 +59,9 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
 # Clock tree, routing and the final layout of each level
+# The top's GDS takes in each partition's.
+flow_gds_inputs_willet_xt = build/willet_sl/pnr/6_final.gds build/willet_ingest/pnr/6_final.gds
+
 KLAYOUT ?= klayout
 CLOCK_SLEW_MODES := func shift
 flow_gds_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/pnr FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
@@ -76,7 +79,7 @@ build/$(1)/pnr/5_route.odb: build/$(1)/pnr/4_grt.odb flow/lib/stage_route.tcl
 build/$(1)/pnr/6_final.odb: build/$(1)/pnr/5_route.odb flow/lib/stage_finish.tcl
 	$(call flow_run,$(1),6_final,finish)
 
-build/$(1)/pnr/6_final.gds: build/$(1)/pnr/6_final.odb flow/lib/merge_gds.py
+build/$(1)/pnr/6_final.gds: build/$(1)/pnr/6_final.odb flow/lib/merge_gds.py $(flow_gds_inputs_$(1))
 	$(call flow_gds_env,$(1)) $(KLAYOUT) -zz -r flow/lib/merge_gds.py > build/$(1)/pnr/6_final_gds.log 2>&1 \
 		|| (tail -20 build/$(1)/pnr/6_final_gds.log; false)
 	grep '^gds:' build/$(1)/pnr/6_final_gds.log
@@ -121,7 +124,7 @@ $(foreach level,willet_sl willet_ingest,$(eval $(call flow_final_view_rules,$(le
 # Superlayer views from its layout before the spare cells, which the finish stage writes
 # beside the final layout
 build/willet_sl/pnr/5_fill.odb: build/willet_sl/pnr/6_final.odb
-	test -f $@
+	test -f $@ && touch $@
 
 build/willet_sl/pnr/impl/views.stamp: build/willet_sl/pnr/5_fill.odb flow/lib/stage_final_views.tcl
 	@mkdir -p $(@D)

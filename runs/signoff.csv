@@ -25,7 +25,7 @@ willet_sl-base,bench_sl_hits_per_cycle,2
 willet_sl-base,bench_uniform_hits_per_cycle,1.62
 willet_sl-base,bench_window_end_ns,2553.8
 willet_sl-base,bench_window_start_ns,1131.6
-willet_sl-base,cell_area_um2,8731.7
+willet_sl-base,cell_area_um2,8767.01
 willet_sl-base,core_area_um2,22053.4
 willet_sl-base,die_area_um2,22704.7
 willet_sl-base,excepted_endpoints,322
@@ -33,11 +33,11 @@ willet_sl-base,exceptions,3
 willet_sl-base,hold_slack_ns,0.005043
 willet_sl-base,max_delays_ns,0.7589
 willet_sl-base,period_ns,0.8889
-willet_sl-base,power_mw,38.6109
-willet_sl-base,setup_slack_ns,0.015773
+willet_sl-base,power_mw,38.6154
+willet_sl-base,setup_slack_ns,0.015802
 willet_sl-base,synth_cells,46206
 willet_sl-base,timed_endpoints,49170
-willet_sl-base,wire_length_um,261987
+willet_sl-base,wire_length_um,262343
 willet_sl-eco,bench_max_latency_cycles,46
 willet_sl-eco,bench_mismatches,0
 willet_sl-eco,bench_sl_cycles_per_segment,3

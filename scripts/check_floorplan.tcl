@@ -42,8 +42,16 @@ if {[info exists target_utilization]} {
 }
 
 # Spare cells of a level that plans them, against the specification's budget
+# Before the spares go in, the placed cells and the planned spares together stay within the
+# utilization target.
 if {[info exists spare_clusters]} {
-    spare_items $block 45.0
+    set to_come [spare_items $block 45.0 1]
+    if {[info exists target_utilization]} {
+        set with_spares [expr {([dict get $use cells] + [dict get $use taps] + [dict get $use macros] + $to_come) / [dict get $use core]}]
+        item utilization_spares [expr {$with_spares <= $target_utilization}] \
+            [format "%.1f%% with the %.2f um2 of spares still to come, against %.0f%%" \
+                [expr {100 * $with_spares}] $to_come [expr {100 * $target_utilization}]]
+    }
 }
 
 # Keep-out: no cells, no M1 to M4 shapes, and the obstructions that keep the router out

@@ -155,8 +155,10 @@ proc pin_side_faults {block die pin_sides} {
 # Spare cells: their area against the fixed budget, and no spare flop
 # Spares and their ties are the cells named spare_*; the plan (spare_clusters, a flow setting)
 # gives each layer's cluster. A spare flop would lie on no scan chain, so none may be a register.
-proc spare_items {block budget} {
-    global spare_clusters
+# The flow adds the spares after routing: a placed layout has none yet, and with placed set
+# the plan's area is counted in their stead and returned, for the utilization with spares.
+proc spare_items {block budget {placed 0}} {
+    global spare_clusters spare_tie_high spare_tie_low
     set area 0.0
     set count 0
     set flops {}
@@ -177,22 +179,42 @@ proc spare_items {block budget} {
         }
     }
     set planned 0
+    set planned_area 0.0
     set short {}
-    if {[info exists spare_clusters]} {
-        foreach {cluster cells} $spare_clusters {
-            set want 2
-            foreach {master number} $cells {
-                incr want $number
+    set db [ord::get_db]
+    foreach {cluster cells} $spare_clusters {
+        set want 2
+        foreach master_name [list $spare_tie_high $spare_tie_low] {
+            set master [$db findMaster $master_name]
+            set planned_area [expr {$planned_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        }
+        foreach {master_name number} $cells {
+            incr want $number
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL" || $master eq ""} {
+                lappend short "no cell $master_name"
+                continue
             }
-            incr planned $want
-            set have [expr {[dict exists $per_cluster $cluster] ? [dict get $per_cluster $cluster] : 0}]
-            if {$have != $want} {
-                lappend short "cluster $cluster has $have of $want"
+            if {[$master isSequential]} {
+                lappend flops "$master_name in the plan"
             }
+            set planned_area [expr {$planned_area + $number * [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        }
+        incr planned $want
+        set have [expr {[dict exists $per_cluster $cluster] ? [dict get $per_cluster $cluster] : 0}]
+        if {$have != $want} {
+            lappend short "cluster $cluster has $have of $want"
         }
     }
-    item spare_area [expr {$count > 0 && $area <= $budget && [llength $short] == 0}] \
-        [format "%d spares and ties in %d clusters (%d planned), %.2f um2 against a %.1f um2 budget %s" \
-            $count [dict size $per_cluster] $planned $area $budget [lrange $short 0 2]]
+    if {$placed && $count == 0} {
+        item spare_area [expr {$planned_area <= $budget}] \
+            [format "none placed yet (they go in after routing); %d planned in %d clusters, %.2f um2 against a %.1f um2 budget" \
+                $planned [expr {[llength $spare_clusters] / 2}] $planned_area $budget]
+    } else {
+        item spare_area [expr {$count > 0 && $area <= $budget && [llength $short] == 0}] \
+            [format "%d spares and ties in %d clusters (%d planned), %.2f um2 against a %.1f um2 budget %s" \
+                $count [dict size $per_cluster] $planned $area $budget [lrange $short 0 2]]
+    }
     item spare_flops [expr {[llength $flops] == 0}] "[llength $flops] spare registers [lrange $flops 0 2]"
+    return [expr {$count == 0 ? $planned_area : 0.0}]
 }
