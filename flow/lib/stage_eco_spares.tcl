@@ -64,7 +64,7 @@ flow_step "base: $spare_count free spares of [dict size $free_spares] functions"
 
 # Read the patch
 # Records on the base's cells apply as they stand, except that a cell to remove stays in
-# place with its outputs unconnected. A new gate's records wait for its spare.
+# place. A new gate's records wait for its spare.
 set channel [open $::env(FLOW_ECO_PATCH) r]
 set records [split [string trim [read $channel]] \n]
 close $channel
@@ -102,12 +102,6 @@ foreach record $records {
         flow_fail "the patch names $name, which the layout does not have"
     }
     if {$action eq "remove"} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ni {"" NULL}} {
-                dict set touched [[$iterm getNet] getName] 1
-                $iterm disconnect
-            }
-        }
         lappend left_in_place $name
         continue
     }
@@ -126,6 +120,26 @@ foreach record $records {
         dict set touched [$net getName] 1
     } else {
         flow_fail "unknown patch record: $record"
+    }
+}
+# The old drivers that the patch takes out stay in place. Where one still drives a net, that
+# net may reach only other old drivers: each of them keeps its inputs driven, so no gate of
+# the dead logic floats, and a net that a live cell reads stops the stage.
+set dead [dict create]
+foreach name $left_in_place {
+    dict set dead $name 1
+}
+foreach name $left_in_place {
+    foreach iterm [[[block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net in {"" NULL}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && ![dict exists $dead [[$other getInst] getName]]} {
+                flow_fail "old driver $name still drives [$net getName], which [[$other getInst] getName] reads"
+            }
+        }
     }
 }
 flow_step "patch: [llength $new_order] new gates, [llength $left_in_place] old drivers left in place"
