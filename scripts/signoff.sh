@@ -53,6 +53,7 @@ if [[ " $revisions " == *" eco "* ]]; then
     step layout-check-eco layout-check-eco
     step scan-flush-eco scan-flush-eco
     step eco-masks eco-masks
+    step spare-picture spare-picture
     step eco-top-compare eco-top-compare
     for level in willet_sl willet_xt; do
         step "signoff-eco-$level" signoff-run-eco-$level SIGNOFF_JOBS="$jobs"
