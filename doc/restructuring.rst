@@ -293,26 +293,26 @@ release 1.0 with the spares added).
      - 176.8 ps
      - 34.9 ps
      - 176.8 ps
-     - 56.5 ps
+     - 54.7 ps
    * - sides ``r3_sides`` (8)
      - 188.2 ps at ``r3_sides[6]``
      - 57.4 ps at ``r3_sides[7]``
      - 187.9 ps at ``r3_sides[6]``
-     - 59.6 ps at ``r3_sides[7]``
+     - 58.9 ps at ``r3_sides[7]``
    * - loop's worst endpoint
      - 9.2 ps at ``r4_intercept_rows[10]``
      - 9.1 ps at ``r4_intercept_rows[10]``
      - 9.2 ps at ``r4_intercept_rows[10]``
-     - 8.8 ps at ``r4_intercept_rows[10]``
+     - 8.5 ps at ``r4_intercept_rows[10]``
 
 The worst selected position falls from 142.9 to 17.0 ps in the all-layer
 change and to 42.8 ps in the metal-only one, so both leave every stage 2
 endpoint with positive slack. The all-layer change costs up to 198.6 ps at
 one endpoint (``r3_x[98]``) and over 130 ps at 62 of the 161; the
-metal-only change costs up to 154.2 ps (``r3_sides[5]``) and over 130 ps at
-29, with every spare in SLVT. ``runs/eco-2/stage2.txt`` gives each
+metal-only change costs up to 156.1 ps (``r3_sides[5]``) and over 130 ps at
+27, with every spare in SLVT. ``runs/eco-2/stage2.txt`` gives each
 endpoint's slack in the four layouts. The loop's worst endpoint stays in
-``R4`` and loses 0.1 and 0.4 ps. These figures come from the flow's
+``R4`` and loses 0.1 and 0.7 ps. These figures come from the flow's
 extraction of the second steppings' layouts, read before their sign-off.
 
 What was not measured

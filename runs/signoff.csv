@@ -45,18 +45,18 @@ willet_sl-eco,bench_sl_hits_per_cycle,2
 willet_sl-eco,bench_uniform_hits_per_cycle,1.62
 willet_sl-eco,bench_window_end_ns,2553.8
 willet_sl-eco,bench_window_start_ns,1131.6
-willet_sl-eco,cell_area_um2,8747.07
+willet_sl-eco,cell_area_um2,8767.01
 willet_sl-eco,core_area_um2,22053.4
 willet_sl-eco,die_area_um2,22704.7
 willet_sl-eco,excepted_endpoints,0
 willet_sl-eco,exceptions,2
 willet_sl-eco,hold_slack_ns,0.005043
 willet_sl-eco,period_ns,0.8889
-willet_sl-eco,power_mw,38.6433
-willet_sl-eco,setup_slack_ns,0.016214
+willet_sl-eco,power_mw,38.6629
+willet_sl-eco,setup_slack_ns,0.016027
 willet_sl-eco,synth_cells,46367
 willet_sl-eco,timed_endpoints,49170
-willet_sl-eco,wire_length_um,263847
+willet_sl-eco,wire_length_um,264720
 willet_xt-base,bench_max_latency_cycles,46
 willet_xt-base,bench_mismatches,0
 willet_xt-base,bench_sl_cycles_per_segment,3
