@@ -638,7 +638,9 @@ other files. Every stage writes a database, a DEF and a netlist under
        round of routed repair at their hold margin after them
    * - ``make final-LEVEL``
      - ``6_final``: fill, extraction, ``6_final.spef`` and the merged
-       ``6_final.gds``
+       ``6_final.gds``; in the superlayer also ``5_fill`` (the layout
+       routed and filled, with its parasitics) and then the spare cells
+       in free sites, their tie nets routed, and fill again
    * - ``make views-LEVEL``, ``make final-views-LEVEL``
      - a partition's ``LEVEL.lef`` and ``LEVEL_slow.lib``,
        ``LEVEL_typical.lib``, ``LEVEL_fast.lib`` for the top, from
@@ -653,8 +655,10 @@ other files. Every stage writes a database, a DEF and a netlist under
        ``build/layoutcheck/LEVEL/``
 
 The partitions' views are written from the routed layout only, and the
-top's floorplan depends on them (``views_final.stamp``), so make takes both
-partitions to their final layouts before it starts the top. No views are
+top's floorplan depends on them (the ingest partition's
+``views_final.stamp``, and the superlayer's ``impl/views.stamp``, written
+from its layout before the spares by ``make impl-views-willet_sl``), so make
+takes both partitions to their final layouts before it starts the top. No views are
 made from the placed layout any more. They took the same file names as the
 routed views, and a rebuilt placement wrote over those. The placed views
 gave a partition's ``clk`` pin the whole ideal clock network, 2.5 to

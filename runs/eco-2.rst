@@ -224,3 +224,17 @@ against the model's ECO revision, with the latency at 46 cycles. A first
 whole run on the stage's first version failed ``structure`` on the five
 undriven pins named above and was stopped; the run after the fix is the
 one recorded.
+
+Release 1.0's all-layer stage
+-----------------------------
+
+Release 1.0's stage stays in the flow as the fallback that the plan keeps
+for a change that the spares cannot carry (``ECO_STAGE=eco`` with a layout
+folder of its own). Its reading of the base and its routing now share
+``flow/lib/eco_common.tcl`` with the metal-only stage, so it was run once
+on the 1.1 base (``make build/scratch/eco-all/pnr/6_final.odb
+ECO_STAGE=eco ECO_LAYOUT=build/scratch/eco-all``, two threads, 100 s): 171
+cells added and 10 removed, legalized within 1.75 um of their aims in the
+fitter's 1,976 um2 of free sites, worst stage 2 endpoint ``r3_x[127]`` at
++14.4 ps. That layout was not signed off; release 1.1 ships the metal-only
+one.

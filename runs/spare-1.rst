@@ -60,7 +60,13 @@ function and drive that the patch added to its layer, in SLVT, and two
      - 52
      - AND2, AND4, AND5, AO21, AOI21, FA, INV (two drives), OA22, OAI21, OR2 to OR5
 
-Each count above includes the four hold cells. With one tie pair a cluster
+Each count above includes the four hold cells. Over the eight clusters, by
+cell: AND2x2 22, AND3x1 26, AND4x1 16, AND5x1 32, AO21x1 8, AO221x1 2,
+AO22x2 2, AO32x1 4, AOI21x1 4, FAx1 2, INVx1 44, INVx2 14, NAND2x1 4,
+NOR2x1 4, OA21x2 2, OA22x2 12, OA33x2 2, OAI21x1 18, OAI22x1 6, OR2x2 26,
+OR3x1 28, OR4x1 42, OR5x1 20 and XNOR2x2 2, all SLVT; BUFx2 16 and
+HB1xp67 16 in RVT; and TIEHIx1 8 and TIELOx1 8. The clusters' centres are
+in *willet-xt floorplan*, Spare cells. With one tie pair a cluster
 that is 390 cells of 35.31 um2, against a budget of 45 um2. No spare flop
 goes in (finding R16). No sparse spread goes in either: it may be funded
 only by area recovered in the partition, and none was recovered.
@@ -154,3 +160,42 @@ Candidate B is the accepted base. Its flow figures against release 1.0's:
 
 Checks of the base
 ------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan check on the placed layout (``make check-willet_sl``)
+     - 15 of 15 items: placed utilization 49.8%, 50.0% with the plan's
+       35.31 um2 of spares still to come (``utilization_spares``, against
+       52%); ``spare_area`` counts the plan (390 cells, 35.31 um2, against
+       45 um2); no spare register; 4 chains of 2,806 flops
+   * - routed layout check (``make layout-check-willet_sl``)
+     - utilization 51.9% (cells 8,767, taps 91, macros 2,127 over
+       21,153 um2); ``spare_area`` 390 spares and ties in 8 clusters as
+       planned, 35.31 um2 against 45 um2; no spare register; SLVT 22.1%;
+       keep-out and pin sides clean; port clocks within the budget
+   * - ``make layout-check-fails``
+     - the routed check fails on ``5_fill.def``, the layout before its
+       spares: ``spare_area`` 0 spares and ties in 0 clusters (390 planned)
+   * - ``make clock-slew-willet_sl``
+     - 58.5 ps worst at slow, both modes (42.4 typical, 35.4 fast), as in
+       release 1.0
+   * - ``make scan-flush-willet_sl``
+     - 4 chains of 2,806 flops, 11,484 bits compared, PASS
+   * - ``make layout-check-willet_xt``
+     - the levels' clock references 27.3 ps apart at slow and 29.3 ps at
+       fast, as in release 1.0
+
+The whole sign-off of ``willet_sl`` (``make signoff-run-willet_sl``, eight
+jobs, in the working tree at commit ``64e64a5`` with the later checks'
+changes, whose flow built this layout) gave SIGNOFF PASS with 28 checks and
+recorded its figures (``runs/spare-1/willet_sl.signoff.txt``): setup
++15.8 ps at SS, hold +5.0 ps at FF, cell area 8,767 um2, die 22,705 um2,
+38.62 mW (release 1.0: +15.8 ps, +5.0 ps, 8,731.7 um2, 38.61 mW). Its drc
+sampled 51 of the partition's 252 windows.
+
+Run ``clean-1`` (``make signoff`` from a clean checkout) rebuilt this base
+and the top byte for byte (``6_final.def`` and ``6_final.gds`` of both
+compared with this working tree's), and signed off the top against it.
