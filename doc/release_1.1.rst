@@ -9,11 +9,10 @@ cheapest and quickest to silicon as a metal-only stepping, which reuses the
 base's front-end masks. The RTL, ``eco/second_stepping.patch``, the ingest
 partition and the top's own logic and layout are release 1.0's.
 
-Status: candidate. Every level of both revisions has been built and the
-superlayer's two revisions signed off in the working tree; the
-clean-checkout runs that the release needs are listed under Open items.
-Until they pass, release 1.0's all-layer second stepping is the one that
-ships.
+Status: candidate. ``make signoff`` from a clean checkout signed off every
+level of both revisions (run ``clean-1``); the release run in the sign-off
+command's release mode has not been made yet (Open items). Until it passes,
+release 1.0's all-layer second stepping is the one that ships.
 
 Building either release
 -----------------------
@@ -82,3 +81,70 @@ Runs
 Sign-off
 --------
 
+Run ``clean-1`` gave SIGNOFF PASS in every whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup / hold (ps)
+   * - ``willet_sl-base``
+     - SIGNOFF PASS, 28 checks
+     - +15.8 / +5.0
+   * - ``willet_ingest``
+     - SIGNOFF PASS, 27 checks
+     - +10.0 / +12.0
+   * - ``willet_xt-base``
+     - SIGNOFF PASS, 30 checks
+     - +19.0 / +3.9
+   * - ``willet_sl-eco``
+     - SIGNOFF PASS, 29 checks, ``frozen`` on ``base_layers``,
+       ``clock_tree``, ``pins``, ``pin_order`` and ``outline``
+     - +16.0 / +5.0
+   * - ``willet_xt-eco``
+     - SIGNOFF PASS, 30 checks
+     - +19.0 / +3.9
+
+Flat timing of both revisions, in the same run, had no negative slack in
+``func`` and ``shift`` at SS and FF (worst ``func`` setup +15.8 ps in the
+base and +16.0 ps in the second stepping, worst hold +3.9 ps, the top's
+``s_axi_rdata`` output against the shift clock at FF). The top's drc check passed on three draws of 274 of its 1,369
+windows in each revision (the default, ``--seed 2`` and ``--seed 3``). The
+project's own checks passed, each seen to fail on a bad input.
+
+What is closed
+--------------
+
+* Spare cells in the superlayer's base, within the 45 um2 budget (35.31)
+  and the 52% utilization (51.9%) in release 1.0's outline; no spare flop.
+* The trial on the accepted base meets the full period at every stage 2
+  endpoint (worst +42.8 ps).
+* The second stepping adds, removes, moves and resizes no cell, fill
+  included; the frozen check on ``base_layers`` passes; only M2 to M5 and
+  V1 to V4 change.
+* Both revisions: zero mismatches against the model (the ECO netlists
+  against its ECO revision), six registers in the loop, latency 46 cycles;
+  the scan flush passes on the ECO netlist.
+* Design review findings R15 to R17 (*willet-xt design review*, Release
+  1.1 review).
+
+Open items
+----------
+
+* The release run: ``make release`` (every level's whole sign-off in the
+  sign-off command's release mode, both revisions) from a clean checkout
+  with an empty build folder has not been made for release 1.1. The
+  record it would be held to is ``runs/signoff.csv`` as run ``clean-1``
+  left it.
+* The ECO's nets were routed again on all of the partition's signal
+  layers, so M4, M5, V3 and V4 change as well as M2, M3, V1 and V2.
+  Holding the upper layers would need the rerouted nets' old wiring kept,
+  which the metal-only stage does not do.
+* No sparse spread of spares over the rest of the partition: none of its
+  area was recovered to pay for one.
+* As in release 1.0: design review finding F1 (table loads at full link
+  traffic), the extra bench ``scan_tables`` left out of a release run (the
+  top's mutant score 29 of 30 there), and the thin margins of the top's
+  clock slew (59.5 ps against 60), the levels' clock references (27.3 and
+  29.3 ps apart against 30) and the top's hold (+3.9 ps).

@@ -72,7 +72,7 @@ willet_xt-base,exceptions,6
 willet_xt-base,hold_slack_ns,0.00386
 willet_xt-base,max_delays_ns,0.8889
 willet_xt-base,period_ns,0.8889
-willet_xt-base,power_mw,172.762
+willet_xt-base,power_mw,172.78
 willet_xt-base,setup_slack_ns,0.019024
 willet_xt-base,synth_cells,6823
 willet_xt-base,timed_endpoints,10826
@@ -92,7 +92,7 @@ willet_xt-eco,exceptions,6
 willet_xt-eco,hold_slack_ns,0.00386
 willet_xt-eco,max_delays_ns,0.8889
 willet_xt-eco,period_ns,0.8889
-willet_xt-eco,power_mw,172.895
+willet_xt-eco,power_mw,172.973
 willet_xt-eco,setup_slack_ns,0.019024
 willet_xt-eco,synth_cells,6823
 willet_xt-eco,timed_endpoints,10826

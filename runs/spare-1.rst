@@ -122,8 +122,11 @@ place, and the router left no violation.
   latency is the same (296.7 ps at slow).
 * The top, laid out against the ``pnr/impl`` views, is release 1.0's top
   byte for byte, from ``1_floorplan`` to ``6_final.def``; only its GDS
-  changes, merged with the new superlayer (``eco-top-compare`` style
-  comparison with release 1.0's top GDS: only cell ``willet_sl`` differs).
+  changes, merged with the new superlayer. ``strmcmp`` of release 1.0's
+  top GDS (the release run's build at ``816b56b``) against this one finds
+  differences in cell ``willet_sl`` and three cell definitions that only
+  the spares bring in (``HB1xp67_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``,
+  ``TIELOx1_ASAP7_75t_R``), and none in the top's own cell.
   The levels' clock references stand 27.3 ps apart at slow and 29.3 ps at
   fast, as in release 1.0.
 * Trial: the patch on this base is release 1.0's (171 gates added, 10
