@@ -273,6 +273,34 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 
+   * - ``spare-1``
+     - ``willet_sl``
+     - GDS with 374 spares and 16 ties, whole sign-off (release 1.1 base)
+     - 9.2 (sign-off 15.8)
+     - 0
+     - 5.0 (sign-off 5.0)
+     - 0
+     - 0
+     - 22,705 die, 51.9% used
+   * - ``eco-2``
+     - ``willet_sl``
+     - metal-only ECO on the spares, whole ``eco`` sign-off
+     - 8.5 (sign-off 16.0)
+     - 0
+     - 5.0 (sign-off 5.0)
+     - 0
+     - 0
+     - 22,705 die, 51.9% used
+   * - ``clean-1``
+     - every level, both 1.1 revisions
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS in every
+       recording run
+     - as ``spare-1``, ``eco-2`` and ``route-5``
+     - 
+     - 
+     - 0
+     - 0
+     - 
 
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
 its ``place-1`` figures stand. The ``route-1`` figures are on extracted
