@@ -303,10 +303,10 @@ specification alone.
 Release 1.1 review
 ------------------
 
-The plan for release 1.1, spare cells in the superlayer master and a
-metal-only second stepping, was reviewed once by a reviewer who had only
-the requirements, the plan and the released project. No requirement was
-eased.
+These findings come from the review of the plan's section for release
+1.1, spare cells in the superlayer master and a metal-only second stepping,
+made with only the requirements, the plan and the released project at
+hand. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
