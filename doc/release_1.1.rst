@@ -9,19 +9,21 @@ cheapest and quickest to silicon as a metal-only stepping, which reuses the
 base's front-end masks. The RTL, ``eco/second_stepping.patch``, the ingest
 partition and the top's own logic and layout are release 1.0's.
 
-Status: candidate. ``make signoff`` from a clean checkout signed off every
-level of both revisions (run ``clean-1``); the release run in the sign-off
-command's release mode has not been made yet (Open items). Until it passes,
-release 1.0's all-layer second stepping is the one that ships.
+Status: released, as the tag ``v1.1``. ``make release`` from a clean
+checkout at commit ``1435a61`` signed off every level of both revisions in
+the sign-off command's release mode (run ``release-2``), held to the
+figures that ``make signoff`` from a clean checkout recorded (run
+``clean-1``). The metal-only second stepping replaces release 1.0's
+all-layer one.
 
 Building either release
 -----------------------
 
 Release 1.0 is the tag ``v1.0`` (commit ``816b56b``); ``git checkout
 v1.0`` and ``make release`` rebuild and sign it off, as *willet-xt release
-1.0* describes. Nothing that it reads has moved since. Release 1.1 is built
-from this branch by ``make signoff`` (recording runs) or ``make release``
-(release runs against ``runs/signoff.csv``).
+1.0* describes. Nothing that it reads has moved since. Release 1.1 is the tag
+``v1.1``, and is built from it by ``make release`` (release runs against
+``runs/signoff.csv``) or ``make signoff`` (recording runs).
 
 What each revision contains
 ---------------------------
@@ -77,11 +79,18 @@ Runs
 * The top's drc check on three draws of its windows for each revision (the
   default draw in ``clean-1``, and ``--seed 2`` and ``--seed 3`` in the
   working tree on the same GDS files).
+* ``release-2``: ``make release`` once in one piece from a clean checkout
+  with an empty build folder, at commit ``1435a61``, four flow threads and
+  eight sign-off jobs, 13,235 s. It rebuilt the layouts of ``clean-1`` byte
+  for byte, and every whole sign-off run passed in release mode with its
+  figures held to ``clean-1``'s record.
 
 Sign-off
 --------
 
-Run ``clean-1`` gave SIGNOFF PASS in every whole sign-off run:
+Runs ``clean-1`` (recording) and ``release-2`` (release mode, with the
+``record`` check that holds each run's figures) gave SIGNOFF PASS in every
+whole sign-off run, with the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -90,23 +99,23 @@ Run ``clean-1`` gave SIGNOFF PASS in every whole sign-off run:
      - Verdict
      - Setup / hold (ps)
    * - ``willet_sl-base``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks (release: 29)
      - +15.8 / +5.0
    * - ``willet_ingest``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks (release: 28)
      - +10.0 / +12.0
    * - ``willet_xt-base``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (release: 31)
      - +19.0 / +3.9
    * - ``willet_sl-eco``
-     - SIGNOFF PASS, 29 checks, ``frozen`` on ``base_layers``,
+     - SIGNOFF PASS, 29 checks (release: 30), ``frozen`` on ``base_layers``,
        ``clock_tree``, ``pins``, ``pin_order`` and ``outline``
      - +16.0 / +5.0
    * - ``willet_xt-eco``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (release: 31)
      - +19.0 / +3.9
 
-Flat timing of both revisions, in the same run, had no negative slack in
+Flat timing of both revisions, in each run, had no negative slack in
 ``func`` and ``shift`` at SS and FF (worst ``func`` setup +15.8 ps in the
 base and +16.0 ps in the second stepping, worst hold +3.9 ps, the top's
 ``s_axi_rdata`` output against the shift clock at FF). The top's drc check passed on three draws of 274 of its 1,369
@@ -132,11 +141,15 @@ What is closed
 Open items
 ----------
 
-* The release run: ``make release`` (every level's whole sign-off in the
-  sign-off command's release mode, both revisions) from a clean checkout
-  with an empty build folder has not been made for release 1.1. The
-  record it would be held to is ``runs/signoff.csv`` as run ``clean-1``
-  left it.
+* The ingest partition's mutant score is 26 of 30 over all modules,
+  exactly its bar, in ``release-2`` as in release 1.0's ``release-1``. The
+  four survivors show what no bench run does: a mask write that lands in
+  the cycle that a hit reads the same word, whose forwarded bits were
+  never compared (survivors 4 and 23, ``ingest_mask.v``), a hit on link 3
+  between a window upper bound with bit 7 set and that bound with bit 7
+  cleared (25, ``ingest_link.v``), and link 3's offer tracking in the
+  cycles after a core reset with the event time changed across it (26).
+  The cases need phases that do these on every link.
 * The ECO's nets were routed again on all of the partition's signal
   layers, so M4, M5, V3 and V4 change as well as M2, M3, V1 and V2.
   Holding the upper layers would need the rerouted nets' old wiring kept,

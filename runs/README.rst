@@ -301,6 +301,16 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 
+   * - ``release-2``
+     - every level, both 1.1 revisions
+     - ``make release`` from a clean checkout, SIGNOFF PASS in every
+       release run
+     - as ``clean-1``
+     - 
+     - 
+     - 0
+     - 0
+     - 
 
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
 its ``place-1`` figures stand. The ``route-1`` figures are on extracted
