@@ -9,7 +9,7 @@ cheapest and quickest to silicon as a metal-only stepping, which reuses the
 base's front-end masks. The RTL, ``eco/second_stepping.patch``, the ingest
 partition and the top's own logic and layout are release 1.0's.
 
-Status: released, as the tag ``v1.1``. ``make release`` from a clean
+Status: released at commit ``1435a61``. ``make release`` from a clean
 checkout at commit ``1435a61`` signed off every level of both revisions in
 the sign-off command's release mode (run ``release-2``), held to the
 figures that ``make signoff`` from a clean checkout recorded (run
@@ -19,11 +19,13 @@ all-layer one.
 Building either release
 -----------------------
 
-Release 1.0 is the tag ``v1.0`` (commit ``816b56b``); ``git checkout
-v1.0`` and ``make release`` rebuild and sign it off, as *willet-xt release
-1.0* describes. Nothing that it reads has moved since. Release 1.1 is the tag
-``v1.1``, and is built from it by ``make release`` (release runs against
-``runs/signoff.csv``) or ``make signoff`` (recording runs).
+Release 1.0 is commit ``816b56b``; ``git checkout 816b56b`` and ``make
+release`` rebuild and sign it off, as *willet-xt release 1.0* describes.
+Nothing that it reads has moved since. Release 1.1 is commit ``1435a61``,
+and ``git checkout 1435a61`` and ``make release`` rebuild and sign it off
+(release runs against ``runs/signoff.csv``); ``make signoff`` runs the
+same steps as recording runs. The commits after it add its run records and
+documents.
 
 What each revision contains
 ---------------------------
