@@ -10,8 +10,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import (CASE_LIMIT, TOTAL_LIMIT, REPOSITORY, WINDOW_CASE,
-                       LATE_TAKE_CASE, figures, late_take_check,
-                       window_check)
+                       LATE_TAKE_CASE, FORWARD_CASE, figures, forward_check,
+                       late_take_check, window_check)
 from player import (play, parse_record, STIMULUS_KINDS, EXPECTED_KINDS, HIT,
                     SEG_READY, END, MARK, CORE_RESET, AXI_RESET,
                     FIRST_TRAFFIC)
@@ -165,6 +165,8 @@ def check_case(folder):
         window_check(eco, "second stepping", [], errors)
     if name == LATE_TAKE_CASE:
         late_take_check(base, [], errors)
+    if name == FORWARD_CASE:
+        forward_check(base, [], errors)
     with open(os.path.join(folder, "figures.txt")) as handle:
         written = handle.read().split("\n")[:-1]
     if written != figures(name, base):

@@ -25,6 +25,7 @@ TOTAL_LIMIT = 80000
 SAME_IN_BOTH = ("scan_tables",)
 WINDOW_CASE = "latency"
 LATE_TAKE_CASE = "stalls"
+FORWARD_CASE = "config"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 USAGE = """\
@@ -130,6 +131,29 @@ def late_take_check(result, notes, errors, depth=QUEUE_DEPTH):
                       "first (layer, slot) %s" % (len(missing), missing[0]))
 
 
+def forward_check(result, notes, errors):
+    """Find mask forwards of both bit values in every wire group and every
+    bit position of a group, on every link."""
+    groups = set()
+    bits = set()
+    for _, link, cell, masked in result.model.ingest.forwards:
+        groups.add((link, cell >> 2, masked))
+        bits.add((link, cell & 3, masked))
+    group_misses = sorted({(link, group, masked) for link in range(8)
+                           for group in range(8) for masked in (0, 1)}
+                          - groups)
+    bit_misses = sorted({(link, bit, masked) for link in range(8)
+                         for bit in range(4) for masked in (0, 1)} - bits)
+    notes.append("mask forwards: %d of 128 link, group and value points, "
+                 "%d of 64 link, bit and value points"
+                 % (128 - len(group_misses), 64 - len(bit_misses)))
+    if group_misses or bit_misses:
+        errors.append("mask forwards miss %d group and %d bit points, "
+                      "first (link, group or bit, masked) %s"
+                      % (len(group_misses), len(bit_misses),
+                         (group_misses + bit_misses)[0]))
+
+
 def build(name):
     """Scenario with its table loads in front, as the final stimulus."""
     case = CASES[name]()
@@ -189,6 +213,8 @@ def run_case(name, out_dir, depth, exit_depth, trace):
         window_check(eco, "second stepping", notes, errors)
     if name == LATE_TAKE_CASE:
         late_take_check(base, notes, errors, depth)
+    if name == FORWARD_CASE:
+        forward_check(base, notes, errors)
     if name == "workload":
         shallow = play(stimulus, depth=3, exit_depth=exit_depth)
         counts = [after - before for before, after in

@@ -7,7 +7,8 @@ from player import (HIT, EVENT, SEG_READY, AXI_WRITE, AXI_READ, END, MARK,
                     AXI_WRITE_READ, CORE_RESET, AXI_RESET, FIRST_TRAFFIC,
                     play)
 from player import SCAN_ENABLE
-from willet_model import ANGLE_SLOPES, Builder, FitterRing, RingSlot
+from willet_model import (ANGLE_SLOPES, CFG_MASK, Builder, FitterRing,
+                          RingSlot)
 
 ADDRESS_WINDOW = 0x004
 ADDRESS_MIN_HITS = 0x008
@@ -1027,8 +1028,98 @@ def config():
                  link_word(1, 2, 3, time + contents.t0 + dt,
                            case.random.randint(20, 235), 2))
     case.read(2480, ADDRESS_INGEST_DROPS)
-    case.length = 2550
+
+    # Hits on and just past both bounds of a narrow window, on every link
+    low, high = 0x1B5, 0x5A6
+    case.write(2600, ADDRESS_WINDOW, (high << 16) | low)
+    case.read(2600, ADDRESS_WINDOW)
+    edges = (low - 1, low, low + 1, high - 128, high - 127, high - 1, high,
+             high + 1)
+    for link in range(8):
+        sl, lane = link >> 1, link & 1
+        for step, offset in enumerate(edges):
+            layer = 4 * lane + (step + link) % 4
+            cell = CENTER_CELLS[(step + link) % 3]
+            case.hit(2640 + step, link,
+                     link_word(sl, layer, cell, time + offset,
+                               case.random.randint(20, 235), 2))
+    case.read(2700, ADDRESS_INGEST_DROPS)
+    case.write(2700, ADDRESS_WINDOW, 0x0FFF0000)
+
+    # Mask writes that land as hits on every link read the word
+    cycle = mask_forwards(case, 2800, time)
+    case.read(cycle, ADDRESS_INGEST_DROPS)
+    for sl in range(4):
+        case.read(cycle, ADDRESS_SL_DROPS + 4 * sl)
+    case.length = cycle + 80
     return case
+
+
+MASK_FORWARD_WRITES = 16
+MASK_FORWARD_SPACING = 16
+
+
+def mask_forward_plan(write):
+    """Mask word of one write, its data, and the cell of each link's hit.
+
+    Link L reads wire group (L + write) % 8 and bit (L + write) % 4 of that
+    group, so over the writes every link reads every group and every bit,
+    each once masked and once not. The other three bits of the group take
+    the other value.
+    """
+    word = ((write % 4) << 3) | (2, 6)[write // 4 % 2]
+    data = 0
+    cells = []
+    for link in range(8):
+        group = (link + write) % 8
+        bit = (link + write) % 4
+        masked = ((write >> 2) ^ (write >> 3) ^ link) & 1
+        nibble = 1 << bit if masked else 0xF ^ (1 << bit)
+        data |= nibble << (4 * group)
+        cells.append(4 * group + bit)
+    return word, data, cells
+
+
+def mask_landings(contents):
+    """Cycle of each planned mask write at the ingest's configuration
+    input, counted from the first write, from a run of the writes alone."""
+    part = Case("mask_forwards", 0, contents)
+    for write in range(MASK_FORWARD_WRITES):
+        word, data, _ = mask_forward_plan(write)
+        part.write(MASK_FORWARD_SPACING * write, ADDRESS_MASK + 4 * word, data)
+    offset = FIRST_TRAFFIC + 20
+    stimulus = [(0, SEG_READY, 0, 1), (0, SEG_READY, 1, 1)]
+    stimulus += [(offset + cycle, kind, index, data)
+                 for cycle, kind, index, data in part.records]
+    stimulus.append((offset + part.length + 40, END, 0, 0))
+    result = play(stimulus, preload=contents, trace=True)
+    landings = []
+    for cycle, _, value in result.model.trace["cfg"]:
+        targets, address = int(value[:2], 16), int(value[2:5], 16)
+        if targets & 1 and CFG_MASK <= address < CFG_MASK + 32:
+            landings.append(cycle - offset)
+    if len(landings) != MASK_FORWARD_WRITES:
+        raise RuntimeError("%d of %d mask writes reached the ingest"
+                           % (len(landings), MASK_FORWARD_WRITES))
+    return landings
+
+
+def mask_forwards(case, start, event):
+    """Mask writes, each landing in the cycle in which every link captures
+    a hit on the written word, so that the hits read it through the
+    forward path. An idle link takes a hit in the cycle it is offered."""
+    landings = mask_landings(case.contents)
+    for write, landing in enumerate(landings):
+        word, data, cells = mask_forward_plan(write)
+        case.write(start + MASK_FORWARD_SPACING * write,
+                   ADDRESS_MASK + 4 * word, data)
+        for link, cell in enumerate(cells):
+            dt = case.random.randint(560, 1480)
+            case.hit(start + landing, link,
+                     link_word(word >> 3, word & 7, cell,
+                               event + case.contents.t0 + dt,
+                               case.random.randint(20, 235), 2))
+    return start + landings[-1] + 60
 
 
 def contention():
@@ -1512,6 +1603,7 @@ def reset_core():
         case.write(start + 100, ADDRESS_LOW, original & 0xFFFFFFFF)
         case.write(start + 100, ADDRESS_HIGH, original >> 32)
         base += 240 + 4 * rnd.randint(0, 5)
+
     case.length = base
     return case
 

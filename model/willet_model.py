@@ -184,6 +184,9 @@ class Ingest:
         self.links = [LinkPipeline() for _ in range(8)]
         self.crossbar = Crossbar()
         self.ports = [OutputPort() for _ in range(8)]
+        # Hits that read a mask word in the cycle of its write, as cycle,
+        # link, cell and the mask bit that the write gives the hit
+        self.forwards = []
         self.reset()
 
     def reset(self):
@@ -303,7 +306,14 @@ class Ingest:
                 self.window_low = data & 0xFFF
                 self.window_high = (data >> 16) & 0xFFF
             elif CFG_MASK <= address < CFG_MASK + 32:
-                self.mask[address - CFG_MASK] = data & 0xFFFFFFFF
+                word = address - CFG_MASK
+                self.mask[word] = data & 0xFFFFFFFF
+                for index, link in enumerate(self.links):
+                    hit = link.subtract
+                    if (hit is not None and link.subtract_keep
+                            and (hit.sl << 3 | hit.layer) == word):
+                        self.forwards.append((cycle, index, hit.cell,
+                                              (data >> hit.cell) & 1))
         self.cfg_input = cfg
 
         self.now = (self.now + 1) & 0xFF
