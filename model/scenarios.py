@@ -1604,6 +1604,26 @@ def reset_core():
         case.write(start + 100, ADDRESS_HIGH, original >> 32)
         base += 240 + 4 * rnd.randint(0, 5)
 
+    # Tracks offered on all eight links through a reset, while the event
+    # time changes in every cycle. Each held hit must take the time of the
+    # first cycle in which the ingest partition runs, six cycles after
+    # rst_n rises, since no earlier offer reached it.
+    for number, sl in enumerate((1, 2)):
+        start = base + 40
+        case.event(base, 500)
+        case.core_reset(start, 8)
+        running = start + 8 + 6
+        times = {cycle: 1400 + 24 * (cycle - start) + 8 * number
+                 for cycle in range(start, running + 12)}
+        for cycle, time in times.items():
+            case.event(cycle, time)
+        track = random_track(case, sl, CENTER_CELLS[number + 1])
+        for layer in range(8):
+            link = layer if number == 0 else 7 - layer
+            case.hit(start, link,
+                     track.word(layer, times[running], contents.t0))
+        case.read(start + 8, ADDRESS_INGEST_DROPS)
+        base = start + 160
     case.length = base
     return case
 
