@@ -22,7 +22,7 @@ You regenerate every case with::
 
     python3 model/gen_cases.py
 
-This writes ``tests/cases/NAME/`` for the thirteen cases in about 30 seconds
+This writes ``tests/cases/NAME/`` for the thirteen cases in about 45 seconds
 and prints, for each case, its length, the figures it expects the bench to
 measure and the number of records that differ in the second stepping. The
 output is the same byte for byte on every run, because every scenario uses
@@ -51,9 +51,13 @@ when a case would read a table word that it does not load, leaves a hit or
 an AXI4-Lite request unfinished, or runs longer than 10,000 cycles, and when
 the cases together run longer than 80,000 cycles. For the latency
 case it also fails unless the predictions reach every point of the second
-stepping's window in both revisions (*Second stepping* below), and for
-the stalls case unless the builder takes an entry past its retire age in
-every slot of every layer.
+stepping's window in both revisions (*Second stepping* below), for the
+stalls case unless the builder takes an entry past its retire age in every
+slot of every layer, and for the config case unless every link reads every
+wire group and every bit position of a group, masked and unmasked, from a
+mask write in the cycle in which the write lands. The model logs each hit
+that reads a mask word in the cycle of its write, and both the generator
+and the check count these points from that log.
 
 You check the committed cases with::
 
@@ -67,8 +71,9 @@ order, kinds, traffic before cycle 40, reset lengths, case lengths). For
 the workload case it also checks that every cycle of the window offers one
 hit to each of the eight ports and that each superlayer gets a track center
 every four cycles, for the latency case that the replay reaches every
-window and turning point in both revisions, and for the stalls case that
-an entry in every slot of every layer is taken past its retire age. It
+window and turning point in both revisions, for the stalls case that an
+entry in every slot of every layer is taken past its retire age, and for
+the config case that the mask writes reach every point above. It
 ends with the line ``N passed, N failed`` and exits
 non-zero on a failure. ``--cases DIR`` and ``--case NAME`` select other
 folders or one case.
@@ -248,7 +253,12 @@ Cases
        link in turn. At the end, every writable register gets two writes
        with partial byte strobes, ``WINDOW`` and ``TABLE_ADDR`` also one
        together with a read, and each is read back. Hits then arrive on
-       wires that the refused mask writes would have masked
+       wires that the refused mask writes would have masked. A narrow
+       ``WINDOW`` (``0x1B5`` to ``0x5A6``) then gets hits on, just inside
+       and just past each bound on every link. Last, 16 mask writes each
+       land in the cycle in which every link captures a hit on the written
+       word, so that each link reads every wire group and every bit of a
+       group through the forward path, once masked and once not
    * - ``contention``
      - three to eight links offering hits for one port in the same cycles,
        held hits while a new event time arrives, a run of table writes
@@ -284,7 +294,12 @@ Cases
        to *P* + 2 of a ``TABLE_DATA_HI`` write that moves both offsets of
        x-t word ``0x22`` of lane 0 in all superlayers, a word that the
        tracks after the reset read, so a lost write changes their
-       segments; the word is put back after each
+       segments; the word is put back after each. Last, two resets with a
+       complete track offered on all eight links from the cycle in which
+       ``rst_n`` falls, and a new event time in every cycle until 12
+       cycles after the ingest partition starts to run, six cycles after
+       ``rst_n`` rises. The held hits must take the event time of that
+       first cycle
    * - ``reset_axi``
      - ``axi_rst_n`` low for 4 ``axi_clk`` cycles with a write held, a
        request raised, a response due, a read held and the slave idle,

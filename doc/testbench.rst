@@ -95,7 +95,9 @@ each case there in the four-state simulator.
      -
    * - ``config``
      - every register, writes and reads of one address together, errors,
-       writes with partial byte strobes
+       writes with partial byte strobes, then hits on both bounds of a
+       narrow window and mask writes that land as every link captures a
+       hit on the written word
      -
    * - ``contention``
      - three to eight links on one port, held hits and event times, a lane
@@ -105,7 +107,8 @@ each case there in the four-state simulator.
        each lane and among port 4's first four queue entries
      -
    * - ``reset_core``
-     - core resets in mid-traffic
+     - core resets in mid-traffic, then tracks held on all eight links
+       through a reset while the event time changes in every cycle
      -
    * - ``reset_axi``
      - AXI4-Lite resets in mid-traffic
@@ -315,3 +318,37 @@ queue's retire stuck at 1, which counts a hit as retired when the builder
 takes it in the cycle in which it would retire. The stalls case now ends
 with such takes in every slot of every layer and reads ``SL_RETIRED``
 after each, and both draws catch 30 of 30 and 20 of 20.
+
+The ingest partition's own configuration draws its mutants from the ingest
+partition alone and runs the twelve cases through this testbench. Its draw
+over all modules once left four survivors, and caught 26 of 30. The last
+phases of ``config`` and ``reset_core`` now catch three of them, so the draw
+catches 29 of 30 and the control draw 20 of 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ``rtl/ingest/ingest_mask.v``, bit 2 of the mask bits that a write
+       forwards to link 5 stuck at 0
+     - ``test=config``, the phase in which 16 mask writes land as every
+       link captures a hit on the written word, so that each link reads
+       every wire group and every bit of a group, masked and unmasked,
+       through the forward path
+   * - ``rtl/ingest/ingest_link.v``, bit 7 of the upper window bound
+       stuck at 0 in the window compare of link 3
+     - ``test=config``, the phase with hits on, just inside and just past
+       both bounds of the window ``0x1B5`` to ``0x5A6`` on every link
+   * - ``rtl/ingest/ingest_link.v``, the reset value of ``held`` inverted
+       in link 3
+     - ``test=reset_core``, the phase in which tracks are held on all eight
+       links through a reset while the event time changes in every cycle,
+       so that link 3's hit takes the cleared event time
+
+The fourth survivor inverts bit 5 of the bit offset (``4*index[2:0]``) at
+which link 2 selects its four forwarded mask bits, which puts the offset
+out of range. The simulator of the mutant check reads that offset with its
+five low bits only, so the copy behaves exactly as the RTL in every cycle,
+and no case can catch it. The forward phase of ``config`` reads every group
+and bit of link 2 in both values and passes on that copy.
