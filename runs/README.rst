@@ -312,6 +312,9 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 
 
+Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks
+of every level on new phases of two cases, and has a record here.
+
 ``place-2`` did not rerun ``willet_ingest``, whose netlist had not changed;
 its ``place-1`` figures stand. The ``route-1`` figures are on extracted
 wires, and the top's rest on the partitions' timing views.
