@@ -153,9 +153,10 @@ Open items
   cycles after a core reset with the event time changed across it (26).
   Phases of ``config`` and ``reset_core`` added after the release (run
   ``bench-1``) catch 23, 25 and 26 on the RTL, for 29 of 30; survivor 4
-  behaves as the RTL in the mutant check's simulator. The gate-level and
-  whole sign-off runs with those phases have not been made, so release
-  1.1 stays signed off on the cases of commit ``1435a61``.
+  behaves as the RTL in the mutant check's simulator. The phases passed
+  the gatesim check of the top in both revisions and of both partitions'
+  base, but the whole sign-off runs with them have not been made, so
+  release 1.1 stays signed off on the cases of commit ``1435a61``.
 * The ECO's nets were routed again on all of the partition's signal
   layers, so M4, M5, V3 and V4 change as well as M2, M3, V1 and V2.
   Holding the upper layers would need the rerouted nets' old wiring kept,

@@ -62,10 +62,20 @@ low bits only, so that copy behaves as the RTL in every cycle and no case
 can catch it; the forward phase reads every group and bit of link 2 in
 both values and passes on it. The excerpts are in ``runs/bench-1/``.
 
+Gate level
+----------
+
+The sign-off command's gatesim check alone (``--only gatesim``) then ran
+in the working tree on release 1.1's synthesized and final netlists, which
+run ``release-2`` had rebuilt byte for byte, with the cases of commit
+``1124477``. It passed 24 of 24 items in each of ``willet_xt-base`` (157 s),
+``willet_xt-eco`` (149 s), ``willet_ingest`` (267 s) and ``willet_sl-base``
+(402 s); the ``config`` runs there end at 4.1 us, the new case's length.
+
 Not run
 -------
 
-The new phases ran on the RTL only. The gate-level runs of the sign-off
-(``gatesim``) on the final netlists, the four-state simulator's runs of the
-cases (``make eco-cases``) and the whole sign-off runs were not made with
-them, so release 1.1 stays signed off on the cases of commit ``1435a61``.
+The four-state simulator's runs of the cases (``make eco-cases``), the
+gatesim check of ``willet_sl-eco`` and the whole sign-off runs were not
+made with the new phases, so release 1.1 stays signed off on the cases of
+commit ``1435a61``.
