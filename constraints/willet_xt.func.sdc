@@ -1,9 +1,16 @@
 # willet_xt functional mode
 
+# Core period
+# The 1.2 GHz grade. The 1.125 GHz part reads the same file with clk_period set to 888.9
+# beforehand; every figure below that follows the clock is derived from this one variable.
+if {![info exists ::clk_period]} {
+    set ::clk_period 833.3
+}
+
 # Core and AXI4-Lite clocks
 # axi_clk runs at half the core rate from the same origin, so the two are timed together.
-create_clock -name clk -period 888.9 [get_ports clk]
-create_clock -name axi_clk -period 1777.8 -waveform {0 888.9} [get_ports axi_clk]
+create_clock -name clk -period $::clk_period [get_ports clk]
+create_clock -name axi_clk -period [expr {2 * $::clk_period}] -waveform [list 0 $::clk_period] [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
@@ -64,5 +71,5 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # rst_n and axi_rst_n reach only the clear pins of their synchronizers, which release on
 # their own clock. Their delay is bounded by one core period, and the removal check is
 # dropped because assertion is asynchronous by design.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

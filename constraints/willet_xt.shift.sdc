@@ -1,5 +1,13 @@
 # willet_xt scan shift
 
+# Core period
+# The core period of the 1.2 GHz grade, which bounds the asynchronous resets below.
+# The 1.125 GHz part reads the same file with clk_period set to 888.9
+# beforehand; every figure below that follows the clock is derived from this one variable.
+if {![info exists ::clk_period]} {
+    set ::clk_period 833.3
+}
+
 # Shift clock
 # The tester drives the same shift clock on both clock ports.
 create_clock -name scan_clk -period 5000 [get_ports {clk axi_clk}]
@@ -37,5 +45,5 @@ set_output_delay {*}$shift -min 0 $outputs
 # Asynchronous resets
 # rst_n and axi_rst_n reach only the clear pins of their synchronizers. Their delay is bounded
 # by one core period, and the removal check is dropped because assertion is asynchronous by design.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

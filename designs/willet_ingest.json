@@ -13,8 +13,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     }
   ],
   "reset": {

@@ -38,13 +38,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.7778,
-      "target_ns": 1.7778
+      "period_ns": 1.6667,
+      "target_ns": 1.6667
     }
   ],
   "reset": {

@@ -25,8 +25,8 @@
  endgenerate
 --- a/constraints/willet_sl.func.sdc
 +++ b/constraints/willet_sl.func.sdc
-@@ -37,10 +37,6 @@
- set_output_delay {*}$core -max 600 $outputs
+@@ -47,10 +47,6 @@
+ set_output_delay {*}$core -max 572 $outputs
  set_output_delay {*}$core -min 0 $outputs
  
 -# Stage 2 reserve of the fitter ring
@@ -35,7 +35,7 @@
 -# that the second stepping's window detect and multiplexer fit there without
 -# touching the clock tree or the ring's six cycles.
 -set stage2_endpoints [get_cells -hierarchical {*r3_sides* *r3_x* *r3_changed*}]
--set_max_delay 758.9 -to $stage2_endpoints
+-set_max_delay [expr {$::clk_period - 130}] -to $stage2_endpoints
 +# Stage 2 of the fitter ring
 +# The second stepping spends the stage 2 reserve on its window detect and
 +# multiplexer, so its stage 2 endpoints are timed at the full period.

@@ -38,8 +38,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["link_*"]
 modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.560]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["evt_*"]
@@ -49,8 +49,8 @@ input_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["rst_n", "hit_*", "cfg_*", "stat_*", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.572]
+output_ns = [0.0, 0.572]
 
 [[timing.port]]
 name = ["*"]

@@ -50,8 +50,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rst_n", "hit_*", "seg_*", "cfg_*", "stat_*", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.572]
+output_ns = [0.0, 0.572]
 
 [[timing.port]]
 name = ["*"]
