@@ -306,6 +306,15 @@ proc read_clean_sdc {sdc} {
 # registers count here, and enabled again before timing.
 progress "reading the constraints"
 set ::clock_tree_built 1
+
+# Take the core period from FLAT_PERIOD where it is given (the 1.125 GHz part at 888.9 ps),
+# else from the constraints' own default
+if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
+    if {![string is double -strict $::env(FLAT_PERIOD)]} {
+        stop "FLAT_PERIOD $::env(FLAT_PERIOD) is not a number"
+    }
+    set ::clk_period $::env(FLAT_PERIOD)
+}
 write_report "\nConstraints"
 set_disable_timing $clock_entries
 read_clean_sdc $file(FLAT_SDC)
@@ -465,6 +474,62 @@ foreach side {max min} check {setup hold} {
     if {$edge_slack($check) eq ""} {
         stop "no $check path runs between registers across a partition edge"
     }
+}
+
+# Split the worst setup path through each partition pin group into its levels' shares
+# Written only where FLAT_CROSSINGS is set, for the port budgets. A share is the data arrival
+# gained within one level: the launching level's counts from its register's clock pin, and a
+# wire across an edge counts to the level that it enters. The capture register's setup time
+# and the clocks' skew are in neither; the slack gives what is left of the cycle.
+if {[info exists ::env(FLAT_CROSSINGS)] && $::env(FLAT_CROSSINGS) ne ""} {
+    progress "splitting the paths through each partition pin group"
+    set crossing_file $out_dir/$run.crossings.txt
+    set channel [open $crossing_file w]
+    puts $channel "# Worst setup path through each partition pin group, mode $mode, corner $corner,\
+        period [get_property [get_clocks clk] period] ps"
+    puts $channel "# group slack startpoint endpoint then level:share_ps for each level on the path"
+    foreach instance [dict keys $partitions] {
+        set groups {}
+        foreach pin [get_pins $instance/*] {
+            set name [get_full_name $pin]
+            regsub {\[\d+\]$} $name {} group
+            dict lappend groups $group $pin
+        }
+        foreach group [lsort [dict keys $groups]] {
+            set ends [find_timing_paths -path_delay max -through [dict get $groups $group] \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            if {[llength $ends] == 0} {
+                puts $channel "$group untimed"
+                continue
+            }
+            set path_end [lindex $ends 0]
+            set shares {}
+            set level ""
+            set level_start ""
+            set last ""
+            foreach point [get_property $path_end points] {
+                set name [get_full_name [get_property $point pin]]
+                set head [lindex [split $name /] 0]
+                set here [expr {[dict exists $partitions $head] ? $head : "top"}]
+                set arrival [get_property $point arrival]
+                if {$level_start eq ""} {
+                    set level $here
+                    set level_start $arrival
+                } elseif {$here ne $level} {
+                    lappend shares [format "%s:%.1f" $level [expr {$last - $level_start}]]
+                    set level $here
+                    set level_start $last
+                }
+                set last $arrival
+            }
+            lappend shares [format "%s:%.1f" $level [expr {$last - $level_start}]]
+            puts $channel [format "%s %.1f %s %s %s" $group [get_property $path_end slack] \
+                [get_full_name [get_property $path_end startpoint]] \
+                [get_full_name [get_property $path_end endpoint]] [join $shares " "]]
+        }
+    }
+    close $channel
+    write_report "\nPaths through each partition pin group split by level in $crossing_file"
 }
 
 # List the worst hold paths into each partition copy

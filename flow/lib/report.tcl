@@ -1,5 +1,7 @@
 # Placed design reports
 
+source [file join [file dirname [info script]] unit_report.tcl]
+
 # Area of cells, taps and macros over the core less the keep-out, as sign-off counts it
 proc utilization {{hole {}}} {
     set cells 0.0
@@ -143,6 +145,7 @@ proc report_placed {stage {hole {}}} {
         > $dir/$stage.setup_paths.rpt
     report_checks -path_delay min -corner fast -group_path_count 10 -format end > $dir/$stage.hold_ends.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$stage.limits.rpt
+    report_units $stage
     flow_hook report $stage $dir
     return $use
 }

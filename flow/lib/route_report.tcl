@@ -1,5 +1,7 @@
 # Routing and run reports
 
+source [file join [file dirname [info script]] unit_report.tcl]
+
 # Violations in a router report
 proc drc_count {file} {
     if {![file exists $file]} {
@@ -58,5 +60,6 @@ proc report_routed {stage {hole {}} {extra {}}} {
     report_checks -path_delay min -corner fast -group_path_count 10 -format end > $dir/$stage.hold_ends.rpt
     report_checks -path_delay min -corner slow -group_path_count 10 -format end > $dir/$stage.hold_slow_ends.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$stage.limits.rpt
+    report_units $stage
     flow_hook report $stage $dir
 }

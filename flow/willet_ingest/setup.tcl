@@ -43,3 +43,20 @@ set scan_chains 4
 # Placement
 set place_density 0.64
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Units of the timing report (flow library, unit report)
+set timing_units {
+    {"links" registers {g_link*u_link.*}}
+    {"crossbar ports" registers {g_port*u_port.*}}
+    {"mask" registers {u_mask.*}}
+    {"frontier" registers {u_frontier.*}}
+    {"configuration" registers {u_config.*}}
+    {"drop counters" registers {u_window_drops.* u_mask_drops.*}}
+    {"link inputs" from {link_valid* link_data*}}
+    {"link_ready outputs" to {link_ready*}}
+    {"event time inputs" from {evt_valid evt_time*}}
+    {"hit outputs" to {hit_valid* hit_data* hit_frontier*}}
+    {"hit credit inputs" from {hit_credit*}}
+    {"configuration inputs" from {cfg_*}}
+    {"status outputs" to {stat_data*}}
+}

@@ -65,3 +65,30 @@ set spare_layer_positions 19
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_spacing 2.0
+
+# Units of the timing report (flow library, unit report)
+# The stage 2 endpoints of R3 are held 130 ps inside the clock by the functional constraints.
+set timing_units {
+    {"R1 stage 6, slot entry" registers {u_fit_path.u_fitter.r1_*}}
+    {"R2 stage 1, predictions" registers {u_fit_path.u_fitter.r2_*}}
+    {"R3 stage 2, sides" registers {u_fit_path.u_fitter.r3_*} 130}
+    {"R4 stage 3, product rows" registers {u_fit_path.u_fitter.r4_*}}
+    {"R5 stage 4, final adders" registers {u_fit_path.u_fitter.r5_*}}
+    {"R6 stage 5, line carried" registers {u_fit_path.u_fitter.r6_*}}
+    {"fitter, outside the ring" registers {u_fit_path.u_fitter.*}}
+    {"lane 0" registers {u_lane0.*}}
+    {"lane 1" registers {u_lane1.*}}
+    {"lane receive queues" registers {u_rx_queue*}}
+    {"wire and x-t tables" registers {u_wire_table* u_xt_table*}}
+    {"layer queues" registers {u_fit_path.u_layer_queues.*}}
+    {"builder" registers {u_fit_path.u_builder.*}}
+    {"frontier" registers {u_frontier.*}}
+    {"exit buffer" registers {u_fit_path.u_exit_buffer.*}}
+    {"configuration" registers {u_config.*}}
+    {"hit inputs" from {hit_valid* hit_data* hit_frontier*}}
+    {"hit credit output" to {hit_credit*}}
+    {"segment outputs" to {seg_valid seg_data*}}
+    {"segment credit input" from {seg_credit}}
+    {"configuration inputs" from {cfg_*}}
+    {"status outputs" to {stat_data*}}
+}

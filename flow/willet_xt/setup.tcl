@@ -100,3 +100,25 @@ set port_buffer_fences {
     seg_* merger
     s_axi_* register_file
 }
+
+# Units of the timing report (flow library, unit report)
+set timing_units {
+    {"merger registers" registers {u_merger.*}}
+    {"merger from seg_ready" from {seg_ready*}}
+    {"segment outputs" to {seg_valid* seg_data*}}
+    {"loader" registers {u_loader.*}}
+    {"register file and AXI4-Lite" registers {u_axi_slave.*}}
+    {"status" registers {u_status.*}}
+    {"reset synchronizers" registers {u_core_reset_sync.* u_axi_reset_sync.*}}
+    {"AXI4-Lite inputs" from {s_axi_*}}
+    {"AXI4-Lite outputs" to {s_axi_*}}
+    {"link inputs" from {link_valid* link_data*}}
+    {"link_ready outputs" to {link_ready*}}
+    {"event time inputs" from {evt_valid evt_time*}}
+    {"crossing ingest > superlayers" to {u_sl*/hit_valid* u_sl*/hit_data* u_sl*/hit_frontier*}}
+    {"crossing superlayers > ingest" to {u_ingest/hit_credit*}}
+    {"crossing superlayers > merger" from {u_sl*/seg_valid u_sl*/seg_data*}}
+    {"crossing merger > superlayers" to {u_sl*/seg_credit}}
+    {"configuration to partitions" to {u_sl*/cfg_* u_ingest/cfg_*}}
+    {"status from partitions" from {u_sl*/stat_data* u_ingest/stat_data*}}
+}
