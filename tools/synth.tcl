@@ -40,8 +40,11 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build the netlist
+# The high effort builds at medium too and keeps the better. At the 1.2 GHz grade it gave the
+# superlayer 0.9% and the ingest 0.9% less area at the same clock (run grade-1), which the
+# outlines need.
 puts "synth: building $top"
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # Write the netlist, the hints and the reports
 write_netlist -flat -paths $out/$top.v
