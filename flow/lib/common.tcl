@@ -69,6 +69,19 @@ proc corner_libraries {corner} {
 # Cells that the repair steps leave alone
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQ* ICGx*DC* DHLx* DLLx*}
 
+# Delay cells for hold repair
+# The platform bars every *xp* cell, its hold buffers among them. HB1xp67 to HB4xp67 give more
+# delay for their area than the pairs of BUFx2 that hold repair strings otherwise, so the hold
+# repairs may take them (run grade-1: 70.6 um2 less in the superlayer at the same slack).
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc with_hold_cells {body} {
+    unset_dont_use $::hold_cells
+    set code [catch {uplevel 1 $body} result options]
+    set_dont_use $::hold_cells
+    return -options $options $result
+}
+
 # Report progress
 proc flow_step {text} {
     puts "flow: [format %-10s $::flow_level] $text"

@@ -82,7 +82,9 @@ estimate_parasitics -placement
 flow_step "repair_timing after the tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # Strengthen the leaves again, since the repair sizes up registers behind them
 strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks \

@@ -49,7 +49,9 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 read_behind_tree
 flow_step "repair_timing -hold on global routes"
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+    repair_timing -hold -hold_margin $hold_margin
+}
 legalize_and_route
 
 # Check antennas

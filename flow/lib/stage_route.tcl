@@ -47,9 +47,11 @@ if {$keep_trunks} {
 }
 if {[info commands ::pnr_hook_routed_repair] ne ""} {
     flow_step "repair on extracted wires"
-    flow_hook routed_repair $hold_margin $cts_max_slew $cts_max_skew \
-        $platform_dir/rcx_patterns.rules $reports/5_route.drc.rpt \
-        [expr {[info exists hold_after_tree] ? $hold_after_tree : 0}]
+    with_hold_cells {
+        flow_hook routed_repair $hold_margin $cts_max_slew $cts_max_skew \
+            $platform_dir/rcx_patterns.rules $reports/5_route.drc.rpt \
+            [expr {[info exists hold_after_tree] ? $hold_after_tree : 0}]
+    }
 } else {
     flow_step "no repair on extracted wires"
 }
