@@ -44,7 +44,14 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # superlayer 0.9% and the ingest 0.9% less area at the same clock (run grade-1), which the
 # outlines need.
 puts "synth: building $top"
-synthesize -effort high -stages $out/stages
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "high"}]
+# A build that is to be mapped onto an earlier one (the second stepping onto the base) takes
+# that build's choices of operator forms, so that its logic differs only where the text does.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $effort {*}$like -stages $out/stages
 
 # Write the netlist, the hints and the reports
 write_netlist -flat -paths $out/$top.v
@@ -52,6 +59,7 @@ write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_estimate > $out/estimate.txt
+report_choices > $out/choices.txt
 puts "synth: wrote $out/$top.v"
 
 # Count cells by unit and threshold voltage

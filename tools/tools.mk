@@ -27,6 +27,7 @@ SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Synthesize a level
+# SYNTH_LIKE, where a rule sets it, names the choices file of an earlier build to build like.
 # $(1) top, $(2) output folder, $(3) SDC, $(4) RTL files, $(5) black boxes, $(6) parameters
 define synthesize
 	rm -rf $(2)/$(1).v $(2)/stages $(2)/hints
@@ -34,7 +35,7 @@ define synthesize
 	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_FILES='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_PARAMETERS='$(6)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS='$(TOOL_THREADS)' \
+	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS='$(TOOL_THREADS)' SYNTH_LIKE='$(SYNTH_LIKE)' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
 	grep -h 'FLOW-040\|^synth:' $(2)/synth.log
 endef
