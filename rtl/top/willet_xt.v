@@ -78,7 +78,6 @@ module willet_xt (
     wire [191:0] sl_stat;
 
     wire [1:0]   merger_valid;
-    wire [1:0]   merger_taken;
 
     // Synchronize the resets
     willet_reset_sync u_core_reset_sync (
@@ -113,7 +112,6 @@ module willet_xt (
     // never takes a hit that the port refused.
     wire [7:0] ingest_link_valid = link_valid & {8{core_sync_rst_n}};
     assign seg_valid = merger_valid & {2{core_sync_rst_n}};
-    assign merger_taken = seg_valid & seg_ready;
 
     // Register file and loader
     // The slave closes its readies for a core reset from the first stage of the synchronous copy.
@@ -187,7 +185,8 @@ module willet_xt (
         .sl_seg_credit (sl_seg_credit),
         .out_valid     (merger_valid),
         .out_data      (seg_data),
-        .out_taken     (merger_taken)
+        .out_open      (core_sync_rst_n),
+        .out_ready     (seg_ready)
     );
 
     // Ingest partition
