@@ -160,7 +160,12 @@ $(ECO_BUILD)/patched.stamp: $(RTL_SL) $(ECO_SDC_SL) $(ECO_PATCHES)
 # The patched constraints time the ECO's layout.
 ECO_SYNTH_SDC := constraints/willet_sl.func.sdc
 
-$(ECO_BUILD)/synth/willet_sl.v: $(ECO_BUILD)/patched.stamp $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+# It builds like the base's synthesis (its choices of operator forms), so that the patched
+# netlist differs from the base only where the patch changes the text, and the patch that
+# the spares must cover stays small.
+$(ECO_BUILD)/synth/willet_sl.v: SYNTH_LIKE := build/willet_sl/synth/choices.txt
+$(ECO_BUILD)/synth/willet_sl.v: $(ECO_BUILD)/patched.stamp $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+		build/willet_sl/synth/willet_sl.v
 	$(call synthesize,willet_sl,$(@D),$(ECO_SYNTH_SDC),$(ECO_RTL_SL),,)
 
 ECO_LOOP_NETLIST ?= $(lastword $(wildcard $(ECO_BUILD)/synth/willet_sl.v $(ECO_LAYOUT)/pnr/6_final.v))
