@@ -396,6 +396,25 @@ def signature_bytes(words):
 
 
 # Choose where the base netlist takes the new functions
+# Inverter that takes over a base net
+# It drives what the base's old driver drove, so it takes at least that driver's drive, and
+# drive 3 from six loads and 4 from twelve, from 2 up to 4: a fixed INVx2 on a select of
+# twenty loads cost the second stepping 15 ps at 833.3 ps.
+def inverter_for(base, net):
+    drive = 2
+    old = base.driver.get(net)
+    if old is not None:
+        match = re.match(r"^[A-Z0-9]+?x(\d+)", base.insts[old[0]][0])
+        if match:
+            drive = max(drive, int(match.group(1)))
+    loads = len(base.loads.get(net, ()))
+    drive = max(drive, 4 if loads >= 12 else 3 if loads >= 6 else 2)
+    drive = min(drive, 4)
+    while drive > 2 and f"INVx{drive}_ASAP7_75t_SL" not in base.cells:
+        drive -= 1
+    return f"INVx{drive}_ASAP7_75t_SL"
+
+
 def plan(base, patched, targets, patterns, arguments):
     stimulus = Stimulus(arguments.random_words, patterns, arguments.seed)
     base_sim = Simulator(base, stimulus)
@@ -865,7 +884,7 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
             records.append(("connect", name, top[1], clone_net))
         for inverted_net in inverted:
             name = next(names)
-            records += [("add", name, "INVx2_ASAP7_75t_SL"), ("connect", name, "A", primary_net),
+            records += [("add", name, inverter_for(base, inverted_net)), ("connect", name, "A", primary_net),
                         ("connect", name, "Y", inverted_net)]
         say(f"{patched_net}: {len(gates)} gates copied for {len(points)} points, "
             f"{'with' if old_net else 'without'} the old function")
