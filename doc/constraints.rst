@@ -43,12 +43,12 @@ Clocks
      - Levels
    * - ``clk``
      - ``clk``
-     - 888.9
+     - 833.3
      - func
      - all
    * - ``axi_clk``
      - ``axi_clk``
-     - 1777.8
+     - 1666.7
      - func
      - top
    * - ``scan_clk``
@@ -56,6 +56,16 @@ Clocks
      - 5000
      - shift
      - all
+
+The core period is one variable of every functional file, ``clk_period``,
+833.3 ps for the 1.2 GHz grade unless it is set before the file is read.
+``axi_clk``'s period, the stage 2 limit and the resets' bound follow from
+it. The 1.125 GHz part is served by the same layouts, and flat timing reads
+the same files with ``clk_period`` at 888.9 ps for it (Flat timing below);
+every port delay is in ps and stays as the requirements give it, so the
+grade is at least as tight as the slower part at every port and register.
+The locked limits keep 888.9 ps as the longest period, which 833.3 ps
+meets. ``designs/*.json`` give the same periods (0.8333 and 1.6667 ns).
 
 ``axi_clk`` rises with every second edge of ``clk`` from the same origin, so
 the two clocks are timed together and are not cut apart. A path from a
@@ -128,8 +138,11 @@ Partition budgets
 Every partition port is registered on both sides, so a path across a
 partition edge runs from a flop in one level, through the top's wire, to a
 flop in the other. The top adds only repeaters. Such a path has the core
-period less the setup uncertainty, 888.9 - 27 = 861.9 ps, which is split
-three ways:
+period less the setup uncertainty, 833.3 - 27 = 806.3 ps at the grade,
+which is split three ways. Release 1.1 split 861.9 ps (at 888.9 ps) into
+261.9, 338.1 and 261.9 ps. The floorplan and so the top's wires are
+unchanged, so the top keeps its 338.1 ps, and the 55.6 ps that the grade
+takes come out of the partitions' shares, 27.8 ps each:
 
 .. list-table::
    :header-rows: 1
@@ -138,18 +151,28 @@ three ways:
      - Time (ps)
      - Covers
    * - sending partition
-     - 261.9
+     - 234.1
      - clock to output of the port flop (about 100 ps for ``DFFHQNx1`` at
        SS), its inverter and the partition's buffers to the pin
    * - top wire
      - 338.1
      - repeated wire between the partitions, fan-out included
    * - receiving partition
-     - 261.9
+     - 234.1
      - buffers from the pin to the port flop, and its setup time
 
 A partition port's external delay is what the other two shares leave,
-338.1 + 261.9 = 600 ps, in and out alike.
+338.1 + 234.1 = 572 ps (rounded), in and out alike.
+
+The routed release 1.1 layouts, timed flat at 833.3 ps (run ``trial-1``),
+give the shares that the paths used. The worst crossing, ``hit_data``
+from the ingest to ``u_sl1``, took 104.5 ps in the ingest, 345.6 ps on the
+top and 196.0 ps in the superlayer (with the wire into it), and missed by
+7.6 ps; the segment and configuration paths took 572.2 and 412.9 ps on the
+top, which includes the merger's and the loader's own logic. The partitions
+used far less than 234.1 ps at their senders and about 196 to 212 ps at
+their receivers, so the cut of 27.8 ps each leaves them room, while the top
+has to win back the 7.6 ps on the far copies' hit wire (run ``grade-1``).
 
 The longest top wire runs from the east edge of the ingest partition to the
 hit pins of a far superlayer copy. On the die plan of *willet-xt floorplan
@@ -170,8 +193,14 @@ for the top's port buffer and its wire to the ingest's west edge. The links
 also pass the top's reset gate, which hides offers while the ports are
 closed and closes ``link_ready`` at once in reset. Run ``place-3`` measured
 about 310 ps from the ingest's ``link_ready`` pin to the port through that
-gate and two buffers, so ``link_ready`` takes 200 ps of the top's share
-(560 ps) and the link inputs 150 ps (510 ps).
+gate and two buffers, so ``link_ready`` took 200 ps of the top's share
+(560 ps) and the link inputs 150 ps (510 ps) in release 1.1. Timed flat at
+833.3 ps, the routed 1.1 layouts used 250.6 ps of the top for
+``link_ready`` and 90.8 ps for ``link_valid`` (run ``trial-1``). At the
+grade ``link_ready`` therefore takes 260 ps (620 ps outside, which leaves
+the ingest 186.3 ps against the 66.5 ps it used), the link inputs 110 ps
+(470 ps, leaving the ingest 336.3 ps against 254.8), and the event time
+keeps 50 ps (450 ps).
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +212,8 @@ gate and two buffers, so ``link_ready`` takes 200 ps of the top's share
      - Shift
    * - ``willet_ingest``
      - ``link_valid``, ``link_data``, ``link_ready``
-     - 510
-     - 560
+     - 470
+     - 620
      - 2000
    * - ``willet_ingest``
      - ``evt_valid``, ``evt_time``
@@ -193,14 +222,14 @@ gate and two buffers, so ``link_ready`` takes 200 ps of the top's share
      - 2000
    * - ``willet_ingest``
      - ``rst_n``, ``hit_*``, ``cfg_*``, ``stat_data``, ``scan_*``
-     - 600
-     - 600
+     - 572
+     - 572
      - 2000
    * - ``willet_sl``
      - ``rst_n``, ``hit_*``, ``seg_*``, ``cfg_*``, ``stat_data``,
        ``scan_*``
-     - 600
-     - 600
+     - 572
+     - 572
      - 2000
 
 A partition's ``rst_n`` is the top's registered copy of the core reset, so
@@ -237,8 +266,8 @@ Exceptions
      - all levels, shift
      - ``scan_en`` stays high for the whole shift, which selects the scan
        input of every flop
-   * - ``set_max_delay 888.9 -ignore_clock_latency`` from ``rst_n`` and
-       ``axi_rst_n``
+   * - ``set_max_delay $::clk_period -ignore_clock_latency`` from ``rst_n``
+       and ``axi_rst_n``
      - top, both modes
      - the resets are asynchronous inputs that reach only the clear pins of
        their synchronizers; the bound of one core period replaces a
