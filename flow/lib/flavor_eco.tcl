@@ -1,0 +1,74 @@
+# Threshold swaps on the routed layout
+#
+# An SLVT cell has the footprint and pins of its LVT and RVT twins, so swapping the master
+# of a routed cell needs no placement or routing change, only a new GDS. The finish stage
+# uses this on the few endpoints that the routed repair leaves under a level's setup aim:
+# the data cells on the worst path to such an endpoint that are not yet SLVT take their SLVT
+# twins one at a time, from the path's start, until the endpoint meets the aim; a swap that
+# takes hold anywhere under the hold floor is taken back at once.
+# Registers, clock gates and the clock network keep their masters, and so do the spares.
+# Returns the number of cells swapped.
+
+proc slvt_twin {master_name} {
+    if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master_name -> base]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    expr {$twin eq "NULL" ? "" : $twin}
+}
+
+proc swap_flavors_for_setup {setup_aim hold_floor {rounds 4}} {
+    set swapped 0
+    set tried [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -slack_max $setup_aim -group_path_count 500 \
+            -endpoint_path_count 1 -sort_by_slack]
+        set in_round 0
+        foreach path_end $ends {
+            set endpoint [get_full_name [get_property $path_end endpoint]]
+            if {[dict exists $tried $endpoint]} {
+                continue
+            }
+            dict set tried $endpoint 1
+            set changes 0
+            set seen {}
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst eq "NULL" || [string match spare_* [$inst getName]] || [lsearch -exact $seen $inst] >= 0} {
+                    continue
+                }
+                lappend seen $inst
+                set master [$inst getMaster]
+                if {[$master isSequential] || [string match ICG* [$master getName]]} {
+                    continue
+                }
+                set twin [slvt_twin [$master getName]]
+                if {$twin eq ""} {
+                    continue
+                }
+                # One cell at a time, kept only while hold stays at the floor
+                $inst swapMaster $twin
+                if {[sta::worst_slack -min] < $hold_floor} {
+                    $inst swapMaster $master
+                    continue
+                }
+                incr changes
+                if {[get_property [get_pins [get_full_name [get_property $path_end endpoint]]] slack_max] >= $setup_aim} {
+                    break
+                }
+            }
+            incr in_round $changes
+        }
+        incr swapped $in_round
+        flow_step [format "flavors: round %d, %d cells to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+            $round $in_round [sta::worst_slack -max] [sta::worst_slack -min]]
+        if {$in_round == 0} {
+            break
+        }
+    }
+    return $swapped
+}
