@@ -725,13 +725,21 @@ proc repeat_long_clock_nets {distance master} {
                 set far $rest
                 set cx [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
                 set cy [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+                # Look along the L-shaped way first, then up to 30 um to either side of it,
+                # since the way can run over a partition or a fence for its whole length
                 set place {}
                 foreach fences {0 1} {
-                    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
-                        foreach horizontal_first {1 0} {
-                            lassign [l_way_point $sx $sy $cx $cy $share $horizontal_first] x y
-                            if {[clear_for_tree_cell $x $y $boxes $margin $fences]} {
-                                set place [list $x $y]
+                    foreach side {0 -5 5 -10 10 -15 15 -20 20 -25 25 -30 30} {
+                        foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+                            foreach horizontal_first {1 0} {
+                                lassign [l_way_point $sx $sy $cx $cy $share $horizontal_first] x y
+                                set x [expr {$x + [dbu $side]}]
+                                if {[clear_for_tree_cell $x $y $boxes $margin $fences]} {
+                                    set place [list $x $y]
+                                    break
+                                }
+                            }
+                            if {[llength $place] > 0} {
                                 break
                             }
                         }

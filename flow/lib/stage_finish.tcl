@@ -63,6 +63,27 @@ foreach corner {slow fast} {
 }
 read_behind_tree
 
+# Close the last setup misses by threshold swaps alone
+# A level that sets final_setup_aim takes SLVT twins on the paths that the routed repair
+# leaves under it (flow library, threshold swaps); the placement and routing stay as they
+# are, so the layout is saved and extracted again only where a cell changed.
+if {[info exists final_setup_aim]} {
+    source $flow_lib/flavor_eco.tcl
+    set swapped [swap_flavors_for_setup $final_setup_aim $final_hold_floor]
+    if {$swapped > 0} {
+        set slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
+        save_stage 6_final
+        write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/6_final.v
+        flow_step "extraction after $swapped threshold swaps"
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $flow_out/6_final.spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner $flow_out/6_final.spef
+        }
+        read_behind_tree
+    }
+}
+
 # Report timing, size, the tree and the fitter
 set reports $flow_out/reports
 set hole [expr {[info exists keepout_box] ? $keepout_box : {}}]

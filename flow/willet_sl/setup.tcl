@@ -52,6 +52,13 @@ set pin_sides {
 # Scan
 set scan_chains 4
 
+# Last setup misses
+# The whole sign-off of the first base at 833.3 ps read one hit input 0.05 ps short where
+# the flow read 0.4 ps; its path was a port buffer and two hold cells, all RVT. The finish
+# stage takes SLVT twins on the paths under 6 ps while hold stays at 10 ps (run grade-1).
+set final_setup_aim 6.0
+set final_hold_floor 10.0
+
 # Placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L

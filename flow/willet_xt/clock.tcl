@@ -20,10 +20,11 @@ set cts_block_masters {willet_sl willet_ingest}
 # The ingest partition's own tree is RVT and scales from the slow to the fast corner by
 # 1.67, the superlayer's LVT tree by 1.58 and the top's, wire-heavy, by 1.51. Balanced at
 # the slow corner alone, the ingest's clock reference fell 45.6 ps behind the top's at the
-# fast corner, over the 30 ps that the port budgets allow (run route-5). Two buffers more
-# ahead of its pin put it 17 ps after the top at the slow corner and 29 ps before it at the
-# fast one.
-set cts_block_extra {willet_ingest 2}
+# fast corner, over the 30 ps that the port budgets allow (run route-5), and two buffers
+# more ahead of its pin served release 1.1. On the 1.2 GHz grade's ingest the two put its
+# reference 78.2 ps after the top's at the slow corner, and one 44.7 ps; with none the
+# references lie within 27.1 ps at slow and 28.4 ps at fast (run grade-1).
+set cts_block_extra {willet_ingest 0}
 
 # Clocks timed together
 # axi_clk is timed with clk, whose tree waits for the partitions, so its tree is delayed at
@@ -46,8 +47,17 @@ set cts_split_leaves 0
 # over 80 um from its driver gets a repeater halfway, and every trunk buffer takes the
 # strongest cell of the ladder, since the placement estimate that the strengthening judges
 # by reads these nets 15 to 30 ps under their routed slew.
-set cts_repeat_distance 80.0
+# On the grade's views a leaf that drove eight leaves over 91 um read 59 to 62 ps at the
+# slow corner, so the distance is 70 um (run grade-1).
+set cts_repeat_distance 70.0
 set cts_trunk_cell BUFx24_ASAP7_75t_L
+
+# Span of a leaf
+# On the grade's views the merger's leaves each took 45 to 58 sinks over 82 to 94 um, which
+# one BUFx24 drives to 60 to 74 ps at the slow corner, and the root's one net ran 187 um with
+# no clear place for a repeater on its L-shaped way (the repeaters now also look up to 30 um
+# to either side of it). A leaf's sinks span at most 50 um (run grade-1).
+set cts_cluster_diameter 50.0
 
 # Trunks held through the routed repair
 # The routed tree's rounds size tree cells for skew, reading slew at register pins alone,
