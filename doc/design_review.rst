@@ -357,3 +357,66 @@ hand. No requirement was eased.
        1.1 base, placed and routed (``make check-willet_sl``, ``make
        layout-check-willet_sl``; run ``spare-1``), and on the second
        stepping (``make layout-check-eco``; run ``eco-2``)
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan for release 1.2 (the same function at 833.3 ps in the 1.0
+outlines) was worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The plan took the fitter ring as the grade's limit and asked the
+       first trial only for each ring register's slack. The superlayer's
+       worst sign-off endpoint at 1.125 GHz is in a lane
+       (``u_lane1.stage6_fraction`` to ``stage7_right_step``), and the top's
+       worst is ``seg_ready`` into the merger's read pointers; neither is
+       helped by a ring move or a partition budget, and both would first
+       show at routing or sign-off.
+     - serious
+     - The placed trial reports the worst slack of every unit at every level
+       before any RTL move. A lane would be rebalanced among its own nine
+       stages, and the merger shortens ``seg_ready``'s path to its first
+       register, both cycle-exact at the ports.
+     - the per-unit tables at 833.3 ps on the 1.1 RTL, routed, placed and
+       routed again (run ``trial-1``) and on the grade's base (run
+       ``grade-1``); the whole sign-off runs at 833.3 ps; the bench with 0
+       mismatches. The lanes closed by synthesis and repair, so no lane
+       move was made.
+   * - R19
+     - The outlines are locked, and the 1.1 superlayer leaves 14.6 um2 under
+       52% and the ingest 0.2 um2 under 54%. Ring moves add 126 to 388
+       flops, and the plan's recovered area had no source. The base would
+       fail the utilization check and the die-area goals, or eat the
+       spares.
+     - serious
+     - Speed first from SLVT, every RTL move costed in flops first, and
+       what remains paid by area recovered in the same level, reported at
+       placement and routing; a shortfall is listed with its cause and the
+       outline does not grow.
+     - the per-level area tables (run ``grade-1``: synthesis at the high
+       effort and delay cells for hold recover 112.2 um2 in the
+       superlayer and 106.9 um2 in the ingest); the layout check's
+       ``utilization`` and ``spare_area`` items on both revisions; the
+       sign-off's die-area goals
+   * - R20
+     - The plan's figures for stage 2 were loose (the largest metal-only
+       cost in ``eco-2`` is 156.1 ps at ``r3_sides[5]``; eco-2's layout would
+       miss at eight stage 2 endpoints at 833.3 ps), and the second
+       stepping's patch carries the stage 2 limit and the partition budget
+       as context, so a constraint change breaks ``make eco``.
+     - minor
+     - Budgets sized from the routed 1.1 paths; the patch rebased on the
+       changed constraints (commit ``6170cba``); a trial mapping on the
+       grade's base before it is accepted.
+     - the per-endpoint stage 2 table at 833.3 ps beside run ``eco-2``'s
+       (``runs/grade-1/stage2.txt``); ``make eco`` on the grade's base (run
+       ``grade-1``)

@@ -9,6 +9,12 @@ and the top, ``willet_xt``) with the views that the chip needs to place,
 route, time and verify it. The views are built from the routed layouts and
 the sign-off runs, and they are never committed.
 
+From release 1.2 the layouts are closed at 1.2 GHz (``clk`` 833.3 ps) and
+serve the 1.125 GHz part as well: the timing views are written at the
+grade's periods, and the interface timing at the ports (delays, drive and
+load, in ps) is unchanged from release 1.1 (*willet-xt integration notes*,
+Clocks).
+
 Building the views
 ------------------
 
@@ -217,7 +223,8 @@ What the chip must provide
        that *willet-xt integration notes* (Power) gives, each with a pad of
        at least 12 x 12 um and its vias to M9
    * - clock sources
-     - ``clk`` at 1.125 GHz and ``axi_clk`` at half that rate, with their
+     - ``clk`` at 1.2 GHz (1.125 GHz for the slower part, which the same
+       layouts serve) and ``axi_clk`` at half that rate, with their
        rising edges aligned at the pins within the 27 ps setup and 8 ps hold
        uncertainty, and early enough at the pins for the block's clock
        latency, so that the chip's registers and the block's meet the port

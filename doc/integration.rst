@@ -2,7 +2,7 @@ willet-xt integration notes
 ===========================
 
 willet-xt is one hard block of the trigger processor chip, placed twice,
-once per azimuthal sector. It is built in ASAP7 for 1.125 GHz at SS,
+once per azimuthal sector. It is built in ASAP7 for 1.2 GHz at SS,
 0.63 V, 100 C, on a die 360.720 um wide and 364.176 um tall, as one top
 level with one ingest partition and four copies of one superlayer
 partition. This note gives what you need to place the block on the chip
@@ -20,16 +20,24 @@ Clocks
      - Mode
    * - core
      - ``clk``
-     - 888.9 ps
+     - 833.3 ps, or 888.9 ps for the 1.125 GHz part
      - functional
    * - AXI4-Lite
      - ``axi_clk``
-     - 1777.8 ps
+     - 1666.7 ps, or 1777.8 ps
      - functional
    * - shift
      - ``clk`` and ``axi_clk``
      - 5 ns
      - scan shift
+
+Release 1.2's layouts serve two parts: the 1.2 GHz grade, at the periods
+above, and the 1.125 GHz part of releases 1.0 and 1.1, at 888.9 and
+1777.8 ps. One layout of each level serves both, because the constraints
+at 1.2 GHz are at least as tight at every port and register. The interface
+timing is unchanged from release 1.1: every port delay, the drive and the
+load are the same in ps (*willet-xt interface*), only the core runs
+faster.
 
 ``axi_clk`` is ``clk`` divided by two, and the chip drives both. Their
 rising edges must be aligned at the pins, because the block times every

@@ -39,11 +39,12 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 888.9 ps
+     - core clock, 833.3 ps (888.9 ps for the 1.125 GHz part)
    * - ``axi_clk``
      - in
      -
-     - AXI4-Lite clock, 1777.8 ps, rising edges aligned with ``clk``
+     - AXI4-Lite clock, 1666.7 ps (1777.8 ps), rising edges aligned with
+       ``clk``
    * - ``rst_n``
      - in
      - none

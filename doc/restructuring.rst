@@ -25,9 +25,10 @@ Measuring the loop
 The loop's worst slack is the worst setup slack at the data pins of the
 ring registers, at the slow corner with on-chip variation, each pin against
 its own constraint. From commit ``6d05ca0`` on, the stage 2 endpoints
-(``r3_sides``, ``r3_x`` and ``r3_changed``) are held to 758.9 ps, 130 ps
-inside the clock (*willet-xt specification*, Fitter ring), so their slack
-against the clock is the reported slack plus 130 ps. Placed figures use the
+(``r3_sides``, ``r3_x`` and ``r3_changed``) are held to 130 ps inside the
+clock, 758.9 ps at release 1.1's 888.9 ps and 703.3 ps at the 1.2 GHz grade
+(*willet-xt specification*, Fitter ring), so their slack against the clock
+is the reported slack plus 130 ps. Placed figures use the
 placement stage's wire estimate. Routed figures use the flow's own
 extraction, read at both corners with propagated clocks as the final stage
 reads it.
@@ -314,6 +315,57 @@ metal-only change costs up to 156.1 ps (``r3_sides[5]``) and over 130 ps at
 endpoint's slack in the four layouts. The loop's worst endpoint stays in
 ``R4`` and loses 0.1 and 0.7 ps. These figures come from the flow's
 extraction of the second steppings' layouts, read before their sign-off.
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.2 closes the same function at 833.3 ps in the same outlines.
+The placed trial and the first routing at 833.3 ps on the release 1.1 RTL
+(run ``trial-1``) gave every unit's worst slack before any RTL move. The
+ring, the lanes, the queues, builder, frontier and exit buffer, and every
+ingest unit closed through synthesis at 833.3 ps and the flow's repair,
+with 16 to 24 ps routed in every ring register and lane, so their RTL is
+unchanged and the ring's moves that the plan foresaw (final adders towards
+stage 5, carry-save rows into stage 4, the position select into stage 3)
+were not made: each would have added registers or logic to outlines with
+almost no free area, for slack that no report asked for. The loop keeps
+its six registers.
+
+The one RTL change is the top's merger. Each change is costed in
+registers before it is made; this one keeps the register count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 31 14 14 14
+
+   * - Change
+     - Commit
+     - Reason
+     - Worst before
+     - Worst after
+     - Registers
+   * - Merger: ``seg_ready`` selects between next values that are formed
+       from flops for both of its values, at every register that a pop
+       moves (read pointers, not-empty flags, output valid, served flag,
+       credits, data enable); the port's open state comes in apart from
+       ``seg_ready``
+     - ``d84dc3d``
+     - ``seg_ready`` ran through the taken, load, take and pop terms into
+       the receive read pointers, the top's worst path at 833.3 ps
+     - -37.8 ps on the routed 1.1 layout, -0.6 ps at the first routing at
+       the grade (``trial-1``)
+     - 15.5 ps routed (``grade-1``)
+     - 2,062 before and after; none added or retired
+
+The bench's twelve tests pass on the changed top with 0 mismatches,
+latency 46 cycles, 2.000 hits a cycle and 3.000 cycles a segment.
+
+At the grade the stage 2 endpoints are held to the period less 130 ps
+(703.3 ps), from the same one variable as the clock. The base keeps 132.7
+ps at the worst of them against the clock, and the metal-only second
+stepping mapped onto its spares keeps 9.6 ps at 833.3 ps (run ``grade-1``).
+A reserve of 150 ps cost 76.6 um2 of routed cells in the superlayer, more
+than its outline has, and was not taken.
 
 What was not measured
 ---------------------

@@ -7,8 +7,9 @@ subtracts the event time, corrects each hit's drift time and wire position
 from per-wire tables, converts time to distance on both sides of the wire,
 and fits a straight line through the eight layers of each superlayer. The
 fit resolves the left-right ambiguity in a fixed loop of three iterations.
-The block runs at 1.125 GHz in ASAP7 and is timed for sign-off at SS,
-0.63 V, 100 C.
+The block runs at 1.2 GHz in ASAP7 (release 1.2; the same layouts serve
+the 1.125 GHz part of releases 1.0 and 1.1) and is timed for sign-off at
+SS, 0.63 V, 100 C.
 
 This specification is the plan of record. What is visible at the ports,
 with the register map, is collected in *willet-xt interface*, and the
@@ -572,7 +573,8 @@ wrap. The angle bin is used only at entry.
 The named signal ``residual`` of stage 2 stays in the base netlist. Every
 register that stage 2 loads from the side decision (the sides, the selected
 positions and the changed flag) keeps at least 130 ps of setup slack in the
-base revision. The constraints hold these endpoints to 758.9 ps, so that
+base revision. The constraints hold these endpoints to the core period less
+130 ps (703.3 ps at 1.2 GHz, 758.9 ps at 1.125 GHz), so that
 synthesis and the layout keep the reserve that the second stepping uses. The
 second stepping keeps a hit's previous side when ``|residual| < 16``
 (*Second stepping* below).
@@ -863,12 +865,12 @@ Clocks, resets and modes
      - Notes
    * - ``clk``
      - port ``clk``
-     - 888.9 ps
+     - 833.3 ps (888.9 ps for the 1.125 GHz part)
      - func
      - core, all partitions
    * - ``axi_clk``
      - port ``axi_clk``
-     - 1777.8 ps
+     - 1666.7 ps (1777.8 ps)
      - func
      - register file and loader; rising edges aligned with ``clk``, timed
        with it
@@ -1023,7 +1025,7 @@ to a copy of the superlayer partition's RTL and constraints, kept in
 ``eco/`` and applied by ``make``; the base sources and the base netlist are
 not changed. Its window detect runs from ``residual`` beside the side
 compare, and its multiplexer uses the stage 2 reserve, so its constraints
-time the stage 2 endpoints at the full period instead of 758.9 ps.
+time the stage 2 endpoints at the full period instead of 130 ps inside it.
 Synthesis of the second stepping still reads the base constraints, because
 without the stage 2 limit it gates the clocks of the stage 2 registers,
 which would change the frozen clock tree.

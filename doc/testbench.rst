@@ -49,7 +49,9 @@ the top ``willet_xt_tb`` and the same plusargs.
      - 0.8889
      - period of ``clk`` in ns; ``axi_clk`` runs at twice the period
 
-Sign-off runs the twelve cases below and adds ``+period_ns=0.8889`` last.
+Sign-off runs the twelve cases below and adds ``+period_ns`` last, from the
+design description: 0.8333 at the 1.2 GHz grade (the testbench's own
+default stays 0.8889, the 1.125 GHz part's).
 Together they take about five seconds on the RTL. For the second stepping,
 ``make bench-eco`` runs the same cases on the patched RTL with
 ``+revision=eco`` added to each run, from the design descriptions that
