@@ -557,7 +557,7 @@ FLAT_CORNERS := SS FF
 # The sign-off's timer reads the port budgets' reference pin, so flat timing runs in it too.
 # $(1) mode, $(2) corner, $(3) output folder, $(4) superlayer parasitics
 STA ?= sta
-flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_PERIOD=$(FLAT_PERIOD) \
 	FLAT_SDC=constraints/willet_xt.$(1).sdc FLAT_EXTRA_SDC=constraints/willet_xt.flat.sdc \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) \
 	FLAT_INGEST_NETLIST=$(FLAT_INGEST_NETLIST) \
@@ -585,6 +585,18 @@ flat-timing:
 		done; \
 	done; \
 	exit $$status
+
+# Flat timing of the 1.125 GHz part: the same layouts and constraints, with the core period
+# that the constraints take from clk_period set to 888.9 ps
+FLAT_PERIOD ?=
+FLAT_PERIOD_1125 := 888.9
+
+.PHONY: flat-timing-1125 flat-timing-eco-1125
+flat-timing-1125:
+	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD=$(FLAT_PERIOD_1125) FLAT_OUT=$(FLAT_OUT)/1125
+
+flat-timing-eco-1125:
+	$(MAKE) --no-print-directory flat-timing-eco FLAT_PERIOD=$(FLAT_PERIOD_1125) FLAT_OUT=$(FLAT_OUT)/1125
 
 # Flat timing of the second stepping: the ECO superlayer's netlist and parasitics under the
 # top's eco run, the ingest partition as signed off for the base

@@ -574,7 +574,7 @@ foreach check {setup hold} {
         fail [format "%s WNS %.1f ps, %d failing endpoints" $check $wns($check) $failing($check)]
     }
 }
-set figures {}
+set figures [list [format "clk period %.1f ps" [get_property [get_clocks clk] period]]]
 foreach check {setup hold} {
     lappend figures [format "%s WNS %.1f ps, TNS %.1f ps, %d failing, worst path %s,\
         worst register path across an edge %.1f ps" $check $wns($check) $tns($check) \

@@ -34,6 +34,7 @@ step loop-check loop-check LOOP_NETLIST=build/willet_sl/pnr/6_final.v
 step xcheck xcheck
 step xcheck-netlist xcheck-netlist
 step flat-timing flat-timing
+step flat-timing-1125 flat-timing-1125
 
 # Show once more that each own check fails on a bad input
 step layout-check-fails layout-check-fails
@@ -59,6 +60,7 @@ if [[ " $revisions " == *" eco "* ]]; then
         step "signoff-eco-$level" signoff-run-eco-$level SIGNOFF_JOBS="$jobs"
     done
     step flat-timing-eco flat-timing-eco
+    step flat-timing-eco-1125 flat-timing-eco-1125
     step eco-compare-fails eco-compare-fails
     step eco-masks-fails eco-masks-fails
     step eq-eco-fails eq-eco-fails
