@@ -157,7 +157,8 @@ the check fails there.
    * - ``flat-timing``
      - each level's final netlist and parasitics from its sign-off run,
        linked flat, ``func`` and ``shift`` at SS and FF, with 5% OCV and
-       the SDC's uncertainty
+       the SDC's uncertainty; ``flat-timing-1125`` and
+       ``flat-timing-eco-1125`` the same at the 1.125 GHz part's 888.9 ps
      - no negative setup or hold slack, every driven net annotated
      - ``flat-timing-fails``
 

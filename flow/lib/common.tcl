@@ -75,10 +75,26 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQ* ICGx*DC* DHLx* DLLx*}
 # repairs may take them (run grade-1: 70.6 um2 less in the superlayer at the same slack).
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# The repairs also size existing buffers, and with the delay cells free they can take one
+# for a buffer whose net has no timing in the flow's functional mode: at the top a scan enable
+# buffer became an HB1xp67 that drove 184 um to 574 ps (run grade-1), which only the shift
+# mode shows. A level's hold_kept_cells names the instances that the repairs keep as they are.
 proc with_hold_cells {body} {
+    set kept {}
+    if {[info exists ::hold_kept_cells]} {
+        foreach pattern $::hold_kept_cells {
+            lappend kept {*}[get_cells -quiet $pattern]
+        }
+        if {[llength $kept] > 0} {
+            set_dont_touch $kept
+        }
+    }
     unset_dont_use $::hold_cells
     set code [catch {uplevel 1 $body} result options]
     set_dont_use $::hold_cells
+    if {[llength $kept] > 0} {
+        unset_dont_touch $kept
+    }
     return -options $options $result
 }
 

@@ -18,6 +18,8 @@ proc slvt_twin {master_name} {
 }
 
 proc swap_flavors_for_setup {setup_aim hold_floor {rounds 4}} {
+    # A layout whose hold already lies under the floor keeps what it has
+    set hold_floor [expr {min($hold_floor, [sta::worst_slack -min])}]
     set swapped 0
     set tried [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -25,7 +27,8 @@ proc swap_flavors_for_setup {setup_aim hold_floor {rounds 4}} {
             -endpoint_path_count 1 -sort_by_slack]
         set in_round 0
         foreach path_end $ends {
-            set endpoint [get_full_name [get_property $path_end endpoint]]
+            set endpoint_pin [get_property $path_end endpoint]
+            set endpoint [get_full_name $endpoint_pin]
             if {[dict exists $tried $endpoint]} {
                 continue
             }
@@ -57,7 +60,7 @@ proc swap_flavors_for_setup {setup_aim hold_floor {rounds 4}} {
                     continue
                 }
                 incr changes
-                if {[get_property [get_pins [get_full_name [get_property $path_end endpoint]]] slack_max] >= $setup_aim} {
+                if {[get_property $endpoint_pin slack_max] >= $setup_aim} {
                     break
                 }
             }

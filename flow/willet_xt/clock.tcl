@@ -75,6 +75,11 @@ set clock_slew_limit 60.0
 # Hold margin
 set hold_margin 10.0
 
+# Cells that the repairs keep
+# The scan enable tree has no timing in the functional mode, so a repair that may take delay
+# cells sized one of its buffers to HB1xp67 (flow library, delay cells for hold).
+set hold_kept_cells {scan_en_buffer_*}
+
 # Hold after the routed tree's rounds
 # With the ingest partition's new views the routed tree's rounds kept one that left a scan
 # shift path into the merger 3.5 ps of hold at the fast corner, so the routed repair takes
@@ -83,3 +88,10 @@ set hold_after_tree 1
 
 # Setup margin after the tree
 set setup_margin 5.0
+
+# Last setup misses
+# The finish stage takes SLVT twins on the paths under 6 ps while hold stays at 8 ps (flow
+# library, threshold swaps); the top closed at -0.8 ps once its scan enable tree was kept
+# (run grade-1).
+set final_setup_aim 6.0
+set final_hold_floor 8.0
