@@ -56,6 +56,12 @@ if {[info exists cts_trunk_cell]} {
 strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks \
     [expr {[info exists cts_ladder] ? $cts_ladder : {}}] [expr {[info exists cts_split_leaves] ? $cts_split_leaves : 1}]
 
+# Take out light buffers above port registers that the tree clocks late
+if {[info exists cts_port_clock_aim]} {
+    source $flow_lib/port_clocks.tcl
+    pull_port_registers clk $cts_port_clock_aim [lindex $cts_ladder end]
+}
+
 # Delay the partitions' clock pins to meet the top's registers
 if {[info exists cts_block_masters]} {
     balance_block_clocks $cts_block_masters [file join $flow_out .. ..] clk [lindex $cts_buffers 0] 12.0 \

@@ -59,6 +59,14 @@ set cts_trunk_cell BUFx24_ASAP7_75t_L
 # to either side of it). A leaf's sinks span at most 50 um (run grade-1).
 set cts_cluster_diameter 50.0
 
+# Port registers clocked late
+# Sign-off holds every register next to a port within 5% of the period of the mean register
+# clock, 41.7 ps at the grade. The merger's output registers and the core reset synchronizer
+# sat behind light leaves 40 to 53 ps after the mean (run grade-1), so the light buffers above
+# port registers more than 20 ps after the mean, by the placement estimate, which reads
+# these 10 to 15 ps early, are taken out once the tree is built.
+set cts_port_clock_aim 20.0
+
 # Trunks held through the routed repair
 # The routed tree's rounds size tree cells for skew, reading slew at register pins alone,
 # and took a BUFx16f that drives ten of the AXI4-Lite slave's ICGx5 gates down to BUFx4,

@@ -1,0 +1,114 @@
+# Port registers clocked late
+#
+# The port budgets count from the mean register clock, and a register next to a port that
+# the tree clocks well after that mean eats the port's share. At the top the merger's output
+# registers sat behind light leaves (a BUFx4 or BUFx8 with one or two loads) at the end of
+# long branches, 40 to 50 ps after the mean. After the tree is built, a light buffer on the
+# clock path of a port register later than the aim is taken out, its loads moved onto the
+# net that fed it, as long as that net's driver is a tree buffer of the strongest cell of
+# the ladder. Returns the number of buffers taken out.
+
+proc port_register_clock_pins {clock} {
+    set skip [get_ports -quiet {clk axi_clk scan_en rst_n axi_rst_n}]
+    set inputs [delete_from_list [all_inputs] $skip]
+    set outputs [all_outputs]
+    set pins {}
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend pins $pin
+        }
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        set cell [get_cells -of_objects $pin]
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin ne ""} {
+            lappend pins $clock_pin
+        }
+    }
+    set found {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $found $name] < 0 && [lsearch -exact [get_property $pin clocks] [get_clocks $clock]] >= 0} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+proc mid_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20} {
+        return ""
+    }
+    expr {($late + $early) / 2.0}
+}
+
+proc pull_port_registers {clock aim strongest} {
+    set taken 0
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                continue
+            }
+            set mid [mid_arrival $pin]
+            if {$mid ne ""} {
+                lappend arrivals $mid
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set in_round 0
+        foreach name [port_register_clock_pins $clock] {
+            set pin [get_pins $name]
+            set mid [mid_arrival $pin]
+            if {$mid eq "" || $mid - $mean <= $aim} {
+                continue
+            }
+            # The first light buffer above the register, past any clock gate
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+            for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set buffer [$driver getInst]
+                set master [[$buffer getMaster] getName]
+                set input [$buffer findITerm A]
+                if {[string match ICG* $master]} {
+                    set net [[$buffer findITerm CLK] getNet]
+                    continue
+                }
+                if {$input eq "NULL" || ![string match BUF* $master]} {
+                    break
+                }
+                set feed [$input getNet]
+                set feeder [$feed getFirstOutput]
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                if {$loads <= 2 && $feeder ne "NULL" && [[[$feeder getInst] getMaster] getName] eq $strongest
+                        && $master ne $strongest} {
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $feed
+                        }
+                    }
+                    flow_step [format "clock: %s is %.1f ps after the mean; %s (%s, %d loads) taken out" \
+                        $name [expr {$mid - $mean}] [$buffer getName] $master $loads]
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $net
+                    incr in_round
+                    break
+                }
+                set net $feed
+            }
+        }
+        incr taken $in_round
+        if {$in_round == 0} {
+            break
+        }
+    }
+    return $taken
+}
