@@ -486,7 +486,7 @@ if {[info exists ::env(FLAT_CROSSINGS)] && $::env(FLAT_CROSSINGS) ne ""} {
     set crossing_file $out_dir/$run.crossings.txt
     set channel [open $crossing_file w]
     puts $channel "# Worst setup path through each partition pin group, mode $mode, corner $corner,\
-        period [get_property [get_clocks clk] period] ps"
+        clocks [join [lmap clock [all_clocks] { format "%s %.1f ps" [get_name $clock] [get_property $clock period] }] {, }]"
     puts $channel "# group slack startpoint endpoint then level:share_ps for each level on the path"
     foreach instance [dict keys $partitions] {
         set groups {}
@@ -574,7 +574,8 @@ foreach check {setup hold} {
         fail [format "%s WNS %.1f ps, %d failing endpoints" $check $wns($check) $failing($check)]
     }
 }
-set figures [list [format "clk period %.1f ps" [get_property [get_clocks clk] period]]]
+set main_clock [expr {[llength [get_clocks -quiet clk]] ? [get_clocks clk] : [lindex [all_clocks] 0]}]
+set figures [list [format "%s period %.1f ps" [get_name $main_clock] [get_property $main_clock period]]]
 foreach check {setup hold} {
     lappend figures [format "%s WNS %.1f ps, TNS %.1f ps, %d failing, worst path %s,\
         worst register path across an edge %.1f ps" $check $wns($check) $tns($check) \
