@@ -433,7 +433,16 @@ The superlayer master carries spare gates, so that the second stepping
 (*willet-xt specification*, Second stepping) can be made in metal and via
 layers alone, on the base's front-end masks.
 
-Plan. The second stepping's patch, as run ``eco-1`` made it for release 1.0,
+Plan, release 1.2. The plan is derived again from the second stepping's
+patch on the 1.2 GHz base (run ``grade-1``, ``runs/grade-1/eco.patch``):
+197 gates, with every inverter that takes over a base net at the old
+driver's drive or more, drive 3 from six loads and 4 from twelve. The
+same script and rule give 426 spares and 16 ties, 41.67 um2 against the
+45 um2 budget. The cluster places below are release 1.1's; the grade's
+clusters sit by the same rule on the grade's placement (``make
+spare-picture``, ``runs/grade-1/spares.png``).
+
+Plan, release 1.1. The second stepping's patch, as run ``eco-1`` made it for release 1.0,
 added 171 gates: each of the fitter's eight layers got a window detect and a
 new side select of 16 to 22 gates of its own (19 to 24 counting the
 inverters for rewired inputs). ``scripts/spare_plan.py`` reads that patch
