@@ -311,6 +311,63 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 
+   * - ``trial-1``
+     - ``willet_sl``
+     - release 1.1 RTL at 833.3 ps: placed trial, then routed
+     - placed 1.4, routed 1.6 (flow)
+     - 0
+     - routed 10.9
+     - 0
+     - 0
+     - 8,889.5 cells, 52.5% used (over 52%)
+   * - ``trial-1``
+     - ``willet_ingest``
+     - the same
+     - placed -8.3, routed -0.9 (flow)
+     - routed -0.9
+     - routed 12.3
+     - 0
+     - 0
+     - 5,607.9 cells, 54.4% used (over 54%)
+   * - ``trial-1``
+     - ``willet_xt``
+     - the same, on the grade's partition views when routed
+     - placed 1.3, routed -0.6 (flow)
+     - routed -0.6
+     - routed 3.6
+     - 0
+     - 0
+     - 1,814.4 cells
+   * - ``grade-1``
+     - ``willet_sl``, base and ``eco``
+     - the 1.2 GHz base at 833.3 ps, whole sign-off
+     - 6.4 (sign-off 6.5), ``eco`` 6.1 (sign-off 6.7)
+     - 0
+     - 11.8 (sign-off 11.6)
+     - 0
+     - 0
+     - 8,777.3 cells, 52.0% (51.98%) used
+   * - ``grade-1``
+     - ``willet_ingest``
+     - the same
+     - 2.7 (sign-off 7.5)
+     - 0
+     - 12.4 (sign-off 11.2)
+     - 0
+     - 0
+     - 5,501.0 cells, 53.3% used
+   * - ``grade-1``
+     - ``willet_xt``, base and ``eco``
+     - the same
+     - 6.9 (sign-off 11.8)
+     - 0
+     - 12.0 (sign-off 8.9)
+     - 0
+     - 0
+     - 1,673.3 cells
+
+Runs ``trial-1`` and ``grade-1`` are at 833.3 ps; every earlier row is at
+888.9 ps.
 
 Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks
 of every level on new phases of two cases, and has a record here.
