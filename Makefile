@@ -563,17 +563,26 @@ flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_PERIOD=$(FLAT_P
 	FLAT_INGEST_NETLIST=$(FLAT_INGEST_NETLIST) \
 	FLAT_INGEST_SPEF=$(subst CORNER,$(2),$(FLAT_INGEST_SPEF)) \
 	FLAT_SL_NETLIST=$(FLAT_SL_NETLIST) FLAT_SL_SPEF=$(subst CORNER,$(2),$(4)) \
-	$(STA) -no_splash -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl
+	$(STA) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
-# Each session's summary, not its exit status through tee, decides.
+# The four sessions run side by side, FLAT_THREADS threads each (about 5 GB each).
+# Each session's summary, not its exit status, decides; its log is printed once all have ended.
+FLAT_THREADS ?= 3
 .PHONY: flat-timing flat-timing-fails
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			rm -f $(FLAT_OUT)/$${mode}_$${corner}.summary; \
-			$(call flat_timing,$${mode},$${corner},$(FLAT_OUT),$(FLAT_SL_SPEF)) 2>&1 \
-				| tee $(FLAT_OUT)/$${mode}_$${corner}.log; \
+			$(call flat_timing,$${mode},$${corner},$(FLAT_OUT),$(FLAT_SL_SPEF)) \
+				> $(FLAT_OUT)/$${mode}_$${corner}.log 2>&1 & \
+		done; \
+	done; \
+	wait
+	@for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			echo "== flat timing $$mode $$corner: $(FLAT_OUT)/$${mode}_$${corner}.log"; \
+			cat $(FLAT_OUT)/$${mode}_$${corner}.log; \
 		done; \
 	done
 	@echo; status=0; \
