@@ -356,8 +356,12 @@ eco-top-compare-fails: $(ECO_TOP)/6_final.gds
 		grep 'compare: FAIL' $(ECO_TOP)/compare_self.log; \
 	fi
 
-# Every case on the patched RTL against the second stepping's records, in the simulator
+# Every case on the patched RTL against the second stepping's records, in the simulator,
+# at the core clock's period in the design description, as the sign-off's bench phase runs them
 ECO_CASES ?= $(patsubst tests/cases/%/,%,$(sort $(wildcard tests/cases/*/)))
+ECO_CASE_PERIOD = $(shell python3 -c 'import json, sys; \
+	print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' \
+	designs/willet_xt.json)
 ECO_SIM_RTL ?= $(ECO_RTL_SL)
 ECO_SIM_OUT ?= $(ECO_BUILD)/bench
 ECO_SIM_FILES = tb/willet_xt_tb.sv $(RTL_TOP) $(RTL_INGEST) $(ECO_SIM_RTL) $(SRAM_MODELS)
@@ -368,7 +372,7 @@ eco-cases: $(addprefix eco-case-,$(ECO_CASES))
 $(addprefix eco-case-,$(ECO_CASES)): eco-case-%: $(ECO_BUILD)/patched.stamp
 	@mkdir -p $(ECO_SIM_OUT)
 	printf '%s\n' $(ECO_SIM_FILES) > $(ECO_SIM_OUT)/$*.f
-	$(call simulate,$(ECO_SIM_OUT)/$*.f,willet_xt_tb,$(ECO_SIM_OUT)/$*.log,+test=$* +revision=eco)
+	$(call simulate,$(ECO_SIM_OUT)/$*.f,willet_xt_tb,$(ECO_SIM_OUT)/$*.log,+test=$* +revision=eco +period_ns=$(ECO_CASE_PERIOD))
 	grep '^BENCH PASS' $(ECO_SIM_OUT)/$*.log
 
 # The latency case seen to fail with each edge of the window moved by one unit, in and out,

@@ -56,7 +56,8 @@ Together they take about five seconds on the RTL. For the second stepping,
 ``make bench-eco`` runs the same cases on the patched RTL with
 ``+revision=eco`` added to each run, from the design descriptions that
 ``eco/design.py`` writes into ``build/eco``, and ``make eco-cases`` runs
-each case there in the four-state simulator.
+each case there in the four-state simulator, with ``+period_ns`` taken from
+the top's design description as sign-off does.
 
 .. list-table::
    :header-rows: 1
