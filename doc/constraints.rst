@@ -293,8 +293,11 @@ file is missing, empty or of another level, when a loaded driver has no
 parasitics, or when any setup or hold slack is negative. To time other
 runs, set ``FLAT_TOP_RUN``, ``FLAT_INGEST_RUN`` or ``FLAT_SL_RUN``.
 
-Each session writes ``build/flattiming/MODE_CORNER.rpt`` and a one-line
-summary beside it. The report lists the worst paths, the worst register
+The four sessions run side by side at three threads each (``FLAT_THREADS``),
+about 5 GB and six minutes apiece on the grade's layouts; a session's log
+goes to ``build/flattiming/MODE_CORNER.log`` and is printed once all four
+have ended. Each session writes ``build/flattiming/MODE_CORNER.rpt`` and a
+one-line summary beside it, and the summaries alone decide the verdict. The report lists the worst paths, the worst register
 paths across a partition edge and the worst hold paths into each partition
 copy, which you can set against the partition's own sign-off.
 
