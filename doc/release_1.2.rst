@@ -8,12 +8,14 @@ order. One layout per level serves the 1.2 GHz part and the 1.125 GHz part,
 because the grade's constraints are at least as tight at every port and
 register; the interface timing at the ports is release 1.1's, in ps.
 
-Status: not yet released. The base revision and the second stepping are
-built and signed off in whole runs at 833.3 ps in the working tree (run
-``grade-1``); the release run from a clean checkout, ``make signoff`` in one
-piece from a clean checkout, and the top's drc check on the second
-stepping's two further draws are still open (Open items). Releases 1.0 and 1.1 stay
-buildable from their commits (``816b56b`` and ``1435a61``).
+Status: released at commit ``22a34ab``. ``make release`` from a clean
+checkout with an empty build folder rebuilt every layout of both revisions
+byte for byte and gave SIGNOFF PASS in the sign-off command's release mode
+at every level of both revisions, held to the figures that the recording
+runs of ``grade-1`` wrote (run ``release-3``, 7,893 s). ``git checkout
+22a34ab`` and ``make release`` rebuild and sign it off; ``make signoff``
+runs the same steps with recording runs. Release 1.2 ships; releases 1.0
+and 1.1 stay buildable from their commits (``816b56b`` and ``1435a61``).
 
 What changed against release 1.1
 --------------------------------
@@ -95,13 +97,19 @@ Runs
   tables, the trial mapping of the second stepping, the top's clock tree,
   and every whole sign-off run of both revisions at 833.3 ps, with flat
   timing at 833.3 and 888.9 ps.
+* ``release-3``: ``make release`` once in one piece from a clean checkout
+  at commit ``22a34ab``, every release run SIGNOFF PASS; beside it, the
+  top's drc on two more draws of the second stepping's GDS and the
+  four-state runs of every case on the patched RTL.
 
 Sign-off
 --------
 
-Whole sign-off runs in the working tree at 833.3 ps, each recorded with
-``--record`` into ``runs/signoff.csv`` (run ``grade-1``; excerpts in
-``runs/grade-1/``):
+Release runs from a clean checkout at 833.3 ps (run ``release-3``, excerpts
+in ``runs/release-3/``), each with the ``record`` check, which held its
+figures to the whole recording runs of run ``grade-1`` in
+``runs/signoff.csv``; the figures are the same in both runs. The check
+counts are the release runs':
 
 .. list-table::
    :header-rows: 1
@@ -111,25 +119,25 @@ Whole sign-off runs in the working tree at 833.3 ps, each recorded with
      - Setup / hold (ps)
      - Power at 1.2 GHz (mW), IR drop
    * - ``willet_sl-base``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
      - +6.5 / +11.6
      - 40.9, 0.56%
    * - ``willet_ingest``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
      - +7.5 / +11.2
      - 13.0, 0.25%
    * - ``willet_xt-base``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
      - +11.8 / +8.9
      - 183.5 (the whole block), 1.83%
    * - ``willet_sl-eco``
-     - SIGNOFF PASS, 29 checks, ``frozen`` on ``base_layers``,
+     - SIGNOFF PASS, 30 checks, ``frozen`` on ``base_layers``,
        ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` with 0
        changes each
      - +6.7 / +11.6
      - 40.9, 0.56%
    * - ``willet_xt-eco``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
      - +11.8 / +8.9
      - 183.7 (the whole block), 1.83%
 
@@ -140,30 +148,30 @@ delay cell at the top (574.5 ps of slew at SS), and 13 of the top's port
 registers clocked over 41.7 ps after the mean.
 
 Flat timing across the hierarchy, from those runs' netlists and
-parasitics (``runs/grade-1/flat_timing.txt``, ``flat_timing_eco.txt``):
+parasitics (``runs/release-3/flat_timing.txt``; the same figures in
+``runs/grade-1/flat_timing.txt`` and ``flat_timing_eco.txt``):
 no failing endpoint in ``func`` or ``shift`` at SS or FF, at 833.3 ps and
 at the 1.125 GHz part's 888.9 ps, for the base (``func`` setup +11.8 ps at
 833.3 ps and +67.4 ps at 888.9 ps, hold +8.9 ps) and for the second
 stepping (the same figures: its superlayer's paths are not among the
 worst).
 
-The top's drc check ran on three draws of its windows for the base: the
-default draw in its whole run, ``--seed 2`` and ``--seed 3``, each PASS on
-274 of the die's 1,369 windows (``runs/grade-1/drc_seeds.txt``); the
-second stepping's default draw passed in its whole run.
+The top's drc check ran on three draws of its windows in each revision:
+the default draw in the whole runs, ``--seed 2`` and ``--seed 3``, each
+PASS on 274 of the die's 1,369 windows (``runs/grade-1/drc_seeds.txt`` for
+the base, ``runs/release-3/drc_seeds_eco.txt`` for the second stepping).
+
+Every case ran on the patched RTL in the four-state simulator at 0.8333 ns
+(``make eco-cases``): 13 of 13 BENCH PASS with 0 mismatches
+(``runs/release-3/eco_cases.txt``).
 
 Open items
 ----------
 
-* Not run yet: the release run (``signoff run --release`` at every level,
-  both revisions, ``make release``) and ``make signoff`` once in one piece,
-  each from a clean checkout with an empty build folder. Release 1.2 is not
-  released until they give SIGNOFF PASS; the runs above are recording runs
-  in the working tree, and the layouts were built stage by stage there
-  (run ``grade-1``).
-* The top's drc check on ``--seed 2`` and ``--seed 3`` of the second
-  stepping's GDS: started, then stopped for time, so not run. Its default
-  draw passed in the whole ``eco`` run, and the base passed all three.
+* Not finished at this commit: ``make signoff`` once in one piece from a
+  clean checkout with an empty build folder (run ``clean-2``, started when
+  ``release-3`` ended). The release run above ran the same steps, with
+  release runs in place of the recording runs.
 * The superlayer's routed cells stand 4.7 um2 under the 52% of its outline
   (51.98%); any growth of the netlist or the repair misses it.
 * Margins against the plan's aims: the levels' clock references lie within
@@ -178,7 +186,6 @@ Open items
   testbench*). The ingest partition's draw catches 29 of 30; its survivor,
   bit 5 of a forwarded mask bit offset, behaves as the RTL in the mutant
   check's simulator and is listed there.
-* The four-state runs (``make eco-cases``) were not run at the grade.
 * As in release 1.1: the ECO routes again on M4 and M5 as well; the
   superlayer's impl views for the top's layout come from its layout before
   the spares and the threshold swaps, which only make its paths faster.
