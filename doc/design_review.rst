@@ -388,9 +388,10 @@ outlines) was worked through the same way.
        register, both cycle-exact at the ports.
      - the per-unit tables at 833.3 ps on the 1.1 RTL, routed, placed and
        routed again (run ``trial-1``) and on the grade's base (run
-       ``grade-1``); the whole sign-off runs at 833.3 ps; the bench with 0
-       mismatches. The lanes closed by synthesis and repair, so no lane
-       move was made.
+       ``grade-1``); the whole sign-off runs at 833.3 ps (run ``grade-1``)
+       and the release runs from a clean checkout (run ``release-3``); the
+       bench with 0 mismatches. The lanes closed by synthesis and repair,
+       so no lane move was made.
    * - R19
      - The outlines are locked, and the 1.1 superlayer leaves 14.6 um2 under
        52% and the ingest 0.2 um2 under 54%. Ring moves add 126 to 388
@@ -419,4 +420,4 @@ outlines) was worked through the same way.
        grade's base before it is accepted.
      - the per-endpoint stage 2 table at 833.3 ps beside run ``eco-2``'s
        (``runs/grade-1/stage2.txt``); ``make eco`` on the grade's base (run
-       ``grade-1``)
+       ``grade-1``, and again from a clean checkout in run ``release-3``)
