@@ -14,8 +14,11 @@ byte for byte and gave SIGNOFF PASS in the sign-off command's release mode
 at every level of both revisions, held to the figures that the recording
 runs of ``grade-1`` wrote (run ``release-3``, 7,893 s). ``git checkout
 22a34ab`` and ``make release`` rebuild and sign it off; ``make signoff``
-runs the same steps with recording runs. Release 1.2 ships; releases 1.0
-and 1.1 stay buildable from their commits (``816b56b`` and ``1435a61``).
+runs the same steps with recording runs, and did so once in one piece
+from a clean checkout at commit ``4f496b9`` (run ``clean-2``, 6,259 s,
+every recording run SIGNOFF PASS with the same figures and layouts).
+Release 1.2 ships; releases 1.0 and 1.1 stay buildable from their commits
+(``816b56b`` and ``1435a61``).
 
 What changed against release 1.1
 --------------------------------
@@ -101,6 +104,9 @@ Runs
   at commit ``22a34ab``, every release run SIGNOFF PASS; beside it, the
   top's drc on two more draws of the second stepping's GDS and the
   four-state runs of every case on the patched RTL.
+* ``clean-2``: ``make signoff`` once in one piece from a clean checkout at
+  commit ``4f496b9``, every recording run SIGNOFF PASS, the layouts and
+  ``runs/signoff.csv`` the same byte for byte.
 
 Sign-off
 --------
@@ -168,10 +174,6 @@ Every case ran on the patched RTL in the four-state simulator at 0.8333 ns
 Open items
 ----------
 
-* Not finished at this commit: ``make signoff`` once in one piece from a
-  clean checkout with an empty build folder (run ``clean-2``, started when
-  ``release-3`` ended). The release run above ran the same steps, with
-  release runs in place of the recording runs.
 * The superlayer's routed cells stand 4.7 um2 under the 52% of its outline
   (51.98%); any growth of the netlist or the repair misses it.
 * Margins against the plan's aims: the levels' clock references lie within
@@ -186,6 +188,15 @@ Open items
   testbench*). The ingest partition's draw catches 29 of 30; its survivor,
   bit 5 of a forwarded mask bit offset, behaves as the RTL in the mutant
   check's simulator and is listed there.
+* With the delay cells free, hold repair also resizes existing buffers to
+  ``HB1xp67`` to ``HB4xp67`` (about 90 port buffers in the superlayer and
+  250 in the ingest became delay cells); only the top's scan enable tree
+  is kept from it. The electrical checks pass, but the port paths lose
+  setup to those cells.
+* The flow's own port clock check reports the spread of the port
+  registers' clock arrivals but does not judge it against the sign-off's
+  port skew rule; the top's miss there (13 port registers, run
+  ``grade-1``) was first seen at sign-off.
 * As in release 1.1: the ECO routes again on M4 and M5 as well; the
   superlayer's impl views for the top's layout come from its layout before
   the spares and the threshold swaps, which only make its paths faster.

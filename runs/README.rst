@@ -375,9 +375,19 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 
+   * - ``clean-2``
+     - every level, both 1.2 revisions
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS in every
+       recording run
+     - as ``grade-1``
+     - 
+     - 
+     - 0
+     - 0
+     - 
 
-Runs ``trial-1``, ``grade-1`` and ``release-3`` are at 833.3 ps; every
-earlier row is at 888.9 ps.
+Runs ``trial-1``, ``grade-1``, ``release-3`` and ``clean-2`` are at 833.3
+ps; every earlier row is at 888.9 ps.
 
 Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks
 of every level on new phases of two cases, and has a record here.
