@@ -204,10 +204,12 @@ specification alone.
      - Covered by
    * - F1
      - A long table load to one lane at full traffic never gives the lane
-       its slots back. Up to eleven writes the backlog stays inside the
-       block and the frontier covers it. Beyond that the lane's links are
-       held, its hits get later stamps than the other lane's, and tracks
-       split across the three-stamp window.
+       its slots back. The backlog stays inside the block, and the frontier
+       covers it, for up to eight writes when every port receives one hit
+       per cycle and up to six when each track's eight hits arrive on eight
+       links in one cycle. Beyond that the lane's links are held, its hits
+       get later stamps than the other lane's, and tracks split across the
+       three-stamp window.
      - serious
      - A known limitation of the base revision, with no RTL change before
        release 1.0. The specification keeps the rule that tables are loaded
@@ -215,8 +217,9 @@ specification alone.
        integration notes and the README state it. Stalling both lanes of a
        superlayer for every write, or pacing the writes by the lane
        backlog, are the candidate fixes.
-     - open; ``test=contention`` keeps a burst of six table writes to one
-       lane under full traffic, within the bound
+     - ``test=contention``, whose burst of six table writes to one lane,
+       made while every port of its superlayer receives one hit per cycle,
+       stays within the bound. The finding stays open.
    * - F2
      - One frontier served all four superlayers, so one
        superlayer flooded by six links delayed every other superlayer's

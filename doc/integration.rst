@@ -63,14 +63,30 @@ Loading the tables
 ------------------
 
 Load the correction tables with the link traffic paused or thinned. This is
-a known limitation of the base revision. Each table write takes one read
+a known limitation of both revisions. Each table write takes one read
 slot of its lane, and a lane that receives a hit in every cycle never gets
-that slot back. Up to about eleven writes to one lane at full traffic the
-backlog stays inside the block and only delays that superlayer's segments.
-A longer load holds the lane's links, the held hits take later stamps than
-the other hits of their tracks, and tracks can split into incomplete
-segments. The register sequence of a load is in *willet-xt interface*
-(Registers).
+that slot back. Every write then adds one hit to the lane's backlog. While
+the backlog stays inside the block, it only delays that superlayer's
+segments. How many writes to one lane the block can absorb at full traffic
+depends on how the hits arrive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Writes with no link held
+     - Longer loads
+   * - every port receives one hit per cycle
+     - up to 8
+     - the links are held from the ninth write
+   * - each track's eight hits arrive on eight links in one cycle
+     - up to 6
+     - 7 writes hold a link for 1 cycle, 8 for 4, 9 for 8, 10 for 12 and
+       11 for 16
+
+Hits held at a link take later stamps than the other hits of their tracks,
+and tracks can split into incomplete segments. The register sequence of a
+load is in *willet-xt interface* (Registers).
 
 Pins
 ----

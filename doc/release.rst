@@ -115,11 +115,12 @@ Open items
 
 These stand at release 1.0, and the README gives them too:
 
-* Design review finding F1, a known limitation of both revisions: a table
-  load of more than about eleven writes to one lane at full link traffic
-  holds that lane's links and can split tracks, so the tables are loaded
-  with the traffic paused or thinned (*willet-xt integration notes*,
-  Loading the tables).
+* Design review finding F1 is a known limitation of both revisions. At
+  full link traffic, a table load holds a lane's links and can split
+  tracks once it makes more than eight writes to that lane when every port
+  receives one hit per cycle, or more than six when each track's hits
+  arrive together on eight links. The tables are loaded with the traffic
+  paused or thinned (*willet-xt integration notes*, Loading the tables).
 * A release run leaves out the extra bench ``scan_tables`` (the sign-off
   command counts an extra bench for coverage and mutants, but not at a
   release), so the top's mutant score in ``release-1`` is 29 of 30
