@@ -416,13 +416,21 @@ Latency and throughput
        output transfer, with ``seg_ready`` high and no other traffic
    * - hits accepted per superlayer
      - 2 per cycle
-     - complete tracks on all eight links, with the drop counters unchanged
+     - complete tracks on all eight links, one hit per port per cycle, with
+       the drop counters unchanged
    * - segments per superlayer
      - one every 3 cycles
      - candidates offered faster than that
    * - hits accepted per superlayer, uniform random traffic
      - 1.62 per cycle, lowest superlayer, no limit
      - every link offers a hit to a random port in every cycle
+
+Complete tracks offered in another pattern can lose candidates. When each
+track's eight hits are offered in one cycle and the link of each layer
+changes from track to track, a link that is held once early in the burst
+stays behind for as long as the links run at full rate. The hits of a
+track then take stamps up to seven apart, and centers fall under
+``MIN_HITS`` and are counted as candidate drops.
 
 The testbench measures these figures at the ports, as *willet-xt
 testbench* (Figures) describes.
