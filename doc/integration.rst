@@ -158,14 +158,14 @@ Scan
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
 enabled by ``scan_en`` and shifted at 200 MHz. Every functional flop is a
-scan flop with only a ``QN`` output, so the chains invert. Every clock gate
-takes ``scan_en`` as its test enable, and the SRAMs stay idle while
-``scan_en`` is high, so shifting leaves the tables intact. A table write
-made while ``scan_en`` is high is lost, as *willet-xt interface* (Requests
-that meet) states. The reset
-synchronizers are not scan flops and are not on the chains. ``scan_en``
-must be low in functional operation. The chains are stitched in the layout,
-so the RTL drives ``scan_out`` with 0.
+scan flop with only a ``QN`` output, so the chains invert. The reset
+synchronizers are not scan flops and are not on the chains. Every clock
+gate takes ``scan_en`` as its test enable. The chains are stitched in the
+layout, and the RTL drives ``scan_out`` with 0.
+
+``scan_en`` must be low in operation, because a high ``scan_en`` shifts
+the chains and loses the hits, segments and settings inside the block. Only
+the tables keep their words (*willet-xt interface*, Requests that meet).
 
 Hand-off views
 --------------

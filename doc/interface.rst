@@ -164,8 +164,8 @@ Ports
    * - ``scan_en``
      - in
      - none
-     - high selects the shift mode, and must be low in operation; the
-       SRAMs are idle while it is high (Requests that meet)
+     - shift mode when high, and must be low in operation (Requests that
+       meet)
    * - ``scan_in[7:0]``
      - in
      - shift clock
@@ -550,19 +550,15 @@ Requests that meet
        layer queues. A long one holds the links, and hits held at a link get
        later stamps than their partners, which can split tracks. Load the
        tables with the traffic paused or thinned.
-   * - ``scan_en`` high while hits flow or tables are written
-     - No SRAM is read or written at an edge that ends a cycle in which
-       ``scan_en`` is high. A table write whose SRAM edge is such an edge
-       is lost, and the table keeps its word. For a write taken at edge
-       *P* - 2 that edge is *P* + 3 for the wire table and *P* + 6 for the
-       x-t table. A hit whose read falls on such an edge gets the word
-       that the same SRAM returned at its previous read, and its
-       distances, its position and any segment that it joins are computed
-       from that word. On an idle lane a hit transferred in cycle *t* reads
-       the wire table at edge *t* + 8 and the x-t table at edge *t* + 11.
-       A table write still takes its lane's read slot, and no hit is lost
-       or duplicated. Once ``scan_en`` is low again, every read returns the
-       words that the tables held before it rose.
+   * - ``scan_en`` high in operation
+     - ``scan_en`` must be low in operation. In the delivered netlists every
+       functional flop is a scan flop, so a high ``scan_en`` shifts the
+       chains, and the hits, segments and settings inside the block are
+       lost. The block guarantees only that no SRAM is read or written at
+       an edge that ends a cycle in which ``scan_en`` is high. The tables
+       keep their words, and a table write whose SRAM edge is such an edge
+       is lost. For a write taken at edge *P* - 2 that edge is
+       *P* + 3 for the wire table and *P* + 6 for the x-t table.
    * - A write and a read of one register offered in one cycle
      - The write goes first and the read returns the new value: the stored
        ``WINDOW`` bits, the ``MIN_HITS`` value after the clamp, the new
