@@ -303,9 +303,10 @@ Pipeline of one link
        ``WIN_LO <= t <= WIN_HI`` with ``t >= 0``
    * - 3
      - link buffer
-     - mask bit of the wire read; the hit is written to the link buffer
-       when it is inside the window and not masked, else dropped and
-       counted (window drops, then mask drops)
+     - The mask bit of the wire is read. A hit inside the window and not
+       masked is written to the link buffer, and any other hit is dropped
+       and counted. A hit outside the window counts as a window drop only,
+       even when its wire is masked.
    * - 4
      - output queue
      - crossbar grant from the link buffer head
@@ -331,10 +332,10 @@ Crossbar
 Each of the eight ports has an output queue of eight hits. In every cycle
 each port grants at most two link buffer heads that want it, and no more
 than its free entries at the start of the cycle. It scans the links in
-round-robin order starting at its pointer ``rr[p]`` and grants the first
-ones found. The pointer then moves to one past the last granted link, and
-stays if nothing is granted. Granted hits are appended in scan order and
-leave their link buffers. Because the queues take two hits per cycle, a link
+round-robin order starting at its pointer ``rr[p]``, which is 0 after
+reset, and grants the first ones found. The pointer then moves to one past
+the last granted link, and stays if nothing is granted. Granted hits are
+appended in scan order and leave their link buffers. Because the queues take two hits per cycle, a link
 loses no throughput to another link's blocked head.
 
 Output and credits
