@@ -185,9 +185,10 @@ Each transfer on a link carries one hit as the 32-bit link word of
 *willet-xt specification* (Link word). A hit is transferred in every cycle
 in which ``link_valid`` and ``link_ready`` of its link are both high, so a
 transfer always takes exactly one hit, and no hit is lost or taken twice at
-a link. Keep ``link_valid`` high and the word unchanged until the transfer.
-A hit that is withdrawn and offered again counts as a new offer for the
-event-time rule below.
+a link. You may withdraw a hit before its transfer by taking
+``link_valid`` low. Offered again, it counts as a new offer for the
+event-time rule below. A word that changes while ``link_valid`` stays high
+is not a new offer, and the link takes the word of the transfer cycle.
 
 ``link_ready`` is a register and does not look at ``link_valid``. Behind
 each link the ingest partition holds at most four hits, in its capture
