@@ -598,7 +598,10 @@ Requests that meet
        at edge *P* + 2 and lands as the next row says. A core reset that
        falls in cycle *P* - 6 or earlier closes the readies before the
        write is taken, and the write is taken and carried out after the
-       reset.
+       reset. The two ``SLVERR`` outcomes look alike at the ports,
+       although ``TABLE_ADDR`` has stepped in one and not in the other.
+       After a refused ``TABLE_DATA_HI`` write, write ``TABLE_ADDR`` again
+       before you repeat the word.
    * - Core reset right after a write's ``OKAY``
      - A table write still lands in its SRAM, even when the core reset
        falls at once. A register write lands too, and the reset then
