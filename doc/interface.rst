@@ -574,9 +574,9 @@ Requests that meet
      - Hits transferred on their link in cycle *P* + 1 or later use the new
        mask word.
    * - ``MIN_HITS`` written while hits flow
-     - Every candidate that leaves the builder's last stage (``B3``) in
+     - Every candidate that is in the builder's second stage (``B2``) in
        cycle *P* + 3 or later is judged with the new value. On an idle
-       superlayer with ``seg_ready`` high, a candidate leaves ``B3`` 23
+       superlayer with ``seg_ready`` high, a candidate is in ``B2`` 24
        cycles before its segment transfers.
    * - Core reset during a link transfer
      - Transfers up to cycle *e* - 1 complete, and their hits are lost with

@@ -49,11 +49,16 @@ Use ``--out`` together with ``--depth`` or ``--exit-depth``, so that the
 committed cases keep the values of the specification. The generator fails
 when a case would read a table word that it does not load, leaves a hit or
 an AXI4-Lite request unfinished, or runs longer than 10,000 cycles, and when
-the cases together run longer than 80,000 cycles. For the latency
+the cases together run longer than 90,000 cycles. For the latency
 case it also fails unless the predictions reach every point of the second
 stepping's window in both revisions (*Second stepping* below), for the
-stalls case unless the builder takes an entry past its retire age in every
-slot of every layer, and for the config case unless every link reads every
+stalls case unless the builder takes, in every slot, a center past its
+retire age and a hit of every other layer at its retire age, for the
+overload case unless every superlayer sends at least 599 segments in the
+window at every depth from 3 to 6 and the spacing from first to last
+segment stays at or below 3, for each window of complete tracks in the
+table_writes and candidates cases unless every center sent in it gives a
+segment, and for the config case unless every link reads every
 wire group and every bit position of a group, masked and unmasked, from a
 mask write in the cycle in which the write lands. The model logs each hit
 that reads a mask word in the cycle of its write, and both the generator
@@ -71,8 +76,8 @@ order, kinds, traffic before cycle 40, reset lengths, case lengths). For
 the workload case it also checks that every cycle of the window offers one
 hit to each of the eight ports and that each superlayer gets a track center
 every four cycles, for the latency case that the replay reaches every
-window and turning point in both revisions, for the stalls case that an
-entry in every slot of every layer is taken past its retire age, and for
+window and turning point in both revisions, for the stalls case the
+takes at the retire ages in every slot, and for
 the config case that the mask writes reach every point above. It
 ends with the line ``N passed, N failed`` and exits
 non-zero on a failure. ``--cases DIR`` and ``--case NAME`` select other
@@ -146,7 +151,8 @@ including, the MARK 2 cycle.
 
 Note that the ring sends segments in a repeating pattern of 18 cycles, so
 the mean spacing moves by about 0.01 when a window edge moves by a few
-cycles. The overload window is 704 cycles for that reason.
+cycles. The overload window is therefore 100 periods of the ring, and it
+opens in the long gap of every superlayer's pattern.
 
 Traces
 ------
@@ -201,8 +207,12 @@ Cases
        and the activity for power
    * - ``overload``
      - 4-hit tracks (layers 2 and 4, then 3 and 5) every two cycles in every
-       superlayer, so the fitter ring is the bottleneck; gives
-       ``sl_cycles_per_segment`` over a window of 704 cycles
+       superlayer, so the fitter ring is the bottleneck. Then 3-hit
+       candidates of layers 2 to 4, each hit within one cell of the center
+       and all three offered in one cycle, one every other cycle to each
+       superlayer (superlayers 0 and 1 on links 0 to 5 in even cycles, 2 and
+       3 in odd cycles); gives ``sl_cycles_per_segment`` over a window of
+       1,800 cycles in this second part
    * - ``latency``
      - isolated tracks of 3 to 8 hits, center first and center last, in
        every superlayer, 112 cycles apart; some pass within 16 units of
@@ -221,17 +231,22 @@ Cases
      - full fitter load with each ``seg_ready`` held low for 30 to 200
        cycles at random times, then toggled every cycle. Last, eight
        stalls with the rings and exit buffers full, two superlayers at a
-       time, each end as the builder takes a center 17 stamps old and two
-       hits 20 stamps old, one stamp past their retire ages, so that every
-       slot of every layer has such a take. ``SL_RETIRED`` is read after
-       each stall
+       time, each end as the builder takes a center 65 stamps old, one
+       stamp past its retire age, and two hits three stamps older than it,
+       at their retire age from the partner frontier, so that every slot of
+       every layer has such a take. ``SL_RETIRED`` is read after each
+       stall
    * - ``table_writes``
      - wire and x-t table writes to both lanes, single superlayers and the
        broadcast bit, landing at each cycle offset of the 4-cycle traffic
        pattern under full traffic; each write changes a word that hits are
        reading; ``WRITE_COUNT`` is read back. Last, 24 phases like the
        port phases of ``contention`` below, for the compares of the other
-       ports' output queues that the earlier traffic leaves without effect
+       ports' output queues that the earlier traffic leaves without effect.
+       Then complete tracks in one superlayer at full rate, five or six
+       ``TABLE_DATA_HI`` writes to one lane shortly before the links go
+       quiet, so that the last tracks' hits reach their queues late; every
+       track must give its segment
    * - ``candidates``
      - one-hit and two-hit candidates, noise hits before and after a track
        in its cells and three cells away, and ``MIN_HITS`` raised to 5 and
@@ -243,7 +258,10 @@ Cases
        center waits in slot 3 behind three lone centers in other cells.
        Then one track of each of the 120 masks of three hits or more runs
        through the four angle bins in turn, with x-t relations in bin 3
-       that clamp below 0 and above 4095 on both sides
+       that clamp below 0 and above 4095 on both sides. Last, 40 draws of
+       two three-hit tracks one to three cycles apart behind 0 to 10 stray
+       hits on lane 0's port, so that both centers reach their queue late
+       and together; every track must give its segment
    * - ``config``
      - ``WINDOW`` narrowed and widened and mask bits set and cleared
        mid-traffic, every register read back, write and read of one address

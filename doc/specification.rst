@@ -50,26 +50,21 @@ superlayer partition is laid out once and placed four times.
 
 The layer queue depth ``QUEUE_DEPTH`` is the only sizing parameter. It is
 4. The first synthesis gave 43,005 to 49,150 cells for depths 3 to 6, all
-far from the planned 25,000, so the planned size was corrected. Depth 3,
-the nearest, was not taken, because the model's overload case then spaces
-each superlayer's segments 4.14 cycles apart, over the limit of 3, while
-depth 4 holds 3.00.
+far from the planned 25,000, so the planned size was corrected. Depth 4
+keeps the queues of the first layouts.
 
-The builder's capacity does not fall at depth 3. In the 704 cycles of the
-overload window each builder picks 289 centers, one every 2.44 cycles and
-more than the 274 it picks at depth 4, and it finds no eligible center in
-294 cycles. The segments are lost with their hits instead. With three slots
-the full layer queues drop 153 of the 352 hits offered to each of layers 2
-and 4 and 64 in each of layers 3 and 5 (117 and 78 at depth 4). A center
-and its partners are then dropped in different tracks, so 119 of the picked
-centers keep a single partner and fall under ``MIN_HITS`` (39 at depth 4),
-and the ring gets 168 candidates instead of 235. This is burst loss, which
-the accepted depths of 3 to 6 may change. The sustained workload has no
-drop at depth 3 and keeps 2.000 hits per cycle. ``python3
-model/gen_cases.py --out build/model/cases --case overload`` prints these
-figures for both depths, summed over the four superlayers. Run ``synth-1``
-gave 4.23 cycles with the model before the frontier was split by
-superlayer, which loses segments the same way.
+Every accepted depth holds one segment every three cycles under overload.
+In the overload case's window of 1,800 cycles, 100 periods of the ring,
+each superlayer sends 599 or 600 segments at depth 3 and 600 at depths 4
+to 6, give or take one segment at the window's edges. Depth changes only
+which hits are lost. At depth 3 the full layer queues drop 992 of the
+hits offered to layers 2 and 4 and 681 in layer 3 over the four
+superlayers, against 898 and 752 at depth 4, and 520 picked centers fall
+under ``MIN_HITS`` (448 at depth 4). This is burst loss, which the
+accepted depths of 3 to 6 may change. The sustained workload has no drop
+at depth 3 and keeps 2.000 hits per cycle. ``python3 model/gen_cases.py
+--out build/model/cases --case overload`` prints these figures for every
+depth.
 
 Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
 share of SLVT cells is reported for every run and must stay at or below 32%.
@@ -473,6 +468,13 @@ Every hit with a stamp older than ``F(n)`` has reached its layer queue by
 cycle *n*, or was dropped. The minimum is taken over the signed
 differences from ``W_s(n - 5)``.
 
+The partner frontier ``P(n)`` is the oldest of ``F(n - 1)``, the stamps of
+the centers held in the center queue in cycle *n - 1*, and the stamp of a
+center written there at the end of that cycle. Every center that the
+builder can still take has a stamp no older than ``P(n)``, so a hit of
+another layer that is more than three stamps older than ``P(n)`` can join
+no candidate.
+
 Layer queues
 ~~~~~~~~~~~~
 
@@ -482,10 +484,11 @@ angle bin that a center hit passes on to its segment. Entries have slot
 numbers 0 to ``QUEUE_DEPTH - 1``. At each edge, in this order:
 
 1. Entries taken by the builder in the cycle are removed.
-2. Entries with ``sdiff(F(n), stamp)`` above 16 in the center layer, and
-   above 19 in the other layers, are retired and counted (retired hits).
-   The other layers keep their hits three stamps longer, because a center
-   takes hits up to three stamps older than itself.
+2. Entries of the other layers with ``sdiff(P(n), stamp)`` above 3 are
+   retired and counted (retired hits). A center leaves its queue when the
+   builder takes it. Only a center with ``sdiff(F(n), stamp)`` above 64 is
+   retired and counted, which happens only while the segment output stalls
+   the builder, and keeps every age inside the signed 8-bit range.
 3. A new hit from the lane goes to the lowest free slot. With no free slot
    it is dropped and counted (queue drops).
 
@@ -495,14 +498,23 @@ Candidate builder
 ~~~~~~~~~~~~~~~~~
 
 The builder has three stages, ``B1`` to ``B3``, followed by the candidate
-register ``CR``. The stages advance together unless ``CR`` is full and the
-ring does not take it in the cycle. Then they all hold. A selection made in
-cycle *n* is loaded into ``B1`` at edge *n* + 1 and reaches ``CR`` at edge
-*n* + 4 when nothing holds. ``B1`` fits in one cycle because every layer
-queue keeps registered window bits for its entries, refreshed on every
-write.
+register ``CR``. Each stage passes its candidate on at the end of a cycle
+in which the stage after it is empty or passes its own on, and ``CR`` passes
+its candidate on when the ring takes it. A candidate in ``B2`` with fewer
+hits than ``MIN_HITS`` leaves ``B2`` at the end of the cycle in any case,
+is dropped and counted (candidate drops), so a short candidate never holds
+a stage while ``CR`` waits. ``B1`` makes a selection in every cycle in which
+it is empty or passes its candidate on. A selection made in cycle *n* is
+loaded into ``B1`` at edge *n* + 1 and reaches ``CR`` at edge *n* + 4 when
+nothing holds. ``B1`` fits in one cycle because every layer queue keeps
+registered window bits for its entries, refreshed on every write.
 
-``B1``, in a cycle where the builder advances:
+While ``CR`` waits, the stages fill up behind it with candidates of at
+least ``MIN_HITS`` hits, so the ring finds a candidate at each of the entry
+slots that come close together. That is what keeps one segment every three
+cycles under overload.
+
+``B1``, in a cycle in which it makes a selection:
 
 * A layer 3 entry is eligible when ``sdiff(F(n), stamp) >= 4``, so all
   hits up to three cycles younger than it have arrived. The center is the
@@ -524,10 +536,9 @@ three hits read 0 and never reach ``CR``.
 * ``ca[l] = m[l] * ((S2 - S1*y[l]) * R + 8) >>> 4``
 * ``cb[l] = m[l] * ((S0*y[l] - S1) * R + 8) >>> 4``
 
-A candidate with fewer hits than ``MIN_HITS``, as it stands in the cycle in
-which the candidate leaves ``B3``, does not enter ``CR`` and is counted
-(candidate drops). ``MIN_HITS`` is never
-below 3, so ``D`` is never 0.
+``MIN_HITS`` is compared with the candidate's hit count in every cycle
+that the candidate spends in ``B2``. ``MIN_HITS`` is never below 3, so
+``D`` is never 0 in ``B3``.
 
 Fitter ring
 ~~~~~~~~~~~

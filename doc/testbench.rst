@@ -70,7 +70,8 @@ the top's design description as sign-off does.
        assignment changing every cycle
      - ``sl_hits_per_cycle``
    * - ``overload``
-     - candidates offered faster than one every three cycles
+     - candidates offered faster than one every three cycles, last as whole
+       three-hit candidates every other cycle
      - ``sl_cycles_per_segment``
    * - ``latency``
      - isolated tracks of three to eight hits, center hit first and last,
@@ -83,18 +84,19 @@ the top's design description as sign-off does.
      - ``uniform_hits_per_cycle``
    * - ``stalls``
      - long and toggling ``seg_ready`` stalls under full fitter load,
-       then stalls that end as the builder takes a center and two hits
-       one stamp past their retire ages
+       then stalls that end as the builder takes a center one stamp past
+       its retire age and two hits at theirs
      -
    * - ``table_writes``
      - table writes at every cycle offset against full hit traffic, then
        track hits held back among the entries of other ports' output
-       queues
+       queues, then table writes to one lane just before full traffic stops
      -
    * - ``candidates``
      - one-hit and two-hit candidates, noise hits, ``MIN_HITS`` changes,
-       every mask of three hits or more, all four angle bins, and distances
-       clamped at 0 and 4095
+       every mask of three hits or more, all four angle bins, distances
+       clamped at 0 and 4095, then pairs of tracks behind stray hits on a
+       busy port
      -
    * - ``config``
      - every register, writes and reads of one address together, errors,

@@ -143,8 +143,8 @@ The second stepping is verified with the same cases and testbench as the
 base revision. Each case holds ``expected_eco.hex`` beside
 ``expected.hex``, and ``+revision=eco`` makes the testbench compare with
 it. The latency case ends with tracks whose predictions reach both sides of
-every edge of the window, and the stalls case with takes that end exactly
-at the retire ages (*willet-xt reference model*, Second stepping and
+every edge of the window, and the stalls case with takes at the retire
+ages (*willet-xt reference model*, Second stepping and
 Cases).
 
 .. list-table::

@@ -10,7 +10,7 @@ import time
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from player import (play, write_records, AXI_READ, AXI_WRITE, END,
+from player import (play, write_records, AXI_READ, AXI_WRITE, END, HIT,
                     SEG_READY, FIRST_TRAFFIC, WRITE_RESPONSE)
 from scenarios import (CASES, load_requests, request_cycles, window_goals,
                        window_targets)
@@ -18,7 +18,8 @@ from willet_model import (QUEUE_DEPTH, EXIT_DEPTH, RETIRE_AGE,
                           RETIRE_AGE_CENTER)
 
 CASE_LIMIT = 10000
-TOTAL_LIMIT = 80000
+QUEUE_DEPTHS = (3, 4, 5, 6)
+TOTAL_LIMIT = 90000
 
 # Cases of the extra bench run, which compares the base records in both
 # revisions, so their second stepping must expect the same transfers
@@ -73,6 +74,10 @@ def window_figures(result):
     return length, [count / length for count in hits], spacing
 
 
+def spacing_of(result):
+    return window_figures(result)[2]
+
+
 def figures(name, result):
     lines = []
     if 1 in result.marks and 2 in result.marks:
@@ -116,18 +121,38 @@ def window_check(result, label, notes, errors):
                       % (label, len(misses), misses[0]))
 
 
+def complete_check(case, start, result, notes, errors):
+    """Every center of a complete-track window gives a segment in it."""
+    for label, sl, first, end in case.complete:
+        centers = sum(1 for cycle, kind, _, data in case.records
+                      if kind == HIT and first <= cycle < end
+                      and data >> 30 == sl and (data >> 27) & 7 == 3)
+        segments = sum(1 for cycle, _, word in result.segments
+                       if start + first <= cycle < start + end
+                       and word >> 78 == sl)
+        if segments != centers:
+            errors.append("%s, superlayer %d from cycle %d: %d segments "
+                          "for %d complete tracks"
+                          % (label, sl, start + first, segments, centers))
+    if case.complete:
+        notes.append("%d windows of complete tracks checked"
+                     % len(case.complete))
+
+
 def late_take_check(result, notes, errors, depth=QUEUE_DEPTH):
-    """Find a take past the retire age in every slot of every layer."""
+    """Find, in every slot, a center taken past its retire age and a hit of
+    every other layer taken at its retire age."""
     slots = set()
     for sl in result.model.superlayers:
         slots |= {(layer, slot) for layer, slot, _, age in sl.queues.takes
-                  if age > (RETIRE_AGE_CENTER if layer == 3 else RETIRE_AGE)}
+                  if (age > RETIRE_AGE_CENTER if layer == 3
+                      else age == RETIRE_AGE)}
     missing = sorted({(layer, slot) for layer in range(8)
                       for slot in range(depth)} - slots)
-    notes.append("takes past the retire age in %d of %d queue slots"
+    notes.append("takes at or past the retire age in %d of %d queue slots"
                  % (8 * depth - len(missing), 8 * depth))
     if missing:
-        errors.append("no take past the retire age in %d queue slots, "
+        errors.append("no take at or past the retire age in %d queue slots, "
                       "first (layer, slot) %s" % (len(missing), missing[0]))
 
 
@@ -208,6 +233,7 @@ def run_case(name, out_dir, depth, exit_depth, trace):
              "%d differ in the second stepping"
              % (start, end, len(stimulus), len(base.expected), differing)]
     notes += lines
+    complete_check(case, start, base, notes, errors)
     if name == WINDOW_CASE:
         window_check(base, "base revision", notes, errors)
         window_check(eco, "second stepping", notes, errors)
@@ -222,22 +248,33 @@ def run_case(name, out_dir, depth, exit_depth, trace):
         notes.append("QUEUE_DEPTH 3: window queue drops %d, candidate drops "
                      "%d" % (counts[0], counts[1]))
     if name == "overload":
-        # Show where the segments go at the accepted depths 3 and 4
-        for queue_depth in (3, 4):
-            run = play(stimulus, depth=queue_depth, exit_depth=exit_depth)
+        # One segment every three cycles at every accepted depth, give or
+        # take one at the window's edges
+        for queue_depth in QUEUE_DEPTHS:
+            run = base if queue_depth == depth else \
+                play(stimulus, depth=queue_depth, exit_depth=exit_depth)
             counts = [after - before for before, after in
                       zip(run.counters[1], run.counters[2])]
-            _, _, spacing = window_figures(run)
             first, last = run.marks[1], run.marks[2]
-            segments = sum(1 for cycle, _, _ in run.segments
-                           if first <= cycle < last)
-            notes.append("QUEUE_DEPTH %d in the window, four superlayers: "
-                         "spacing %.2f, %d segments, builder picks %d, "
+            segments = [sum(1 for cycle, _, word in run.segments
+                            if first <= cycle < last and word >> 78 == sl)
+                        for sl in range(4)]
+            notes.append("QUEUE_DEPTH %d in the window of %d cycles: "
+                         "segments by superlayer %s, builder picks %d, "
                          "builder cycles with no eligible center %d, "
                          "candidates under MIN_HITS %d, queue drops by "
                          "layer %s"
-                         % (queue_depth, max(spacing), segments, counts[4],
+                         % (queue_depth, last - first, segments, counts[4],
                             counts[3], counts[1], counts[5:]))
+            if queue_depth == depth and max(spacing_of(run)) > 3.0:
+                errors.append("spacing from first to last segment %.4f, "
+                              "over 3" % max(spacing_of(run)))
+            least = (last - first) // 3 - 1
+            if min(segments) < least:
+                errors.append("QUEUE_DEPTH %d gives %d segments in %d "
+                              "cycles, under %d"
+                              % (queue_depth, min(segments), last - first,
+                                 least))
     if name == "table_writes":
         issued = sum(1 for _, kind, _, data in stimulus
                      if kind == AXI_WRITE and (data >> 32) == 0x014)

@@ -7,7 +7,8 @@ from player import (HIT, EVENT, SEG_READY, AXI_WRITE, AXI_READ, END, MARK,
                     AXI_WRITE_READ, CORE_RESET, AXI_RESET, FIRST_TRAFFIC,
                     play)
 from player import SCAN_ENABLE
-from willet_model import (ANGLE_SLOPES, CFG_MASK, Builder, FitterRing,
+from willet_model import (ANGLE_SLOPES, CFG_MASK, RETIRE_AGE, RETIRE_AGE_CENTER,
+                          Builder, FitterRing,
                           RingSlot)
 
 ADDRESS_WINDOW = 0x004
@@ -171,6 +172,9 @@ class Case:
         self.contents = contents or Contents()
         self.records = []
         self.length = 0
+        # Windows in which every center sent to a superlayer must give a
+        # segment: label, superlayer, first cycle and end of the window
+        self.complete = []
 
     def add(self, cycle, kind, index, data):
         self.records.append((cycle, kind, index, data))
@@ -372,10 +376,34 @@ def overload():
                 port = port_of(sl, layer)
                 case.hit(cycle, port, track.word(layer, events.at(cycle),
                                                  case.contents.t0))
-    # Use a whole number of 18-cycle ring periods
-    measurement(case, 160, 864)
+    case.read_drops(stop + 100)
+
+    # Three-hit candidates offered whole, one every other cycle to each
+    # superlayer. Superlayers 0 and 1 use links 0 to 5 in even cycles, 2 and
+    # 3 in odd cycles. The window counts 100 periods of the ring, 1,800
+    # cycles, once the queues have filled. It opens in the long gap of every
+    # superlayer's 18-cycle pattern of segments, found by a run of the model,
+    # so that no first or last segment sits at its edges.
+    start = stop + 200
+    stop = start + 300 + OVERLOAD_WINDOW + 100
+    events = EventClock(case, start, stop)
+    rnd = case.random
+    for cycle in range(start, stop):
+        for sl in (0, 1) if cycle % 2 == 0 else (2, 3):
+            center = rnd.randint(1, 30)
+            for number, layer in enumerate((2, 3, 4)):
+                cell = center if layer == 3 else center + rnd.randint(-1, 1)
+                drift = events.at(cycle) + case.contents.t0 \
+                    + rnd.randint(0, 1500)
+                case.hit(cycle, 3 * (sl % 2) + number,
+                         link_word(sl, layer, cell, drift,
+                                   rnd.randint(20, 235), rnd.randrange(4)))
+    measurement(case, start + 296, start + 296 + OVERLOAD_WINDOW)
     case.length = stop + 160
     return case
+
+
+OVERLOAD_WINDOW = 1800
 
 
 def latency():
@@ -621,8 +649,8 @@ def stalls():
 # Takes in the cycle in which the entries would retire
 
 LATE_TAKE_CELLS = (6, 10, 17, 21)
-LATE_TAKE_RELEASE = 170
-LATE_TAKE_ROUND = 280
+LATE_TAKE_RELEASE = 260
+LATE_TAKE_ROUND = 340
 LATE_TAKE_EPISODES = 16
 
 
@@ -644,8 +672,9 @@ def late_take_part(contents, event, sends):
     the builder stops with its pipeline full, and the fillers' hits retire.
     Then a center and two hits three stamps older wait out the stall, the
     two hits from sends[episode] and the center three cycles later, on a
-    cell of their own in each round. Hits three cells away go first into
-    the same queues, so that the track's hits land in the planned slots.
+    cell of their own in each round. Hits in cell 29, far from every late
+    track, go first into the same queues, so that the track's hits land in
+    the planned slots.
     """
     part = Case("late_takes", 808, contents)
     for episode in range(LATE_TAKE_EPISODES):
@@ -668,7 +697,7 @@ def late_take_part(contents, event, sends):
                              track.word(layer, event, contents.t0))
 
         # Fill the slots below the planned ones, lane 0's center first
-        blockers = Track(contents, sl, cell + 3, 700, 0)
+        blockers = Track(contents, sl, 29, 700, 0)
         lane0_hits = [3] * center_slot + [lane0] * slot0
         for number, layer in enumerate(lane0_hits):
             part.hit(send - len(lane0_hits) + number, port_of(sl, layer),
@@ -710,26 +739,29 @@ def late_take_ages(part, contents, event):
 
 
 def late_takes(case, start, event):
-    """Builder takes of a center at age 17 and of other hits at age 20.
+    """Builder takes of a center one stamp past its retire age, and of other
+    hits at their retire age from the partner frontier.
 
-    Both are one stamp past their retire ages of 16 and 19, so the queues
-    must let the take win over the retire, and the retired hit counters
-    must not count them. A first run of the stalls alone shows when each
-    builder takes its center again, and the late track is then sent so that
-    the center is 17 stamps old at that take.
+    The queues must let the take win over the retire, and the retired hit
+    counters must not count the center. A first run of the stalls alone
+    shows when each builder takes its center again, and the late track is
+    then sent so that the center is that old at the take.
     """
     sends = [LATE_TAKE_RELEASE - 18] * LATE_TAKE_EPISODES
-    ages = late_take_ages(late_take_part(case.contents, event, sends),
-                          case.contents, event)
-    if any(len(taken.get(3, ())) != 1 for taken in ages):
-        raise RuntimeError("a late track's center retired before its take")
-    sends = [send + next(iter(taken[3]))[1] - 17
-             for send, taken in zip(sends, ages)]
+    for _ in range(3):
+        ages = late_take_ages(late_take_part(case.contents, event, sends),
+                              case.contents, event)
+        if any(len(taken.get(3, ())) != 1 for taken in ages):
+            raise RuntimeError("a late track's center retired before its "
+                               "take")
+        sends = [send + next(iter(taken[3]))[1] - (RETIRE_AGE_CENTER + 1)
+                 for send, taken in zip(sends, ages)]
     part = late_take_part(case.contents, event, sends)
     for episode, taken in enumerate(late_take_ages(part, case.contents,
                                                    event)):
         _, *targets = late_take_plan(episode)
-        wanted = {layer: {(slot, 17 if layer == 3 else 20)}
+        wanted = {layer: {(slot, RETIRE_AGE_CENTER + 1 if layer == 3
+                           else RETIRE_AGE)}
                   for layer, slot in targets}
         if taken != wanted:
             raise RuntimeError("late track %d taken as %s, planned %s"
@@ -780,8 +812,42 @@ def table_writes():
 
     # Decide the remaining compares of the output queues' trees
     cycle = frontier_phases(case, stop + 200, PORT_PHASES)
+
+    cycle = backlog_endings(case, cycle + 100)
     case.length = cycle + 200
     return case
+
+
+def backlog_endings(case, start):
+    """Table writes to one lane just before the links go quiet.
+
+    Each write adds a hit to the lane's backlog under full traffic. Once the
+    links stop, the backlog drains, and the last tracks' hits reach their
+    queues late. Every complete track must still give its segment.
+    """
+    contents = case.contents
+    cycle = start
+    for sl, lane, writes in ((0, 0, 5), (2, 1, 6)):
+        stop = cycle + 200
+        events = EventClock(case, cycle, stop)
+        stream_tracks(case, cycle, stop, events, permute=False,
+                      cells=(4, 15, 26), sls=(sl,))
+        case.complete.append(("table writes before quiet links", sl, cycle,
+                              stop + 200))
+        first = 2 * 32 + 9
+        # The last write takes its lane slot shortly before the links stop
+        at = stop - 8 * writes - 34
+        case.write(at, ADDRESS_TABLE,
+                   table_address("wire", lane, first, False, sl))
+        case.write(at, ADDRESS_LOW, contents.wire(sl, lane, first)
+                   & 0xFFFFFFFF)
+        for address in range(first, first + writes):
+            case.write(at, ADDRESS_HIGH, contents.wire(sl, lane, address)
+                       >> 32)
+        case.read(stop + 120, ADDRESS_SL_RETIRED + 4 * sl)
+        case.read(stop + 120, ADDRESS_WRITE_COUNT)
+        cycle = stop + 200
+    return cycle
 
 
 def candidates():
@@ -932,6 +998,8 @@ def candidates():
     for sl in range(4):
         case.read(cycle, ADDRESS_SL_DROPS + 4 * sl)
         case.read(cycle, ADDRESS_SL_RETIRED + 4 * sl)
+
+    cycle = late_pairs(case, cycle + 150)
     case.length = cycle + 150
     return case
 
@@ -1193,6 +1261,45 @@ def contention():
     cycle = frontier_phases(case, cycle + 800)
     case.length = cycle + 200
     return case
+
+
+def late_pairs(case, start, draws=40, spacing=40):
+    """Two tracks behind stray hits on a busy port.
+
+    Stray hits of layer 1 queue up at lane 0's port, so that the centers of
+    tracks A and B, one to three cycles apart, reach their queue late and
+    together. The first draw is the smallest such case, four stray hits and
+    B one cycle after A.
+    """
+    rnd = case.random
+    t0 = case.contents.t0
+    case.event(start, 500)
+    case.write(start, ADDRESS_MIN_HITS, 3)
+    cycle = start + 60
+    for draw in range(draws):
+        sl = draw % 4
+        strays = 4 if draw == 0 else rnd.randint(0, 10)
+        gap = 1 if draw == 0 else rnd.randint(1, 3)
+        for number in range(strays):
+            link = (0, 1, 2, 0)[number] if draw == 0 else number % 4
+            when = cycle + (1 if draw == 0 and number == 3 else number // 4)
+            case.hit(when, link, link_word(sl, 1, 31, 500 + t0 + 300,
+                                           120, 2))
+        a_at = cycle + (1 if draw == 0 else rnd.randint(0, 2))
+        for at, center in ((a_at, 5 if draw == 0 else rnd.randint(1, 12)),
+                           (a_at + gap,
+                            20 if draw == 0 else rnd.randint(17, 29))):
+            for link, layer, cell, dt in ((4, 2, center + 1, 1826),
+                                          (5, 3, center, 0),
+                                          (6, 4, center + 1, 1858)):
+                case.hit(at, link, link_word(sl, layer, cell,
+                                             500 + t0 + dt, 120, 2))
+        # Draws of one superlayer come four apart, so its window is theirs
+        case.complete.append(("tracks behind a busy port", sl, cycle,
+                              cycle + 4 * spacing))
+        cycle += spacing
+    case.read_drops(cycle + 3 * spacing)
+    return cycle + 3 * spacing + 40
 
 
 def far_hit(case, sl, layer, cell):

@@ -4,8 +4,8 @@ from collections import deque
 
 QUEUE_DEPTH = 4
 EXIT_DEPTH = 8
-RETIRE_AGE_CENTER = 16
-RETIRE_AGE = 19
+RETIRE_AGE_CENTER = 64
+RETIRE_AGE = 3
 ANGLE_SLOPES = (-1536, -512, 512, 1536)
 ID_VALUE = 0x574C5854
 
@@ -524,22 +524,27 @@ class LayerQueues:
     def reset(self):
         self.slots = [[None] * self.depth for _ in range(8)]
 
-    def update(self, taken, frontier, writes):
+    def update(self, taken, frontier, partner_frontier, writes):
         retired = 0
         dropped = 0
 
         # Remove entries taken by the builder
         for layer, slot in taken:
             entry = self.slots[layer][slot]
+            reference = frontier if layer == 3 else partner_frontier
             self.takes.add((layer, slot, entry.cell,
-                            sdiff(frontier, entry.stamp)))
+                            sdiff(reference, entry.stamp)))
             self.slots[layer][slot] = None
 
-        # Retire old entries
+        # Retire centers far behind the frontier, and other hits that no
+        # center can take any more
         for layer, queue in enumerate(self.slots):
-            limit = RETIRE_AGE_CENTER if layer == 3 else RETIRE_AGE
+            if layer == 3:
+                reference, limit = frontier, RETIRE_AGE_CENTER
+            else:
+                reference, limit = partner_frontier, RETIRE_AGE
             for slot, entry in enumerate(queue):
-                if entry is not None and sdiff(frontier, entry.stamp) > limit:
+                if entry is not None and sdiff(reference, entry.stamp) > limit:
                     queue[slot] = None
                     retired += 1
 
@@ -831,6 +836,7 @@ class Superlayer:
         self.frontier_input = 0
         self.frontier_held = 0
         self.frontier = 0
+        self.partner_frontier = 0
         self.exit_credits = self.exit_depth
         self.min_hits = 3
         self.queue_drops = 0
@@ -862,13 +868,18 @@ class Superlayer:
     def step(self, hit_inputs, frontier_input, seg_credit, cfg, cycle):
         builder = self.builder
 
-        # Decide ring entry and builder advance from the cycle's state
+        # Decide ring entry and the moves of the builder stages
         ring_takes = (builder.candidate is not None and self.ring.free()
                       and self.exit_credits > 0)
-        advance = builder.candidate is None or ring_takes
+        candidate_free = builder.candidate is None or ring_takes
+        b3_free = builder.b3 is None or candidate_free
+        b2_short = builder.b2 is not None \
+            and builder.b2.count < self.min_hits
+        b2_free = builder.b2 is None or b2_short or b3_free
+        b1_free = builder.b1 is None or b2_free
         taken = []
         picked = None
-        if advance:
+        if b1_free:
             picked, taken = builder.select(self.queues, self.frontier)
             if picked is None:
                 self.builder_idle += 1
@@ -876,6 +887,8 @@ class Superlayer:
                 self.builder_picks += 1
 
         # Update the layer queues
+        centers = [entry.stamp for entry in self.queues.slots[3]
+                   if entry is not None]
         writes = []
         for lane in self.lanes:
             slot = lane.stages[8]
@@ -884,24 +897,34 @@ class Superlayer:
                 if self.trace is not None:
                     self.trace.append((cycle, "lane%d" % lane.index,
                                        queue_trace_word(slot)))
-        retired, dropped = self.queues.update(taken, self.frontier, writes)
+        retired, dropped = self.queues.update(taken, self.frontier,
+                                              self.partner_frontier, writes)
         self.retired = saturate16(self.retired + retired)
         self.queue_drops = saturate16(self.queue_drops + dropped)
+        centers += [entry.stamp for layer, entry in writes if layer == 3]
+        self.partner_frontier = oldest(self.frontier, centers)
 
         # Run the fitter ring and the exit buffer
         finished = self.ring.step(builder.candidate if ring_takes else None)
         left = self.exit.step(finished, seg_credit)
         self.exit_credits += left - ring_takes
 
-        # Advance the builder
-        if advance:
-            candidate = builder.b3
-            if candidate is not None and candidate.count < self.min_hits:
-                self.candidate_drops = saturate16(self.candidate_drops + 1)
-                candidate = None
-            builder.candidate = candidate
-            builder.b3 = builder.stage3(builder.b2) if builder.b2 else None
-            builder.b2 = builder.stage2(builder.b1) if builder.b1 else None
+        # Move the builder stages on
+        if candidate_free:
+            builder.candidate = None
+        if b3_free:
+            builder.candidate = builder.candidate or builder.b3
+            builder.b3 = None
+        if b2_short:
+            self.candidate_drops = saturate16(self.candidate_drops + 1)
+            builder.b2 = None
+        if b2_free:
+            if builder.b2 is not None:
+                builder.b3 = builder.stage3(builder.b2)
+            builder.b2 = None
+        if b1_free:
+            if builder.b1 is not None:
+                builder.b2 = builder.stage2(builder.b1)
             builder.b1 = picked
 
         # Pass the frontier on
