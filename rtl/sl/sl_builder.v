@@ -26,10 +26,23 @@ module sl_builder #(
     output reg  [15:0]               candidate_drops
 );
 
-// Hold every stage while the candidate register waits for the ring
-wire advance;
+// Move each stage on when the stage after it frees
+// A candidate under MIN_HITS leaves B2 at once, so it never holds a stage behind a waiting CR.
+reg         b1_valid;
+reg         b2_valid;
+reg         b3_valid;
+reg [3:0]   b2_count;
+wire        cr_free;
+wire        b3_free;
+wire        b2_short;
+wire        b2_free;
+wire        b1_free;
 
-assign advance = ~cr_valid | ring_take;
+assign cr_free = ~cr_valid | ring_take;
+assign b3_free = ~b3_valid | cr_free;
+assign b2_short = b2_valid & (b2_count < min_hits);
+assign b2_free = ~b2_valid | b2_short | b3_free;
+assign b1_free = ~b1_valid | b2_free;
 
 // B1: choose the oldest eligible center
 wire [QUEUE_DEPTH-1:0] eligible;
@@ -71,10 +84,9 @@ generate
 endgenerate
 
 assign center_found = |eligible;
-assign center_take = center_select & {QUEUE_DEPTH{advance}};
+assign center_take = center_select & {QUEUE_DEPTH{b1_free}};
 
 // B1 register
-reg         b1_valid;
 reg [4:0]   b1_cell;
 reg [7:0]   b1_stamp;
 reg [7:0]   b1_z;
@@ -85,12 +97,12 @@ reg [335:0] b1_hits;
 always @(posedge clk) begin
     if (rst)
         b1_valid <= 1'b0;
-    else if (advance)
+    else if (b1_free)
         b1_valid <= center_found;
 end
 
 always @(posedge clk) begin
-    if (advance & center_found) begin
+    if (b1_free & center_found) begin
         b1_stamp <= taken_center[22:15];
         b1_cell <= taken_center[14:10];
         b1_z <= taken_center[9:2];
@@ -144,13 +156,11 @@ sl_recip_table u_recip_table (
 );
 
 // B2 register
-reg         b2_valid;
 reg [4:0]   b2_cell;
 reg [7:0]   b2_stamp;
 reg [7:0]   b2_z;
 reg [1:0]   b2_angle;
 reg [6:0]   b2_neighbors;
-reg [3:0]   b2_count;
 reg [55:0]  b2_na;
 reg [47:0]  b2_nb;
 reg [13:0]  b2_reciprocal;
@@ -159,12 +169,12 @@ reg [335:0] b2_hits;
 always @(posedge clk) begin
     if (rst)
         b2_valid <= 1'b0;
-    else if (advance)
+    else if (b2_free)
         b2_valid <= b1_valid;
 end
 
 always @(posedge clk) begin
-    if (advance & b1_valid) begin
+    if (b2_free & b1_valid) begin
         b2_cell <= b1_cell;
         b2_stamp <= b1_stamp;
         b2_z <= b1_z;
@@ -191,13 +201,11 @@ sl_coefficients u_coefficients (
 );
 
 // B3 register
-reg         b3_valid;
 reg [4:0]   b3_cell;
 reg [7:0]   b3_stamp;
 reg [7:0]   b3_z;
 reg [1:0]   b3_angle;
 reg [6:0]   b3_neighbors;
-reg [3:0]   b3_count;
 reg [335:0] b3_hits;
 reg [103:0] b3_ca;
 reg [103:0] b3_cb;
@@ -205,38 +213,33 @@ reg [103:0] b3_cb;
 always @(posedge clk) begin
     if (rst)
         b3_valid <= 1'b0;
-    else if (advance)
-        b3_valid <= b2_valid;
+    else if (b3_free)
+        b3_valid <= b2_valid & ~b2_short;
 end
 
 always @(posedge clk) begin
-    if (advance & b2_valid) begin
+    if (b3_free & b2_valid) begin
         b3_cell <= b2_cell;
         b3_stamp <= b2_stamp;
         b3_z <= b2_z;
         b3_angle <= b2_angle;
         b3_neighbors <= b2_neighbors;
-        b3_count <= b2_count;
         b3_hits <= b2_hits;
         b3_ca <= ca;
         b3_cb <= cb;
     end
 end
 
-// Candidate register, behind the hit minimum
-wire enough;
-
-assign enough = b3_count >= min_hits;
-
+// Candidate register
 always @(posedge clk) begin
     if (rst)
         cr_valid <= 1'b0;
-    else if (advance)
-        cr_valid <= b3_valid & enough;
+    else if (cr_free)
+        cr_valid <= b3_valid;
 end
 
 always @(posedge clk) begin
-    if (advance & b3_valid & enough) begin
+    if (cr_free & b3_valid) begin
         cr_cell <= b3_cell;
         cr_stamp <= b3_stamp;
         cr_z <= b3_z;
@@ -252,7 +255,7 @@ end
 always @(posedge clk) begin
     if (rst)
         candidate_drops <= 16'd0;
-    else if (advance & b3_valid & ~enough & (candidate_drops != 16'hffff))
+    else if (b2_short & (candidate_drops != 16'hffff))
         candidate_drops <= candidate_drops + 16'd1;
 end
 

@@ -22,10 +22,13 @@ localparam CENTER = 3;
 localparam CENTER_WIDTH = 65;
 localparam OTHER_WIDTH = 55;
 
-// Keep other layers three stamps longer than the center layer, because a
-// center takes hits up to three stamps older than itself.
-localparam CENTER_RETIRE_AGE = 16;
-localparam OTHER_RETIRE_AGE = 19;
+// A center leaves by its take. Its retire age only keeps every stamp
+// difference inside 8 bits while the segment output stalls the builder.
+localparam CENTER_RETIRE_AGE = 64;
+
+// Other layers are aged from the partner frontier, the oldest of the frontier
+// and every center, so a hit leaves once no center can take it.
+localparam OTHER_RETIRE_AGE = 3;
 
 wire [8*QUEUE_DEPTH-1:0] retire;
 wire [7:0]               drop;
@@ -36,6 +39,30 @@ wire                     lane1_near_lane0;
 
 assign lane_tag[12:0] = qw_data[52 +: 13];
 assign lane_tag[25:13] = qw_data[67 + 52 +: 13];
+
+// Partner frontier
+wire             center_write;
+reg  [7:0]       partner_frontier;
+reg  signed [7:0] partner_step;
+integer          partner_index;
+
+assign center_write = qw_valid[0] & (qw_data[65 +: 2] == CENTER[1:0]);
+
+always @(*) begin
+    partner_step = 8'sd0;
+    if (center_write && $signed(qw_data[57 +: 8] - frontier) < partner_step)
+        partner_step = qw_data[57 +: 8] - frontier;
+    for (partner_index = 0; partner_index < QUEUE_DEPTH; partner_index = partner_index + 1)
+        if (center_valid[partner_index] && $signed(center_stamps[partner_index*8 +: 8] - frontier) < partner_step)
+            partner_step = center_stamps[partner_index*8 +: 8] - frontier;
+end
+
+always @(posedge clk) begin
+    if (rst)
+        partner_frontier <= 8'd0;
+    else
+        partner_frontier <= frontier + partner_step;
+end
 
 // Center queue
 wire [QUEUE_DEPTH*CENTER_WIDTH-1:0] center_entries;
@@ -48,7 +75,7 @@ sl_layer_queue #(
     .clk         (clk),
     .rst         (rst),
     .frontier    (frontier),
-    .write_valid (qw_valid[0] & (qw_data[65 +: 2] == CENTER[1:0])),
+    .write_valid (center_write),
     .write_entry (qw_data[64:0]),
     .take        (center_take),
     .entry_valid (center_valid),
@@ -133,7 +160,7 @@ generate
             ) u_queue (
                 .clk         (clk),
                 .rst         (rst),
-                .frontier    (frontier),
+                .frontier    (partner_frontier),
                 .write_valid (write_valid),
                 .write_entry ({lane_tag[LANE*13 +: 13], qw_data[67*LANE +: 42]}),
                 .take        (take),
