@@ -26,8 +26,8 @@ First review
        the earliest hit of a track ran over the latency budget.
      - serious
      - Hits carry an arrival stamp. The builder takes only hits within
-       three stamps of the center, and queues retire hits more than 16
-       stamps behind the frontier. Latency counts from the earliest hit.
+       three stamps of the center, and the queues retire a hit as soon as
+       no center can take it. Latency counts from the earliest hit.
      - ``test=latency`` (center first and center last),
        ``test=candidates`` (noise hits)
    * - R2
@@ -278,18 +278,16 @@ specification alone.
      - Requirement 2 says throughput holds over queue depths 3 to 6, but
        the model's overload case gives 4.23 cycles per segment at depth 3.
      - minor
-     - No conflict: the builder's capacity holds and the overload figure
-       rises from burst loss. At depth 3 each builder picks a center every
-       2.44 cycles and finds none eligible in 294 of the 704 window
-       cycles, but the full layer queues drop 153 of 352 hits in layers 2
-       and 4, so 119 picked centers fall under ``MIN_HITS``, the ring gets
-       168 candidates and the spacing is 4.14 cycles (4.23 in run
-       ``synth-1``, with the model before the per-superlayer frontier).
-       The workload has no drop at depth 3. Depth 4 is kept, and the
+     - The builder's stages now move on one by one and drop a candidate
+       under ``MIN_HITS`` from ``B2``, and hits of other layers retire as
+       soon as no center can take them, so the ring finds a candidate at
+       every entry slot. In the overload window of 1,800 cycles each
+       superlayer sends 599 or 600 segments at depth 3 and 600 at depths 4
+       to 6. Depth changes only the burst loss. Depth 4 is kept, and the
        specification gives the figures.
      - ``test=overload``; ``python3 model/gen_cases.py --out
-       build/model/cases --case overload``, which prints both depths; run
-       ``synth-1``
+       build/model/cases --case overload``, which fails under 599
+       segments at any depth from 3 to 6
    * - F9
      - The AXI4-Lite slave ignored ``s_axi_wstrb`` and wrote every register
        whole, so a master's partial write changed bytes that it did not
@@ -424,3 +422,46 @@ outlines) was worked through the same way.
      - the per-endpoint stage 2 table at 833.3 ps beside run ``eco-2``'s
        (``runs/grade-1/stage2.txt``); ``make eco`` on the grade's base (run
        ``grade-1``, and again from a clean checkout in run ``release-3``)
+
+Superlayer repair review
+------------------------
+
+These findings come from a review of the changed sections of the
+specification (Frontier in the superlayer, Layer queues, Candidate
+builder), made with only the requirements, the specification and the
+reference model at hand, after the repair of two superlayer faults: a
+complete track retired without a segment when its hits reached the
+superlayer late, and fewer than one segment every three cycles under
+overload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - A load of exactly two hits per cycle, one center a cycle on lane 0
+       and one hit on lane 1, in the pattern good, short, short, good,
+       short, gives 477 segments in 1,800 cycles at depth 4 and 174 at
+       depth 3. A center spends at least five cycles in its queue before
+       it is eligible, so a queue of depth *D* admits at most *D* centers
+       in six cycles. The former design gave 279 at depth 4 in the same
+       load.
+     - serious
+     - None in this repair, which adds no unit. The specification states
+       the limit and its figures at every depth, and says that the
+       figure of one segment every three cycles is the overload case's.
+       Listed as an open item.
+     - ``python3 model/center_rate.py``
+   * - R22
+     - The specification said that a short candidate never holds a stage
+       while ``CR`` waits. Its count is first known in ``B2``, so a short
+       candidate in ``B1`` waits behind a full ``B2``.
+     - minor
+     - The specification names ``B2`` and ``B3`` as the stages that fill
+       with full candidates, and says that a short one can wait in ``B1``.
+     - ``test=overload``

@@ -53,10 +53,10 @@ The layer queue depth ``QUEUE_DEPTH`` is the only sizing parameter. It is
 far from the planned 25,000, so the planned size was corrected. Depth 4
 keeps the queues of the first layouts.
 
-Every accepted depth holds one segment every three cycles under overload.
-In the overload case's window of 1,800 cycles, 100 periods of the ring,
-each superlayer sends 599 or 600 segments at depth 3 and 600 at depths 4
-to 6, give or take one segment at the window's edges. Depth changes only
+The overload case holds one segment every three cycles at every accepted
+depth. In its window of 1,800 cycles, 100 periods of the ring, each
+superlayer sends 599 or 600 segments at depth 3 and 600 at depths 4 to 6,
+give or take one segment at the window's edges, and depth changes only
 which hits are lost. At depth 3 the full layer queues drop 992 of the
 hits offered to layers 2 and 4 and 681 in layer 3 over the four
 superlayers, against 898 and 752 at depth 4, and 520 picked centers fall
@@ -65,6 +65,16 @@ accepted depths of 3 to 6 may change. The sustained workload has no drop
 at depth 3 and keeps 2.000 hits per cycle. ``python3 model/gen_cases.py
 --out build/model/cases --case overload`` prints these figures for every
 depth.
+
+Depth does set how many centers the builder can see. A center becomes
+eligible at age 4 and is written at age -1 or older, so it spends at least
+five cycles in its queue, and a queue of depth *D* admits at most *D*
+centers in any six cycles. A superlayer that receives a center in every
+cycle, most of them under ``MIN_HITS``, therefore sends fewer segments than
+the ring could take. With the pattern good, short, short, good, short,
+each superlayer sends 158 to 186 segments in 1,800 cycles at depth 3, 474
+to 477 at depth 4, 562 to 575 at depth 5 and 588 to 600 at depth 6
+(``python3 model/center_rate.py``).
 
 Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
 share of SLVT cells is reported for every run and must stay at or below 32%.
@@ -502,17 +512,18 @@ register ``CR``. Each stage passes its candidate on at the end of a cycle
 in which the stage after it is empty or passes its own on, and ``CR`` passes
 its candidate on when the ring takes it. A candidate in ``B2`` with fewer
 hits than ``MIN_HITS`` leaves ``B2`` at the end of the cycle in any case,
-is dropped and counted (candidate drops), so a short candidate never holds
-a stage while ``CR`` waits. ``B1`` makes a selection in every cycle in which
+is dropped and counted (candidate drops), so a short candidate never
+reaches ``B3``. The count is first known in ``B2``, so a short candidate in
+``B1`` can wait there behind a full ``B2``. ``B1`` makes a selection in every cycle in which
 it is empty or passes its candidate on. A selection made in cycle *n* is
 loaded into ``B1`` at edge *n* + 1 and reaches ``CR`` at edge *n* + 4 when
 nothing holds. ``B1`` fits in one cycle because every layer queue keeps
 registered window bits for its entries, refreshed on every write.
 
-While ``CR`` waits, the stages fill up behind it with candidates of at
-least ``MIN_HITS`` hits, so the ring finds a candidate at each of the entry
-slots that come close together. That is what keeps one segment every three
-cycles under overload.
+While ``CR`` waits, ``B2`` and ``B3`` fill up behind it with candidates of
+at least ``MIN_HITS`` hits, so the ring finds a candidate at each of the
+entry slots that come close together. That is what keeps one segment every
+three cycles under overload.
 
 ``B1``, in a cycle in which it makes a selection:
 
