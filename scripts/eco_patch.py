@@ -628,11 +628,19 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
         if direction == "input":
             sources["port:" + net] = net
 
-    # Take a base net of the same function, or the same free input
+    # New nets that earlier copies already drive, by their words
+    rebuilt = {}
+    rebuilt_nets = set()
+
+    # Take a base net of the same function, the net that an earlier copy drives with the
+    # same new function, or the same free input
     def match(net):
         key = patched.source(net)
         if key is not None:
             return sources.get(key, net if key in ("1'b0", "1'b1") else None)
+        earlier = rebuilt.get(signature_bytes(patched_sim.value(net)))
+        if earlier is not None:
+            return earlier
         for candidate in by_signature.get(signature_bytes(patched_sim.value(net)), []):
             if candidate not in unsafe:
                 return candidate
@@ -726,6 +734,7 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
         def proved(gates):
             formula = Formula()
             base_literals = {}
+            patched_literals = {}
             literals = {}
 
             def literal(signal):
@@ -735,6 +744,8 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
                     value = formula.encode(base, old_source[0], base_literals)
                     return -value if old_source[1] else value
                 net = signal[1]
+                if cut.get(net) in rebuilt_nets:
+                    return formula.encode(patched, net, patched_literals)
                 if cut.get(net) is not None:
                     return formula.encode(base, cut[net], base_literals)
                 return literals[net]
@@ -888,6 +899,10 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
                         ("connect", name, "Y", inverted_net)]
         say(f"{patched_net}: {len(gates)} gates copied for {len(points)} points, "
             f"{'with' if old_net else 'without'} the old function")
+
+        # Later copies may read the new function from here
+        rebuilt[signature_bytes(want)] = primary_net
+        rebuilt_nets.add(primary_net)
 
     # Leave unread outputs of the copies open
     def drives_net(record):

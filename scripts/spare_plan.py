@@ -88,15 +88,20 @@ for root, cells in groups.items():
     if votes:
         layer_of[root] = votes.most_common(1)[0][0]
 
-# A group without residual bits joins the group that it shares a net with
-for root, cells in groups.items():
+# A group without residual bits joins the layer that it shares the most nets with, the
+# lowest such layer on a tie. A patch can read several layers' new selects in one group.
+for root, cells in sorted(groups.items()):
     if root in layer_of:
         continue
-    shared = {find(other) for cell in cells for net in pins[cell] for other in nets[net]} - {root}
-    layers = {layer_of[other] for other in shared if other in layer_of}
-    if len(layers) != 1:
-        sys.exit(f"spare plan: the cells {' '.join(sorted(cells))} belong to no single layer")
-    layer_of[root] = layers.pop()
+    shared = collections.Counter()
+    for net in sorted({net for cell in cells for net in pins[cell]}):
+        for other in {find(other) for other in nets[net]} - {root}:
+            if other in layer_of:
+                shared[layer_of[other]] += 1
+    if not shared:
+        sys.exit(f"spare plan: the cells {' '.join(sorted(cells))} belong to no layer")
+    most = max(shared.values())
+    layer_of[root] = min(layer for layer, count in shared.items() if count == most)
 
 need = collections.defaultdict(collections.Counter)
 for root, cells in groups.items():
