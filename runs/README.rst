@@ -385,6 +385,15 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 
+   * - ``eco-3``
+     - ``willet_sl``
+     - base rebuilt with the new spare plan, metal-only ECO on it
+     - 6.5 (flow), stage 2 +16.4 at the full period
+     - 0
+     - 6.9 (flow)
+     - 0
+     - 0
+     - 8,758.4 cells, 51.9% used
 
 Runs ``trial-1``, ``grade-1``, ``release-3`` and ``clean-2`` are at 833.3
 ps; every earlier row is at 888.9 ps.

@@ -415,6 +415,30 @@ def inverter_for(base, net):
     return f"INVx{drive}_ASAP7_75t_SL"
 
 
+def drive_of(master):
+    match = re.match(r"^[A-Z0-9]+?x(\d*)(p\d+)?", master)
+    if not match or not (match.group(1) or match.group(2)):
+        return None
+    return float((match.group(1) or "0") + (match.group(2) or "").replace("p", "."))
+
+
+# Top gate of a copy that takes over a base net
+# It takes at least the old driver's drive, as the inverters do, where its function comes in
+# that drive. An OR2x2 that took layer 0's select of 18 loads over from an OR2x6 spent 79 ps.
+def gate_for(base, net, master):
+    match = re.match(r"^([A-Z0-9]+?)x\w+_ASAP7_75t_(R|L|SL)$", master)
+    old = base.driver.get(net)
+    if not match or old is None or drive_of(base.insts[old[0]][0]) is None:
+        return master
+    family, flavor = match.groups()
+    want = max(drive_of(master), drive_of(base.insts[old[0]][0]))
+    twins = [cell for cell in base.cells
+             if re.match(rf"^{family}x\w+_ASAP7_75t_{flavor}$", cell) and drive_of(cell) is not None
+             and base.cells[cell].inputs == base.cells[master].inputs]
+    stronger = sorted((drive_of(cell), cell) for cell in twins if drive_of(cell) >= want)
+    return stronger[0][1] if stronger else master
+
+
 def plan(base, patched, targets, patterns, arguments):
     stimulus = Stimulus(arguments.random_words, patterns, arguments.seed)
     base_sim = Simulator(base, stimulus)
@@ -875,7 +899,8 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
             copies[name] = inst
             if inst == top[0]:
                 top_name = name
-            records.append(("add", name, master))
+            drives_point = inst == top[0] and direct
+            records.append(("add", name, gate_for(base, primary_net, master) if drives_point else master))
             for pin in patched.cells[master].inputs:
                 if pin in pins:
                     records.append(("connect", name, pin, wire(signal_of(inst, pin))))
@@ -888,7 +913,7 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
         for clone_net in direct[1:]:
             name = next(names)
             copies[name] = top[0]
-            records.append(("add", name, master))
+            records.append(("add", name, gate_for(base, clone_net, master)))
             for pin in patched.cells[master].inputs:
                 if pin in pins:
                     records.append(("connect", name, pin, wire(signal_of(top[0], pin))))
@@ -903,6 +928,36 @@ def build_patch(base, patched, chosen, base_sim, patched_sim, by_signature, valu
         # Later copies may read the new function from here
         rebuilt[signature_bytes(want)] = primary_net
         rebuilt_nets.add(primary_net)
+
+        # Offer the nets inside the copy too, where they keep their patched function
+        # A gate keeps it when none of its inputs was rewired and each comes from a free input,
+        # an earlier copy or such a gate. Without this, the copies of the single registers each
+        # took their own inverter of the same select (four INVx5 on layer 0's).
+        exact = set()
+        for inst in ordered(gates):
+            master, pins = patched.insts[inst]
+            kept = True
+            for pin in patched.cells[master].inputs:
+                if pin not in pins:
+                    continue
+                net = pins[pin]
+                if signal_of(inst, pin) != ("net", net):
+                    kept = False
+                elif cut.get(net) is not None:
+                    kept = kept and (cut[net] in rebuilt_nets or patched.source(net) is not None)
+                else:
+                    kept = kept and patched.driver.get(net, (None,))[0] in exact
+            if not kept:
+                continue
+            exact.add(inst)
+            for pin in patched.cells[master].outputs:
+                net = pins.get(pin)
+                if net is None or cut.get(net) is not None or net == patched_net:
+                    continue
+                words = signature_bytes(patched_sim.value(net))
+                if ("net", net) in nets and words not in rebuilt:
+                    rebuilt[words] = nets[("net", net)]
+                    rebuilt_nets.add(nets[("net", net)])
 
     # Leave unread outputs of the copies open
     def drives_net(record):

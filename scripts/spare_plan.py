@@ -72,11 +72,18 @@ for net, cells in nets.items():
     if ".eco_net_" in net:
         join(cells)
 
-# Each group takes the layer of the residual bits that it meets
+# Each group takes the layer of the residual bits that it meets, the lowest on a tie
 residual = re.compile(r"\.residual\[(\d+)\]$")
 groups = collections.defaultdict(set)
 for cell in master:
     groups[find(cell)].add(cell)
+
+
+def best_layer(counts):
+    most = max(counts.values())
+    return min(layer for layer, count in counts.items() if count == most)
+
+
 layer_of = {}
 for root, cells in groups.items():
     votes = collections.Counter()
@@ -86,22 +93,27 @@ for root, cells in groups.items():
             if match:
                 votes[int(match.group(1)) // arguments.layer_bits] += 1
     if votes:
-        layer_of[root] = votes.most_common(1)[0][0]
+        layer_of[root] = best_layer(votes)
 
 # A group without residual bits joins the layer that it shares the most nets with, the
-# lowest such layer on a tie. A patch can read several layers' new selects in one group.
-for root, cells in sorted(groups.items()):
-    if root in layer_of:
-        continue
-    shared = collections.Counter()
-    for net in sorted({net for cell in cells for net in pins[cell]}):
-        for other in {find(other) for other in nets[net]} - {root}:
-            if other in layer_of:
-                shared[layer_of[other]] += 1
-    if not shared:
-        sys.exit(f"spare plan: the cells {' '.join(sorted(cells))} belong to no layer")
-    most = max(shared.values())
-    layer_of[root] = min(layer for layer, count in shared.items() if count == most)
+# lowest such layer on a tie. Each pass counts only groups placed in earlier passes, as the
+# ECO stage does (flow/lib/stage_eco_spares.tcl), so both give a gate the same cluster.
+while len(layer_of) < len(groups):
+    placed = {}
+    for root, cells in groups.items():
+        if root in layer_of:
+            continue
+        shared = collections.Counter()
+        for net in {net for cell in cells for net in pins[cell]}:
+            for other in {find(other) for other in nets[net]} - {root}:
+                if other in layer_of:
+                    shared[layer_of[other]] += 1
+        if shared:
+            placed[root] = best_layer(shared)
+    if not placed:
+        stray = sorted(cell for root, cells in groups.items() if root not in layer_of for cell in cells)
+        sys.exit(f"spare plan: the cells {' '.join(stray)} belong to no layer")
+    layer_of.update(placed)
 
 need = collections.defaultdict(collections.Counter)
 for root, cells in groups.items():

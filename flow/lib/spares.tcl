@@ -2,12 +2,16 @@
 #
 # Spares go into a routed layout before fill. Each cluster of spare_clusters (a level's setting: layer, then master and count pairs) goes
 # beside that layer's stage 2 side select: at the mean place of the cells that drive the
-# layer's residual bits and of its side and position registers. The spares' inputs are tied
+# layer's residual bits, or of its side and position registers where none does. The spares' inputs are tied
 # through one tie-high and one tie-low cell a cluster, their outputs are left open, and
 # spares, ties and tie nets are dont_touch, so that no repair sizes, buffers or removes them.
 # Spares are named spare_LAYER_INDEX, ties spare_LAYER_tiehi and spare_LAYER_tielo.
 
 # Cells whose place shows where a layer's side select sits
+# The window detect reads every residual bit twice, mostly from the single full adders of
+# the residual, whose outputs cannot take a long wire. The registers therefore count only
+# where no residual driver is found. A cluster between the two put layer 0's detect 10 to
+# 16 um from its adders, and one FAx1 then took 162 ps on its residual bit.
 proc spare_anchor_cells {layer} {
     global spare_layer_bits spare_layer_positions
     set cells [dict create]
@@ -22,6 +26,9 @@ proc spare_anchor_cells {layer} {
                 dict set cells [$iterm getInst] 1
             }
         }
+    }
+    if {[dict size $cells] > 0} {
+        return [dict keys $cells]
     }
     set low [expr {$spare_layer_positions * $layer}]
     set high [expr {$low + $spare_layer_positions - 1}]

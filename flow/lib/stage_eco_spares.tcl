@@ -190,8 +190,9 @@ proc gate_aim {gate} {
 
 # Home cluster of each new gate
 # The patch gives each layer a window detect and a side select of its own. Gates that share a
-# new net form a group, which takes the layer of the residual bits that it reads; a group
-# that reads none joins the group that it shares a net with.
+# new net form a group, which takes the layer of the residual bits that it reads, the lowest
+# on a tie. The spare plan (scripts/spare_plan.py) takes the same rule, so that each cluster
+# holds what its gates need.
 set group_of [dict create]
 foreach gate $new_order {
     dict set group_of $gate $gate
@@ -220,6 +221,15 @@ dict for {net_name gates} $gates_on {
         }
     }
 }
+proc best_layer {counts} {
+    set best {}
+    dict for {layer count} $counts {
+        if {$best eq "" || $count > [dict get $counts $best] || ($count == [dict get $counts $best] && $layer < $best)} {
+            set best $layer
+        }
+    }
+    return $best
+}
 set votes [dict create]
 dict for {net_name gates} $gates_on {
     if {[regexp {\.residual\\?\[([0-9]+)\\?\]$} $net_name -> bit]} {
@@ -228,34 +238,58 @@ dict for {net_name gates} $gates_on {
         }
     }
 }
-set layer_of_group [dict create]
+set counts_of_group [dict create]
 dict for {key count} $votes {
     lassign $key root layer
-    if {![dict exists $layer_of_group $root] || $count > [lindex [dict get $layer_of_group $root] 1]} {
-        dict set layer_of_group $root [list $layer $count]
-    }
+    dict set counts_of_group $root $layer $count
 }
-set home [dict create]
-foreach pass {1 2} {
-    foreach gate $new_order {
-        set root [group_root $gate]
+set layer_of_group [dict create]
+dict for {root counts} $counts_of_group {
+    dict set layer_of_group $root [best_layer $counts]
+}
+
+# Join each group that reads no residual bit to the layer that it shares the most nets with
+# Each pass counts only groups placed in earlier passes, so the order of the gates does not
+# matter; the copies of single registers read other copies' selects.
+set roots [lsort -unique [lmap gate $new_order {group_root $gate}]]
+while {[dict size $layer_of_group] < [llength $roots]} {
+    set placed [dict create]
+    foreach root $roots {
         if {[dict exists $layer_of_group $root]} {
-            dict set home $gate [lindex [dict get $layer_of_group $root] 0]
             continue
         }
-        foreach {pin net_name} [dict get $new_pins $gate] {
-            foreach other [dict get $gates_on $net_name] {
-                if {[dict exists $layer_of_group [group_root $other]]} {
-                    dict set layer_of_group $root [dict get $layer_of_group [group_root $other]]
+        set nets_read [dict create]
+        foreach gate $new_order {
+            if {[group_root $gate] eq $root} {
+                foreach {pin net_name} [dict get $new_pins $gate] {
+                    dict set nets_read $net_name 1
                 }
             }
         }
+        set shared [dict create]
+        foreach net_name [dict keys $nets_read] {
+            set others [dict create]
+            foreach other [dict get $gates_on $net_name] {
+                dict set others [group_root $other] 1
+            }
+            foreach other [dict keys $others] {
+                if {$other ne $root && [dict exists $layer_of_group $other]} {
+                    dict incr shared [dict get $layer_of_group $other]
+                }
+            }
+        }
+        if {[dict size $shared] > 0} {
+            dict set placed $root [best_layer $shared]
+        }
     }
+    if {[dict size $placed] == 0} {
+        flow_fail "[expr {[llength $roots] - [dict size $layer_of_group]}] groups of new gates belong to no layer"
+    }
+    set layer_of_group [dict merge $layer_of_group $placed]
 }
+set home [dict create]
 foreach gate $new_order {
-    if {![dict exists $home $gate]} {
-        flow_fail "new gate $gate belongs to no layer"
-    }
+    dict set home $gate [dict get $layer_of_group [group_root $gate]]
 }
 
 set spare_of [dict create]
@@ -348,6 +382,94 @@ foreach gate $new_order {
     }
     $spare setDoNotTouch 1
 }
+
+# Buffer the new loads of full adder outputs
+# The window detect reads each residual bit twice or more, and most bits come from an FAx1,
+# whose sum output took 137 ps with four new loads on layer 1's residual[33]. Where a full
+# adder's output gets three or more new loads, a free spare buffer of their cluster takes
+# them, so that the adder drives its old loads and one pin.
+set buffered {}
+foreach net_name [lsort -dictionary [dict keys $gates_on]] {
+    set net [[block] findNet $net_name]
+    if {$net in {"" NULL}} {
+        continue
+    }
+    set driver ""
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        set owner [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $owner
+        } elseif {[info exists ::assigned([$owner getName])]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "" || ![string match FA* [[$driver getMaster] getName]] || [llength $new_loads] < 3} {
+        continue
+    }
+    set layer [dict get $home [lindex [dict get $gates_on $net_name] 0]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $new_loads {
+        lassign [inst_center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set aim_x [expr {$sum_x / [llength $new_loads]}]
+    set aim_y [expr {$sum_y / [llength $new_loads]}]
+    set best {}
+    set best_cost 0
+    set free_buffers [expr {[dict exists $free_spares BUF] ? [dict get $free_spares BUF] : {}}]
+    foreach spare $free_buffers {
+        if {![string match "spare_${layer}_*" [$spare getName]]} {
+            continue
+        }
+        lassign [inst_center $spare] x y
+        set cost [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $spare
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        flow_step "buffers: no free spare buffer in layer $layer's cluster for $net_name"
+        continue
+    }
+    dict set free_spares BUF [lsearch -all -inline -not -exact $free_buffers $best]
+    set ::assigned([$best getName]) 1
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        set tie [$iterm getNet]
+        if {$tie ne "NULL" && $tie ne "" && [$tie getSigType] eq "SIGNAL"} {
+            dict set touched [$tie getName] 1
+            set held [$tie isDoNotTouch]
+            $tie setDoNotTouch 0
+            $iterm disconnect
+            $tie setDoNotTouch $held
+        }
+    }
+    set buffer_net [net_named "[string map {\\ {} [ _ ] {}} $net_name]_spare_buffer"]
+    foreach iterm $new_loads {
+        set load [$iterm getInst]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $buffer_net
+        $load setDoNotTouch 1
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $buffer_net
+        }
+    }
+    $best setDoNotTouch 1
+    dict set touched $net_name 1
+    dict set touched [$buffer_net getName] 1
+    lappend buffered [list $net_name [$best getName] [llength $new_loads] \
+        [format %.2f [microns [expr {abs([lindex [inst_center $best] 0] - $aim_x) + abs([lindex [inst_center $best] 1] - $aim_y)}]]]]
+}
+flow_step "buffers: [llength $buffered] full adder outputs buffered ([join [lmap row $buffered {lindex $row 0}] {, }])"
 global_connect
 
 # Write the assignment and the spares used by function
@@ -359,6 +481,12 @@ foreach row $assignment {
     puts $channel [join $row " "]
     set worst_distance [expr {max($worst_distance, [lindex $row 4])}]
     dict incr used_by_function [cell_function [lindex $row 3]]
+}
+close $channel
+set channel [open $reports/6_final.spare_buffers.rpt w]
+puts $channel "net spare new_loads distance_um"
+foreach row $buffered {
+    puts $channel [join $row " "]
 }
 close $channel
 set used_text [join [lmap {function count} [lsort -stride 2 $used_by_function] {format %s:%d $function $count}] " "]
