@@ -15,11 +15,15 @@ proc pnr_hook_report {stage dir} {
 }
 
 # Build the clock tree within the flow's slew and skew aims, from buffers alone
-# A level that sets cts_cluster_diameter bounds the span of each leaf's sinks, in um.
+# A level that sets cts_cluster_diameter bounds the span of each leaf's sinks, in um, and
+# one that sets cts_cluster_size bounds their number.
 proc pnr_hook_clock_tree {buffers max_skew max_slew} {
     set spread {}
     if {[info exists ::cts_cluster_diameter]} {
         set spread [list -sink_clustering_max_diameter $::cts_cluster_diameter]
+    }
+    if {[info exists ::cts_cluster_size]} {
+        lappend spread -sink_clustering_size $::cts_cluster_size
     }
     clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers 0] \
         -max_skew $max_skew -max_slew $max_slew -no_inverters -apply_ndr none {*}$spread
