@@ -607,9 +607,27 @@ read 82 to 121 ps routed at the typical corner (runs ``route-4`` and
   strengthening judges by reads these nets 15 to 30 ps under their routed
   slew.
 
-Run ``route-5`` gives the experiments that led there. The partitions' clock
-pins are then delayed until their mean register arrival meets the top's,
-and the AXI4-Lite tree until it meets the core clock's, as before.
+Run ``route-5`` gives the experiments that led there. Each leaf takes at
+most 40 sinks (``cts_cluster_size``), since the merger's leaves of 45 to 58
+registers on one ``BUFx24`` read 62 to 68 ps at the slow corner. Once the
+tree is built, the top:
+
+* hangs port registers that the tree clocks more than 20 ps before the mean
+  register clock on a buffer of their own, one for each clock net that
+  feeds them (``cts_port_clock_early``), and takes out light buffers above
+  those more than 20 ps after it (``cts_port_clock_aim``);
+* puts a twin of every register leaf's driver in front of its registers,
+  in rounds, while a partition's mean register arrival stands more than
+  12 ps after the top's (``cts_delay_register_leaves``), because the tree
+  reaches the far partitions late and a buffer ahead of a pin only adds
+  delay;
+* delays the partitions' clock pins until their mean register arrival
+  meets the top's, and the AXI4-Lite tree until it meets the core clock's.
+
+Every level's tree uses LVT buffers. The ingest partition's tree was RVT,
+which shrinks from the slow to the fast corner faster than the top's, and
+its clock reference then stood 43 to 48 ps before the top's at the fast
+corner (run ``repair-1``).
 
 Running the flow
 ----------------

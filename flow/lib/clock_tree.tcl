@@ -850,3 +850,84 @@ proc keep_clock_trunks {on} {
     }
     flow_step [format "clock: %d trunk buffers and gate drivers %s" $count [expr {$on ? "held" : "freed"}]]
 }
+
+# Delay the top's own registers behind late partitions
+# The tree builder aims the top's registers at the partitions' latest insertion, and the
+# partitions' pins are then delayed until their mean register latency meets the top's mean.
+# A partition whose pin the tree reaches late cannot be pulled back that way: on the
+# repaired superlayer's views, with leaves of at most 40 sinks, the far superlayers and the
+# ingest stood 23 to 33 ps after the top's registers. Each round puts one buffer of the
+# leaf driver's own cell in front of every register leaf, which keeps the leaves' slew and
+# delays every register behind them, until no partition is later than the tolerance.
+proc delay_register_leaves {masters view_dir clock {tolerance 12.0}} {
+    set root [[[block] findBTerm $clock] getNet]
+    set rounds 0
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set total 0.0
+        set count 0
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+                set total [expr {$total + $arrival}]
+                incr count
+            }
+        }
+        set target [expr {$total / $count}]
+
+        # Find the latest partition against the top's registers
+        set latest -1e9
+        foreach inst [[block] getInsts] {
+            set block_master [[$inst getMaster] getName]
+            if {$block_master ni $masters} {
+                continue
+            }
+            set folder pnr
+            if {[info exists ::partition_views] && [dict exists $::partition_views $block_master]} {
+                set folder [dict get $::partition_views $block_master]
+            }
+            set file [file join $view_dir $block_master {*}[file split $folder] ${block_master}_slow.latency]
+            set channel [open $file r]
+            set inside [string trim [read $channel]]
+            close $channel
+            set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+            set latest [expr {max($latest, $arrival + $inside - $target)}]
+        }
+        if {$latest < $tolerance} {
+            break
+        }
+
+        # Put a twin of each leaf driver in front of its registers
+        set leaves 0
+        foreach net [register_leaves $root] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+                continue
+            }
+            set leaf [$driver getInst]
+            set name "clock_leaf_delay_${round}_$leaves"
+            set buffer [odb::dbInst_create [block] [$leaf getMaster] $name]
+            set delayed [odb::dbNet_create [block] ${name}_net]
+            $delayed setSigType CLOCK
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                    $iterm disconnect
+                    $iterm connect $delayed
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            lassign [$leaf getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr leaves
+        }
+        flow_step [format "clock: the latest partition %.1f ps after the top's registers; %d register leaves delayed" \
+            $latest $leaves]
+        incr rounds
+    }
+    return $rounds
+}

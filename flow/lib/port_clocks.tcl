@@ -112,3 +112,76 @@ proc pull_port_registers {clock aim strongest} {
     }
     return $taken
 }
+
+# Port registers clocked early
+# A register next to an input port that the tree clocks well before the mean loses the same
+# share of the port's budget on the other side: the merger's seg_ready registers stood 47 ps
+# early at the slow corner and missed setup by 21 ps. Each clock net that feeds such
+# registers gets one buffer at their mean place, which takes them over. Returns the number
+# of buffers added.
+proc push_port_registers {clock aim master} {
+    set added 0
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                continue
+            }
+            set mid [mid_arrival $pin]
+            if {$mid ne ""} {
+                lappend arrivals $mid
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+        # Group the early registers by the clock net that feeds them
+        set early [dict create]
+        foreach name [port_register_clock_pins $clock] {
+            set pin [get_pins $name]
+            set mid [mid_arrival $pin]
+            if {$mid eq "" || $mean - $mid <= $aim} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            dict lappend early [[$iterm getNet] getName] $iterm
+        }
+        if {[dict size $early] == 0} {
+            break
+        }
+
+        # Hang each group on a buffer of its own
+        set cell [[ord::get_db] findMaster $master]
+        dict for {net_name iterms} $early {
+            set feed [[block] findNet $net_name]
+            set xs {}
+            set ys {}
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set name "clock_port_delay_$added"
+            set buffer [odb::dbInst_create [block] $cell $name]
+            set net [odb::dbNet_create [block] ${name}_net]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $buffer setPlacementStatus PLACED
+            flow_step [format "clock: %d port registers on %s before the mean by more than %.0f ps hung on %s" \
+                [llength $iterms] $net_name $aim $name]
+            incr added
+        }
+    }
+    return $added
+}

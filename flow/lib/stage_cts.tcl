@@ -62,6 +62,17 @@ if {[info exists cts_port_clock_aim]} {
     pull_port_registers clk $cts_port_clock_aim [lindex $cts_ladder end]
 }
 
+# Delay port registers that the tree clocks early
+if {[info exists cts_port_clock_early]} {
+    source $flow_lib/port_clocks.tcl
+    push_port_registers clk $cts_port_clock_early [lindex $cts_buffers end]
+}
+
+# Delay the top's registers behind partitions that the tree reaches late
+if {[info exists cts_block_masters] && [info exists cts_delay_register_leaves]} {
+    delay_register_leaves $cts_block_masters [file join $flow_out .. ..] clk 12.0
+}
+
 # Delay the partitions' clock pins to meet the top's registers
 if {[info exists cts_block_masters]} {
     balance_block_clocks $cts_block_masters [file join $flow_out .. ..] clk [lindex $cts_buffers 0] 12.0 \

@@ -4,7 +4,12 @@
 set clock_layers M4-M5
 
 # Tree cells and wire
-set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# LVT buffers, as in the superlayer partition and the top. The RVT tree's 354 ps at slow
+# fell to 194 ps at fast, faster than the top's tree, so once the repaired superlayer put
+# the top's registers later the ingest's clock reference stood 43 to 48 ps before the top's
+# at the fast corner. With LVT buffers it takes 293 ps at slow and 176 ps at fast, and the
+# levels' references stay within 11 ps at both corners (run repair-1).
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_wire_layer M5
 set cts_max_skew 30.0
 

@@ -59,6 +59,21 @@ set cts_trunk_cell BUFx24_ASAP7_75t_L
 # to either side of it). A leaf's sinks span at most 50 um (run grade-1).
 set cts_cluster_diameter 50.0
 
+# Sinks of a leaf
+# On the repaired superlayer's views the merger's leaves took 45 to 58 sinks over 80 to 90
+# um on one BUFx24 and read 62 to 68 ps at the slow corner. Leaves of at most 40 sinks
+# read 54.3 ps; 30 took the top's registers 50 ps before the far partitions, 44 left 66 ps
+# on a trunk (run repair-1).
+set cts_cluster_size 40
+
+# Registers behind late partitions
+# With leaves of 40 sinks the tree reached the far superlayers and the ingest 23 to 33 ps
+# after the top's registers, which buffers ahead of their pins cannot take back. Every
+# register leaf then gets a twin of its driver in front of it, in rounds, until no
+# partition is later than 12 ps: the references stood within 15.4 ps at slow and 12.9 ps
+# at fast, the tree at 55.4 ps (run repair-1).
+set cts_delay_register_leaves 1
+
 # Port registers clocked late
 # Sign-off holds every register next to a port within 5% of the period of the mean register
 # clock, 41.7 ps at the grade. The merger's output registers and the core reset synchronizer
@@ -66,6 +81,12 @@ set cts_cluster_diameter 50.0
 # port registers more than 20 ps after the mean, by the placement estimate, which reads
 # these 10 to 15 ps early, are taken out once the tree is built.
 set cts_port_clock_aim 20.0
+
+# Port registers clocked early
+# The merger's seg_ready registers stood 47 ps before the mean at the slow corner and missed
+# setup by 21 ps (run repair-1). Port registers more than 20 ps before the mean, by the
+# placement estimate, are hung on a buffer of their own once the tree is built.
+set cts_port_clock_early 20.0
 
 # Trunks held through the routed repair
 # The routed tree's rounds size tree cells for skew, reading slew at register pins alone,
