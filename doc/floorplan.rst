@@ -433,6 +433,16 @@ The superlayer master carries spare gates, so that the second stepping
 (*willet-xt specification*, Second stepping) can be made in metal and via
 layers alone, on the base's front-end masks.
 
+Plan, repaired superlayer. The plan comes from the second stepping's patch
+on the repaired base (run ``eco-3``, ``runs/eco-3/eco.patch``): 202
+gates, where a copy's top gate that takes over a base net gets the old
+driver's drive as the inverters do. The same script gives 436 spares and
+16 ties, 43.01 um2 against the 45 um2 budget. A group of new gates that
+reads no residual bit goes to the layer that it shares the most nets
+with, the lowest on a tie, in the plan and in the ECO stage alike. Each
+cluster now sits at the mean place of its layer's residual drivers alone,
+because the window detect reads every residual bit at least twice.
+
 Plan, release 1.2. The plan is derived again from the second stepping's
 patch on the 1.2 GHz base (run ``grade-1``, ``runs/grade-1/eco.patch``):
 197 gates, with every inverter that takes over a base net at the old

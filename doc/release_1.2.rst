@@ -202,3 +202,11 @@ Open items
   the spares and the threshold swaps, which only make its paths faster.
 * The table load at full traffic, as in every release (*willet-xt
   integration notes*, Loading the tables).
+* Two faults of the superlayer partition, in every release up to this
+  one and in both revisions. A complete track is retired without a segment
+  when its last hits reach the superlayer five or more cycles late (from a
+  busy port or a lane backlog of table writes) and the links then go quiet:
+  of 80 tracks in pairs behind 0 to 10 stray hits, 26 lose their segment.
+  Under overload a superlayer sends 580 to 593 segments in 1,800 cycles at
+  depth 4, not 600. The repaired RTL and its layouts are described in
+  *willet-xt specification* (Layer queues, Candidate builder) and the README.

@@ -394,9 +394,36 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 8,758.4 cells, 51.9% used
+   * - ``repair-1``
+     - ``willet_sl``, base and ``eco``
+     - the repaired superlayer, whole sign-off
+     - 6.3 (sign-off 8.2), ``eco`` 6.5 (sign-off 8.4)
+     - 0
+     - 6.5 (sign-off 6.7)
+     - 0
+     - 0
+     - 8,758.4 cells, 51.9% used
+   * - ``repair-1``
+     - ``willet_ingest``
+     - the ingest with an LVT tree, whole sign-off
+     - 4.1 (sign-off 3.5)
+     - 0
+     - 11.8 (sign-off 11.9)
+     - 0
+     - 0
+     - 5,460.9 cells, 52.9% used
+   * - ``repair-1``
+     - ``willet_xt``, base and ``eco``
+     - the top on the repaired views, whole sign-off
+     - 7.0 (sign-off 14.1)
+     - 0
+     - 8.5 (sign-off 3.8)
+     - 0
+     - 0
+     - 1,676.0 cells
 
-Runs ``trial-1``, ``grade-1``, ``release-3`` and ``clean-2`` are at 833.3
-ps; every earlier row is at 888.9 ps.
+Runs ``trial-1``, ``grade-1``, ``release-3``, ``clean-2``, ``eco-3`` and
+``repair-1`` are at 833.3 ps; every earlier row is at 888.9 ps.
 
 Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks
 of every level on new phases of two cases, and has a record here.
