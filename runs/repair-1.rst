@@ -273,9 +273,10 @@ tree and the top's new tree settings.
      - +8.4 / +6.9
      - 0.58%, 41.0 mW
    * - ``willet_xt-eco``
-     - not finished
-     - not finished / not finished
-     - not finished, not finished
+     - SIGNOFF FAIL, 27 checks passed, ``clocks`` and ``electrical``
+       open, ``levels`` failed on ``willet_sl-eco``'s verdict
+     - +14.1 / +3.8
+     - 1.85%, 184.2 mW
 
 The top's two failing items, both listed in ``signoff/pending``::
 

@@ -79,21 +79,21 @@ willet_xt-base,timed_endpoints,10822
 willet_xt-base,wire_length_um,302238
 willet_xt-eco,bench_max_latency_cycles,46
 willet_xt-eco,bench_mismatches,0
-willet_xt-eco,bench_sl_cycles_per_segment,3
+willet_xt-eco,bench_sl_cycles_per_segment,2.997
 willet_xt-eco,bench_sl_hits_per_cycle,2
 willet_xt-eco,bench_uniform_hits_per_cycle,1.62
 willet_xt-eco,bench_window_end_ns,2394.1
 willet_xt-eco,bench_window_start_ns,1060.8
-willet_xt-eco,cell_area_um2,1673.33
+willet_xt-eco,cell_area_um2,1676
 willet_xt-eco,core_area_um2,129727
 willet_xt-eco,die_area_um2,131366
 willet_xt-eco,excepted_endpoints,16
 willet_xt-eco,exceptions,6
-willet_xt-eco,hold_slack_ns,0.008922
+willet_xt-eco,hold_slack_ns,0.00376
 willet_xt-eco,max_delays_ns,0.8333
 willet_xt-eco,period_ns,0.8333
-willet_xt-eco,power_mw,183.738
-willet_xt-eco,setup_slack_ns,0.011823
+willet_xt-eco,power_mw,184.223
+willet_xt-eco,setup_slack_ns,0.014077
 willet_xt-eco,synth_cells,6756
 willet_xt-eco,timed_endpoints,10822
-willet_xt-eco,wire_length_um,299587
+willet_xt-eco,wire_length_um,302238
