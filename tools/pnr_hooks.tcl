@@ -43,3 +43,11 @@ proc pnr_hook_routed_repair {hold_margin max_slew max_skew rules drc_report {hol
             -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
     }
 }
+
+# Repair the limits and setup on extracted wires in one routed round, without hold repair
+# The flow calls it while the delay cells are still barred, so that no buffer that this
+# round puts in can be one of them.
+proc pnr_hook_routed_limits {rules drc_report} {
+    repair_routed_timing -rounds 1 -skip_hold -setup_margin 0 \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+}
