@@ -44,21 +44,26 @@ proc mid_arrival {pin} {
     expr {($late + $early) / 2.0}
 }
 
+# Mean clock arrival at the level's own registers, partitions left out
+proc register_clock_mean {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            continue
+        }
+        set mid [mid_arrival $pin]
+        if {$mid ne ""} {
+            lappend arrivals $mid
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 proc pull_port_registers {clock aim strongest} {
     set taken 0
     for {set round 1} {$round <= 3} {incr round} {
         estimate_parasitics -placement
-        set arrivals {}
-        foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
-            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-                continue
-            }
-            set mid [mid_arrival $pin]
-            if {$mid ne ""} {
-                lappend arrivals $mid
-            }
-        }
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set mean [register_clock_mean $clock]
         set in_round 0
         foreach name [port_register_clock_pins $clock] {
             set pin [get_pins $name]
@@ -123,17 +128,7 @@ proc push_port_registers {clock aim master} {
     set added 0
     for {set round 1} {$round <= 3} {incr round} {
         estimate_parasitics -placement
-        set arrivals {}
-        foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
-            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-                continue
-            }
-            set mid [mid_arrival $pin]
-            if {$mid ne ""} {
-                lappend arrivals $mid
-            }
-        }
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set mean [register_clock_mean $clock]
 
         # Group the early registers by the clock net that feeds them
         set early [dict create]
@@ -184,4 +179,71 @@ proc push_port_registers {clock aim master} {
         }
     }
     return $added
+}
+
+# Port registers behind the leaf delays
+# Where partitions are late, every register leaf gets a twin of its driver in front of it
+# (clock tree library, registers behind late partitions). The merger's output registers,
+# behind clock gates at the tree's far end, then stood 45 to 50 ps after the mean at the
+# slow corner (run repair-1), over the 41.7 ps that sign-off allows. A port register later
+# than the aim, by the placement estimate, is taken back past its leaf's delay buffer: the
+# pin on the delayed net that leads to it, the register's own or its clock gate's, moves
+# onto the net ahead of that buffer, and a delay buffer left without loads goes. Returns
+# the number of pins moved.
+proc pull_port_registers_past_delays {clock aim} {
+    set moved 0
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set mean [register_clock_mean $clock]
+        set in_round 0
+        foreach name [port_register_clock_pins $clock] {
+            set pin [get_pins $name]
+            set mid [mid_arrival $pin]
+            if {$mid eq "" || $mid - $mean <= $aim} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            for {set step 0} {$step < 4} {incr step} {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    break
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set buffer [$driver getInst]
+                set master [[$buffer getMaster] getName]
+                if {[string match clock_leaf_delay_* [$buffer getName]]} {
+                    set feed [[$buffer findITerm A] getNet]
+                    $iterm disconnect
+                    $iterm connect $feed
+                    flow_step [format "clock: %s is %.1f ps after the mean; %s moved ahead of %s" \
+                        $name [expr {$mid - $mean}] [[$iterm getInst] getName] [$buffer getName]]
+                    if {[llength [$net getITerms]] <= 1} {
+                        odb::dbInst_destroy $buffer
+                        odb::dbNet_destroy $net
+                    }
+                    incr in_round
+                    break
+                }
+                if {[string match ICG* $master]} {
+                    set iterm [$buffer findITerm CLK]
+                } elseif {[string match BUF* $master]} {
+                    set iterm [$buffer findITerm A]
+                } else {
+                    break
+                }
+            }
+        }
+        incr moved $in_round
+        if {$in_round == 0} {
+            break
+        }
+    }
+    return $moved
 }

@@ -299,3 +299,36 @@ proc buffer_enable_tree {enable_port buffer limit {span 0}} {
     flow_step "scan: scan_en tree of $total buffers, $flattened earlier buffers taken out"
     return $total
 }
+
+# Hold an enable's buffer tree as it stands
+# Every buffer and delay cell below the port, and every net between them, becomes
+# dont_touch, so that no later repair sizes, removes or buffers them. Returns the number of
+# buffers held.
+proc hold_enable_tree {enable_port} {
+    set bterm [[block] findBTerm $enable_port]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+        flow_fail "no port $enable_port"
+    }
+    set nets [list [$bterm getNet]]
+    set held 0
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match HB* $master])} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            $inst setDoNotTouch 1
+            incr held
+            lappend nets [$output getNet]
+        }
+    }
+    return $held
+}

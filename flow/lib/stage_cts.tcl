@@ -73,6 +73,12 @@ if {[info exists cts_block_masters] && [info exists cts_delay_register_leaves]} 
     delay_register_leaves $cts_block_masters [file join $flow_out .. ..] clk 12.0
 }
 
+# Take port registers that the leaf delays made late back past them
+if {[info exists cts_port_clock_late_aim]} {
+    source $flow_lib/port_clocks.tcl
+    pull_port_registers_past_delays clk $cts_port_clock_late_aim
+}
+
 # Delay the partitions' clock pins to meet the top's registers
 if {[info exists cts_block_masters]} {
     balance_block_clocks $cts_block_masters [file join $flow_out .. ..] clk [lindex $cts_buffers 0] 12.0 \

@@ -5,6 +5,7 @@ source $flow_lib/common.tcl
 source $flow_lib/report.tcl
 source $flow_lib/route_report.tcl
 source $flow_lib/clock_tree.tcl
+source $flow_lib/scan.tcl
 source $flow_lib/../$flow_level/setup.tcl
 source $flow_lib/../$flow_level/clock.tcl
 
@@ -37,6 +38,21 @@ foreach net [[block] getNets] {
     }
 }
 flow_step "scan_en: $released tree nets released to the repair"
+
+# Repair the scan enable tree before the delay cells are free
+# No mode of the flow times the scan enable's nets, so only the slew limit judges them. With
+# the delay cells free, the routed repair put a buffer at the top's scan_en port and then
+# took an HB1xp67 for it, which drove the tree's first level to 395 ps at the slow corner
+# (run repair-1). A level that sets scan_en_limits_first has one routed round repair the
+# limits before the delay cells are free; the tree's nets and buffers, those that the round
+# added among them, are then held through the rounds that may take the delay cells.
+if {[info exists scan_en_limits_first] && $scan_en_limits_first} {
+    if {[info commands ::pnr_hook_routed_limits] ne ""} {
+        flow_step "repair of the limits on extracted wires"
+        flow_hook routed_limits $platform_dir/rcx_patterns.rules $reports/5_route.drc.rpt
+    }
+    flow_step "scan_en: [hold_enable_tree scan_en] tree buffers held"
+}
 
 # Repair setup, hold and the limits on extracted wires, and even out the routed tree
 # Setup is repaired here rather than on global routes, whose repair misjudged the nets

@@ -109,6 +109,14 @@ set hold_margin 10.0
 # cells sized one of its buffers to HB1xp67 (flow library, delay cells for hold).
 set hold_kept_cells {scan_en_buffer_*}
 
+# Scan enable tree on the routed layout
+# The routed repair also buffers the tree's upper nets, and with the delay cells free it
+# took an HB1xp67 for the buffer that it put at the scan_en port, which drove the tree's
+# first level to 395 ps at the slow corner (run repair-1). The limits are repaired in a
+# round of their own before the delay cells are free, and the tree is held after it (flow
+# library, detailed route stage).
+set scan_en_limits_first 1
+
 # Hold after the routed tree's rounds
 # With the ingest partition's new views the routed tree's rounds kept one that left a scan
 # shift path into the merger 3.5 ps of hold at the fast corner, so the routed repair takes
@@ -124,3 +132,11 @@ set setup_margin 5.0
 # (run grade-1).
 set final_setup_aim 6.0
 set final_hold_floor 8.0
+
+# Port registers behind the leaf delays
+# With every register leaf delayed behind the late partitions, 46 of the 187 port registers
+# stood more than 41.7 ps after the mean at the slow corner, the merger's output registers
+# behind their clock gates at up to 50.1 ps (run repair-1); the placement estimate read
+# them 44 to 48 ps after it once the tree was built. Port registers more than 25 ps after
+# the mean, by that estimate, are taken back past their leaf's delay buffer.
+set cts_port_clock_late_aim 25.0
