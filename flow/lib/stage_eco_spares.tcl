@@ -383,6 +383,46 @@ foreach gate $new_order {
     $spare setDoNotTouch 1
 }
 
+# Hang a net's new loads on a free spare buffer
+# The buffer's tie connections give way, its input joins the net and its output drives the
+# new loads on a net of its own. The net, the new one and the ties go to the touched nets.
+proc hang_on_spare_buffer {net new_loads best} {
+    global free_spares touched
+    set free_buffers [dict get $free_spares BUF]
+    dict set free_spares BUF [lsearch -all -inline -not -exact $free_buffers $best]
+    set ::assigned([$best getName]) 1
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        set tie [$iterm getNet]
+        if {$tie ne "NULL" && $tie ne "" && [$tie getSigType] eq "SIGNAL"} {
+            dict set touched [$tie getName] 1
+            set held [$tie isDoNotTouch]
+            $tie setDoNotTouch 0
+            $iterm disconnect
+            $tie setDoNotTouch $held
+        }
+    }
+    set net_name [$net getName]
+    set buffer_net [net_named "[string map {\\ {} [ _ ] {}} $net_name]_spare_buffer"]
+    foreach iterm $new_loads {
+        set load [$iterm getInst]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $buffer_net
+        $load setDoNotTouch 1
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $buffer_net
+        }
+    }
+    $best setDoNotTouch 1
+    dict set touched $net_name 1
+    dict set touched [$buffer_net getName] 1
+}
+
 # Buffer the new loads of full adder outputs
 # The window detect reads each residual bit twice or more, and most bits come from an FAx1,
 # whose sum output took 137 ps with four new loads on layer 1's residual[33]. Where a full
@@ -435,37 +475,7 @@ foreach net_name [lsort -dictionary [dict keys $gates_on]] {
         flow_step "buffers: no free spare buffer in layer $layer's cluster for $net_name"
         continue
     }
-    dict set free_spares BUF [lsearch -all -inline -not -exact $free_buffers $best]
-    set ::assigned([$best getName]) 1
-    $best setDoNotTouch 0
-    foreach iterm [$best getITerms] {
-        set tie [$iterm getNet]
-        if {$tie ne "NULL" && $tie ne "" && [$tie getSigType] eq "SIGNAL"} {
-            dict set touched [$tie getName] 1
-            set held [$tie isDoNotTouch]
-            $tie setDoNotTouch 0
-            $iterm disconnect
-            $tie setDoNotTouch $held
-        }
-    }
-    set buffer_net [net_named "[string map {\\ {} [ _ ] {}} $net_name]_spare_buffer"]
-    foreach iterm $new_loads {
-        set load [$iterm getInst]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $buffer_net
-        $load setDoNotTouch 1
-    }
-    foreach iterm [$best getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $net
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $buffer_net
-        }
-    }
-    $best setDoNotTouch 1
-    dict set touched $net_name 1
-    dict set touched [$buffer_net getName] 1
+    hang_on_spare_buffer $net $new_loads $best
     lappend buffered [list $net_name [$best getName] [llength $new_loads] \
         [format %.2f [microns [expr {abs([lindex [inst_center $best] 0] - $aim_x) + abs([lindex [inst_center $best] 1] - $aim_y)}]]]]
 }
@@ -495,6 +505,109 @@ flow_step [format "spares: %d of %d used, %d from another layer's cluster, each 
 
 # Route the changed nets, and nothing else
 set rerouted [route_touched $touched 1]
+
+# Worst slew over a net's pins, at the corners loaded
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin in {"" NULL}} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Buffer the new loads of routed nets over the slew aim
+# r2_fixed[547]'s QN, an SDFHx1 that drives three base loads within 30 um, took a spare of
+# layer 4's cluster 122 um away and read 320 ps at the slow corner in sign-off, the
+# library's limit (run repair-1). Once the changed nets are routed and extracted, each whose
+# pins read over the level's eco_slew_aim hands its new loads to the free spare buffer, of
+# any cluster, that lies best on the way from its driver to them: the least length through
+# it, with half the difference of its two legs added, so that it splits the way. Those nets
+# are routed again.
+if {[info exists eco_slew_aim]} {
+    set before_round $touched
+    set touched [dict create]
+    set slow {}
+    foreach net_name [lsort -dictionary [dict keys $before_round]] {
+        set net [[block] findNet $net_name]
+        if {$net in {"" NULL}} {
+            continue
+        }
+        set worst [net_worst_slew $net]
+        if {$worst <= $eco_slew_aim} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [info exists ::assigned([[$iterm getInst] getName])]} {
+                lappend new_loads $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $new_loads] == 0} {
+            flow_step [format "slew: %s reads %.1f ps and has no new loads to hand on" $net_name $worst]
+            continue
+        }
+        lassign [inst_center [$driver getInst]] drive_x drive_y
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $new_loads {
+            lassign [inst_center [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set aim_x [expr {$sum_x / [llength $new_loads]}]
+        set aim_y [expr {$sum_y / [llength $new_loads]}]
+        set best ""
+        set best_cost 0
+        foreach spare [dict get $free_spares BUF] {
+            lassign [inst_center $spare] x y
+            set first [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
+            set second [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+            set cost [expr {$first + $second + abs($first - $second) / 2.0}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $spare
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            flow_step [format "slew: %s reads %.1f ps and no free spare buffer is left" $net_name $worst]
+            continue
+        }
+        hang_on_spare_buffer $net $new_loads $best
+        lassign [inst_center $best] x y
+        lappend slow [list $net_name [$best getName] [llength $new_loads] \
+            [format %.2f [microns [expr {abs($x - $aim_x) + abs($y - $aim_y)}]]]]
+        flow_step [format "slew: %s read %.1f ps; its %d new loads hang on %s" \
+            $net_name $worst [llength $new_loads] [$best getName]]
+    }
+    set channel [open $reports/6_final.spare_buffers.rpt a]
+    foreach row $slow {
+        puts $channel [join $row " "]
+    }
+    close $channel
+    if {[llength $slow] > 0} {
+        global_connect
+        foreach name [dict keys $touched] {
+            if {![dict exists $before_round $name]} {
+                incr rerouted
+            }
+        }
+        route_touched $touched 2
+        foreach row $slow {
+            set net [[block] findNet [lindex $row 0]]
+            flow_step [format "slew: %s reads %.1f ps after the buffer" [lindex $row 0] [net_worst_slew $net]]
+        }
+    }
+    set touched [dict merge $before_round $touched]
+    flow_step "slew: [llength $slow] nets over $eco_slew_aim ps buffered"
+}
 
 # Save the final layout before extraction, and a netlist without taps and fill
 set filler_masters {}

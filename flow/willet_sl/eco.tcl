@@ -17,3 +17,10 @@ set stage2_required_slack 0.0
 
 # Frozen for the ECO
 set eco_frozen {clock_tree pins pin_order outline}
+
+# Slew of the changed nets
+# The library holds every pin to 320 ps, and the routed ECO reads the slow corner 5 to 16 ps
+# above sign-off (run repair-1: 336.8 against 320.0 ps at spare_4_15/B). A changed net whose
+# pins read over 90% of the limit hands its new loads to a spare buffer (flow library,
+# metal-only ECO stage).
+set eco_slew_aim 288.0
