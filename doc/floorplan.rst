@@ -424,7 +424,16 @@ end of chains 4 to 7.
 ``scan_en`` gets a buffer tree after the second global placement. Its loads
 are halved by location until no group has more than 32, each group gets a
 ``BUFx4`` at its centre, and the same is done to the buffers until the port
-drives no more than 32. The tree's nets are kept from the repair steps.
+drives no more than 32. The tree's nets are kept from the repair steps
+until the detailed route, where the routed repair may buffer its upper
+nets, which span the level. No mode of the flow times these nets, since
+every mode holds ``scan_en`` by case analysis, so only the slew limit
+judges them. With the delay cells free, the routed repair once took an
+``HB1xp67`` for the buffer that it put at the top's ``scan_en`` port, and
+the tree's first level read 395 ps at the slow corner (run ``repair-1``).
+The top therefore repairs the limits in one routed round before the delay
+cells are free, and then holds the whole tree, the buffers of that round
+among them (``scan_en_limits_first``).
 
 Spare cells
 -----------
@@ -539,7 +548,14 @@ layer's cluster, the nearest to the mean place of the base pins and assigned
 spares on its nets; only where its cluster has none left does it take one
 from another. The spares' tie connections give way to the patch's nets, the
 old select drivers stay in place with their outputs open, and only the
-changed nets are routed again. No cell is added, removed, moved or resized,
+changed nets are routed again. Where a full adder's output gets three or
+more new loads, a free spare buffer of the cluster takes them. Once the
+changed nets are routed and extracted, each whose pins read over 90% of
+the 320 ps slew limit at the slow corner (``eco_slew_aim``) hands its new
+loads to the free spare buffer, of any cluster, that lies best on the way
+from its driver to them, and those nets are routed again: a register's
+output that the change joined to a spare 122 um away read the limit in
+sign-off (run ``repair-1``). No cell is added, removed, moved or resized,
 fill included. Run ``eco-2`` gives the figures.
 
 Placement
@@ -631,6 +647,12 @@ tree is built, the top:
   12 ps after the top's (``cts_delay_register_leaves``), because the tree
   reaches the far partitions late and a buffer ahead of a pin only adds
   delay;
+* moves each port register still more than 25 ps after the mean register
+  clock, or its clock gate where it has one, ahead of its leaf's delay
+  buffer (``cts_port_clock_late_aim``): the leaf delays put the merger's
+  output registers behind their clock gates up to 50.1 ps after the mean
+  at the slow corner, over the 5% of the period that sign-off allows (run
+  ``repair-1``);
 * delays the partitions' clock pins until their mean register arrival
   meets the top's, and the AXI4-Lite tree until it meets the core clock's.
 
