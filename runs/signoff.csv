@@ -50,13 +50,13 @@ willet_sl-eco,core_area_um2,22053.4
 willet_sl-eco,die_area_um2,22704.7
 willet_sl-eco,excepted_endpoints,0
 willet_sl-eco,exceptions,2
-willet_sl-eco,hold_slack_ns,0.006939
+willet_sl-eco,hold_slack_ns,0.007089
 willet_sl-eco,period_ns,0.8333
-willet_sl-eco,power_mw,40.9655
+willet_sl-eco,power_mw,40.966
 willet_sl-eco,setup_slack_ns,0.008417
 willet_sl-eco,synth_cells,46641
 willet_sl-eco,timed_endpoints,49182
-willet_sl-eco,wire_length_um,264866
+willet_sl-eco,wire_length_um,264861
 willet_xt-base,bench_max_latency_cycles,46
 willet_xt-base,bench_mismatches,0
 willet_xt-base,bench_sl_cycles_per_segment,2.997
@@ -64,19 +64,19 @@ willet_xt-base,bench_sl_hits_per_cycle,2
 willet_xt-base,bench_uniform_hits_per_cycle,1.62
 willet_xt-base,bench_window_end_ns,2394.1
 willet_xt-base,bench_window_start_ns,1060.8
-willet_xt-base,cell_area_um2,1676
+willet_xt-base,cell_area_um2,1677.34
 willet_xt-base,core_area_um2,129727
 willet_xt-base,die_area_um2,131366
 willet_xt-base,excepted_endpoints,16
 willet_xt-base,exceptions,6
-willet_xt-base,hold_slack_ns,0.00376
+willet_xt-base,hold_slack_ns,0.006611
 willet_xt-base,max_delays_ns,0.8333
 willet_xt-base,period_ns,0.8333
-willet_xt-base,power_mw,183.998
-willet_xt-base,setup_slack_ns,0.014077
+willet_xt-base,power_mw,183.94
+willet_xt-base,setup_slack_ns,0.010613
 willet_xt-base,synth_cells,6756
 willet_xt-base,timed_endpoints,10822
-willet_xt-base,wire_length_um,302238
+willet_xt-base,wire_length_um,301463
 willet_xt-eco,bench_max_latency_cycles,46
 willet_xt-eco,bench_mismatches,0
 willet_xt-eco,bench_sl_cycles_per_segment,2.997
@@ -84,16 +84,16 @@ willet_xt-eco,bench_sl_hits_per_cycle,2
 willet_xt-eco,bench_uniform_hits_per_cycle,1.62
 willet_xt-eco,bench_window_end_ns,2394.1
 willet_xt-eco,bench_window_start_ns,1060.8
-willet_xt-eco,cell_area_um2,1676
+willet_xt-eco,cell_area_um2,1677.34
 willet_xt-eco,core_area_um2,129727
 willet_xt-eco,die_area_um2,131366
 willet_xt-eco,excepted_endpoints,16
 willet_xt-eco,exceptions,6
-willet_xt-eco,hold_slack_ns,0.00376
+willet_xt-eco,hold_slack_ns,0.006611
 willet_xt-eco,max_delays_ns,0.8333
 willet_xt-eco,period_ns,0.8333
-willet_xt-eco,power_mw,184.223
-willet_xt-eco,setup_slack_ns,0.014077
+willet_xt-eco,power_mw,184.168
+willet_xt-eco,setup_slack_ns,0.010613
 willet_xt-eco,synth_cells,6756
 willet_xt-eco,timed_endpoints,10822
-willet_xt-eco,wire_length_um,302238
+willet_xt-eco,wire_length_um,301463
