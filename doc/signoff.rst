@@ -187,11 +187,5 @@ with its figure and cause. Rows keyed ``LEVEL:CHECK`` are the sign-off
 command's; rows keyed by a target name, such as ``flat-timing``, are the
 project's own checks. A row under which nothing fails must be removed.
 
-On the repaired superlayer (run ``repair-1``) the list holds four rows:
-two of the top's, five pins of the scan enable tree over the 320 ps slew
-limit behind a port buffer that hold repair resized to a delay cell, and
-46 port registers more than 5% of the period from the mean register
-clock; and one of the second stepping's superlayer, a spare's input at
-the slew limit on a net that the change joins to a weak register output,
-with the second stepping's top, whose ``levels`` check reads that
-superlayer run's verdict.
+The list is empty: no sign-off item and no own check is open on the
+repaired design (run ``repair-2``).

@@ -421,9 +421,39 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 1,676.0 cells
+   * - ``repair-2``
+     - ``willet_sl``, base and ``eco``
+     - make signoff from a clean checkout; the second stepping's slew
+       buffers
+     - 6.3 (sign-off 8.2), ``eco`` 6.5 (sign-off 8.4)
+     - 0
+     - 6.5 (sign-off 6.7), ``eco`` 6.9 (sign-off 7.1)
+     - 0
+     - 0
+     - 8,758.4 cells, 51.9% used
+   * - ``repair-2``
+     - ``willet_ingest``
+     - make signoff from a clean checkout
+     - 4.1 (sign-off 3.5)
+     - 0
+     - 11.8 (sign-off 11.9)
+     - 0
+     - 0
+     - 5,460.9 cells, 52.9% used
+   * - ``repair-2``
+     - ``willet_xt``, base and ``eco``
+     - the top's scan enable tree and late port registers, make signoff
+       from a clean checkout
+     - 5.5 (sign-off 10.6)
+     - 0
+     - 10.8 (sign-off 6.6)
+     - 0
+     - 0
+     - 1,677.3 cells, 80.5% used
 
-Runs ``trial-1``, ``grade-1``, ``release-3``, ``clean-2``, ``eco-3`` and
-``repair-1`` are at 833.3 ps; every earlier row is at 888.9 ps.
+Runs ``trial-1``, ``grade-1``, ``release-3``, ``clean-2``, ``eco-3``,
+``repair-1`` and ``repair-2`` are at 833.3 ps; every earlier row is at
+888.9 ps.
 
 Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks
 of every level on new phases of two cases, and has a record here.

@@ -137,7 +137,7 @@ holds their figures.
      - +8.2 / +6.7
      - 0.58%, 40.9 mW
    * - ``willet_ingest``
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 26 checks
      - +3.5 / +11.9
      - 0.27%, 13.1 mW
    * - ``willet_xt-base``
