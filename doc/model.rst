@@ -54,9 +54,9 @@ case it also fails unless the predictions reach every point of the second
 stepping's window in both revisions (*Second stepping* below), for the
 stalls case unless the builder takes, in every slot, a center past its
 retire age and a hit of every other layer at its retire age, for the
-overload case unless every superlayer sends at least 599 segments in the
-window at every depth from 3 to 6 and the spacing from first to last
-segment stays at or below 3, for each window of complete tracks in the
+overload case unless every superlayer sends at least 599 segments in each
+of its two windows at every depth from 3 to 6 and the spacing from first
+to last segment in the first window stays at or below 3, for each window of complete tracks in the
 table_writes and candidates cases unless every center sent in it gives a
 segment, and for the config case unless every link reads every
 wire group and every bit position of a group, masked and unmasked, from a
@@ -212,7 +212,14 @@ Cases
        and all three offered in one cycle, one every other cycle to each
        superlayer (superlayers 0 and 1 on links 0 to 5 in even cycles, 2 and
        3 in odd cycles); gives ``sl_cycles_per_segment`` over a window of
-       1,800 cycles in this second part
+       1,800 cycles (MARK 1 and 2) in this second part. Last, a center in
+       every cycle on each superlayer's lane 0 link and one other hit a
+       cycle on its lane 1 link, in the pattern good, short, short, good,
+       short: a good center comes with its track's layer 4 hit and is
+       followed by its layer 5 hit, a short one lies alone in cells 27 to
+       30 and stays under ``MIN_HITS``; the generator counts each
+       superlayer's segments in a second window of 1,800 cycles (MARK 3
+       and 4)
    * - ``latency``
      - isolated tracks of 3 to 8 hits, center first and center last, in
        every superlayer, 112 cycles apart; some pass within 16 units of

@@ -70,8 +70,9 @@ the top's design description as sign-off does.
        assignment changing every cycle
      - ``sl_hits_per_cycle``
    * - ``overload``
-     - candidates offered faster than one every three cycles, last as whole
-       three-hit candidates every other cycle
+     - candidates offered faster than one every three cycles: whole
+       three-hit candidates every other cycle, then a center in every
+       cycle, most of them under ``MIN_HITS``
      - ``sl_cycles_per_segment``
    * - ``latency``
      - isolated tracks of three to eight hits, center hit first and last,

@@ -275,6 +275,25 @@ def run_case(name, out_dir, depth, exit_depth, trace):
                               "cycles, under %d"
                               % (queue_depth, min(segments), last - first,
                                  least))
+            # The same with a center in every cycle, most under MIN_HITS
+            counts = [after - before for before, after in
+                      zip(run.counters[3], run.counters[4])]
+            first, last = run.marks[3], run.marks[4]
+            segments = [sum(1 for cycle, _, word in run.segments
+                            if first <= cycle < last and word >> 78 == sl)
+                        for sl in range(4)]
+            notes.append("QUEUE_DEPTH %d, a center in every cycle, in the "
+                         "window of %d cycles: segments by superlayer %s, "
+                         "builder picks %d, candidates under MIN_HITS %d, "
+                         "queue drops by layer %s"
+                         % (queue_depth, last - first, segments, counts[4],
+                            counts[1], counts[5:]))
+            least = (last - first) // 3 - 1
+            if min(segments) < least:
+                errors.append("QUEUE_DEPTH %d gives %d segments in %d "
+                              "cycles with a center in every cycle, under %d"
+                              % (queue_depth, min(segments), last - first,
+                                 least))
     if name == "table_writes":
         issued = sum(1 for _, kind, _, data in stimulus
                      if kind == AXI_WRITE and (data >> 32) == 0x014)

@@ -399,11 +399,60 @@ def overload():
                          link_word(sl, layer, cell, drift,
                                    rnd.randint(20, 235), rnd.randrange(4)))
     measurement(case, start + 296, start + 296 + OVERLOAD_WINDOW)
+
+    # A center in every cycle, most of them under MIN_HITS, in a second
+    # window of the same length (MARK 3 and 4)
+    start = stop + 100
+    stop = start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW + 100
+    events = EventClock(case, start, stop)
+    center_rate_phase(case, start, stop, events)
+    case.read_drops(start + CENTER_RATE_SETTLE - 40)
+    case.mark(start + CENTER_RATE_SETTLE, 3)
+    case.mark(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW, 4)
+    case.read_drops(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW)
     case.length = stop + 160
     return case
 
 
 OVERLOAD_WINDOW = 1800
+CENTER_RATE_SETTLE = 300
+CENTER_RATE_PATTERN = "gssgs"
+
+
+def center_rate_phase(case, start, stop, events, pattern=CENTER_RATE_PATTERN):
+    """One center a cycle on each superlayer's lane 0 link and one other hit
+    a cycle on its lane 1 link. A "g" in the pattern is the center of a
+    straight track with its layer 4 hit, both within cells 0 to 21; an "s"
+    is a lone center in cells 27 to 30, which stays under MIN_HITS, with the
+    layer 5 hit of the last "g" track. Every "g" center thus makes a
+    three-hit candidate, offered at 0.4 a cycle for the default pattern."""
+    rnd = case.random
+    last = {}
+    for cycle in range(start, stop):
+        event = events.at(cycle)
+        good = pattern[(cycle - start) % len(pattern)] == "g"
+        for sl in range(4):
+            if good:
+                track = Track(case.contents, sl, rnd.randint(1, 20),
+                              rnd.choice((-1, 1)) * rnd.randint(340, 660),
+                              rnd.randint(-12, 12), z=rnd.randint(20, 235),
+                              layers=(3, 4, 5))
+                case.hit(cycle, 2 * sl,
+                         track.word(3, event, case.contents.t0))
+                case.hit(cycle, 2 * sl + 1,
+                         track.word(4, event, case.contents.t0))
+                last[sl] = track
+            else:
+                case.hit(cycle, 2 * sl,
+                         link_word(sl, 3, rnd.randint(27, 30),
+                                   event + case.contents.t0
+                                   + rnd.randint(300, 1500), 120, 2))
+                if sl in last:
+                    word = last[sl].word(5, event, case.contents.t0)
+                else:
+                    word = link_word(sl, 7, 31, event + case.contents.t0
+                                     + 900, 120, 2)
+                case.hit(cycle, 2 * sl + 1, word)
 
 
 def latency():
