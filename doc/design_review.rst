@@ -452,11 +452,15 @@ overload.
        in six cycles. The former design gave 279 at depth 4 in the same
        load.
      - serious
-     - None in this repair, which adds no unit. The specification states
-       the limit and its figures at every depth, and says that the
-       figure of one segment every three cycles is the overload case's.
-       Listed as an open item.
-     - ``python3 model/center_rate.py``
+     - The center queue has at least four entries. A center that finds
+       it full replaces a bare one if it has a partner, a hit that finds
+       its queue full replaces one that no queued center is near, hits of
+       other layers stay while a queued center is near them, and due
+       centers under ``MIN_HITS`` leave the queue at once. Each
+       superlayer then sends 600 segments at every depth from 3 to 6.
+     - ``test=overload`` (its second window); ``python3
+       model/gen_cases.py --out build/model/cases --case overload``,
+       which fails under 599; ``python3 model/center_rate.py``
    * - R22
      - The specification said that a short candidate never holds a stage
        while ``CR`` waits. Its count is first known in ``B2``, so a short

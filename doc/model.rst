@@ -53,7 +53,7 @@ the cases together run longer than 90,000 cycles. For the latency
 case it also fails unless the predictions reach every point of the second
 stepping's window in both revisions (*Second stepping* below), for the
 stalls case unless the builder takes, in every slot, a center past its
-retire age and a hit of every other layer at its retire age, for the
+retire age and a hit of every other layer past its retire age, for the
 overload case unless every superlayer sends at least 599 segments in each
 of its two windows at every depth from 3 to 6 and the spacing from first
 to last segment in the first window stays at or below 3, for each window of complete tracks in the
@@ -77,7 +77,7 @@ the workload case it also checks that every cycle of the window offers one
 hit to each of the eight ports and that each superlayer gets a track center
 every four cycles, for the latency case that the replay reaches every
 window and turning point in both revisions, for the stalls case the
-takes at the retire ages in every slot, and for
+takes past the retire ages in every slot, and for
 the config case that the mask writes reach every point above. It
 ends with the line ``N passed, N failed`` and exits
 non-zero on a failure. ``--cases DIR`` and ``--case NAME`` select other
@@ -240,8 +240,8 @@ Cases
        stalls with the rings and exit buffers full, two superlayers at a
        time, each end as the builder takes a center 65 stamps old, one
        stamp past its retire age, and two hits three stamps older than it,
-       at their retire age from the partner frontier, so that every slot of
-       every layer has such a take. ``SL_RETIRED`` is read after each
+       which the center keeps in their queues past their own retire age, so
+       that every slot of every layer has such a take. ``SL_RETIRED`` is read after each
        stall
    * - ``table_writes``
      - wire and x-t table writes to both lanes, single superlayers and the

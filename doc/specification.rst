@@ -54,27 +54,24 @@ far from the planned 25,000, so the planned size was corrected. Depth 4
 keeps the queues of the first layouts.
 
 The overload case holds one segment every three cycles at every accepted
-depth. In its window of 1,800 cycles, 100 periods of the ring, each
-superlayer sends 599 or 600 segments at depth 3 and 600 at depths 4 to 6,
-give or take one segment at the window's edges, and depth changes only
-which hits are lost. At depth 3 the full layer queues drop 992 of the
-hits offered to layers 2 and 4 and 681 in layer 3 over the four
-superlayers, against 898 and 752 at depth 4, and 520 picked centers fall
-under ``MIN_HITS`` (448 at depth 4). This is burst loss, which the
-accepted depths of 3 to 6 may change. The sustained workload has no drop
-at depth 3 and keeps 2.000 hits per cycle. ``python3 model/gen_cases.py
---out build/model/cases --case overload`` prints these figures for every
-depth.
-
-Depth does set how many centers the builder can see. A center becomes
-eligible at age 4 and is written at age -1 or older, so it spends at least
-five cycles in its queue, and a queue of depth *D* admits at most *D*
-centers in any six cycles. A superlayer that receives a center in every
-cycle, most of them under ``MIN_HITS``, therefore sends fewer segments than
-the ring could take. With the pattern good, short, short, good, short,
-each superlayer sends 158 to 186 segments in 1,800 cycles at depth 3, 474
-to 477 at depth 4, 562 to 575 at depth 5 and 588 to 600 at depth 6
-(``python3 model/center_rate.py``).
+depth, and depth changes only which hits are lost. It has two windows of
+1,800 cycles, 100 periods of the ring. In the first, whole three-hit
+candidates come to each superlayer every other cycle; in the second, a
+center comes in every cycle, in the pattern good, short, short, good,
+short, where a good center makes a three-hit candidate and a short one
+stays under ``MIN_HITS``. In both windows each superlayer sends 600
+segments at every depth from 3 to 6, give or take one segment at the
+window's edges. At depth 3 the full layer queues drop 1,098, 419 and 1,180
+of the hits offered to layers 2, 3 and 4 in the first window over the four
+superlayers (1,042, 883 and 1,110 at depth 4), and 781 centers leave under
+``MIN_HITS`` (317 at depth 4). In the second window they drop 3,433,
+205 and 1,240 of the hits of layers 3, 4 and 5 at depth 3 (4,097, 206 and
+1,056 at depth 4). This is burst loss, which the accepted depths of 3 to 6
+may change. The sustained workload has no drop at depth 3 and keeps 2.000
+hits per cycle. ``python3 model/gen_cases.py --out build/model/cases
+--case overload`` prints these figures for every depth, and ``python3
+model/center_rate.py`` gives the second window's load with other patterns
+and seeds.
 
 Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
 share of SLVT cells is reported for every run and must stay at or below 32%.
@@ -478,31 +475,53 @@ Every hit with a stamp older than ``F(n)`` has reached its layer queue by
 cycle *n*, or was dropped. The minimum is taken over the signed
 differences from ``W_s(n - 5)``.
 
-The partner frontier ``P(n)`` is the oldest of ``F(n - 1)``, the stamps of
-the centers held in the center queue in cycle *n - 1*, and the stamp of a
-center written there at the end of that cycle. Every center that the
-builder can still take has a stamp no older than ``P(n)``, so a hit of
-another layer that is more than three stamps older than ``P(n)`` can join
-no candidate.
-
 Layer queues
 ~~~~~~~~~~~~
 
-Each of the eight layers has a queue of ``QUEUE_DEPTH`` entries. An entry
-holds stamp, cell, position, left and right distance, and the coarse z and
-angle bin that a center hit passes on to its segment. Entries have slot
-numbers 0 to ``QUEUE_DEPTH - 1``. At each edge, in this order:
+Each of the layers other than 3 has a queue of ``QUEUE_DEPTH`` entries.
+The center queue, layer 3's, has ``QUEUE_DEPTH`` entries and at least
+four, so four at depth 3. An entry holds stamp, cell, position, left and
+right distance, and the coarse z and angle bin that a center hit passes on
+to its segment. Entries have slot numbers from 0.
 
-1. Entries taken by the builder in the cycle are removed.
-2. Entries of the other layers with ``sdiff(P(n), stamp)`` above 3 are
-   retired and counted (retired hits). A center leaves its queue when the
-   builder takes it. Only a center with ``sdiff(F(n), stamp)`` above 64 is
-   retired and counted, which happens only while the segment output stalls
-   the builder, and keeps every age inside the signed 8-bit range.
-3. A new hit from the lane goes to the lowest free slot. With no free slot
-   it is dropped and counted (queue drops).
+Two hits are near when their cells lie within one and
+``|sdiff(stamp, stamp)|`` is at most 3: a near hit of another layer is a
+partner of a center. Each queue keeps registered bits that say which of its
+entries are near which center entry, refreshed on every write, so every
+rule below reads the queues as they stand in the cycle, before the edge:
+
+* A hit of another layer is *sought* while a center in the center queue
+  is near it.
+* A center is *bare* while no layer holds a partner of it.
+
+At each edge, in this order:
+
+1. Entries taken by the builder in the cycle, and centers that leave under
+   ``MIN_HITS`` (Candidate builder), are removed.
+2. Hits of the other layers with ``sdiff(F(n), stamp)`` above 3 that are
+   not sought are retired and counted (retired hits): no center can take
+   them any more. A center leaves its queue when the builder takes it or
+   when it falls under ``MIN_HITS``. Only a center with ``sdiff(F(n),
+   stamp)`` above 64 is retired and counted, which happens only while the
+   segment output stalls the builder, and keeps every age inside the
+   signed 8-bit range.
+3. A new hit from the lane goes to the lowest free slot. A queue with no
+   free slot counts a queue drop, and the new hit replaces the entry of the
+   lowest slot that is worth least: in the center queue a bare center,
+   provided the new center has a partner in the queues or in the lane 1
+   word of the same cycle; in another layer's queue an entry that is not
+   sought. With no such entry the new hit is the one dropped.
 
 Steps 1 and 2 free slots for step 3 at the same edge.
+
+A center is eligible five cycles or more after it is written, so while
+centers come faster than the builder takes them, the center queue fills
+with centers that are not yet known to fall short. Replacing bare centers
+and unsought hits keeps room for the candidates that can still be built,
+and taking short centers out at the edge at which they become eligible
+keeps them from the builder, so that each superlayer sends one segment
+every three cycles whenever candidates of at least ``MIN_HITS`` hits are
+offered faster than that.
 
 Candidate builder
 ~~~~~~~~~~~~~~~~~
@@ -513,8 +532,9 @@ in which the stage after it is empty or passes its own on, and ``CR`` passes
 its candidate on when the ring takes it. A candidate in ``B2`` with fewer
 hits than ``MIN_HITS`` leaves ``B2`` at the end of the cycle in any case,
 is dropped and counted (candidate drops), so a short candidate never
-reaches ``B3``. The count is first known in ``B2``, so a short candidate in
-``B1`` can wait there behind a full ``B2``. ``B1`` makes a selection in every cycle in which
+reaches ``B3``. ``B1`` selects only centers with enough partners for
+``MIN_HITS``, so a candidate falls short in ``B2`` only when ``MIN_HITS``
+was raised after its selection. ``B1`` makes a selection in every cycle in which
 it is empty or passes its candidate on. A selection made in cycle *n* is
 loaded into ``B1`` at edge *n* + 1 and reaches ``CR`` at edge *n* + 4 when
 nothing holds. ``B1`` fits in one cycle because every layer queue keeps
@@ -527,13 +547,21 @@ three cycles under overload.
 
 ``B1``, in a cycle in which it makes a selection:
 
-* A layer 3 entry is eligible when ``sdiff(F(n), stamp) >= 4``, so all
-  hits up to three cycles younger than it have arrived. The center is the
-  eligible entry with the oldest stamp, lowest slot first on a tie.
+* A layer 3 entry is due when ``sdiff(F(n), stamp) >= 4``, so all hits up
+  to three cycles younger than it have arrived. A due center is eligible
+  when its partners, counted as the layers that hold one, and the center
+  make at least ``MIN_HITS`` hits. The center is the eligible entry with
+  the oldest stamp, lowest slot first on a tie.
 * For every other layer the builder takes the lowest slot whose cell lies
   within one of the center cell and whose ``|sdiff(stamp, center stamp)|``
   is at most 3.
 * The center and the taken entries are removed from their queues.
+
+In every cycle, whether ``B1`` makes a selection or not, each due center
+whose partners and itself make fewer than ``MIN_HITS`` hits leaves the
+center queue and is counted (candidate drops). Its partners stay in their
+queues. Several centers can leave at one edge, and the counter adds them
+all together with a short candidate leaving ``B2``.
 
 ``B2`` counts the hits and forms ``S0 = sum(m)``, ``S1 = sum(m*y)`` and
 ``S2 = sum(m*y*y)`` with ``y = layer - 3``, ``D = S0*S2 - S1*S1`` and the

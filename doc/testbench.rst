@@ -86,7 +86,7 @@ the top's design description as sign-off does.
    * - ``stalls``
      - long and toggling ``seg_ready`` stalls under full fitter load,
        then stalls that end as the builder takes a center one stamp past
-       its retire age and two hits at theirs
+       its retire age and two hits past theirs
      -
    * - ``table_writes``
      - table writes at every cycle offset against full hit traffic, then

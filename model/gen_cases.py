@@ -141,12 +141,11 @@ def complete_check(case, start, result, notes, errors):
 
 def late_take_check(result, notes, errors, depth=QUEUE_DEPTH):
     """Find, in every slot, a center taken past its retire age and a hit of
-    every other layer taken at its retire age."""
+    every other layer taken past its retire age."""
     slots = set()
     for sl in result.model.superlayers:
         slots |= {(layer, slot) for layer, slot, _, age in sl.queues.takes
-                  if (age > RETIRE_AGE_CENTER if layer == 3
-                      else age == RETIRE_AGE)}
+                  if age > (RETIRE_AGE_CENTER if layer == 3 else RETIRE_AGE)}
     missing = sorted({(layer, slot) for layer in range(8)
                       for slot in range(depth)} - slots)
     notes.append("takes at or past the retire age in %d of %d queue slots"

@@ -7,7 +7,7 @@ from player import (HIT, EVENT, SEG_READY, AXI_WRITE, AXI_READ, END, MARK,
                     AXI_WRITE_READ, CORE_RESET, AXI_RESET, FIRST_TRAFFIC,
                     play)
 from player import SCAN_ENABLE
-from willet_model import (ANGLE_SLOPES, CFG_MASK, RETIRE_AGE, RETIRE_AGE_CENTER,
+from willet_model import (ANGLE_SLOPES, CFG_MASK, RETIRE_AGE_CENTER,
                           Builder, FitterRing,
                           RingSlot)
 
@@ -745,9 +745,14 @@ def late_take_part(contents, event, sends):
                     part.hit(base + 4 * number + step, port_of(sl, layer),
                              track.word(layer, event, contents.t0))
 
-        # Fill the slots below the planned ones, lane 0's center first
+        # Fill the slots below the planned ones, lane 0's center first. The
+        # blocking centers need two partners, or they would leave the queue
+        # under MIN_HITS before the late center comes: where lane 0 has no
+        # blocker of its own layer, one of another layer joins them.
         blockers = Track(contents, sl, 29, 700, 0)
         lane0_hits = [3] * center_slot + [lane0] * slot0
+        if center_slot and not slot0:
+            lane0_hits.append((lane0 + 1) % 3)
         for number, layer in enumerate(lane0_hits):
             part.hit(send - len(lane0_hits) + number, port_of(sl, layer),
                      blockers.word(layer, event, contents.t0))
@@ -788,11 +793,13 @@ def late_take_ages(part, contents, event):
 
 
 def late_takes(case, start, event):
-    """Builder takes of a center one stamp past its retire age, and of other
-    hits at their retire age from the partner frontier.
+    """Builder takes of a center one stamp past its retire age, and of two
+    other hits three stamps older, which the center keeps past their own
+    retire age.
 
-    The queues must let the take win over the retire, and the retired hit
-    counters must not count the center. A first run of the stalls alone
+    The queues must let the take win over the retire, keep every hit that
+    a queued center lies near, and the retired hit counters must count
+    none of the three. A first run of the stalls alone
     shows when each builder takes its center again, and the late track is
     then sent so that the center is that old at the take.
     """
@@ -810,7 +817,7 @@ def late_takes(case, start, event):
                                                    event)):
         _, *targets = late_take_plan(episode)
         wanted = {layer: {(slot, RETIRE_AGE_CENTER + 1 if layer == 3
-                           else RETIRE_AGE)}
+                           else RETIRE_AGE_CENTER + 4)}
                   for layer, slot in targets}
         if taken != wanted:
             raise RuntimeError("late track %d taken as %s, planned %s"

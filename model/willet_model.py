@@ -6,6 +6,7 @@ QUEUE_DEPTH = 4
 EXIT_DEPTH = 8
 RETIRE_AGE_CENTER = 64
 RETIRE_AGE = 3
+CENTER_DEPTH_LEAST = 4
 ANGLE_SLOPES = (-1536, -512, 512, 1536)
 ID_VALUE = 0x574C5854
 
@@ -513,6 +514,13 @@ class Lane:
         self.input = hit_input
 
 
+def near(first, second):
+    """Two hits lie in one candidate's window: cells within one, stamps
+    within three."""
+    return abs(first.cell - second.cell) <= 1 \
+        and abs(sdiff(first.stamp, second.stamp)) <= 3
+
+
 class LayerQueues:
     def __init__(self, depth):
         self.depth = depth
@@ -522,42 +530,76 @@ class LayerQueues:
         self.reset()
 
     def reset(self):
-        self.slots = [[None] * self.depth for _ in range(8)]
+        # The center queue holds at least CENTER_DEPTH_LEAST entries
+        self.slots = [[None] * (max(self.depth, CENTER_DEPTH_LEAST)
+                                if layer == 3 else self.depth)
+                      for layer in range(8)]
 
-    def update(self, taken, frontier, partner_frontier, writes):
+    def partners(self, center):
+        """Layers other than the center's that hold a hit near it."""
+        return sum(1 for layer in range(8) if layer != 3
+                   and any(entry is not None and near(entry, center)
+                           for entry in self.slots[layer]))
+
+    def update(self, taken, frontier, writes):
         retired = 0
         dropped = 0
+
+        # The queues as they stand before the edge
+        centers = [entry for entry in self.slots[3] if entry is not None]
+        others = [entry for layer in range(8) if layer != 3
+                  for entry in self.slots[layer] if entry is not None]
+        bare = [entry is not None and self.partners(entry) == 0
+                for entry in self.slots[3]]
+        lane_one = [entry for layer, entry in writes if layer >= 4]
+
+        def sought(entry):
+            return any(near(center, entry) for center in centers)
 
         # Remove entries taken by the builder
         for layer, slot in taken:
             entry = self.slots[layer][slot]
-            reference = frontier if layer == 3 else partner_frontier
             self.takes.add((layer, slot, entry.cell,
-                            sdiff(reference, entry.stamp)))
+                            sdiff(frontier, entry.stamp)))
             self.slots[layer][slot] = None
 
-        # Retire centers far behind the frontier, and other hits that no
-        # center can take any more
+        # Retire centers far behind the frontier, and other hits behind it
+        # that no queued center can take
         for layer, queue in enumerate(self.slots):
-            if layer == 3:
-                reference, limit = frontier, RETIRE_AGE_CENTER
-            else:
-                reference, limit = partner_frontier, RETIRE_AGE
             for slot, entry in enumerate(queue):
-                if entry is not None and sdiff(reference, entry.stamp) > limit:
+                if entry is None:
+                    continue
+                age = sdiff(frontier, entry.stamp)
+                if layer == 3:
+                    old = age > RETIRE_AGE_CENTER
+                else:
+                    old = age > RETIRE_AGE and not sought(entry)
+                if old:
                     queue[slot] = None
                     retired += 1
 
-        # Write new hits into the lowest free slot
+        # Write new hits into the lowest free slot. A full queue gives up
+        # the lowest entry that is worth least: a center with no partner,
+        # for a new center that has one, or a hit near no queued center.
         for layer, entry in writes:
             queue = self.slots[layer]
-            for slot in range(self.depth):
+            victim = None
+            for slot in range(len(queue)):
                 if queue[slot] is None:
-                    queue[slot] = entry
+                    victim = slot
                     break
             else:
                 dropped += 1
                 self.layer_drops[layer] += 1
+                if layer == 3:
+                    if any(near(other, entry) for other in others + lane_one):
+                        victim = next((slot for slot in range(len(queue))
+                                       if bare[slot]), None)
+                else:
+                    victim = next((slot for slot in range(self.depth)
+                                   if not sought(queue[slot])), None)
+            if victim is not None:
+                queue[victim] = entry
         return retired, dropped
 
 
@@ -582,18 +624,25 @@ class Builder:
         self.b3 = None
         self.candidate = None
 
-    def select(self, queues, frontier):
+    def select(self, queues, frontier, min_hits):
+        """The oldest eligible center with at least MIN_HITS hits, its
+        partners, and the eligible centers that fall short of MIN_HITS."""
         center = None
         center_age = None
+        shorts = []
         for slot, entry in enumerate(queues.slots[3]):
             if entry is None:
                 continue
             age = sdiff(frontier, entry.stamp)
-            if age >= 4 and (center is None or age > center_age):
+            if age < 4:
+                continue
+            if queues.partners(entry) + 1 < min_hits:
+                shorts.append(slot)
+            elif center is None or age > center_age:
                 center = (slot, entry)
                 center_age = age
         if center is None:
-            return None, []
+            return None, [], shorts
         slot, entry = center
         taken = [(3, slot)]
         hits = [None] * 8
@@ -604,12 +653,11 @@ class Builder:
             for index, other in enumerate(queues.slots[layer]):
                 if other is None:
                     continue
-                if abs(other.cell - entry.cell) <= 1 \
-                        and abs(sdiff(other.stamp, entry.stamp)) <= 3:
+                if near(other, entry):
                     hits[layer] = other
                     taken.append((layer, index))
                     break
-        return hits, taken
+        return hits, taken, shorts
 
     @staticmethod
     def stage2(hits):
@@ -836,7 +884,6 @@ class Superlayer:
         self.frontier_input = 0
         self.frontier_held = 0
         self.frontier = 0
-        self.partner_frontier = 0
         self.exit_credits = self.exit_depth
         self.min_hits = 3
         self.queue_drops = 0
@@ -877,18 +924,20 @@ class Superlayer:
             and builder.b2.count < self.min_hits
         b2_free = builder.b2 is None or b2_short or b3_free
         b1_free = builder.b1 is None or b2_free
-        taken = []
-        picked = None
+        # Eligible centers under MIN_HITS leave the queue at every edge
+        picked, taken, shorts = builder.select(self.queues, self.frontier,
+                                               self.min_hits)
+        self.candidate_drops = saturate16(self.candidate_drops + len(shorts))
         if b1_free:
-            picked, taken = builder.select(self.queues, self.frontier)
             if picked is None:
                 self.builder_idle += 1
             else:
                 self.builder_picks += 1
+        else:
+            picked, taken = None, []
+        taken = taken + [(3, slot) for slot in shorts]
 
         # Update the layer queues
-        centers = [entry.stamp for entry in self.queues.slots[3]
-                   if entry is not None]
         writes = []
         for lane in self.lanes:
             slot = lane.stages[8]
@@ -897,12 +946,9 @@ class Superlayer:
                 if self.trace is not None:
                     self.trace.append((cycle, "lane%d" % lane.index,
                                        queue_trace_word(slot)))
-        retired, dropped = self.queues.update(taken, self.frontier,
-                                              self.partner_frontier, writes)
+        retired, dropped = self.queues.update(taken, self.frontier, writes)
         self.retired = saturate16(self.retired + retired)
         self.queue_drops = saturate16(self.queue_drops + dropped)
-        centers += [entry.stamp for layer, entry in writes if layer == 3]
-        self.partner_frontier = oldest(self.frontier, centers)
 
         # Run the fitter ring and the exit buffer
         finished = self.ring.step(builder.candidate if ring_takes else None)
