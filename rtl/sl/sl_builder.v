@@ -1,15 +1,17 @@
 // Candidate builder
 
 module sl_builder #(
-    parameter QUEUE_DEPTH = 4
+    parameter CENTER_DEPTH = 4
 ) (
     input  wire                      clk,
     input  wire                      rst,
     input  wire [7:0]                frontier,
     input  wire [3:0]                min_hits,
-    input  wire [QUEUE_DEPTH-1:0]    center_valid,
-    input  wire [QUEUE_DEPTH*8-1:0]  center_stamps,
-    output wire [QUEUE_DEPTH-1:0]    center_take,
+    input  wire [CENTER_DEPTH-1:0]   center_valid,
+    input  wire [CENTER_DEPTH*8-1:0] center_stamps,
+    input  wire [CENTER_DEPTH*3-1:0] center_partners,
+    output wire [CENTER_DEPTH-1:0]   center_take,
+    output wire [CENTER_DEPTH-1:0]   center_clear,
     input  wire [6:0]                taken_neighbors,
     input  wire [335:0]              taken_hits,
     input  wire [22:0]               taken_center,
@@ -44,26 +46,33 @@ assign b2_short = b2_valid & (b2_count < min_hits);
 assign b2_free = ~b2_valid | b2_short | b3_free;
 assign b1_free = ~b1_valid | b2_free;
 
-// B1: choose the oldest eligible center
-wire [QUEUE_DEPTH-1:0] eligible;
-wire [QUEUE_DEPTH-1:0] center_select;
-wire                   center_found;
+// B1: choose the oldest eligible center of at least MIN_HITS hits.
+// Eligible centers under MIN_HITS leave the queue at every edge, as candidate drops.
+wire [CENTER_DEPTH-1:0] due;
+wire [CENTER_DEPTH-1:0] eligible;
+wire [CENTER_DEPTH-1:0] center_short;
+wire [CENTER_DEPTH-1:0] center_select;
+wire                    center_found;
 
 genvar slot;
 genvar other;
 generate
-    for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : center_slot
-        wire [7:0]             stamp;
-        wire [7:0]             age;
-        wire [QUEUE_DEPTH-1:0] beaten;
+    for (slot = 0; slot < CENTER_DEPTH; slot = slot + 1) begin : center_slot
+        wire [7:0]              stamp;
+        wire [7:0]              age;
+        wire [3:0]              hits;
+        wire [CENTER_DEPTH-1:0] beaten;
 
         assign stamp = center_stamps[slot*8 +: 8];
         assign age = frontier - stamp;
-        assign eligible[slot] = center_valid[slot] & ($signed(age) >= 8'sd4);
+        assign hits = {1'b0, center_partners[slot*3 +: 3]} + 4'd1;
+        assign due[slot] = center_valid[slot] & ($signed(age) >= 8'sd4);
+        assign center_short[slot] = due[slot] & (hits < min_hits);
+        assign eligible[slot] = due[slot] & ~(hits < min_hits);
 
         // An older entry wins, and a lower slot wins a tie.
         // Stamps are compared directly, which orders eligible entries as their ages do, since those lie in 4 to 127.
-        for (other = 0; other < QUEUE_DEPTH; other = other + 1) begin : rival
+        for (other = 0; other < CENTER_DEPTH; other = other + 1) begin : rival
             if (other < slot) begin : lower
                 wire [7:0] difference;
 
@@ -84,7 +93,8 @@ generate
 endgenerate
 
 assign center_found = |eligible;
-assign center_take = center_select & {QUEUE_DEPTH{b1_free}};
+assign center_take = center_select & {CENTER_DEPTH{b1_free}};
+assign center_clear = center_short;
 
 // B1 register
 reg [4:0]   b1_cell;
@@ -251,12 +261,26 @@ always @(posedge clk) begin
     end
 end
 
-// Count candidate drops
+// Count candidate drops: centers under MIN_HITS that leave the queue, and B2's
+reg     [3:0]  drop_total;
+wire    [16:0] drop_sum;
+integer        drop_index;
+
+always @(*) begin
+    drop_total = {3'd0, b2_short};
+    for (drop_index = 0; drop_index < CENTER_DEPTH; drop_index = drop_index + 1)
+        drop_total = drop_total + {3'd0, center_short[drop_index]};
+end
+
+assign drop_sum = {1'b0, candidate_drops} + {13'd0, drop_total};
+
 always @(posedge clk) begin
     if (rst)
         candidate_drops <= 16'd0;
-    else if (b2_short & (candidate_drops != 16'hffff))
-        candidate_drops <= candidate_drops + 16'd1;
+    else if (drop_sum[16])
+        candidate_drops <= 16'hffff;
+    else
+        candidate_drops <= drop_sum[15:0];
 end
 
 endmodule

@@ -18,9 +18,14 @@ module sl_fit_path #(
 // The exit buffer and the ring's exit credits must match.
 localparam EXIT_DEPTH = 8;
 
-wire [QUEUE_DEPTH-1:0]   center_valid;
-wire [QUEUE_DEPTH*8-1:0] center_stamps;
-wire [QUEUE_DEPTH-1:0]   center_take;
+// The center queue holds at least four entries at every queue depth.
+localparam CENTER_DEPTH = (QUEUE_DEPTH > 4) ? QUEUE_DEPTH : 4;
+
+wire [CENTER_DEPTH-1:0]   center_valid;
+wire [CENTER_DEPTH*8-1:0] center_stamps;
+wire [CENTER_DEPTH*3-1:0] center_partners;
+wire [CENTER_DEPTH-1:0]   center_take;
+wire [CENTER_DEPTH-1:0]   center_clear;
 wire [6:0]               taken_neighbors;
 wire [335:0]             taken_hits;
 wire [22:0]              taken_center;
@@ -43,7 +48,8 @@ wire         exit_valid;
 wire [77:0]  exit_segment;
 
 sl_layer_queues #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .QUEUE_DEPTH  (QUEUE_DEPTH),
+    .CENTER_DEPTH (CENTER_DEPTH)
 ) u_layer_queues (
     .clk             (clk),
     .rst             (rst),
@@ -51,8 +57,10 @@ sl_layer_queues #(
     .qw_data         (qw_data),
     .frontier        (frontier),
     .center_take     (center_take),
+    .center_clear    (center_clear),
     .center_valid    (center_valid),
     .center_stamps   (center_stamps),
+    .center_partners (center_partners),
     .taken_neighbors (taken_neighbors),
     .taken_hits      (taken_hits),
     .taken_center    (taken_center),
@@ -61,7 +69,7 @@ sl_layer_queues #(
 );
 
 sl_builder #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .CENTER_DEPTH (CENTER_DEPTH)
 ) u_builder (
     .clk             (clk),
     .rst             (rst),
@@ -69,7 +77,9 @@ sl_builder #(
     .min_hits        (min_hits),
     .center_valid    (center_valid),
     .center_stamps   (center_stamps),
+    .center_partners (center_partners),
     .center_take     (center_take),
+    .center_clear    (center_clear),
     .taken_neighbors (taken_neighbors),
     .taken_hits      (taken_hits),
     .taken_center    (taken_center),
