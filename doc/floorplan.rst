@@ -435,6 +435,12 @@ The top therefore repairs the limits in one routed round before the delay
 cells are free, and then holds the whole tree, the buffers of that round
 among them (``scan_en_limits_first``).
 
+The finish stage then reads the tree with the case analysis lifted and
+gives each driver whose net reads over 300 ps at any load its SLVT twin,
+which needs no placement or routing change (``final_enable_slew_aim``):
+sign-off read ``load_slew8505/A``, behind a ``BUFx2`` RVT of the tree, at
+331.6 ps at the slow corner (run ``repair-3``).
+
 Spare cells
 -----------
 
@@ -443,10 +449,15 @@ The superlayer master carries spare gates, so that the second stepping
 layers alone, on the base's front-end masks.
 
 Plan, repaired superlayer. The plan comes from the second stepping's patch
-on the repaired base (run ``eco-3``, ``runs/eco-3/eco.patch``): 202
-gates, where a copy's top gate that takes over a base net gets the old
-driver's drive as the inverters do. The same script gives 436 spares and
-16 ties, 43.01 um2 against the 45 um2 budget. A group of new gates that
+on the repaired base (run ``repair-3``, ``runs/repair-3/eco.patch``): 192
+gates, among them one ``MAJx2`` that no earlier plan held, where a copy's
+top gate that takes over a base net gets the old driver's drive as the
+inverters do. The same script gives 416 spares and 16 ties, 40.04 um2
+against the 45 um2 budget. Placement, tree and routing do not read the
+plan, so the routed layout before the spares (``5_fill``) is the same with
+either plan. The plan of the base before (run ``eco-3``,
+``runs/eco-3/eco.patch``, 436 spares) has no ``MAJx2``, and the patch
+failed on it. A group of new gates that
 reads no residual bit goes to the layer that it shares the most nets
 with, the lowest on a tie, in the plan and in the ECO stage alike. Each
 cluster now sits at the mean place of its layer's residual drivers alone,
@@ -628,6 +639,12 @@ read 82 to 121 ps routed at the typical corner (runs ``route-4`` and
   outside the fences (in the register file's fence where nothing else is
   clear, the repeater joining the fence); passes repeat until no net is
   that long (``cts_repeat_distance``);
+* legalizes, and places each repeater whose input net legalizing stretched
+  past that distance halfway to its loads again, 3 um clear of the
+  macros and fences, or inside a fence by 2 um and joining it where it
+  must stand in one: a repeater placed in the 1 um between the register
+  file fence and a superlayer copy was legalized to the die's north row,
+  140 um from its driver on the AXI4-Lite tree (run ``repair-3``);
 * sizes every trunk buffer, one that drives other tree cells, to
   ``BUFx24`` (``cts_trunk_cell``), because the placement estimate that the
   strengthening judges by reads these nets 15 to 30 ps under their routed
@@ -638,10 +655,13 @@ most 40 sinks (``cts_cluster_size``), since the merger's leaves of 45 to 58
 registers on one ``BUFx24`` read 62 to 68 ps at the slow corner. Once the
 tree is built, the top:
 
-* hangs port registers that the tree clocks more than 20 ps before the mean
-  register clock on a buffer of their own, one for each clock net that
-  feeds them (``cts_port_clock_early``), and takes out light buffers above
-  those more than 20 ps after it (``cts_port_clock_aim``);
+* hangs port registers that the tree clocks more than 40 ps before the
+  mean register clock on a buffer of their own, one for each clock net
+  that feeds them, in one round (``cts_port_clock_early``), and takes out
+  light buffers above those more than 20 ps after it
+  (``cts_port_clock_aim``). At 20 ps and in three rounds, on run
+  ``repair-3``'s superlayer views, the merger's output registers stood up
+  to 63.5 ps after the mean at the slow corner once routed;
 * puts a twin of every register leaf's driver in front of its registers,
   in rounds, while a partition's mean register arrival stands more than
   12 ps after the top's (``cts_delay_register_leaves``), because the tree
@@ -652,7 +672,12 @@ tree is built, the top:
   buffer (``cts_port_clock_late_aim``): the leaf delays put the merger's
   output registers behind their clock gates up to 50.1 ps after the mean
   at the slow corner, over the 5% of the period that sign-off allows (run
-  ``repair-1``);
+  ``repair-1``). A port register or clock gate whose own clock net comes
+  from a buffer moves ahead of it too, if it then stands no more than the
+  aim before the mean and within 30 um of the net that it joins; the
+  AXI4-Lite tree gets the same at twice the aim, as its period is twice
+  the core clock's: the read data registers stood up to 101.4 ps after
+  the AXI4-Lite mean, over its 83.3 ps (run ``repair-3``);
 * delays the partitions' clock pins until their mean register arrival
   meets the top's, and the AXI4-Lite tree until it meets the core clock's.
 

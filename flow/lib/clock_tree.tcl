@@ -931,3 +931,96 @@ proc delay_register_leaves {masters view_dir clock {tolerance 12.0}} {
     }
     return $rounds
 }
+
+# Move repeaters that legalizing took off their way
+# A repeater stands halfway along the way from its net's driver to its own loads. Where
+# legalizing moved one so far that its input net runs past the distance, it is placed again
+# halfway between that driver and the mean place of its loads, at the first clear place on
+# the way, as repeat_long_clock_nets places new ones. Returns the number moved.
+proc recenter_clock_repeaters {distance} {
+    set boxes [macro_boxes]
+    set reach [dbu $distance]
+    set margin [dbu 0.5]
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match clock_repeater_* [$inst getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set source [net_source_point $net]
+        if {[llength $source] == 0} {
+            continue
+        }
+        lassign $source sx sy
+        lassign [pin_point $input] ix iy
+        if {abs($ix - $sx) + abs($iy - $sy) <= $reach} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [pin_point $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set place {}
+        foreach fences {0 1} {
+            foreach side {0 -5 5 -10 10 -15 15 -20 20 -25 25 -30 30} {
+                foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65} {
+                    foreach horizontal_first {1 0} {
+                        lassign [l_way_point $sx $sy $cx $cy $share $horizontal_first] x y
+                        set x [expr {$x + [dbu $side]}]
+                        if {[clear_for_tree_cell $x $y $boxes [dbu 3.0] $fences]
+                            && (!$fences || [inside_fence $x $y [dbu 2.0]])} {
+                            set place [list $x $y]
+                            break
+                        }
+                    }
+                    if {[llength $place] > 0} break
+                }
+                if {[llength $place] > 0} break
+            }
+            if {[llength $place] > 0} break
+        }
+        if {[llength $place] == 0} {
+            flow_step [format "clock: no clear place to move %s" [$inst getName]]
+            continue
+        }
+        flow_step [format "clock: %s moved from %.1f, %.1f to %.1f, %.1f, halfway from its driver to its loads" \
+            [$inst getName] [microns $ix] [microns $iy] [microns [lindex $place 0]] [microns [lindex $place 1]]]
+        set region [$inst getRegion]
+        if {$region ne "NULL"} {
+            $region removeInst $inst
+        }
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+        join_fence_at $inst {*}$place
+        incr moved
+    }
+    return $moved
+}
+
+# Tell whether a point lies inside a fence by at least a margin, so that a cell placed there
+# joins the fence and legalizing keeps it in
+proc inside_fence {x y margin} {
+    foreach region [[block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x > [$box xMin] + $margin && $x < [$box xMax] - $margin
+                && $y > [$box yMin] + $margin && $y < [$box yMax] - $margin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}

@@ -75,3 +75,55 @@ proc swap_flavors_for_setup {setup_aim hold_floor {rounds 4}} {
     }
     return $swapped
 }
+
+# Slew of an enable's buffer tree
+# Every mode holds scan_en by case analysis, so the repairs time no path through its buffer
+# tree and read no slew on it, while sign-off holds its pins to the slew limit. With the
+# case analysis lifted, each driver in the tree whose net reads over the aim at any of its
+# loads takes its SLVT twin, which drives the same wire harder in the same footprint.
+# Returns the number of cells swapped; the caller reads the constraints again.
+proc swap_flavors_for_enable_slew {port aim} {
+    unset_case_analysis [get_ports $port]
+    set swapped 0
+    set nets [list [get_nets -of_objects [get_ports $port]]]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            set name [get_full_name $net]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set worst 0.0
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set slew [get_property $pin slew_max]
+                if {[string is double -strict $slew] && $slew > $worst} {
+                    set worst $slew
+                }
+                set cell [get_cells -of_objects $pin]
+                if {[string match BUF* [get_property $cell ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+                }
+            }
+            if {$worst <= $aim} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$driver eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            set twin [slvt_twin [[$inst getMaster] getName]]
+            if {$twin eq ""} {
+                continue
+            }
+            flow_step [format "threshold swap: %s to %s, its net read %.1f ps with %s free" \
+                [$inst getName] [$twin getName] $worst $port]
+            $inst swapMaster $twin
+            incr swapped
+        }
+        set nets $next
+    }
+    return $swapped
+}

@@ -126,7 +126,7 @@ proc pull_port_registers {clock aim strongest} {
 # of buffers added.
 proc push_port_registers {clock aim master} {
     set added 0
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= 1} {incr round} {
         estimate_parasitics -placement
         set mean [register_clock_mean $clock]
 
@@ -188,8 +188,14 @@ proc push_port_registers {clock aim master} {
 # slow corner (run repair-1), over the 41.7 ps that sign-off allows. A port register later
 # than the aim, by the placement estimate, is taken back past its leaf's delay buffer: the
 # pin on the delayed net that leads to it, the register's own or its clock gate's, moves
-# onto the net ahead of that buffer, and a delay buffer left without loads goes. Returns
-# the number of pins moved.
+# onto the net ahead of that buffer, and a delay buffer left without loads goes.
+# A port register, or its clock gate, whose own clock net is driven by a buffer moves ahead
+# of that buffer as well, if the estimate of the buffer's delay leaves it no more than the
+# aim before the mean and the pin lies within 30 um of the net that it joins: on run
+# repair-3's superlayer views the merger's seg_ready credit register to the fourth copy
+# stood 55.8 ps after the mean behind a leaf of 29 sinks, and the AXI4-Lite read data
+# registers behind their clock gates up to 101.4 ps after the AXI4-Lite mean, over the 83.3
+# ps that sign-off allows at its period. Returns the number of pins moved.
 proc pull_port_registers_past_delays {clock aim} {
     set moved 0
     for {set round 1} {$round <= 3} {incr round} {
@@ -207,6 +213,7 @@ proc pull_port_registers_past_delays {clock aim} {
                 continue
             }
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            set gates 0
             for {set step 0} {$step < 4} {incr step} {
                 set net [$iterm getNet]
                 if {$net eq "NULL"} {
@@ -218,7 +225,10 @@ proc pull_port_registers_past_delays {clock aim} {
                 }
                 set buffer [$driver getInst]
                 set master [[$buffer getMaster] getName]
-                if {[string match clock_leaf_delay_* [$buffer getName]]} {
+                if {[string match clock_leaf_delay_* [$buffer getName]]
+                    || ($step == $gates && [string match BUF* $master]
+                        && $mid - $mean - [buffer_delay_estimate $buffer] > -$aim
+                        && [feed_reach $buffer $iterm] <= [dbu 30.0])} {
                     set feed [[$buffer findITerm A] getNet]
                     $iterm disconnect
                     $iterm connect $feed
@@ -233,6 +243,7 @@ proc pull_port_registers_past_delays {clock aim} {
                 }
                 if {[string match ICG* $master]} {
                     set iterm [$buffer findITerm CLK]
+                    incr gates
                 } elseif {[string match BUF* $master]} {
                     set iterm [$buffer findITerm A]
                 } else {
@@ -246,4 +257,27 @@ proc pull_port_registers_past_delays {clock aim} {
         }
     }
     return $moved
+}
+
+# Delay of a clock buffer from its input to its output, by the placement estimate
+proc buffer_delay_estimate {buffer} {
+    set name [$buffer getName]
+    set a [mid_arrival [get_pins $name/A]]
+    set y [mid_arrival [get_pins $name/Y]]
+    if {$a eq "" || $y eq ""} {
+        return 1e9
+    }
+    expr {$y - $a}
+}
+
+# Distance from the driver of a buffer's input net to a pin that would move onto that net
+proc feed_reach {buffer iterm} {
+    set feed [[$buffer findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 1e12
+    }
+    lassign [pin_point $driver] dx dy
+    lassign [pin_point $iterm] x y
+    expr {abs($x - $dx) + abs($y - $dy)}
 }

@@ -56,6 +56,21 @@ if {[info exists cts_trunk_cell]} {
 strengthen_clock_leaves $cts_max_slew $cts_buffers $cts_strengthen_trunks \
     [expr {[info exists cts_ladder] ? $cts_ladder : {}}] [expr {[info exists cts_split_leaves] ? $cts_split_leaves : 1}]
 
+# Place again the repeaters that legalizing took off their way
+# A repeater placed in the 1 um between the register file fence and a superlayer copy, where
+# no cell fits, was legalized to the die's north row, and left a 140 um net from its driver
+# on the AXI4-Lite tree (run repair-3). After a first legalizing, each repeater whose input
+# net runs past the repeat distance is placed again halfway to its loads, 3 um clear of the
+# macros and fences, or inside a fence by 2 um, joining it, where it must stand in one.
+if {[info exists cts_repeat_distance]} {
+    global_connect
+    detailed_placement
+    if {[recenter_clock_repeaters $cts_repeat_distance] > 0} {
+        global_connect
+        detailed_placement
+    }
+}
+
 # Take out light buffers above port registers that the tree clocks late
 if {[info exists cts_port_clock_aim]} {
     source $flow_lib/port_clocks.tcl
@@ -77,6 +92,8 @@ if {[info exists cts_block_masters] && [info exists cts_delay_register_leaves]} 
 if {[info exists cts_port_clock_late_aim]} {
     source $flow_lib/port_clocks.tcl
     pull_port_registers_past_delays clk $cts_port_clock_late_aim
+    # The AXI4-Lite clock's period, and with it the sign-off's bound, is twice the core's
+    pull_port_registers_past_delays axi_clk [expr {2 * $cts_port_clock_late_aim}]
 }
 
 # Delay the partitions' clock pins to meet the top's registers

@@ -84,6 +84,27 @@ if {[info exists final_setup_aim]} {
     }
 }
 
+# Close slew on the scan enable's tree by threshold swaps alone
+# A level that sets final_enable_slew_aim gives the drivers of the enable's tree whose nets
+# read over the aim their SLVT twins (flow library, threshold swaps); the case analysis
+# that holds the enable in every mode hides these nets from the repairs.
+if {[info exists final_enable_slew_aim]} {
+    source $flow_lib/flavor_eco.tcl
+    set swapped [swap_flavors_for_enable_slew scan_en $final_enable_slew_aim]
+    if {$swapped > 0} {
+        set slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
+        save_stage 6_final
+        write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/6_final.v
+        flow_step "extraction after $swapped threshold swaps on the enable's tree"
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $flow_out/6_final.spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner $flow_out/6_final.spef
+        }
+    }
+    read_behind_tree
+}
+
 # Report timing, size, the tree and the fitter
 set reports $flow_out/reports
 set hole [expr {[info exists keepout_box] ? $keepout_box : {}}]

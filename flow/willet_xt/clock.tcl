@@ -84,9 +84,14 @@ set cts_port_clock_aim 20.0
 
 # Port registers clocked early
 # The merger's seg_ready registers stood 47 ps before the mean at the slow corner and missed
-# setup by 21 ps (run repair-1). Port registers more than 20 ps before the mean, by the
-# placement estimate, are hung on a buffer of their own once the tree is built.
-set cts_port_clock_early 20.0
+# setup by 21 ps (run repair-1). Port registers more than a set time before the mean, by the
+# placement estimate, are hung on a buffer of their own once the tree is built, in one round.
+# At 20 ps and in three rounds, on the views of the superlayer of run repair-3, whose mean
+# register latency is 24.8 ps shorter, that hung 38 groups, some twice, and the merger's
+# output registers stood up to 63.5 ps after the mean at the slow corner once routed, over
+# the 41.7 ps that sign-off allows; with none they stood up to 47.7 ps before it. At 40 ps
+# the routed port registers stand 32.7 ps before to 37.0 ps after the mean (run repair-3).
+set cts_port_clock_early 40.0
 
 # Trunks held through the routed repair
 # The routed tree's rounds size tree cells for skew, reading slew at register pins alone,
@@ -140,3 +145,9 @@ set final_hold_floor 8.0
 # them 44 to 48 ps after it once the tree was built. Port registers more than 25 ps after
 # the mean, by that estimate, are taken back past their leaf's delay buffer.
 set cts_port_clock_late_aim 25.0
+
+# Scan enable slew on the routed layout
+# Sign-off read load_slew8505/A, behind scan_en_buffer_1_87 (a BUFx2 RVT), at 331.6 ps at
+# the slow corner, over the 320 ps limit; the flow's extraction read it at 386 ps. The finish
+# stage gives the tree's drivers whose nets read over 300 ps their SLVT twins (run repair-3).
+set final_enable_slew_aim 300.0
