@@ -48,14 +48,14 @@ a fixed seed.
 Use ``--out`` together with ``--depth`` or ``--exit-depth``, so that the
 committed cases keep the values of the specification. The generator fails
 when a case would read a table word that it does not load, leaves a hit or
-an AXI4-Lite request unfinished, or runs longer than 10,000 cycles, and when
+an AXI4-Lite request unfinished, or runs longer than 10,500 cycles, and when
 the cases together run longer than 90,000 cycles. For the latency
 case it also fails unless the predictions reach every point of the second
 stepping's window in both revisions (*Second stepping* below), for the
 stalls case unless the builder takes, in every slot, a center past its
 retire age and a hit of every other layer past its retire age, for the
 overload case unless every superlayer sends at least 599 segments in each
-of its two windows at every depth from 3 to 6 and the spacing from first
+of its three windows at every depth from 3 to 6 and the spacing from first
 to last segment in the first window stays at or below 3, for each window of complete tracks in the
 table_writes and candidates cases unless every center sent in it gives a
 segment, and for the config case unless every link reads every
@@ -219,7 +219,10 @@ Cases
        followed by its layer 5 hit, a short one lies alone in cells 27 to
        30 and stays under ``MIN_HITS``; the generator counts each
        superlayer's segments in a second window of 1,800 cycles (MARK 3
-       and 4)
+       and 4). Then the same again, with the short centers in cells 27 to
+       29 and a layer 6 hit in cell 28 in place of the layer 5 hit in the
+       second short cycle, so that every short center has one partner
+       layer; a third window of 1,800 cycles (MARK 5 and 6)
    * - ``latency``
      - isolated tracks of 3 to 8 hits, center first and center last, in
        every superlayer, 112 cycles apart; some pass within 16 units of

@@ -72,7 +72,8 @@ the top's design description as sign-off does.
    * - ``overload``
      - candidates offered faster than one every three cycles: whole
        three-hit candidates every other cycle, then a center in every
-       cycle, most of them under ``MIN_HITS``
+       cycle, most of them under ``MIN_HITS``, first alone and then with a
+       partner layer
      - ``sl_cycles_per_segment``
    * - ``latency``
      - isolated tracks of three to eight hits, center hit first and last,

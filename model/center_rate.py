@@ -18,13 +18,13 @@ from scenarios import (CENTER_RATE_SETTLE, Case, EventClock,
 WINDOW = 1800
 
 
-def center_load(pattern, seed):
+def center_load(pattern, seed, short_partner):
     """A center in every cycle on each superlayer, as in the overload
-    case's second phase."""
+    case's second and third windows."""
     case = Case("center_rate", seed)
     stop = CENTER_RATE_SETTLE + WINDOW + CENTER_RATE_SETTLE
     events = EventClock(case, 0, stop)
-    center_rate_phase(case, 0, stop, events, pattern)
+    center_rate_phase(case, 0, stop, events, pattern, short_partner)
     case.length = stop + 200
     return case
 
@@ -69,6 +69,11 @@ def main():
     parser.add_argument("--random", action="store_true",
                         help="offer whole three-hit candidates at random "
                              "instead, about 0.44 a cycle")
+    parser.add_argument("--short-partner", action="store_true",
+                        help="short centers in cells 27 to 29, and a layer 6 "
+                             "hit in cell 28 instead of the layer 5 hit in "
+                             "the second short cycle after a good one, as in "
+                             "the overload case's third window")
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--depths", default="3,4,5,6")
     arguments = parser.parse_args()
@@ -77,8 +82,12 @@ def main():
         case = random_load(arguments.seed)
         label = "random, seed %d" % arguments.seed
     else:
-        case = center_load(arguments.pattern, arguments.seed)
-        label = "pattern %s, seed %d" % (arguments.pattern, arguments.seed)
+        case = center_load(arguments.pattern, arguments.seed,
+                           arguments.short_partner)
+        label = "pattern %s%s, seed %d" % (
+            arguments.pattern,
+            " with partnered short centers" if arguments.short_partner
+            else "", arguments.seed)
     dry = play(frame(case, FIRST_TRAFFIC, []), preload=case.contents)
     loads = load_requests(case.contents, dry.reads)
     start = FIRST_TRAFFIC + request_cycles(loads) + 20

@@ -17,7 +17,7 @@ from scenarios import (CASES, load_requests, request_cycles, window_goals,
 from willet_model import (QUEUE_DEPTH, EXIT_DEPTH, RETIRE_AGE,
                           RETIRE_AGE_CENTER)
 
-CASE_LIMIT = 10000
+CASE_LIMIT = 10500
 QUEUE_DEPTHS = (3, 4, 5, 6)
 TOTAL_LIMIT = 90000
 
@@ -274,25 +274,30 @@ def run_case(name, out_dir, depth, exit_depth, trace):
                               "cycles, under %d"
                               % (queue_depth, min(segments), last - first,
                                  least))
-            # The same with a center in every cycle, most under MIN_HITS
-            counts = [after - before for before, after in
-                      zip(run.counters[3], run.counters[4])]
-            first, last = run.marks[3], run.marks[4]
-            segments = [sum(1 for cycle, _, word in run.segments
-                            if first <= cycle < last and word >> 78 == sl)
-                        for sl in range(4)]
-            notes.append("QUEUE_DEPTH %d, a center in every cycle, in the "
-                         "window of %d cycles: segments by superlayer %s, "
-                         "builder picks %d, candidates under MIN_HITS %d, "
-                         "queue drops by layer %s"
-                         % (queue_depth, last - first, segments, counts[4],
-                            counts[1], counts[5:]))
-            least = (last - first) // 3 - 1
-            if min(segments) < least:
-                errors.append("QUEUE_DEPTH %d gives %d segments in %d "
-                              "cycles with a center in every cycle, under %d"
-                              % (queue_depth, min(segments), last - first,
-                                 least))
+            # The same with a center in every cycle, most under MIN_HITS:
+            # short centers alone, then short centers with a partner layer
+            for mark, label in ((3, "a center in every cycle"),
+                                (5, "a center in every cycle, short ones "
+                                    "with a partner")):
+                counts = [after - before for before, after in
+                          zip(run.counters[mark], run.counters[mark + 1])]
+                first, last = run.marks[mark], run.marks[mark + 1]
+                segments = [sum(1 for cycle, _, word in run.segments
+                                if first <= cycle < last
+                                and word >> 78 == sl)
+                            for sl in range(4)]
+                notes.append("QUEUE_DEPTH %d, %s, in the window of %d "
+                             "cycles: segments by superlayer %s, builder "
+                             "picks %d, candidates under MIN_HITS %d, queue "
+                             "drops by layer %s"
+                             % (queue_depth, label, last - first, segments,
+                                counts[4], counts[1], counts[5:]))
+                least = (last - first) // 3 - 1
+                if min(segments) < least:
+                    errors.append("QUEUE_DEPTH %d gives %d segments in %d "
+                                  "cycles with %s, under %d"
+                                  % (queue_depth, min(segments),
+                                     last - first, label, least))
     if name == "table_writes":
         issued = sum(1 for _, kind, _, data in stimulus
                      if kind == AXI_WRITE and (data >> 32) == 0x014)

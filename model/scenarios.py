@@ -410,6 +410,17 @@ def overload():
     case.mark(start + CENTER_RATE_SETTLE, 3)
     case.mark(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW, 4)
     case.read_drops(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW)
+
+    # The same, with short centers that have one partner layer, in a third
+    # window (MARK 5 and 6)
+    start = stop + 100
+    stop = start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW + 100
+    events = EventClock(case, start, stop)
+    center_rate_phase(case, start, stop, events, short_partner=True)
+    case.read_drops(start + CENTER_RATE_SETTLE - 40)
+    case.mark(start + CENTER_RATE_SETTLE, 5)
+    case.mark(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW, 6)
+    case.read_drops(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW)
     case.length = stop + 160
     return case
 
@@ -419,18 +430,26 @@ CENTER_RATE_SETTLE = 300
 CENTER_RATE_PATTERN = "gssgs"
 
 
-def center_rate_phase(case, start, stop, events, pattern=CENTER_RATE_PATTERN):
+def center_rate_phase(case, start, stop, events, pattern=CENTER_RATE_PATTERN,
+                      short_partner=False):
     """One center a cycle on each superlayer's lane 0 link and one other hit
     a cycle on its lane 1 link. A "g" in the pattern is the center of a
     straight track with its layer 4 hit, both within cells 0 to 21; an "s"
     is a lone center in cells 27 to 30, which stays under MIN_HITS, with the
     layer 5 hit of the last "g" track. Every "g" center thus makes a
-    three-hit candidate, offered at 0.4 a cycle for the default pattern."""
+    three-hit candidate, offered at 0.4 a cycle for the default pattern.
+
+    With short_partner, short centers lie in cells 27 to 29, and an "s"
+    that follows another "s" sends a layer 6 hit in cell 28 instead of the
+    layer 5 hit, so that every short center of the default pattern has one
+    partner layer but stays under MIN_HITS 3."""
     rnd = case.random
     last = {}
     for cycle in range(start, stop):
         event = events.at(cycle)
-        good = pattern[(cycle - start) % len(pattern)] == "g"
+        place = (cycle - start) % len(pattern)
+        good = pattern[place] == "g"
+        second_short = place > 0 and pattern[place - 1:place + 1] == "ss"
         for sl in range(4):
             if good:
                 track = Track(case.contents, sl, rnd.randint(1, 20),
@@ -444,10 +463,14 @@ def center_rate_phase(case, start, stop, events, pattern=CENTER_RATE_PATTERN):
                 last[sl] = track
             else:
                 case.hit(cycle, 2 * sl,
-                         link_word(sl, 3, rnd.randint(27, 30),
+                         link_word(sl, 3, rnd.randint(27, 29 if short_partner
+                                                      else 30),
                                    event + case.contents.t0
                                    + rnd.randint(300, 1500), 120, 2))
-                if sl in last:
+                if short_partner and second_short:
+                    word = link_word(sl, 6, 28, event + case.contents.t0
+                                     + 900, 120, 2)
+                elif sl in last:
                     word = last[sl].word(5, event, case.contents.t0)
                 else:
                     word = link_word(sl, 7, 31, event + case.contents.t0
