@@ -450,17 +450,22 @@ overload.
        depth 3. A center spends at least five cycles in its queue before
        it is eligible, so a queue of depth *D* admits at most *D* centers
        in six cycles. The former design gave 279 at depth 4 in the same
-       load.
+       load. A center queue of four with bare centers replaced still gave
+       538 to 557 at depth 3 and 562 to 571 at depth 4 once every short
+       center had one partner layer.
      - serious
-     - The center queue has at least four entries. A center that finds
-       it full replaces a bare one if it has a partner, a hit that finds
-       its queue full replaces one that no queued center is near, hits of
-       other layers stay while a queued center is near them, and due
-       centers under ``MIN_HITS`` leave the queue at once. Each
-       superlayer then sends 600 segments at every depth from 3 to 6.
-     - ``test=overload`` (its second window); ``python3
+     - The center queue has at least five entries, one for each cycle
+       from a center's write until it is due. A center that finds it full
+       replaces a bare one if it has a partner; a hit that finds its queue
+       full replaces one that no queued center is near, else one that no
+       center still needs; hits of other layers stay while a queued center
+       is near them, and due centers under ``MIN_HITS`` leave the queue at
+       once. Each superlayer then sends 599 to 601 segments at every depth
+       from 3 to 6 in both loads.
+     - ``test=overload`` (its second and third windows); ``python3
        model/gen_cases.py --out build/model/cases --case overload``,
-       which fails under 599; ``python3 model/center_rate.py``
+       which fails under 599; ``python3 model/center_rate.py`` with and
+       without ``--short-partner``
    * - R22
      - The specification said that a short candidate never holds a stage
        while ``CR`` waits. Its count is first known in ``B2``, so a short

@@ -54,24 +54,26 @@ far from the planned 25,000, so the planned size was corrected. Depth 4
 keeps the queues of the first layouts.
 
 The overload case holds one segment every three cycles at every accepted
-depth, and depth changes only which hits are lost. It has two windows of
+depth, and depth changes only which hits are lost. It has three windows of
 1,800 cycles, 100 periods of the ring. In the first, whole three-hit
 candidates come to each superlayer every other cycle; in the second, a
 center comes in every cycle, in the pattern good, short, short, good,
 short, where a good center makes a three-hit candidate and a short one
-stays under ``MIN_HITS``. In both windows each superlayer sends 600
+stays under ``MIN_HITS``; the third is the second with a partner layer for
+every short center. In all three windows each superlayer sends 600
 segments at every depth from 3 to 6, give or take one segment at the
-window's edges. At depth 3 the full layer queues drop 1,098, 419 and 1,180
+window's edges. At depth 3 the full layer queues drop 1,051, 5 and 1,139
 of the hits offered to layers 2, 3 and 4 in the first window over the four
-superlayers (1,042, 883 and 1,110 at depth 4), and 781 centers leave under
-``MIN_HITS`` (317 at depth 4). In the second window they drop 3,433,
-205 and 1,240 of the hits of layers 3, 4 and 5 at depth 3 (4,097, 206 and
-1,056 at depth 4). This is burst loss, which the accepted depths of 3 to 6
+superlayers (986, 39 and 1,057 at depth 4), and 1,194 centers leave under
+``MIN_HITS`` (1,160 at depth 4). In the second window they drop 1,927,
+187 and 1,325 of the hits of layers 3, 4 and 5 at depth 3 (2,638, 185 and
+1,101 at depth 4), and in the third 1,835, 282 and 119 (2,113, 138 and 70
+at depth 4). This is burst loss, which the accepted depths of 3 to 6
 may change. The sustained workload has no drop at depth 3 and keeps 2.000
 hits per cycle. ``python3 model/gen_cases.py --out build/model/cases
 --case overload`` prints these figures for every depth, and ``python3
-model/center_rate.py`` gives the second window's load with other patterns
-and seeds.
+model/center_rate.py`` gives the second and third windows' loads with
+other patterns and seeds.
 
 Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
 share of SLVT cells is reported for every run and must stay at or below 32%.
@@ -480,7 +482,7 @@ Layer queues
 
 Each of the layers other than 3 has a queue of ``QUEUE_DEPTH`` entries.
 The center queue, layer 3's, has ``QUEUE_DEPTH`` entries and at least
-four, so four at depth 3. An entry holds stamp, cell, position, left and
+five, so five at depths 3 to 5. An entry holds stamp, cell, position, left and
 right distance, and the coarse z and angle bin that a center hit passes on
 to its segment. Entries have slot numbers from 0.
 
@@ -492,6 +494,9 @@ rule below reads the queues as they stand in the cycle, before the edge:
 
 * A hit of another layer is *sought* while a center in the center queue
   is near it.
+* A hit of another layer is *needed* while a center near it is not yet
+  due (Candidate builder), or is the eligible center that ``B1`` would
+  select in the cycle, whether ``B1`` makes a selection or not.
 * A center is *bare* while no layer holds a partner of it.
 
 At each edge, in this order:
@@ -510,18 +515,29 @@ At each edge, in this order:
    lowest slot that is worth least: in the center queue a bare center,
    provided the new center has a partner in the queues or in the lane 1
    word of the same cycle; in another layer's queue an entry that is not
-   sought. With no such entry the new hit is the one dropped.
+   sought, else an entry that is not needed. With no such entry the new
+   hit is the one dropped.
 
 Steps 1 and 2 free slots for step 3 at the same edge.
 
-A center is eligible five cycles or more after it is written, so while
-centers come faster than the builder takes them, the center queue fills
-with centers that are not yet known to fall short. Replacing bare centers
-and unsought hits keeps room for the candidates that can still be built,
-and taking short centers out at the edge at which they become eligible
-keeps them from the builder, so that each superlayer sends one segment
-every three cycles whenever candidates of at least ``MIN_HITS`` hits are
-offered faster than that.
+A lane writes at most one hit a cycle, so at most one center a cycle
+arrives, and a center is written no younger than one stamp ahead of
+``F(n)`` while the frontier keeps pace with the stamps. It becomes due
+five cycles after it is written, so at one edge at most four centers are
+waiting to become due and a fifth is being written, whatever partners
+they have. A center queue of five holds them all, and a center that
+falls short leaves at the edge at which it becomes due, which keeps it
+from the builder. Only due centers with enough partners can then fill
+the queue, and while they wait the builder has candidates. The queues of
+the other layers hold the partners of those centers too, and at depth 3
+they are shorter than the center queue; in a full queue the partners of
+due centers that ``B1`` would not select give way to new hits, whose
+centers are not yet due. With these rules each superlayer sends one
+segment every three cycles whenever candidates of at least ``MIN_HITS``
+hits are offered faster than that, at up to two hits per cycle, and depth
+changes only which hits are lost. The argument for the center queue holds
+for any partners; for the queues of the other layers this rests on
+measured loads (Levels and units), not on a proof.
 
 Candidate builder
 ~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ QUEUE_DEPTH = 4
 EXIT_DEPTH = 8
 RETIRE_AGE_CENTER = 64
 RETIRE_AGE = 3
-CENTER_DEPTH_LEAST = 4
+CENTER_DEPTH_LEAST = 5
 ANGLE_SLOPES = (-1536, -512, 512, 1536)
 ID_VALUE = 0x574C5854
 
@@ -541,7 +541,9 @@ class LayerQueues:
                    and any(entry is not None and near(entry, center)
                            for entry in self.slots[layer]))
 
-    def update(self, taken, frontier, writes):
+    def update(self, taken, frontier, writes, pick):
+        """One edge of the queues. pick is the center that B1 selects in the
+        cycle, taken or not, or None."""
         retired = 0
         dropped = 0
 
@@ -555,6 +557,13 @@ class LayerQueues:
 
         def sought(entry):
             return any(near(center, entry) for center in centers)
+
+        def needed(entry):
+            """A center near the hit is not yet due, or is B1's pick."""
+            return any(near(center, entry)
+                       and (sdiff(frontier, center.stamp) < 4
+                            or center is pick)
+                       for center in centers)
 
         # Remove entries taken by the builder
         for layer, slot in taken:
@@ -580,7 +589,8 @@ class LayerQueues:
 
         # Write new hits into the lowest free slot. A full queue gives up
         # the lowest entry that is worth least: a center with no partner,
-        # for a new center that has one, or a hit near no queued center.
+        # for a new center that has one; a hit near no queued center, else
+        # a hit that no center needs.
         for layer, entry in writes:
             queue = self.slots[layer]
             victim = None
@@ -598,6 +608,9 @@ class LayerQueues:
                 else:
                     victim = next((slot for slot in range(self.depth)
                                    if not sought(queue[slot])), None)
+                    if victim is None:
+                        victim = next((slot for slot in range(self.depth)
+                                       if not needed(queue[slot])), None)
             if victim is not None:
                 queue[victim] = entry
         return retired, dropped
@@ -928,6 +941,7 @@ class Superlayer:
         picked, taken, shorts = builder.select(self.queues, self.frontier,
                                                self.min_hits)
         self.candidate_drops = saturate16(self.candidate_drops + len(shorts))
+        pick = picked[3] if picked is not None else None
         if b1_free:
             if picked is None:
                 self.builder_idle += 1
@@ -946,7 +960,8 @@ class Superlayer:
                 if self.trace is not None:
                     self.trace.append((cycle, "lane%d" % lane.index,
                                        queue_trace_word(slot)))
-        retired, dropped = self.queues.update(taken, self.frontier, writes)
+        retired, dropped = self.queues.update(taken, self.frontier, writes,
+                                              pick)
         self.retired = saturate16(self.retired + retired)
         self.queue_drops = saturate16(self.queue_drops + dropped)
 
