@@ -20,7 +20,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate clocks with the scan-ready gate
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+# SYNTH_CLOCK_GATE_MAX_BITS, where a level sets it, bounds the registers behind one gate.
+set gating [list -cells $::env(SYNTH_CLOCK_GATE)]
+if {[info exists ::env(SYNTH_CLOCK_GATE_MAX_BITS)] && $::env(SYNTH_CLOCK_GATE_MAX_BITS) ne ""} {
+    lappend gating -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+}
+set_clock_gating {*}$gating
 
 # Read the RTL
 set options {}

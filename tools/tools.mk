@@ -26,6 +26,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTH_SCRIPT := tools/synth.tcl
 
+# Registers behind one clock gate, by level; none set leaves it to cost and drive.
+# Left to itself, synthesis put six superlayer registers behind each gate: 1,793 gates,
+# 490 um2 of the routed layout. Twelve a gate give 921 gates and 369 um2 less at synthesis,
+# which pays for the center queue's fifth entry inside the superlayer's outline.
+SYNTH_GATE_BITS_willet_sl := 12
+
 # Synthesize a level
 # SYNTH_LIKE, where a rule sets it, names the choices file of an earlier build to build like.
 # $(1) top, $(2) output folder, $(3) SDC, $(4) RTL files, $(5) black boxes, $(6) parameters
@@ -35,7 +41,8 @@ define synthesize
 	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_FILES='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_PARAMETERS='$(6)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS='$(TOOL_THREADS)' SYNTH_LIKE='$(SYNTH_LIKE)' \
+	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_CLOCK_GATE_MAX_BITS='$(SYNTH_GATE_BITS_$(1))' \
+	SYNTH_THREADS='$(TOOL_THREADS)' SYNTH_LIKE='$(SYNTH_LIKE)' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
 	grep -h 'FLOW-040\|^synth:' $(2)/synth.log
 endef
