@@ -1,7 +1,7 @@
 // Candidate builder
 
 module sl_builder #(
-    parameter CENTER_DEPTH = 4
+    parameter CENTER_DEPTH = 5
 ) (
     input  wire                      clk,
     input  wire                      rst,
@@ -12,6 +12,8 @@ module sl_builder #(
     input  wire [CENTER_DEPTH*3-1:0] center_partners,
     output wire [CENTER_DEPTH-1:0]   center_take,
     output wire [CENTER_DEPTH-1:0]   center_clear,
+    output wire [CENTER_DEPTH-1:0]   center_due,
+    output wire [CENTER_DEPTH-1:0]   center_select,
     input  wire [6:0]                taken_neighbors,
     input  wire [335:0]              taken_hits,
     input  wire [22:0]               taken_center,
@@ -51,7 +53,6 @@ assign b1_free = ~b1_valid | b2_free;
 wire [CENTER_DEPTH-1:0] due;
 wire [CENTER_DEPTH-1:0] eligible;
 wire [CENTER_DEPTH-1:0] center_short;
-wire [CENTER_DEPTH-1:0] center_select;
 wire                    center_found;
 
 genvar slot;
@@ -95,6 +96,7 @@ endgenerate
 assign center_found = |eligible;
 assign center_take = center_select & {CENTER_DEPTH{b1_free}};
 assign center_clear = center_short;
+assign center_due = due;
 
 // B1 register
 reg [4:0]   b1_cell;

@@ -18,14 +18,17 @@ module sl_fit_path #(
 // The exit buffer and the ring's exit credits must match.
 localparam EXIT_DEPTH = 8;
 
-// The center queue holds at least four entries at every queue depth.
-localparam CENTER_DEPTH = (QUEUE_DEPTH > 4) ? QUEUE_DEPTH : 4;
+// The center queue holds at least five entries at every queue depth: a
+// center waits five cycles from its write until it is due.
+localparam CENTER_DEPTH = (QUEUE_DEPTH > 5) ? QUEUE_DEPTH : 5;
 
 wire [CENTER_DEPTH-1:0]   center_valid;
 wire [CENTER_DEPTH*8-1:0] center_stamps;
 wire [CENTER_DEPTH*3-1:0] center_partners;
 wire [CENTER_DEPTH-1:0]   center_take;
 wire [CENTER_DEPTH-1:0]   center_clear;
+wire [CENTER_DEPTH-1:0]   center_due;
+wire [CENTER_DEPTH-1:0]   center_select;
 wire [6:0]               taken_neighbors;
 wire [335:0]             taken_hits;
 wire [22:0]              taken_center;
@@ -58,6 +61,8 @@ sl_layer_queues #(
     .frontier        (frontier),
     .center_take     (center_take),
     .center_clear    (center_clear),
+    .center_due      (center_due),
+    .center_select   (center_select),
     .center_valid    (center_valid),
     .center_stamps   (center_stamps),
     .center_partners (center_partners),
@@ -80,6 +85,8 @@ sl_builder #(
     .center_partners (center_partners),
     .center_take     (center_take),
     .center_clear    (center_clear),
+    .center_due      (center_due),
+    .center_select   (center_select),
     .taken_neighbors (taken_neighbors),
     .taken_hits      (taken_hits),
     .taken_center    (taken_center),

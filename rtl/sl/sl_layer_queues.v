@@ -2,7 +2,7 @@
 
 module sl_layer_queues #(
     parameter QUEUE_DEPTH  = 4,
-    parameter CENTER_DEPTH = 4
+    parameter CENTER_DEPTH = 5
 ) (
     input  wire                      clk,
     input  wire                      rst,
@@ -11,6 +11,8 @@ module sl_layer_queues #(
     input  wire [7:0]                frontier,
     input  wire [CENTER_DEPTH-1:0]   center_take,
     input  wire [CENTER_DEPTH-1:0]   center_clear,
+    input  wire [CENTER_DEPTH-1:0]   center_due,
+    input  wire [CENTER_DEPTH-1:0]   center_select,
     output wire [CENTER_DEPTH-1:0]   center_valid,
     output wire [CENTER_DEPTH*8-1:0] center_stamps,
     output wire [CENTER_DEPTH*3-1:0] center_partners,
@@ -147,6 +149,12 @@ sl_near_compare u_lane_compare (
     .near  (lane1_near_lane0)
 );
 
+// A center still needs its partners while it is not due, and while it is
+// the center that B1 selects in the cycle, taken or not.
+wire [CENTER_DEPTH-1:0] center_needed;
+
+assign center_needed = (center_valid & ~center_due) | center_select;
+
 // Other layers
 genvar layer;
 genvar slot;
@@ -166,6 +174,8 @@ generate
             wire [CENTER_DEPTH-1:0]             founds;
             wire [QUEUE_DEPTH-1:0]              center_write_near;
             wire [QUEUE_DEPTH-1:0]              sought;
+            wire [QUEUE_DEPTH-1:0]              needed;
+            wire [QUEUE_DEPTH-1:0]              unsought;
             wire [QUEUE_DEPTH-1:0]              take;
             reg  [QUEUE_DEPTH-1:0]              take_any;
             reg                                 found_any;
@@ -187,7 +197,7 @@ generate
                 .write_entry ({lane_tag[LANE*13 +: 13], qw_data[67*LANE +: 42]}),
                 .take        (take),
                 .keep        (sought),
-                .replaceable (valid & ~sought),
+                .replaceable ((|unsought) ? unsought : valid & ~needed),
                 .entry_valid (valid),
                 .entries     (entries),
                 .write_slot  (write_slot),
@@ -196,11 +206,15 @@ generate
             );
 
             // An entry is sought while a queued center lies near it: it is not retired, and
-            // a write to the full queue replaces the lowest entry that is not sought.
+            // a write to the full queue replaces the lowest entry that is not sought, else the
+            // lowest entry that no center needs.
             for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : tag_slot
                 assign tags[slot*13 +: 13] = entries[slot*OTHER_WIDTH + 42 +: 13];
                 assign sought[slot] = |(center_valid & near[slot*CENTER_DEPTH +: CENTER_DEPTH]);
+                assign needed[slot] = |(center_needed & near[slot*CENTER_DEPTH +: CENTER_DEPTH]);
             end
+
+            assign unsought = valid & ~sought;
 
             // Keep, for every entry, whether it lies in the window of each center slot.
             // The table is refreshed at every write, so B1 needs one AND-OR after it picks the center.

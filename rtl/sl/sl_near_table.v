@@ -2,7 +2,7 @@
 
 module sl_near_table #(
     parameter QUEUE_DEPTH  = 4,
-    parameter CENTER_DEPTH = 4
+    parameter CENTER_DEPTH = 5
 ) (
     input  wire                                clk,
     input  wire [QUEUE_DEPTH-1:0]              write_slot,
