@@ -127,3 +127,47 @@ proc swap_flavors_for_enable_slew {port aim} {
     }
     return $swapped
 }
+
+# The routed tree can read slower at a clock pin than the tree stage's estimate, most of all
+# at the inputs of clock gates, which that stage sizes up after their drivers. Each driver in
+# the clock tree whose net reads over the aim at any of its loads takes its SLVT twin, which
+# drives the same wire harder in the same footprint. Returns the number of cells swapped.
+proc swap_flavors_for_clock_slew {aim} {
+    set swapped 0
+    foreach net [clock_tree_nets] {
+        set worst 0.0
+        set worst_pin ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+                set worst_pin $name
+            }
+        }
+        if {$worst <= $aim} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set twin [slvt_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} {
+            continue
+        }
+        flow_step [format "threshold swap: %s to %s, its clock net read %.1f ps at %s" \
+            [$inst getName] [$twin getName] $worst $worst_pin]
+        $inst swapMaster $twin
+        incr swapped
+    }
+    return $swapped
+}

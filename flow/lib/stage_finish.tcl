@@ -50,6 +50,20 @@ if {[info exists spare_clusters]} {
     fill_rows
 }
 
+# Save the layout and its netlist again after threshold swaps, and extract it anew
+proc save_and_extract_again {what} {
+    global slvt_pct flow_out tap_master filler_masters platform_dir
+    set slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
+    save_stage 6_final
+    write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/6_final.v
+    flow_step "extraction after $what"
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_out/6_final.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_out/6_final.spef
+    }
+}
+
 # Save the final layout before extraction, and a netlist without taps and fill
 save_stage 6_final
 write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/6_final.v
@@ -63,6 +77,19 @@ foreach corner {slow fast} {
 }
 read_behind_tree
 
+# Close slew at clock pins by threshold swaps alone
+# A level that sets final_clock_slew_aim gives the drivers in its clock tree whose nets read
+# over the aim their SLVT twins (flow library, threshold swaps), before the setup swaps,
+# which then time the tree as it stays.
+if {[info exists final_clock_slew_aim]} {
+    source $flow_lib/flavor_eco.tcl
+    set swapped [swap_flavors_for_clock_slew $final_clock_slew_aim]
+    if {$swapped > 0} {
+        save_and_extract_again "$swapped threshold swaps in the clock tree"
+        read_behind_tree
+    }
+}
+
 # Close the last setup misses by threshold swaps alone
 # A level that sets final_setup_aim takes SLVT twins on the paths that the routed repair
 # leaves under it (flow library, threshold swaps); the placement and routing stay as they
@@ -71,15 +98,7 @@ if {[info exists final_setup_aim]} {
     source $flow_lib/flavor_eco.tcl
     set swapped [swap_flavors_for_setup $final_setup_aim $final_hold_floor]
     if {$swapped > 0} {
-        set slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
-        save_stage 6_final
-        write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/6_final.v
-        flow_step "extraction after $swapped threshold swaps"
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $flow_out/6_final.spef
-        foreach corner {slow fast} {
-            read_spef -corner $corner $flow_out/6_final.spef
-        }
+        save_and_extract_again "$swapped threshold swaps"
         read_behind_tree
     }
 }
@@ -92,15 +111,7 @@ if {[info exists final_enable_slew_aim]} {
     source $flow_lib/flavor_eco.tcl
     set swapped [swap_flavors_for_enable_slew scan_en $final_enable_slew_aim]
     if {$swapped > 0} {
-        set slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
-        save_stage 6_final
-        write_verilog -remove_cells [list $tap_master {*}$filler_masters] $flow_out/6_final.v
-        flow_step "extraction after $swapped threshold swaps on the enable's tree"
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $flow_out/6_final.spef
-        foreach corner {slow fast} {
-            read_spef -corner $corner $flow_out/6_final.spef
-        }
+        save_and_extract_again "$swapped threshold swaps on the enable's tree"
     }
     read_behind_tree
 }

@@ -20,6 +20,13 @@ set cts_strengthen_trunks 1
 set cts_max_slew 45.0
 set clock_slew_limit 60.0
 
+# Clock pin slew on the routed tree
+# Twelve registers a clock gate size the gates up to ICGx5, and the routed tree read 65.9 ps
+# at slow at the gate inputs behind one BUFx4 leaf, which the tree stage's estimate had under
+# 45 ps (run repair-4). The finish stage gives the drivers of nets over this aim their SLVT
+# twins.
+set final_clock_slew_aim 55.0
+
 # SRAM clock pins
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks them well
 # before the flops beside them. Their clock pins are taken off the net before the tree
