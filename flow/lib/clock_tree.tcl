@@ -63,6 +63,96 @@ proc register_leaves {root} {
     return $leaves
 }
 
+# Clock gates behind a clock port, found through the tree's buffers and inverters
+proc port_clock_gates {port} {
+    set gates {}
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return $gates
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                lappend gates $inst
+            } elseif {[is_tree_cell $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $gates
+}
+
+# Let small clock gates drive their registers without a tree of their own
+# The tree builder gives a gate's output a tree of its own even for a few registers. Where
+# the gate was placed away from them, that tree ran to the registers and back, and one
+# AXI4-Lite read data register stood two buffers and 120 um of wire behind its gate. Each
+# gate behind the port whose tree ends on no more than max_sinks pins takes those pins on
+# its own output, and the tree's buffers go. Returns the number of gates changed.
+proc drive_gated_sinks_directly {port max_sinks} {
+    set changed 0
+    foreach gate [port_clock_gates $port] {
+        set output [$gate findITerm GCLK]
+        set gated [$output getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set buffers {}
+        set sinks {}
+        set direct 0
+        set pending [list $gated]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_tree_cell $inst] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    set below [[$inst findITerm Y] getNet]
+                    if {$below ne "NULL"} {
+                        lappend pending $below
+                    }
+                } elseif {$net ne $gated} {
+                    lappend sinks $iterm
+                } else {
+                    incr direct
+                }
+            }
+        }
+        if {[llength $buffers] == 0 || [llength $sinks] + $direct > $max_sinks} {
+            continue
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $gated
+        }
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+        flow_step [format "clock: %s drives its %d pins itself, %d tree buffers taken out" \
+            [$gate getName] [expr {[llength $sinks] + $direct}] [llength $buffers]]
+        incr changed
+    }
+    return $changed
+}
+
 proc net_driver_center {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

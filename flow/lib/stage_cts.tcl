@@ -44,6 +44,13 @@ foreach held $held_pins {
     attach_to_leaf {*}$held [lindex $cts_buffers 0]
 }
 
+# Drive small gated groups from their gates
+if {[info exists cts_gate_direct]} {
+    foreach {port max_sinks} $cts_gate_direct {
+        drive_gated_sinks_directly $port $max_sinks
+    }
+}
+
 # Repeat the tree's long wires
 if {[info exists cts_repeat_distance]} {
     repeat_long_clock_nets $cts_repeat_distance [lindex $cts_buffers 0]

@@ -78,9 +78,20 @@ set cts_delay_register_leaves 1
 # Sign-off holds every register next to a port within 5% of the period of the mean register
 # clock, 41.7 ps at the grade. The merger's output registers and the core reset synchronizer
 # sat behind light leaves 40 to 53 ps after the mean (run grade-1), so the light buffers above
-# port registers more than 20 ps after the mean, by the placement estimate, which reads
-# these 10 to 15 ps early, are taken out once the tree is built.
-set cts_port_clock_aim 20.0
+# port registers after the mean by more than an aim, by the placement estimate, are taken
+# out once the tree is built. The estimate read these 10 to 15 ps early there, and at an
+# aim of 20 ps the core reset synchronizer's second stage stayed behind a BUFx4 of its own
+# and routed 45.8 ps after the mean on the views of run repair-4, so the aim is 10 ps.
+set cts_port_clock_aim 10.0
+
+# AXI4-Lite clock gates
+# On the views of run repair-4 the tree builder gave the read data gate that the placer had
+# put 58 um south of five of its six registers a tree of its own, a BUFx24 beside those
+# five and a BUFx12 behind it for the sixth, next to the gate. That register stood 125 ps
+# and the five 94 ps after the AXI4-Lite mean at the slow corner, over the 83.3 ps that
+# sign-off allows. An ICGx5 drives eight register clock pins within the 45 ps aim, so the
+# gates of axi_clk drive groups of up to eight themselves.
+set cts_gate_direct {axi_clk 8}
 
 # Port registers clocked early
 # The merger's seg_ready registers stood 47 ps before the mean at the slow corner and missed
