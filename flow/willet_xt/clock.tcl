@@ -24,7 +24,11 @@ set cts_block_masters {willet_sl willet_ingest}
 # more ahead of its pin served release 1.1. On the 1.2 GHz grade's ingest the two put its
 # reference 78.2 ps after the top's at the slow corner, and one 44.7 ps; with none the
 # references lie within 27.1 ps at slow and 28.4 ps at fast (run grade-1).
-set cts_block_extra {willet_ingest 0}
+# The mended superlayer's views put its references 5 to 11 ps before the top's at slow by
+# the estimate, and 31 to 36 ps before it at fast once routed (run repair-4). One buffer
+# more ahead of each superlayer pin puts the references within 8.3 ps at slow and 22.2 ps
+# at fast.
+set cts_block_extra {willet_ingest 0 willet_sl 1}
 
 # Clocks timed together
 # axi_clk is timed with clk, whose tree waits for the partitions, so its tree is delayed at
