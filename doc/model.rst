@@ -53,7 +53,8 @@ the cases together run longer than 90,000 cycles. For the latency
 case it also fails unless the predictions reach every point of the second
 stepping's window in both revisions (*Second stepping* below), for the
 stalls case unless the builder takes, in every slot, a center past its
-retire age and a hit of every other layer past its retire age, for the
+retire age and a hit of every other layer past its retire age, and takes
+each pinned center at exactly its retire age, for the
 overload case unless every superlayer sends at least 599 segments in each
 of its three windows at every depth from 3 to 6 and the spacing from first
 to last segment in the first window stays at or below 3, for each window of complete tracks in the
@@ -245,7 +246,11 @@ Cases
        stamp past its retire age, and two hits three stamps older than it,
        which the center keeps in their queues past their own retire age, so
        that every slot of every layer has such a take. ``SL_RETIRED`` is read after each
-       stall
+       stall. Then, in two rounds of two superlayers, a center waits out a
+       stall while a lone hit of its superlayer, sent 64 stamps after it,
+       waits on its link behind hits for a flooded port, so that the
+       frontier stays at that hit's stamp and the builder takes the center
+       at exactly its retire age
    * - ``table_writes``
      - wire and x-t table writes to both lanes, single superlayers and the
        broadcast bit, landing at each cycle offset of the 4-cycle traffic
@@ -302,7 +307,9 @@ Cases
        hits that table writes to the lane back up, one phase for each pair
        of each lane. In 5 phases it enters port 4's output queue beside
        younger hits, in the entries that each compare of that queue's
-       first four entries weighs
+       first four entries weighs. Two more phases hold the delayed hit one
+       entry behind the head of its link buffer, with a hit for the flooded
+       port and a younger hit of its own superlayer behind it
    * - ``scan_tables``
      - ``scan_en`` high for 520 cycles across 14 table writes that would
        change 7 words of each lane's tables in every superlayer, and

@@ -281,9 +281,8 @@ Mutant check
 The sign-off's mutant check runs in CI on every landing (``make bench``).
 Its last run on the committed cases caught all 30 mutants drawn over all
 modules and all 20 drawn in control logic, 29 and 20 of them with the
-twelve runs alone, which is what counts at a release. The three that
-survived before the frontier phases of ``contention`` and the
-``scan_tables`` run are caught by these:
+twelve runs alone, which is what counts at a release. The mutants that
+survived earlier cases are caught by these:
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +296,23 @@ survived before the frontier phases of ``contention`` and the
        superlayer 2 sits in entry 3 beside a younger hit in entry 2, so
        that the wrong minimum lets the builder take the track's center
        before that hit arrives
+   * - ``rtl/ingest/ingest_link.v``, the last ``||`` of a link's
+       ``blocked`` term turned into ``&&``, so that two hits of one
+       superlayer two or three entries apart in the link buffer both
+       count as its oldest and their stamps are ORed
+     - ``test=contention``, the link phases, in which the delayed hit
+       waits in the link buffer with a hit for the flooded port and a
+       younger hit of its own superlayer behind it, so that the newer
+       stamp lets the builder take the track's center before that hit
+       arrives (4 mismatches)
+   * - ``rtl/ingest/ingest_link.v``, ``subtract_port[2:0]`` for
+       ``subtract_port[2:1]`` in ``in_subtract``, so that a superlayer
+       misses its own hit in a link's subtract register and counts
+       another superlayer's
+     - ``test=stalls``, the pinned takes, in which a lone hit of the
+       superlayer holds the frontier while a stalled center reaches its
+       retire age, so that the frontier's one-cycle error moves the take
+       (8 mismatches)
    * - ``rtl/sl/sl_frontier.v``, bit 4 of the partial minimum over
        entries 6 and 7 of lane 0's receive queue in superlayer 0 stuck at
        1

@@ -713,7 +713,8 @@ def stalls():
             case.ready(cycle, output, (cycle + output) & 1)
         case.ready(start + 120, output, 1)
     case.read_drops(stop + 10)
-    case.length = late_takes(case, stop + 200, events.at(stop))
+    cycle = late_takes(case, stop + 200, events.at(stop))
+    case.length = pinned_takes(case, cycle, events.at(stop))
     return case
 
 
@@ -845,6 +846,106 @@ def late_takes(case, start, event):
         if taken != wanted:
             raise RuntimeError("late track %d taken as %s, planned %s"
                                % (episode, taken, wanted))
+    for cycle, kind, index, data in part.records:
+        case.add(start + cycle, kind, index, data)
+    case.read_drops(start + part.length)
+    return start + part.length + 60
+
+
+# ---------------------------------------------------------------------------
+# Takes at the retire age while a lone hit holds the frontier
+
+PINNED_CELL = 6
+PINNED_RELEASE = 196
+PINNED_ROUND = 300
+# Superlayers stalled together, and a port of another superlayer to flood
+PINNED_ROUNDS = (((0, 2), 7), ((1, 3), 5))
+
+
+def pinned_part(contents, event):
+    """Stalls of seg_ready in which a lone hit holds the frontier.
+
+    Filler tracks stop the builder as in late_take_part. A center then
+    waits out the stall, and a lone hit of its superlayer, sent 64 stamps
+    after it, waits on its link behind hits for a flooded port. The
+    frontier stays at the lone hit's stamp, so the center is exactly at its
+    retire age when the stall ends and the builder takes it.
+    """
+    part = Case("pinned_takes", 707, contents)
+    for index, (superlayers, flood_port) in enumerate(PINNED_ROUNDS):
+        base = PINNED_ROUND * index
+        for output in range(2):
+            part.ready(base, output, 0)
+            part.ready(base + PINNED_RELEASE, output, 1)
+        lone_links = [(2 * sl + 2) % 8 for sl in superlayers]
+        flood_links = [link for link in range(8) if link not in lone_links]
+        send = base + 116
+        lone = send + 1 + RETIRE_AGE_CENTER
+
+        # Take the flood and lone hits from a track in cell 29, whose table
+        # words the late takes already load, to keep the case short
+        first_layer = 4 * (flood_port & 1)
+        blockers = Track(contents, flood_port >> 1, 29, 700, 0)
+        for link in flood_links:
+            for number in range(12):
+                part.hit(lone - 20 + number, link,
+                         blockers.word(first_layer + number % 4, event,
+                                       contents.t0))
+
+        for sl, link in zip(superlayers, lone_links):
+            for number in range(24):
+                track = random_track(part, sl, CENTER_CELLS[number % 3],
+                                     layers=(2, 3, 4, 5))
+                for step, pair in enumerate(((2, 4), (3, 5))):
+                    for layer in pair:
+                        part.hit(base + 4 * number + step,
+                                 port_of(sl, layer),
+                                 track.word(layer, event, contents.t0))
+
+            # Send the center one cycle after its partners
+            track = Track(contents, sl, PINNED_CELL, 500, 8,
+                          layers=(2, 3, 4))
+            for layer, cycle in ((2, send), (4, send), (3, send + 1)):
+                part.hit(cycle, port_of(sl, layer),
+                         track.word(layer, event, contents.t0))
+
+            # Hold the lone hit behind three hits for the flooded port.
+            # Superlayer 0 sends it to its upper port, and the lone hits of
+            # a round go to ports 1 and 5 or 2 and 6, so that no port
+            # number equals the other superlayer of the round.
+            for ahead in range(3):
+                part.hit(lone - 3 + ahead, link,
+                         blockers.word(first_layer + ahead, event,
+                                       contents.t0))
+            lone_layer = 7 if sl % 2 == 0 else 0
+            part.hit(lone, link, Track(contents, sl, 29, 700, 0).word(
+                lone_layer, event, contents.t0))
+            part.read(base + PINNED_RELEASE + 60,
+                      ADDRESS_SL_RETIRED + 4 * sl)
+    part.length = PINNED_ROUND * len(PINNED_ROUNDS)
+    return part
+
+
+def pinned_takes(case, start, event):
+    """Builder takes of a center at its retire age, with the frontier held
+    at that age by a lone hit of the center's superlayer. A run of the part
+    alone checks the take of each center."""
+    part = pinned_part(case.contents, event)
+    stimulus = [(0, SEG_READY, 0, 1), (0, SEG_READY, 1, 1),
+                (FIRST_TRAFFIC, EVENT, 0, event)]
+    stimulus += [(FIRST_TRAFFIC + 20 + cycle, kind, index, data)
+                 for cycle, kind, index, data in part.records]
+    stimulus.append((FIRST_TRAFFIC + 20 + part.length, END, 0, 0))
+    stimulus.sort(key=lambda record: record[0])
+    result = play(stimulus, preload=case.contents)
+    for superlayers, _ in PINNED_ROUNDS:
+        for sl in superlayers:
+            ages = {age for layer, _, cell, age
+                    in result.model.superlayers[sl].queues.takes
+                    if layer == 3 and abs(cell - PINNED_CELL) <= 1}
+            if ages != {RETIRE_AGE_CENTER}:
+                raise RuntimeError("pinned center of superlayer %d taken "
+                                   "at ages %s" % (sl, sorted(ages)))
     for cycle, kind, index, data in part.records:
         case.add(start + cycle, kind, index, data)
     case.read_drops(start + part.length)
@@ -1338,6 +1439,10 @@ def contention():
 
     # Hold track hits back until each arm of the frontier trees decides
     cycle = frontier_phases(case, cycle + 800)
+
+    # Queue a younger hit two link buffer entries behind a delayed one
+    cycle = frontier_phases(case, cycle, LINK_PHASES)
+    case.read_drops(cycle)
     case.length = cycle + 200
     return case
 
@@ -1498,6 +1603,22 @@ def port_pair_phase(case, cycle, sl, lane, flood_port, delayed_link,
         for number in range(port_hits):
             case.hit(capture + port_start + number, link,
                      far_hit(case, sl, far_layer, 30))
+
+
+def link_pair_phase(case, cycle, sl, lane, flood_port, delayed_link,
+                    track_links, flood_links, flood_hits, join_hits):
+    """The delayed hit then waits one entry behind the head of its link
+    buffer, with a hit for the flooded port and a younger far hit of its
+    own superlayer behind it."""
+    far_layer = 0 if lane == 0 else 7
+    first_layer = 4 * (flood_port & 1)
+    flood(case, cycle + 12, flood_links, flood_port, flood_hits)
+    capture = delayed_track(case, cycle + 20, sl, lane, delayed_link,
+                            flood_port, 3, track_links)
+    case.hit(capture + 1, delayed_link,
+             far_hit(case, flood_port >> 1, first_layer + 3, 29))
+    case.hit(capture + 2, delayed_link, far_hit(case, sl, far_layer, 30))
+    flood(case, capture + 2, track_links, flood_port, join_hits)
 
 
 # Directed phases for the two frontier minimum trees. A "receive" phase
@@ -1684,10 +1805,21 @@ ENTRY_PHASES = [
 ]
 
 
+# Phases for the oldest stamp that a link gives each superlayer. The
+# younger hit enters the link buffer while the delayed hit sits one entry
+# behind the head, and stays two entries behind it until the delayed hit
+# leaves, so that the buffer holds two hits of the superlayer with a hit
+# for the flooded port between them.
+LINK_PHASES = [
+    ('link', (2, 0, 0, 5, (7, 6), (1, 3, 4, 2), 30, 12)),
+    ('link', (1, 1, 6, 5, (7, 6), (1, 3, 4, 2), 30, 12)),
+]
+
+
 def frontier_phases(case, cycle, phases=FRONTIER_PHASES):
     """Play the phases from the cycle on, 150 cycles apart."""
     functions = {"receive": receive_phase, "port": port_phase,
-                 "pair": port_pair_phase}
+                 "pair": port_pair_phase, "link": link_pair_phase}
     for kind, settings in phases:
         functions[kind](case, cycle, *settings)
         cycle += 150
