@@ -87,7 +87,8 @@ the top's design description as sign-off does.
    * - ``stalls``
      - long and toggling ``seg_ready`` stalls under full fitter load,
        then stalls that end as the builder takes a center one stamp past
-       its retire age and two hits past theirs
+       its retire age and two hits past theirs, and stalls in which a lone
+       hit holds the frontier while a center reaches its retire age
      -
    * - ``table_writes``
      - table writes at every cycle offset against full hit traffic, then
@@ -111,7 +112,8 @@ the top's design description as sign-off does.
        backlog from table writes, one superlayer's port flooded beside
        complete tracks in another, then track hits held back until they
        are their superlayer's oldest stamp in each receive queue pair of
-       each lane and among port 4's first four queue entries
+       each lane and among port 4's first four queue entries, then in a
+       link buffer two entries ahead of a younger hit of their superlayer
      -
    * - ``reset_core``
      - core resets in mid-traffic, then tracks held on all eight links
@@ -303,16 +305,16 @@ survived earlier cases are caught by these:
      - ``test=contention``, the link phases, in which the delayed hit
        waits in the link buffer with a hit for the flooded port and a
        younger hit of its own superlayer behind it, so that the newer
-       stamp lets the builder take the track's center before that hit
-       arrives (4 mismatches)
+       stamp lets the track's center fall due before that hit arrives
+       and leave under ``MIN_HITS`` (4 mismatches)
    * - ``rtl/ingest/ingest_link.v``, ``subtract_port[2:0]`` for
        ``subtract_port[2:1]`` in ``in_subtract``, so that a superlayer
        misses its own hit in a link's subtract register and counts
        another superlayer's
      - ``test=stalls``, the pinned takes, in which a lone hit of the
        superlayer holds the frontier while a stalled center reaches its
-       retire age, so that the frontier's one-cycle error moves the take
-       (8 mismatches)
+       retire age, so that the frontier's one-cycle error retires the
+       center before the builder takes it (8 mismatches)
    * - ``rtl/sl/sl_frontier.v``, bit 4 of the partial minimum over
        entries 6 and 7 of lane 0's receive queue in superlayer 0 stuck at
        1
@@ -333,14 +335,28 @@ the difference stuck at 1 in 95 of the 96 pair compares of the output
 queue halves, of which they caught 48. The compare of entries 6 and 7 of
 port 1 is left.
 
+A wrong stamp from a link's subtract register reaches the superlayer's
+frontier for one cycle, when every hit in its layer queues is at least 8
+stamps older than that frontier. Of the queue rules only the center retire
+age of 64 can then act on it, which is why the pinned takes of ``stalls``
+are needed to show such a fault.
+
 The superlayer's own configuration draws its mutants from the superlayer
 partition alone, both on the base RTL and on the patched RTL of the second
 stepping (``make bench-eco``). Both draws once left one survivor in
 ``rtl/sl/sl_layer_queue.v``: the ``~take[slot]`` term of a non-center
 queue's retire stuck at 1, which counts a hit as retired when the builder
-takes it in the cycle in which it would retire. The stalls case now ends
-with such takes in every slot of every layer and reads ``SL_RETIRED``
-after each, and both draws catch 30 of 30 and 20 of 20.
+takes it in the cycle in which it would retire. The stalls case has such
+takes in every slot of every layer and reads ``SL_RETIRED`` after each.
+
+On the RTL with the center queue of five, the base draw of sign-off run
+``repair-4`` catches 30 of 30 over all modules and 18 of 20 in control
+logic. Both survivors are in ``rtl/sl/sl_builder.v``: ``b2_count <
+min_hits`` stuck at 0 in ``b2_short``, and ``b2_free & b1_valid`` stuck at
+0 as the load condition of ``b2_count``. ``B1`` now selects only centers
+with enough partners, so a candidate falls short in ``B2`` only when a
+``MIN_HITS`` write raises the threshold while it sits there, and no case
+times such a write. They remain open as misses of the bench.
 
 The ingest partition's own configuration draws its mutants from the ingest
 partition alone and runs the twelve cases through this testbench. Its draw
