@@ -147,10 +147,12 @@ set hold_after_tree 1
 set setup_margin 5.0
 
 # Last setup misses
-# The finish stage takes SLVT twins on the paths under 6 ps while hold stays at 8 ps (flow
-# library, threshold swaps); the top closed at -0.8 ps once its scan enable tree was kept
-# (run grade-1).
-set final_setup_aim 6.0
+# The finish stage takes SLVT twins on the paths under the aim while hold stays at 8 ps
+# (flow library, threshold swaps); the top closed at -0.8 ps once its scan enable tree was
+# kept (run grade-1). The flow's budget reference register for the ingest partition's link
+# inputs stood 13.3 ps before sign-off's, so sign-off read link_valid[2] into u_ingest at
+# -0.1 ps where the flow read +7.3 ps (run repair-4), and the aim is 15 ps.
+set final_setup_aim 15.0
 set final_hold_floor 8.0
 
 # Port registers behind the leaf delays
