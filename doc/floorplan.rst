@@ -655,13 +655,19 @@ most 40 sinks (``cts_cluster_size``), since the merger's leaves of 45 to 58
 registers on one ``BUFx24`` read 62 to 68 ps at the slow corner. Once the
 tree is built, the top:
 
+* lets each AXI4-Lite clock gate whose own tree ends on at most eight
+  pins drive them itself (``cts_gate_direct``): a read data gate placed
+  58 um south of five of its six registers got a tree that ran north and
+  back, and put those registers 94 and 125 ps after the AXI4-Lite mean at
+  the slow corner, over its 83.3 ps (run ``repair-4``);
 * hangs port registers that the tree clocks more than 40 ps before the
   mean register clock on a buffer of their own, one for each clock net
   that feeds them, in one round (``cts_port_clock_early``), and takes out
-  light buffers above those more than 20 ps after it
-  (``cts_port_clock_aim``). At 20 ps and in three rounds, on run
-  ``repair-3``'s superlayer views, the merger's output registers stood up
-  to 63.5 ps after the mean at the slow corner once routed;
+  light buffers above those more than 10 ps after it
+  (``cts_port_clock_aim``). The placement estimate reads these registers
+  early: at an aim of 20 ps the core reset synchronizer's second stage
+  stayed behind its own ``BUFx4`` and routed 45.8 ps after the mean (run
+  ``repair-4``);
 * puts a twin of every register leaf's driver in front of its registers,
   in rounds, while a partition's mean register arrival stands more than
   12 ps after the top's (``cts_delay_register_leaves``), because the tree
@@ -679,7 +685,12 @@ tree is built, the top:
   the core clock's: the read data registers stood up to 101.4 ps after
   the AXI4-Lite mean, over its 83.3 ps (run ``repair-3``);
 * delays the partitions' clock pins until their mean register arrival
-  meets the top's, and the AXI4-Lite tree until it meets the core clock's.
+  meets the top's, with one buffer more ahead of each superlayer pin
+  (``cts_block_extra``), because the superlayer's tree shrinks more from
+  the slow to the fast corner than the top's and its clock reference stood
+  31 to 36 ps before the top's at the fast corner without it (run
+  ``repair-4``), and delays the AXI4-Lite tree until it meets the core
+  clock's.
 
 Every level's tree uses LVT buffers. The ingest partition's tree was RVT,
 which shrinks from the slow to the fast corner faster than the top's, and
