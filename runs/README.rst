@@ -450,9 +450,57 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 1,677.3 cells, 80.5% used
+   * - ``repair-3``
+     - ``willet_sl``, base and ``eco``
+     - center queue of at least four; superseded by ``repair-4``
+     - 6.2 (sign-off 6.8), ``eco`` sign-off 6.7
+     - 0
+     - 4.2 (sign-off 6.6), ``eco`` sign-off 5.3
+     - 0
+     - 0
+     - 8,723.5 cells, 51.7% used
+   * - ``repair-3``
+     - ``willet_xt``
+     - top tree for the new views; superseded by ``repair-4``
+     - sign-off 8.1
+     - 0
+     - sign-off 9.6
+     - 0
+     - 0
+     - 
+   * - ``repair-4``
+     - ``willet_sl``, base and ``eco``
+     - center queue of five, 12-register clock gates, SLVT twins for
+       slow clock nets, spare plan from the new patch
+     - 6.7 (sign-off 7.5), ``eco`` sign-off 7.4
+     - 0
+     - 4.1 (sign-off 4.2), ``eco`` sign-off 4.2
+     - 0
+     - 0
+     - 8,668.3 cells, 51.5% used
+   * - ``repair-4``
+     - ``willet_ingest``
+     - rebuilt, the same layout as ``repair-2``
+     - 4.1 (sign-off 3.5)
+     - 0
+     - 11.8 (sign-off 11.9)
+     - 0
+     - 0
+     - 5,460.9 cells, 52.9% used
+   * - ``repair-4``
+     - ``willet_xt``, base and ``eco``
+     - small AXI4-Lite gates drive their registers, light leaves out from
+       10 ps, one buffer more ahead of each superlayer pin, SLVT twins on
+       paths under 15 ps
+     - 13.3 (sign-off 5.5)
+     - 0
+     - 8.9 (sign-off 4.8)
+     - 0
+     - 0
+     - 1,796.7 cells, 80.6% used
 
 Runs ``trial-1``, ``grade-1``, ``release-3``, ``clean-2``, ``eco-3``,
-``repair-1`` and ``repair-2`` are at 833.3 ps; every earlier row is at
+``repair-1`` to ``repair-4`` are at 833.3 ps; every earlier row is at
 888.9 ps.
 
 Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks
