@@ -188,4 +188,4 @@ command's; rows keyed by a target name, such as ``flat-timing``, are the
 project's own checks. A row under which nothing fails must be removed.
 
 The list is empty: no sign-off item and no own check is open on the
-repaired design (run ``repair-2``).
+repaired design (run ``repair-4``).
