@@ -48,15 +48,15 @@ a fixed seed.
 Use ``--out`` together with ``--depth`` or ``--exit-depth``, so that the
 committed cases keep the values of the specification. The generator fails
 when a case would read a table word that it does not load, leaves a hit or
-an AXI4-Lite request unfinished, or runs longer than 10,500 cycles, and when
-the cases together run longer than 90,000 cycles. For the latency
+an AXI4-Lite request unfinished, or runs longer than 16,000 cycles, and when
+the cases together run longer than 95,000 cycles. For the latency
 case it also fails unless the predictions reach every point of the second
 stepping's window in both revisions (*Second stepping* below), for the
 stalls case unless the builder takes, in every slot, a center past its
 retire age and a hit of every other layer past its retire age, and takes
 each pinned center at exactly its retire age, for the
 overload case unless every superlayer sends at least 599 segments in each
-of its three windows at every depth from 3 to 6 and the spacing from first
+of its five windows at every depth from 3 to 6 and the spacing from first
 to last segment in the first window stays at or below 3, for each window of complete tracks in the
 table_writes and candidates cases unless every center sent in it gives a
 segment, and for the config case unless every link reads every
@@ -223,7 +223,17 @@ Cases
        and 4). Then the same again, with the short centers in cells 27 to
        29 and a layer 6 hit in cell 28 in place of the layer 5 hit in the
        second short cycle, so that every short center has one partner
-       layer; a third window of 1,800 cycles (MARK 5 and 6)
+       layer; a third window of 1,800 cycles (MARK 5 and 6). Then whole
+       candidates at random on links shared between superlayers: a
+       superlayer that was offered a candidate waits one cycle and is then
+       offered the next with a chance of 0.8 in each cycle, about 0.44 a
+       cycle, each hit within one cell of the center, and a hit that waits
+       for its link takes a later stamp. Three-hit candidates of layers 2
+       to 4, superlayer *s* on links 3\ *s* to 3\ *s* + 2 modulo 8, fill a
+       fourth window (MARK 7 and 8); four-hit candidates of layers 2 to 5
+       under ``MIN_HITS`` 4, superlayer *s* on links 2\ *s* to 2\ *s* + 3
+       modulo 8 at a chance of 0.7, about 0.41 a cycle, a fifth (MARK 9 and
+       10). Each of these two windows draws from a generator of its own
    * - ``latency``
      - isolated tracks of 3 to 8 hits, center first and center last, in
        every superlayer, 112 cycles apart; some pass within 16 units of

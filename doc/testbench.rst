@@ -73,7 +73,8 @@ the top's design description as sign-off does.
      - candidates offered faster than one every three cycles: whole
        three-hit candidates every other cycle, then a center in every
        cycle, most of them under ``MIN_HITS``, first alone and then with a
-       partner layer
+       partner layer; then whole three-hit candidates at random on links
+       shared between superlayers, and four-hit ones under ``MIN_HITS`` 4
      - ``sl_cycles_per_segment``
    * - ``latency``
      - isolated tracks of three to eight hits, center hit first and last,

@@ -11,9 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import FIRST_TRAFFIC, frame
 from player import play
-from scenarios import (CENTER_RATE_SETTLE, Case, EventClock,
-                       center_rate_phase, link_word, load_requests,
-                       request_cycles)
+from scenarios import (ADDRESS_MIN_HITS, CENTER_RATE_SETTLE, Case,
+                       EventClock, center_rate_phase, load_requests,
+                       random_candidate_phase, request_cycles)
 
 WINDOW = 1800
 
@@ -29,31 +29,19 @@ def center_load(pattern, seed, short_partner):
     return case
 
 
-def random_load(seed):
-    """Three-hit candidates (layers 2, 3 and 4, each within one cell of the
-    center), each offered whole on three links: superlayer s uses links
-    3s, 3s + 1 and 3s + 2, modulo 8, so that links are shared and a hit may
-    wait for its link. A superlayer that was offered a candidate waits one
-    cycle, and is then offered the next with a probability of 0.8 in each
-    cycle, about 0.44 a cycle."""
+def random_load(seed, four_hit):
+    """Whole three-hit candidates at random on shared links, as in the
+    overload case's fourth window, or four-hit ones under MIN_HITS 4, as in
+    its fifth."""
     case = Case("random_rate", seed)
     stop = CENTER_RATE_SETTLE + WINDOW + CENTER_RATE_SETTLE
     events = EventClock(case, 0, stop)
-    rnd = case.random
-    due = [0] * 4
-    for cycle in range(stop):
-        for sl in range(4):
-            if cycle < due[sl] or rnd.random() >= 0.8:
-                continue
-            due[sl] = cycle + 2
-            center = rnd.randint(1, 30)
-            for number, layer in enumerate((2, 3, 4)):
-                cell = center if layer == 3 else center + rnd.randint(-1, 1)
-                drift = events.at(cycle) + case.contents.t0 \
-                    + rnd.randint(0, 1500)
-                case.hit(cycle, (3 * sl + number) % 8,
-                         link_word(sl, layer, cell, drift,
-                                   rnd.randint(20, 235), rnd.randrange(4)))
+    if four_hit:
+        case.write(0, ADDRESS_MIN_HITS, 4)
+        random_candidate_phase(case, 0, stop, events, layers=(2, 3, 4, 5),
+                               stride=2, chance=0.7)
+    else:
+        random_candidate_phase(case, 0, stop, events)
     case.length = stop + 200
     return case
 
@@ -69,6 +57,10 @@ def main():
     parser.add_argument("--random", action="store_true",
                         help="offer whole three-hit candidates at random "
                              "instead, about 0.44 a cycle")
+    parser.add_argument("--four-hit", action="store_true",
+                        help="with --random, four-hit candidates of layers 2 "
+                             "to 5 under MIN_HITS 4, superlayer s on links 2s "
+                             "to 2s + 3, about 0.41 a cycle")
     parser.add_argument("--short-partner", action="store_true",
                         help="short centers in cells 27 to 29, and a layer 6 "
                              "hit in cell 28 instead of the layer 5 hit in "
@@ -79,8 +71,9 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.random:
-        case = random_load(arguments.seed)
-        label = "random, seed %d" % arguments.seed
+        case = random_load(arguments.seed, arguments.four_hit)
+        label = "random%s, seed %d" % (
+            " four-hit" if arguments.four_hit else "", arguments.seed)
     else:
         case = center_load(arguments.pattern, arguments.seed,
                            arguments.short_partner)

@@ -17,9 +17,9 @@ from scenarios import (CASES, load_requests, request_cycles, window_goals,
 from willet_model import (QUEUE_DEPTH, EXIT_DEPTH, RETIRE_AGE,
                           RETIRE_AGE_CENTER)
 
-CASE_LIMIT = 10500
+CASE_LIMIT = 16000
 QUEUE_DEPTHS = (3, 4, 5, 6)
-TOTAL_LIMIT = 90000
+TOTAL_LIMIT = 95000
 
 # Cases of the extra bench run, which compares the base records in both
 # revisions, so their second stepping must expect the same transfers
@@ -275,10 +275,16 @@ def run_case(name, out_dir, depth, exit_depth, trace):
                               % (queue_depth, min(segments), last - first,
                                  least))
             # The same with a center in every cycle, most under MIN_HITS:
-            # short centers alone, then short centers with a partner layer
+            # short centers alone, then short centers with a partner layer;
+            # then whole candidates at random on shared links: three-hit
+            # ones, and four-hit ones under MIN_HITS 4
             for mark, label in ((3, "a center in every cycle"),
                                 (5, "a center in every cycle, short ones "
-                                    "with a partner")):
+                                    "with a partner"),
+                                (7, "random three-hit candidates on shared "
+                                    "links"),
+                                (9, "random four-hit candidates on shared "
+                                    "links under MIN_HITS 4")):
                 counts = [after - before for before, after in
                           zip(run.counters[mark], run.counters[mark + 1])]
                 first, last = run.marks[mark], run.marks[mark + 1]

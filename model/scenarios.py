@@ -421,12 +421,42 @@ def overload():
     case.mark(start + CENTER_RATE_SETTLE, 5)
     case.mark(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW, 6)
     case.read_drops(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW)
+
+    # Whole three-hit candidates at random on links shared between
+    # superlayers, in a fourth window (MARK 7 and 8)
+    start = stop + 100
+    stop = start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW + 100
+    events = EventClock(case, start, stop)
+    random_candidate_phase(case, start, stop, events,
+                           rnd=random.Random(THREE_HIT_DRAW))
+    case.read_drops(start + CENTER_RATE_SETTLE - 40)
+    case.mark(start + CENTER_RATE_SETTLE, 7)
+    case.mark(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW, 8)
+    case.read_drops(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW)
+
+    # Whole four-hit candidates at random under MIN_HITS 4, in a fifth window
+    # (MARK 9 and 10). Each link carries two superlayers.
+    start = stop + 100
+    stop = start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW + 100
+    events = EventClock(case, start, stop)
+    case.write(start - 60, ADDRESS_MIN_HITS, 4)
+    random_candidate_phase(case, start, stop, events, layers=(2, 3, 4, 5),
+                           stride=2, chance=0.7,
+                           rnd=random.Random(FOUR_HIT_DRAW))
+    case.read_drops(start + CENTER_RATE_SETTLE - 40)
+    case.mark(start + CENTER_RATE_SETTLE, 9)
+    case.mark(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW, 10)
+    case.read_drops(start + CENTER_RATE_SETTLE + OVERLOAD_WINDOW)
     case.length = stop + 160
     return case
 
 
 OVERLOAD_WINDOW = 1800
 CENTER_RATE_SETTLE = 300
+# Draws of the fourth and fifth windows, each from a generator of its own, so
+# that they stay the same when the earlier windows change
+THREE_HIT_DRAW = 7
+FOUR_HIT_DRAW = 13
 CENTER_RATE_PATTERN = "gssgs"
 
 
@@ -476,6 +506,33 @@ def center_rate_phase(case, start, stop, events, pattern=CENTER_RATE_PATTERN,
                     word = link_word(sl, 7, 31, event + case.contents.t0
                                      + 900, 120, 2)
                 case.hit(cycle, 2 * sl + 1, word)
+
+
+def random_candidate_phase(case, start, stop, events, layers=(2, 3, 4),
+                           stride=3, chance=0.8, rnd=None):
+    """Whole candidates at random: the center in layer 3 and one hit in each
+    other layer of layers, within one cell of the center. Superlayer s
+    offers its hits on links stride * s to stride * s + len(layers) - 1,
+    modulo 8, so that links are shared and a hit may wait for its link and
+    take a later stamp. A superlayer that was offered a candidate waits one
+    cycle, and is then offered the next with the given chance in each
+    cycle: about 0.44 candidates a cycle at a chance of 0.8, 0.41 at 0.7.
+    The draws come from rnd, else from the case's generator."""
+    rnd = rnd or case.random
+    due = [start] * 4
+    for cycle in range(start, stop):
+        for sl in range(4):
+            if cycle < due[sl] or rnd.random() >= chance:
+                continue
+            due[sl] = cycle + 2
+            center = rnd.randint(1, 30)
+            for number, layer in enumerate(layers):
+                cell = center if layer == 3 else center + rnd.randint(-1, 1)
+                drift = events.at(cycle) + case.contents.t0 \
+                    + rnd.randint(0, 1500)
+                case.hit(cycle, (stride * sl + number) % 8,
+                         link_word(sl, layer, cell, drift,
+                                   rnd.randint(20, 235), rnd.randrange(4)))
 
 
 def latency():
