@@ -250,7 +250,7 @@ Cases
        decide the frontier
    * - ``stalls``
      - full fitter load with each ``seg_ready`` held low for 30 to 200
-       cycles at random times, then toggled every cycle. Last, eight
+       cycles at random times, then toggled every cycle. Last, ten
        stalls with the rings and exit buffers full, two superlayers at a
        time, each end as the builder takes a center 65 stamps old, one
        stamp past its retire age, and two hits three stamps older than it,

@@ -49,31 +49,38 @@ superlayer partition is laid out once and placed four times.
        builder, fitter ring, exit buffer
 
 The layer queue depth ``QUEUE_DEPTH`` is the only sizing parameter. It is
-4. The first synthesis gave 43,005 to 49,150 cells for depths 3 to 6, all
-far from the planned 25,000, so the planned size was corrected. Depth 4
-keeps the queues of the first layouts.
+4. Every layer queue holds at least five entries (Layer queues), so depths
+3 to 5 build the same partition, and depth 6 has one more entry in every
+queue. The first synthesis gave 43,005 to 49,150 cells for depths 3 to 6,
+all far from the planned 25,000, so the planned size was corrected.
 
 The overload case holds one segment every three cycles at every accepted
-depth, and depth changes only which hits are lost. It has three windows of
+depth, and depth changes only which hits are lost. It has five windows of
 1,800 cycles, 100 periods of the ring. In the first, whole three-hit
 candidates come to each superlayer every other cycle; in the second, a
 center comes in every cycle, in the pattern good, short, short, good,
 short, where a good center makes a three-hit candidate and a short one
 stays under ``MIN_HITS``; the third is the second with a partner layer for
-every short center. In all three windows each superlayer sends 600
-segments at every depth from 3 to 6, give or take one segment at the
-window's edges. At depth 3 the full layer queues drop 1,051, 5 and 1,139
-of the hits offered to layers 2, 3 and 4 in the first window over the four
-superlayers (986, 39 and 1,057 at depth 4), and 1,194 centers leave under
-``MIN_HITS`` (1,160 at depth 4). In the second window they drop 1,927,
-187 and 1,325 of the hits of layers 3, 4 and 5 at depth 3 (2,638, 185 and
-1,101 at depth 4), and in the third 1,835, 282 and 119 (2,113, 138 and 70
-at depth 4). This is burst loss, which the accepted depths of 3 to 6
-may change. The sustained workload has no drop at depth 3 and keeps 2.000
-hits per cycle. ``python3 model/gen_cases.py --out build/model/cases
---case overload`` prints these figures for every depth, and ``python3
-model/center_rate.py`` gives the second and third windows' loads with
-other patterns and seeds.
+every short center. In the fourth and fifth, whole candidates come at
+random, about 0.44 and 0.41 a cycle, on links shared between
+superlayers, so that a hit may wait for its link and take a later stamp:
+three-hit candidates in the fourth, four-hit candidates under
+``MIN_HITS`` 4 in the fifth. In all five windows each superlayer sends
+600 segments at every depth from 3 to 6, give or take one segment at the
+window's edges. At depths 3 to 5 the full layer queues drop 850, 177 and
+905 of the hits offered to layers 2, 3 and 4 in the first window over the
+four superlayers (885, 176 and 925 at depth 6), and 1,021 centers leave
+under ``MIN_HITS`` (1,024 at depth 6). In the second window they drop
+3,329, 65 and 1,068 of the hits of layers 3, 4 and 5 (2,920, 24 and 1,071
+at depth 6), and in the third 2,374, 68 and 48 (2,636, 114 and 54). In the
+fourth they drop 496, 133 and 544 of the hits of layers 2, 3 and 4 (504,
+137 and 552 at depth 6), and in the fifth 221, 77, 265 and 209 of those
+of layers 2 to 5 (212, 66, 261 and 197). This is burst loss, which the
+accepted depths of 3 to 6 may change. The sustained workload has no drop
+at depth 3 and keeps 2.000 hits per cycle. ``python3 model/gen_cases.py
+--out build/model/cases --case overload`` prints these figures for every
+depth, and ``python3 model/center_rate.py`` gives the second to fifth
+windows' loads with other patterns and seeds.
 
 Synthesis and the layout may use the LVT, SLVT and RVT cells together. The
 share of SLVT cells is reported for every run and must stay at or below 32%.
@@ -480,11 +487,11 @@ differences from ``W_s(n - 5)``.
 Layer queues
 ~~~~~~~~~~~~
 
-Each of the layers other than 3 has a queue of ``QUEUE_DEPTH`` entries.
-The center queue, layer 3's, has ``QUEUE_DEPTH`` entries and at least
-five, so five at depths 3 to 5. An entry holds stamp, cell, position, left and
-right distance, and the coarse z and angle bin that a center hit passes on
-to its segment. Entries have slot numbers from 0.
+Each layer has a queue of ``QUEUE_DEPTH`` entries and at least five, so
+five at depths 3 to 5 and six at depth 6; layer 3's is the center queue.
+An entry holds stamp, cell, position, left and right distance, and the
+coarse z and angle bin that a center hit passes on to its segment. Entries
+have slot numbers from 0.
 
 Two hits are near when their cells lie within one and
 ``|sdiff(stamp, stamp)|`` is at most 3: a near hit of another layer is a
@@ -528,16 +535,25 @@ waiting to become due and a fifth is being written, whatever partners
 they have. A center queue of five holds them all, and a center that
 falls short leaves at the edge at which it becomes due, which keeps it
 from the builder. Only due centers with enough partners can then fill
-the queue, and while they wait the builder has candidates. The queues of
-the other layers hold the partners of those centers too, and at depth 3
-they are shorter than the center queue; in a full queue the partners of
-due centers that ``B1`` would not select give way to new hits, whose
-centers are not yet due. With these rules each superlayer sends one
-segment every three cycles whenever candidates of at least ``MIN_HITS``
-hits are offered faster than that, at up to two hits per cycle, and depth
-changes only which hits are lost. The argument for the center queue holds
-for any partners; for the queues of the other layers this rests on
-measured loads (Levels and units), not on a proof.
+the queue, and while they wait the builder has candidates.
+
+The queue of every other layer is as long as the center queue, so it has
+room for a partner of each center that the center queue can hold. In a
+full queue the partners of due centers that ``B1`` would not select give
+way to new hits, whose centers are not yet due. A partner of a center
+that is not yet due can still be lost: a center can have near hits in
+the same layer from other candidates, which are needed too; ``B1``'s
+selection keeps its partners while it waits; and a hit that arrives
+before its center is not sought and gives way first. With these rules
+each superlayer sends one segment every three cycles whenever candidates
+of at least ``MIN_HITS`` hits are offered faster than that, at up to two
+hits per cycle, and depth changes only which hits are lost. The argument
+for the center queue holds for any partners; for the queues of the other
+layers this rests on measured loads (Levels and units), not on a proof.
+Shorter queues in the other layers fall short on those loads: with four
+entries a superlayer sends 594 segments in the 1,800 cycles of the
+overload case's random four-hit candidates, and with three entries 594
+in those of its random three-hit candidates.
 
 Candidate builder
 ~~~~~~~~~~~~~~~~~

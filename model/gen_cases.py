@@ -19,7 +19,7 @@ from willet_model import (QUEUE_DEPTH, EXIT_DEPTH, RETIRE_AGE,
 
 CASE_LIMIT = 16000
 QUEUE_DEPTHS = (3, 4, 5, 6)
-TOTAL_LIMIT = 95000
+TOTAL_LIMIT = 96000
 
 # Cases of the extra bench run, which compares the base records in both
 # revisions, so their second stepping must expect the same transfers
@@ -139,17 +139,19 @@ def complete_check(case, start, result, notes, errors):
                      % len(case.complete))
 
 
-def late_take_check(result, notes, errors, depth=QUEUE_DEPTH):
-    """Find, in every slot, a center taken past its retire age and a hit of
-    every other layer taken past its retire age."""
+def late_take_check(result, notes, errors):
+    """Find, in every slot of every queue, a center taken past its retire
+    age and a hit of every other layer taken past its retire age."""
     slots = set()
+    every = set()
     for sl in result.model.superlayers:
         slots |= {(layer, slot) for layer, slot, _, age in sl.queues.takes
                   if age > (RETIRE_AGE_CENTER if layer == 3 else RETIRE_AGE)}
-    missing = sorted({(layer, slot) for layer in range(8)
-                      for slot in range(depth)} - slots)
+        every |= {(layer, slot) for layer, queue in enumerate(sl.queues.slots)
+                  for slot in range(len(queue))}
+    missing = sorted(every - slots)
     notes.append("takes at or past the retire age in %d of %d queue slots"
-                 % (8 * depth - len(missing), 8 * depth))
+                 % (len(every) - len(missing), len(every)))
     if missing:
         errors.append("no take at or past the retire age in %d queue slots, "
                       "first (layer, slot) %s" % (len(missing), missing[0]))
@@ -237,7 +239,7 @@ def run_case(name, out_dir, depth, exit_depth, trace):
         window_check(base, "base revision", notes, errors)
         window_check(eco, "second stepping", notes, errors)
     if name == LATE_TAKE_CASE:
-        late_take_check(base, notes, errors, depth)
+        late_take_check(base, notes, errors)
     if name == FORWARD_CASE:
         forward_check(base, notes, errors)
     if name == "workload":

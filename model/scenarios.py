@@ -7,9 +7,9 @@ from player import (HIT, EVENT, SEG_READY, AXI_WRITE, AXI_READ, END, MARK,
                     AXI_WRITE_READ, CORE_RESET, AXI_RESET, FIRST_TRAFFIC,
                     play)
 from player import SCAN_ENABLE
-from willet_model import (ANGLE_SLOPES, CFG_MASK, RETIRE_AGE_CENTER,
-                          Builder, FitterRing,
-                          RingSlot)
+from willet_model import (ANGLE_SLOPES, CFG_MASK, QUEUE_DEPTH,
+                          QUEUE_DEPTH_LEAST, RETIRE_AGE_CENTER, Builder,
+                          FitterRing, RingSlot)
 
 ADDRESS_WINDOW = 0x004
 ADDRESS_MIN_HITS = 0x008
@@ -778,10 +778,12 @@ def stalls():
 # ---------------------------------------------------------------------------
 # Takes in the cycle in which the entries would retire
 
-LATE_TAKE_CELLS = (6, 10, 17, 21)
+LATE_TAKE_CELLS = (6, 10, 17, 21, 24)
 LATE_TAKE_RELEASE = 260
 LATE_TAKE_ROUND = 340
-LATE_TAKE_EPISODES = 16
+# Slots of every queue at the specification's depth
+LATE_TAKE_SLOTS = max(QUEUE_DEPTH, QUEUE_DEPTH_LEAST)
+LATE_TAKE_EPISODES = 4 * LATE_TAKE_SLOTS
 
 
 def late_take_plan(episode):
@@ -791,7 +793,8 @@ def late_take_plan(episode):
     Superlayers 0 and 2 go together, then 1 and 3, so that each segment
     output serves one stalled superlayer at a time.
     """
-    return ((0, 2, 1, 3)[episode % 4], (episode % 3, (episode // 3) % 4),
+    return ((0, 2, 1, 3)[episode % 4],
+            (episode % 3, (episode // 3) % LATE_TAKE_SLOTS),
             (4 + episode % 4, episode // 4), (3, episode // 4))
 
 
@@ -826,14 +829,22 @@ def late_take_part(contents, event, sends):
                     part.hit(base + 4 * number + step, port_of(sl, layer),
                              track.word(layer, event, contents.t0))
 
-        # Fill the slots below the planned ones, lane 0's center first. The
-        # blocking centers need two partners, or they would leave the queue
-        # under MIN_HITS before the late center comes: where lane 0 has no
+        # Fill the slots below the planned ones. The blocking centers need
+        # two partners, or they would leave the queue under MIN_HITS before
+        # the late center comes, and every other blocker needs a center near
+        # it, or it would retire: lane 0 sends its blocking centers last,
+        # with its other blockers between them, and where lane 0 has no
         # blocker of its own layer, one of another layer joins them.
         blockers = Track(contents, sl, 29, 700, 0)
-        lane0_hits = [3] * center_slot + [lane0] * slot0
+        others = [lane0] * slot0
         if center_slot and not slot0:
-            lane0_hits.append((lane0 + 1) % 3)
+            others.append((lane0 + 1) % 3)
+        lane0_hits = []
+        for number in range(max(center_slot, len(others))):
+            if number < center_slot:
+                lane0_hits.insert(0, 3)
+            if number < len(others):
+                lane0_hits.insert(0, others[number])
         for number, layer in enumerate(lane0_hits):
             part.hit(send - len(lane0_hits) + number, port_of(sl, layer),
                      blockers.word(layer, event, contents.t0))

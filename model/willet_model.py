@@ -6,7 +6,7 @@ QUEUE_DEPTH = 4
 EXIT_DEPTH = 8
 RETIRE_AGE_CENTER = 64
 RETIRE_AGE = 3
-CENTER_DEPTH_LEAST = 5
+QUEUE_DEPTH_LEAST = 5
 ANGLE_SLOPES = (-1536, -512, 512, 1536)
 ID_VALUE = 0x574C5854
 
@@ -530,9 +530,8 @@ class LayerQueues:
         self.reset()
 
     def reset(self):
-        # The center queue holds at least CENTER_DEPTH_LEAST entries
-        self.slots = [[None] * (max(self.depth, CENTER_DEPTH_LEAST)
-                                if layer == 3 else self.depth)
+        # Every queue holds at least QUEUE_DEPTH_LEAST entries
+        self.slots = [[None] * max(self.depth, QUEUE_DEPTH_LEAST)
                       for layer in range(8)]
 
     def partners(self, center):
@@ -606,10 +605,10 @@ class LayerQueues:
                         victim = next((slot for slot in range(len(queue))
                                        if bare[slot]), None)
                 else:
-                    victim = next((slot for slot in range(self.depth)
+                    victim = next((slot for slot in range(len(queue))
                                    if not sought(queue[slot])), None)
                     if victim is None:
-                        victim = next((slot for slot in range(self.depth)
+                        victim = next((slot for slot in range(len(queue))
                                        if not needed(queue[slot])), None)
             if victim is not None:
                 queue[victim] = entry

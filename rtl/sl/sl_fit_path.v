@@ -18,9 +18,11 @@ module sl_fit_path #(
 // The exit buffer and the ring's exit credits must match.
 localparam EXIT_DEPTH = 8;
 
-// The center queue holds at least five entries at every queue depth: a
-// center waits five cycles from its write until it is due.
-localparam CENTER_DEPTH = (QUEUE_DEPTH > 5) ? QUEUE_DEPTH : 5;
+// Every layer queue holds at least five entries at every queue depth: a
+// center waits five cycles from its write until it is due, and the queues of
+// the other layers hold the partners of those centers.
+localparam ENTRIES = (QUEUE_DEPTH > 5) ? QUEUE_DEPTH : 5;
+localparam CENTER_DEPTH = ENTRIES;
 
 wire [CENTER_DEPTH-1:0]   center_valid;
 wire [CENTER_DEPTH*8-1:0] center_stamps;
@@ -51,7 +53,7 @@ wire         exit_valid;
 wire [77:0]  exit_segment;
 
 sl_layer_queues #(
-    .QUEUE_DEPTH  (QUEUE_DEPTH),
+    .QUEUE_DEPTH  (ENTRIES),
     .CENTER_DEPTH (CENTER_DEPTH)
 ) u_layer_queues (
     .clk             (clk),
