@@ -208,7 +208,16 @@ proc attach_to_leaf {iterm root master} {
     }
     set parent [[$leaf findITerm A] getNet]
 
-    # Place the buffer at the macro pin; detailed placement moves it to a free site
+    # Place the buffer at the macro pin, or off the macro's edge by cts_macro_buffer_offset
+    # where the level sets it; detailed placement moves it to a free site
+    global cts_macro_buffer_offset
+    if {[info exists cts_macro_buffer_offset]} {
+        if {$x - [$own xMin] < [$own xMax] - $x} {
+            set x [expr {[$own xMin] - [dbu $cts_macro_buffer_offset]}]
+        } else {
+            set x [expr {[$own xMax] + [dbu $cts_macro_buffer_offset]}]
+        }
+    }
     set name "clock_[string map {. _ / _} [[$iterm getInst] getName]]"
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create [block] ${name}_net]

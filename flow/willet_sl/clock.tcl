@@ -33,6 +33,14 @@ set final_clock_slew_aim 55.0
 # and hung on the register tree after it.
 set cts_sram_masters {fakeram7_128x64 fakeram_256x64}
 
+# SRAM clock buffers
+# The rows beside the SRAM columns end 1.08 um off the macros, where their 0.018 um rails
+# are fed from the east alone, 3 um from the first M5 strap. Placed at the clock pin of
+# u_xt_table1, its buffer sat on such a rail end, which sign-off read at a 0.607% static
+# VDD drop, over the 0.6% limit (run repair-5). The buffers stand 4 um off the macro edge,
+# next to the first strap.
+set cts_macro_buffer_offset 4.0
+
 # Hold margin
 # Every SRAM input needs 50 ps of hold at each corner, which the channel's free sites carry.
 set hold_margin 10.0
