@@ -48,3 +48,10 @@ set hold_margin 10.0
 # Setup margin after the tree
 # Routing costs a few ps on the longest wires, which this keeps in hand.
 set setup_margin 5.0
+
+# Scan enable slew on the routed layout
+# With every layer queue at five entries, sign-off read five first-level buffers of the
+# scan enable's tree at up to 324.8 ps at the slow corner (scan_en_buffer_1_151/A), over the
+# 320 ps limit (run repair-5). The finish stage gives the tree's drivers whose nets read
+# over 300 ps their SLVT twins, as at the top.
+set final_enable_slew_aim 300.0
