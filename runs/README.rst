@@ -498,9 +498,30 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 1,796.7 cells, 80.6% used
+   * - ``repair-5``
+     - ``willet_sl``, base and ``eco``
+     - every layer queue of five, spare plan from the new patch, SRAM
+       clock buffers off the rail ends, SLVT twins for scan enable
+       drivers
+     - 6.0; ``eco`` not signed off
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 9,014.0 cells, 53.1% used (over the 52% target)
+   * - ``repair-5``
+     - ``willet_xt``
+     - the settings of ``repair-4`` on the new superlayer's views; misses
+       hold, not signed off
+     - 15.2
+     - 0
+     - -18.2
+     - 0
+     - 0
+     - 1,740.3 cells, 80.6% used
 
 Runs ``trial-1``, ``grade-1``, ``release-3``, ``clean-2``, ``eco-3``,
-``repair-1`` to ``repair-4`` are at 833.3 ps; every earlier row is at
+``repair-1`` to ``repair-5`` are at 833.3 ps; every earlier row is at
 888.9 ps.
 
 Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks
