@@ -503,9 +503,9 @@ are estimates. A run that decided something has a record beside this file.
      - every layer queue of five, spare plan from the new patch, SRAM
        clock buffers off the rail ends, SLVT twins for scan enable
        drivers
-     - 6.0; ``eco`` not signed off
+     - 6.0 (sign-off 6.7); ``eco`` not signed off
      - 0
-     - 10.9
+     - 10.9 (sign-off 10.6)
      - 0
      - 0
      - 9,014.0 cells, 53.1% used (over the 52% target)

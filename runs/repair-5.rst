@@ -175,6 +175,10 @@ Whole recording runs on the working tree, one at a time; excerpts in
      - Verdict
      - Setup / hold (ps)
      - Figures
+   * - ``willet_sl``
+     - SIGNOFF PASS, 28 checks
+     - +6.7 / +10.6
+     - IR 0.31% (limit 0.6%), 39.0 mW; mutants 30 of 30, control 18 of 20
    * - ``willet_ingest`` (layout of run ``repair-4``)
      - SIGNOFF PASS, 27 checks
      - +3.5 / +11.9

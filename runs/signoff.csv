@@ -33,7 +33,7 @@ willet_sl-base,exceptions,3
 willet_sl-base,hold_slack_ns,0.010568
 willet_sl-base,max_delays_ns,0.7033
 willet_sl-base,period_ns,0.8333
-willet_sl-base,power_mw,39.0148
+willet_sl-base,power_mw,39.0149
 willet_sl-base,setup_slack_ns,0.006714
 willet_sl-base,synth_cells,47642
 willet_sl-base,timed_endpoints,49576
