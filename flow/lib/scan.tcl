@@ -332,3 +332,290 @@ proc hold_enable_tree {enable_port} {
     }
     return $held
 }
+
+# Order the chains again by clock leaf, once the tree is built
+# Stitched by location before the tree, a chain crosses from one leaf to the next at most
+# hops, and a hop between leaves carries their skew into the shift path's hold check. Each
+# chain keeps its flops and its ports; it visits them leaf by leaf (the gated nets under one
+# leaf together), in the order in which the chain first reached each leaf, and inside a gated
+# net or a leaf from each flop to the nearest one left.
+
+# The flop or input port that drives a net, through buffers and inverters
+# Returns {flop INST}, {port BTERM} or {none {}}.
+proc chain_source {net} {
+    for {set guard 0} {$net ne "NULL" && $guard < 64} {incr guard} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port $bterm]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return {none {}}
+        }
+        if {[is_scan_flop $driver]} {
+            return [list flop $driver]
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1 || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+            return {none {}}
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {none {}}
+}
+
+# The pin or port that joins an output port's path to its last flop's output net
+proc chain_tail_attachment {bterm} {
+    set attachment $bterm
+    set net [$bterm getNet]
+    for {set guard 0} {$net ne "NULL" && $guard < 64} {incr guard} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[is_scan_flop $driver]} {
+            return [list $attachment $driver]
+        }
+        set attachment ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set attachment $iterm
+            }
+        }
+        if {$attachment eq ""} {
+            break
+        }
+        set net [$attachment getNet]
+    }
+    flow_fail "scan: no flop behind [$bterm getName]"
+}
+
+# The clock net at a flop, and the leaf above it where that net comes from a clock gate
+proc leaf_keys {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return [list "" ""]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                set above [[$driver findITerm CLK] getNet]
+                if {$above ne "NULL"} {
+                    return [list [$above getName] [$net getName]]
+                }
+            }
+            break
+        }
+    }
+    return [list [$net getName] [$net getName]]
+}
+
+# From a place, each flop in turn to the nearest one left
+proc nearest_order {flops x y} {
+    set left [lmap inst $flops {list $inst {*}[inst_center $inst]}]
+    set order {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $left {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] inst x y
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# Buffers and inverters left without loads, and their nets, back to a flop or a port
+proc drop_loadless_drivers {nets} {
+    set dropped 0
+    set gone [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $gone $net]} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "" || [is_scan_flop $driver]} {
+            continue
+        }
+        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        dict set gone $net 1
+        incr dropped
+    }
+    return $dropped
+}
+
+proc leaf_crossings {chains} {
+    set crossings 0
+    foreach chain $chains {
+        set last ""
+        foreach inst $chain {
+            set net [[[$inst findITerm CLK] getNet] getName]
+            if {$last ne "" && $net ne $last} {
+                incr crossings
+            }
+            set last $net
+        }
+    }
+    return $crossings
+}
+
+proc order_chains_by_leaf {count} {
+    # Find each flop's place in its chain
+    set next [dict create]
+    set heads [dict create]
+    set flops 0
+    foreach inst [[block] getInsts] {
+        if {![is_scan_flop $inst]} {
+            continue
+        }
+        incr flops
+        lassign [chain_source [[$inst findITerm SI] getNet]] kind source
+        switch $kind {
+            flop {
+                if {[dict exists $next [$source getName]]} {
+                    flow_fail "scan: [$source getName] feeds two chain inputs"
+                }
+                dict set next [$source getName] $inst
+            }
+            port {
+                dict set heads [$source getName] $inst
+            }
+            default {
+                flow_fail "scan: no flop or port ahead of [$inst getName]/SI"
+            }
+        }
+    }
+    set chains {}
+    set tails {}
+    set walked 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set port "scan_in\[$chain\]"
+        if {![dict exists $heads $port]} {
+            flow_fail "scan: no chain from $port"
+        }
+        set inst [dict get $heads $port]
+        set order [list $inst]
+        while {[dict exists $next [$inst getName]]} {
+            set inst [dict get $next [$inst getName]]
+            lappend order $inst
+            if {[llength $order] > $flops} {
+                flow_fail "scan: chain $chain loops"
+            }
+        }
+        lassign [chain_tail_attachment [[block] findBTerm "scan_out\[$chain\]"]] attachment last
+        if {$last ne [lindex $order end]} {
+            flow_fail "scan: scan_out\[$chain\] is not behind the chain's last flop"
+        }
+        lappend chains $order
+        lappend tails $attachment
+        incr walked [llength $order]
+    }
+    if {$walked != $flops} {
+        flow_fail "scan: $walked of $flops flops on the chains"
+    }
+    set before [leaf_crossings $chains]
+
+    # Order each chain leaf by leaf
+    set ordered {}
+    foreach order $chains {
+        set leaves {}
+        set members [dict create]
+        foreach inst $order {
+            lassign [leaf_keys $inst] leaf net
+            if {![dict exists $members $leaf]} {
+                lappend leaves $leaf
+                dict set members $leaf [dict create]
+            }
+            dict update members $leaf nets {
+                dict lappend nets $net $inst
+            }
+        }
+        lassign [inst_center [lindex $order 0]] x y
+        set new {}
+        foreach leaf $leaves {
+            dict for {net group} [dict get $members $leaf] {
+                set part [nearest_order $group $x $y]
+                lassign [inst_center [lindex $part end]] x y
+                lappend new {*}$part
+            }
+        }
+        lappend ordered $new
+    }
+
+    # Link them again
+    set old_nets {}
+    foreach order $chains new $ordered tail $tails {
+        set net [[[lindex $order 0] findITerm SI] getNet]
+        foreach inst $new {
+            set si [$inst findITerm SI]
+            set old [$si getNet]
+            if {$old ne $net} {
+                lappend old_nets $old
+                $si disconnect
+                $si connect $net
+            }
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create [block] "[$inst getName]_scan_qn"]
+                [$inst findITerm QN] connect $net
+            }
+        }
+        set old [$tail getNet]
+        if {$old ne $net} {
+            lappend old_nets $old
+            $tail disconnect
+            $tail connect $net
+        }
+    }
+    set dropped [drop_loadless_drivers [lsort -unique $old_nets]]
+    flow_step "scan: chains ordered by clock leaf, $before hops between clock nets before, [leaf_crossings $ordered] after, $dropped buffers taken out"
+}

@@ -115,6 +115,11 @@ if {[info exists cts_balanced_clocks]} {
         balance_clock_root $follower $leader [lindex $cts_buffers 0]
     }
 }
+
+# Order the scan chains again by clock leaf
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+    order_chains_by_leaf $scan_chains
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement

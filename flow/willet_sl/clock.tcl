@@ -43,7 +43,15 @@ set cts_macro_buffer_offset 4.0
 
 # Hold margin
 # Every SRAM input needs 50 ps of hold at each corner, which the channel's free sites carry.
-set hold_margin 10.0
+# The margin keeps the 5 ps that flat timing may take from a partition's hold; at 10 ps the
+# repairs took hold cells for twice that.
+set hold_margin 5.0
+
+# Hold after the routed tree's rounds
+# The routed tree's rounds kept one that took the scan shift paths' hold at the fast corner
+# to -5.4 ps on the fitter's stage 2 registers (a layout of run repair-6). One more round of
+# routed repair restores the margin.
+set hold_after_tree 1
 
 # Setup margin after the tree
 # Routing costs a few ps on the longest wires, which this keeps in hand.

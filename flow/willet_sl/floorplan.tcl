@@ -2,8 +2,9 @@
 
 # Size the die and core
 lassign $outline(willet_sl) die_width die_height
-set core_box [list $core_margin $core_margin \
-    [um [expr {$die_width - $core_margin}]] [um [expr {$die_height - $core_margin}]]]
+set far_margin [expr {[info exists core_margin_far] ? $core_margin_far : $core_margin}]
+set core_box [list $core_margin $far_margin \
+    [um [expr {$die_width - $far_margin}]] [um [expr {$die_height - $core_margin}]]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 lassign $core_box core_x1 core_y1 core_x2 core_y2

@@ -14,7 +14,13 @@ set keepout_box [dict get [chip_plan] hole]
 set keepout_layers {M1 M2 M3 M4}
 
 # Core inside the outline
+# The west and north margins keep the SRAM columns, the pin strip and the M5 straps where they
+# were. The east and south margins are one row: with 1.08 um on every side the routed layout
+# used 53.1% of the core less the hole against the 52% target (run repair-5), in an outline
+# that the die-area goal does not let grow. The top keeps its own cells 1.08 um east and west
+# and 0.54 um north and south of each copy (macro_halo in the top's setup.tcl).
 set core_margin 1.08
+set core_margin_far 0.27
 
 # Routing and supply layers
 set signal_layers M2-M5
@@ -51,6 +57,13 @@ set pin_sides {
 
 # Scan
 set scan_chains 4
+
+# Chains ordered again by clock leaf once the tree is built
+# Stitched by location alone, 7,674 of the 11,210 hops between flops joined two clock nets,
+# and 2,177 of them took 2,939 hold cells (181 um2) for the skew between the nets, against
+# 48 cells on the 3,536 hops inside one net (run repair-5). Each chain keeps its flops and
+# its ports and visits them leaf by leaf once the tree is built.
+set scan_order_by_leaf 1
 
 # Last setup misses
 # The whole sign-off of the first base at 833.3 ps read one hit input 0.05 ps short where
