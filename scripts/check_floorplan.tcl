@@ -272,12 +272,12 @@ proc ends_at_port {net} {
     return -1
 }
 
-# Nets behind buffers and inverters, which the repair steps put on chain nets
+# Nets behind buffers and inverters (clock inverters too), which the repair steps put on chain nets
 proc repeater_nets {net} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
             set out [net_of $inst Y]
             if {$out ne ""} {
                 lappend found $out
