@@ -153,7 +153,17 @@ present outlines gives these figures:
      - 52%
      - 54%
 
-Fill is not counted. The superlayer partition is 1.28 times as tall as it is
+Fill is not counted. These figures are run ``route-3``'s. With every layer
+queue of five entries (run ``repair-5``) the superlayer routed at 53.1% in
+this outline, which the die-area goal does not let grow. Its core now keeps
+the 1.08 um margin on the west and north, where the SRAM columns, the pin
+strip and the M5 straps are anchored, and one row (0.27 um) on the east and
+south (``core_margin_far`` in its ``setup.tcl``): a core of 131.706 x
+169.290 um, 21,396.5 um2 less the hole. The top keeps its own cells 1.08 um
+east and west and 0.54 um north and south of each copy. Run ``repair-6``
+routes it at 51.6%.
+
+The superlayer partition is 1.28 times as tall as it is
 wide. The ingest partition is made tall and narrow instead, so that the die
 stays near-square and the west column is no wider than the hit pins need.
 Its north edge lies 24 um above the channel between the superlayer rows, so
@@ -620,7 +630,19 @@ after the timing repair, which sizes up registers behind the leaves:
   strength, up to ``ICGx5``.
 
 This repeats until a round changes nothing, for at most two rounds more
-than the ladder has cells. After routing, run ``route-3`` reads a worst
+than the ladder has cells.
+
+Stitched by location before the tree, a chain crosses from one clock net to
+another at most hops, and each such hop carries the skew between the two
+nets into the shift path's hold check: in run ``repair-5`` 2,177 of the
+superlayer's 7,674 hops between clock nets took 2,939 hold cells, against
+48 cells on its 3,536 hops inside one net. Once the superlayer's tree is
+built, each chain is ordered again leaf by leaf (``scan_order_by_leaf``):
+it keeps its flops and its ports, visits each leaf, with the gated nets
+under it, in the order in which it first reached that leaf, and inside a
+net goes from each flop to the nearest one left. About 1,300 hops then
+join two clock nets. Buffers and inverters that fed only a scan input are
+taken out. After routing, run ``route-3`` reads a worst
 clock pin slew of 58.5 ps in the superlayer partition and 59.1 ps in the
 ingest partition at the slow corner.
 
