@@ -25,19 +25,19 @@ willet_sl-base,bench_sl_hits_per_cycle,2
 willet_sl-base,bench_uniform_hits_per_cycle,1.62
 willet_sl-base,bench_window_end_ns,2394.1
 willet_sl-base,bench_window_start_ns,1060.8
-willet_sl-base,cell_area_um2,9014.04
-willet_sl-base,core_area_um2,22053.4
+willet_sl-base,cell_area_um2,8827.52
+willet_sl-base,core_area_um2,22296.5
 willet_sl-base,die_area_um2,22704.7
 willet_sl-base,excepted_endpoints,322
 willet_sl-base,exceptions,3
-willet_sl-base,hold_slack_ns,0.010568
+willet_sl-base,hold_slack_ns,0.007059
 willet_sl-base,max_delays_ns,0.7033
 willet_sl-base,period_ns,0.8333
-willet_sl-base,power_mw,39.0149
-willet_sl-base,setup_slack_ns,0.006714
+willet_sl-base,power_mw,38.9183
+willet_sl-base,setup_slack_ns,0.009171
 willet_sl-base,synth_cells,47642
 willet_sl-base,timed_endpoints,49576
-willet_sl-base,wire_length_um,279561
+willet_sl-base,wire_length_um,289060
 willet_sl-eco,bench_max_latency_cycles,46
 willet_sl-eco,bench_mismatches,0
 willet_sl-eco,bench_sl_cycles_per_segment,2.993
