@@ -384,16 +384,23 @@ foreach gate $new_order {
 }
 
 # Hang a net's new loads on a free spare buffer
-# The buffer's tie connections give way, its input joins the net and its output drives the
-# new loads on a net of its own. The net, the new one and the ties go to the touched nets.
-proc hang_on_spare_buffer {net new_loads best} {
+# The buffer's tie connections give way, its inputs join the net and its output drives the
+# new loads on a net of its own. Of an AND or OR gate taken as a buffer, every input joins
+# the net, except that an AND gate's inputs tied high keep their tie and load the net less. The net, the new one and the ties go to the touched nets.
+proc hang_on_spare_buffer {net new_loads best {tag spare_buffer}} {
     global free_spares touched
-    set free_buffers [dict get $free_spares BUF]
-    dict set free_spares BUF [lsearch -all -inline -not -exact $free_buffers $best]
+    set function [cell_function [[$best getMaster] getName]]
+    dict set free_spares $function [lsearch -all -inline -not -exact [dict get $free_spares $function] $best]
     set ::assigned([$best getName]) 1
     $best setDoNotTouch 0
+    set and_gate [string match AND* [[$best getMaster] getName]]
+    set kept {}
     foreach iterm [$best getITerms] {
         set tie [$iterm getNet]
+        if {$and_gate && [$iterm isInputSignal] && $tie ni {"" NULL} && [string match *_tiehi_net [$tie getName]]} {
+            lappend kept $iterm
+            continue
+        }
         if {$tie ne "NULL" && $tie ne "" && [$tie getSigType] eq "SIGNAL"} {
             dict set touched [$tie getName] 1
             set held [$tie isDoNotTouch]
@@ -403,15 +410,19 @@ proc hang_on_spare_buffer {net new_loads best} {
         }
     }
     set net_name [$net getName]
-    set buffer_net [net_named "[string map {\\ {} [ _ ] {}} $net_name]_spare_buffer"]
+    set buffer_net [net_named "[string map {\\ {} [ _ ] {}} $net_name]_$tag"]
     foreach iterm $new_loads {
         set load [$iterm getInst]
+        set held [$load isDoNotTouch]
         $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $buffer_net
-        $load setDoNotTouch 1
+        $load setDoNotTouch $held
     }
     foreach iterm [$best getITerms] {
+        if {$iterm in $kept} {
+            continue
+        }
         if {[$iterm isInputSignal]} {
             $iterm connect $net
         } elseif {[$iterm isOutputSignal]} {
@@ -480,6 +491,102 @@ foreach net_name [lsort -dictionary [dict keys $gates_on]] {
         [format %.2f [microns [expr {abs([lindex [inst_center $best] 0] - $aim_x) + abs([lindex [inst_center $best] 1] - $aim_y)}]]]]
 }
 flow_step "buffers: [llength $buffered] full adder outputs buffered ([join [lmap row $buffered {lindex $row 0}] {, }])"
+
+# Split the loads of base nets that a new gate takes over
+# The patch hands some base nets to a new gate, whose spare is of the patch's drive, often
+# x1, where the base's repair had sized the old driver up: u_fitter._22950_, which an AND2x6
+# drove to 26 loads, went to an AO32x1 spare and read 222 ps of slew and 109 ps of delay at
+# the slow corner, and the next gate 83 ps more, leaving stage 2 at -50.1 ps (run repair-6,
+# first ECO). Where a new gate of a drive under eco_split_drive takes over a base net of
+# eco_split_loads or more loads, the loads are cut by place along the net's longer side into
+# one group per eco_split_loads loads, rounded up, and each group hangs on the free spare
+# that lies best on the way from the new gate to the group's centre (the rule of the slew
+# step below), of any cluster. A free AND2, OR2, AO21, OA21 or OA22 of drive x2 or more
+# serves as a buffer with all its inputs joined.
+# The spare BUFx2 cells are of regular threshold, and one took 62.8 ps to drive 9 loads of
+# _22950_ at the slow corner, so a BUF counts eco_split_r_penalty um farther than a cell of
+# super-low threshold.
+if {![info exists eco_split_loads]} {
+    set eco_split_loads 9
+}
+if {![info exists eco_split_drive]} {
+    set eco_split_drive 4
+}
+if {![info exists eco_split_r_penalty]} {
+    set eco_split_r_penalty 20.0
+}
+proc way_cost {spare from_x from_y to_x to_y} {
+    lassign [inst_center $spare] x y
+    set first [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    set second [expr {abs($x - $to_x) + abs($y - $to_y)}]
+    expr {$first + $second + abs($first - $second) / 2.0}
+}
+set split {}
+foreach gate $new_order {
+    set spare [dict get $spare_of $gate]
+    foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net in {"" NULL} || [string match *.eco_net_* [$net getName]]
+                || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [concat $other [inst_center [$other getInst]]]
+            }
+        }
+        if {[llength $loads] < $eco_split_loads || [cell_drive [[$spare getMaster] getName]] >= $eco_split_drive} {
+            continue
+        }
+        set xs [lmap row $loads {lindex $row 1}]
+        set ys [lmap row $loads {lindex $row 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $axis $loads]
+        set groups [expr {([llength $loads] + $eco_split_loads - 1) / $eco_split_loads}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        lassign [inst_center $spare] drive_x drive_y
+        for {set group 0} {$group < $groups} {incr group} {
+            set rows [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set aim_x [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 1}]] / double([llength $rows])}]
+            set aim_y [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 2}]] / double([llength $rows])}]
+            set best ""
+            set best_cost 0
+            set candidates {}
+            foreach function {BUF AND2 OR2 AO21 OA21 OA22} {
+                if {![dict exists $free_spares $function]} {
+                    continue
+                }
+                foreach candidate [dict get $free_spares $function] {
+                    if {$function eq "BUF" || [cell_drive [[$candidate getMaster] getName]] >= 2} {
+                        lappend candidates $candidate
+                    }
+                }
+            }
+            foreach candidate $candidates {
+                set cost [way_cost $candidate $drive_x $drive_y $aim_x $aim_y]
+                if {[string match *_R [[$candidate getMaster] getName]]} {
+                    set cost [expr {$cost + [dbu $eco_split_r_penalty]}]
+                }
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $candidate
+                    set best_cost $cost
+                }
+            }
+            if {$best eq ""} {
+                flow_fail "split: no free spare buffer or gate to take as one is left for [$net getName]"
+            }
+            hang_on_spare_buffer $net [lmap row $rows {lindex $row 0}] $best "spare_split_$group"
+            lassign [inst_center $best] x y
+            lappend split [list [$net getName] [$best getName] [llength $rows] \
+                [format %.2f [microns [expr {abs($x - $aim_x) + abs($y - $aim_y)}]]]]
+        }
+        flow_step "split: [$net getName] of $gate ([[$spare getMaster] getName]): [llength $loads] loads on $groups spare buffers"
+    }
+}
+flow_step "split: [llength $split] spare buffers on base nets that new gates took over"
+set buffered [concat $buffered $split]
 global_connect
 
 # Write the assignment and the spares used by function
