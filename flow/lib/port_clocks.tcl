@@ -281,3 +281,110 @@ proc feed_reach {buffer iterm} {
     lassign [pin_point $iterm] x y
     expr {abs($x - $dx) + abs($y - $dy)}
 }
+
+# Port registers behind a detour of the tree
+# The tree builder may group a clock gate with sinks far from it: on the superlayer views of
+# run repair-6 the AXI4-Lite read data gate, 61 um north of its branch, hung on a leaf 77 um
+# further north beside the clock port, behind three repeaters up and one back down, and its
+# six registers stood 89.6 ps after the AXI4-Lite mean at the slow corner in sign-off, over
+# the 83.3 ps allowed; the branch's own repeater passed 10 um from the gate. For each port
+# register later than the mean by more than the aim, the sink on its path (its clock gate's
+# clock pin where it has one, else its own) is hung on the upstream tree net whose driver
+# lies within a reach of it and that clocks the register nearest the mean, within the aim
+# on either side, by the placement estimate. Returns the number of sinks hung again.
+proc rehang_detoured_port_sinks {clock aim reach} {
+    set moved 0
+    set done {}
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set mean [register_clock_mean $clock]
+        set in_round 0
+        foreach name [port_register_clock_pins $clock] {
+            set pin [get_pins $name]
+            set mid [mid_arrival $pin]
+            if {$mid eq "" || $mid - $mean <= $aim} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            # The sink: the clock gate's clock pin above the register, or the register's
+            set sink [$inst findITerm [get_property $pin lib_pin_name]]
+            set driver [[$sink getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set sink [[$driver getInst] findITerm CLK]
+            }
+            set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+            if {[lsearch -exact $done $sink_name] >= 0} {
+                continue
+            }
+            set parent [$sink getNet]
+            set parent_driver [$parent getFirstOutput]
+            if {$parent_driver eq "NULL"} {
+                continue
+            }
+            set parent_mid [mid_arrival [get_pins "[[$parent_driver getInst] getName]/[[$parent_driver getMTerm] getName]"]]
+            if {$parent_mid eq ""} {
+                continue
+            }
+            # Walk up the tree's buffers, and keep the latest net that passes
+            lassign [pin_point $sink] sx sy
+            set best ""
+            set best_mid 0.0
+            set net $parent
+            for {set step 0} {$step < 16} {incr step} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set buffer [$driver getInst]
+                if {![string match BUF* [[$buffer getMaster] getName]]} {
+                    break
+                }
+                set feed [[$buffer findITerm A] getNet]
+                if {$feed eq "NULL"} {
+                    break
+                }
+                set net $feed
+                set feeder [$net getFirstOutput]
+                if {$feeder eq "NULL"} {
+                    break
+                }
+                set feed_mid [mid_arrival [get_pins "[[$feeder getInst] getName]/[[$feeder getMTerm] getName]"]]
+                if {$feed_mid eq ""} {
+                    continue
+                }
+                lassign [pin_point $feeder] fx fy
+                set new_mid [expr {$mid - $parent_mid + $feed_mid}]
+                if {abs($fx - $sx) + abs($fy - $sy) <= [dbu $reach] && abs($new_mid - $mean) <= $aim
+                        && ($best eq "" || abs($new_mid - $mean) < abs($best_mid - $mean))} {
+                    set best $net
+                    set best_mid $new_mid
+                }
+            }
+            if {$best eq ""} {
+                flow_step [format "clock: %s is %.1f ps after the mean; no tree net within %.0f um of %s clocks it within %.0f ps of the mean" \
+                    $name [expr {$mid - $mean}] $reach $sink_name $aim]
+                lappend done $sink_name
+                continue
+            }
+            $sink disconnect
+            $sink connect $best
+            if {[llength [$parent getITerms]] <= 1} {
+                set orphan [[$parent getFirstOutput] getInst]
+                odb::dbInst_destroy $orphan
+                odb::dbNet_destroy $parent
+            }
+            flow_step [format "clock: %s is %.1f ps after the mean; %s hung on %s (%.1f ps after it by the estimate)" \
+                $name [expr {$mid - $mean}] $sink_name [$best getName] [expr {$best_mid - $mean}]]
+            lappend done $sink_name
+            incr in_round
+        }
+        incr moved $in_round
+        if {$in_round == 0} {
+            break
+        }
+    }
+    return $moved
+}

@@ -103,6 +103,14 @@ if {[info exists cts_port_clock_late_aim]} {
     pull_port_registers_past_delays axi_clk [expr {2 * $cts_port_clock_late_aim}]
 }
 
+# Hang port registers behind a detour of the tree on a nearer net of their branch
+if {[info exists cts_port_clock_detour]} {
+    source $flow_lib/port_clocks.tcl
+    foreach {clock aim reach} $cts_port_clock_detour {
+        rehang_detoured_port_sinks $clock $aim $reach
+    }
+}
+
 # Delay the partitions' clock pins to meet the top's registers
 if {[info exists cts_block_masters]} {
     balance_block_clocks $cts_block_masters [file join $flow_out .. ..] clk [lindex $cts_buffers 0] 12.0 \

@@ -97,6 +97,19 @@ set cts_port_clock_aim 10.0
 # gates of axi_clk drive groups of up to eight themselves.
 set cts_gate_direct {axi_clk 8}
 
+# Port registers behind a detour of the tree
+# On the superlayer views of run repair-6 the tree builder hung the AXI4-Lite read data gate,
+# 61 um north of its branch, on a leaf 77 um further north by the clock port, through three
+# repeaters up and one back down; its six registers stood 89.6 ps after the AXI4-Lite mean at
+# the slow corner in sign-off, over the 83.3 ps allowed. A port register of axi_clk more than
+# 40 ps after the mean by the placement estimate has its sink hung on the tree net of its
+# branch whose driver is within 40 um of it and that clocks it nearest the mean, within 40 ps
+# on either side (flow library, port clocks). Without that lower bound one read data gate
+# was hung 148 ps before the mean by the estimate. Within 30 um, the gate of s_axi_rdata[19]
+# to [31], 32 um from its branch's repeater, kept its leaf, and those registers routed 85 ps
+# after the mean of the AXI4-Lite registers at the slow corner.
+set cts_port_clock_detour {axi_clk 40.0 40.0}
+
 # Port registers clocked early
 # The merger's seg_ready registers stood 47 ps before the mean at the slow corner and missed
 # setup by 21 ps (run repair-1). Port registers more than a set time before the mean, by the
@@ -151,8 +164,10 @@ set setup_margin 5.0
 # (flow library, threshold swaps); the top closed at -0.8 ps once its scan enable tree was
 # kept (run grade-1). The flow's budget reference register for the ingest partition's link
 # inputs stood 13.3 ps before sign-off's, so sign-off read link_valid[2] into u_ingest at
-# -0.1 ps where the flow read +7.3 ps (run repair-4), and the aim is 15 ps.
-set final_setup_aim 15.0
+# -0.1 ps where the flow read +7.3 ps (run repair-4), and the aim was 15 ps. On the
+# superlayer views of run repair-6 sign-off read u_loader.cfg_data[33] into u_sl3 at -0.45 ps
+# where the flow read the whole top at +9.6 ps or more, so the aim is 20 ps.
+set final_setup_aim 20.0
 set final_hold_floor 8.0
 
 # Port registers behind the leaf delays
