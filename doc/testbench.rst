@@ -352,7 +352,9 @@ takes in every slot of every layer and reads ``SL_RETIRED`` after each.
 
 On the RTL with the center queue of five, both draws of sign-off run
 ``repair-4`` catch 30 of 30 over all modules and 18 of 20 in control
-logic, with the same two survivors. Both survivors are in ``rtl/sl/sl_builder.v``: ``b2_count <
+logic, with the same two survivors. On the RTL with every layer queue of
+five, the base and second stepping draws of sign-off run ``repair-6``
+give the same figures and the same two survivors. Both survivors are in ``rtl/sl/sl_builder.v``: ``b2_count <
 min_hits`` stuck at 0 in ``b2_short``, and ``b2_free & b1_valid`` stuck at
 0 as the load condition of ``b2_count``. ``B1`` now selects only centers
 with enough partners, so a candidate falls short in ``B2`` only when a
