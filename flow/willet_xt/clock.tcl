@@ -27,8 +27,11 @@ set cts_block_masters {willet_sl willet_ingest}
 # The mended superlayer's views put its references 5 to 11 ps before the top's at slow by
 # the estimate, and 31 to 36 ps before it at fast once routed (run repair-4). One buffer
 # more ahead of each superlayer pin puts the references within 8.3 ps at slow and 22.2 ps
-# at fast.
-set cts_block_extra {willet_ingest 0 willet_sl 1}
+# at fast. The leaf-ordered superlayer's views (run repair-6) are 62 ps shorter at the slow
+# corner, and with that buffer the superlayers' references stood 39 to 41 ps after the top's
+# at slow, 45.4 ps from the ingest's, over the 30 ps that the port budgets allow; at fast
+# they stood within 29.5 ps. Without it one BUFx12 less stands ahead of each superlayer pin.
+set cts_block_extra {willet_ingest 0 willet_sl 0}
 
 # Clocks timed together
 # axi_clk is timed with clk, whose tree waits for the partitions, so its tree is delayed at
