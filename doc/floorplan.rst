@@ -576,8 +576,17 @@ the 320 ps slew limit at the slow corner (``eco_slew_aim``) hands its new
 loads to the free spare buffer, of any cluster, that lies best on the way
 from its driver to them, and those nets are routed again: a register's
 output that the change joined to a spare 122 um away read the limit in
-sign-off (run ``repair-1``). No cell is added, removed, moved or resized,
-fill included. Run ``eco-2`` gives the figures.
+sign-off (run ``repair-1``). Where a new gate under x4 takes over a base
+net of nine loads or more, whose old driver the base's repair had often
+sized up, the loads are cut by place into one group per nine, and each
+group hangs on the free spare that lies best on the way from the gate to
+it; free ``AND2``, ``OR2``, ``AO21``, ``OA21`` and ``OA22`` spares of x2
+or more serve as buffers with their inputs joined, and the
+regular-threshold ``BUFx2`` spares count 20 um farther. On the
+leaf-ordered base, an ``AO32x1`` spare that took over a 26-load net from
+an ``AND2x6`` left stage 2 at -50.1 ps; split, stage 2 ends at +4.6 ps
+(run ``repair-6``). No cell is added, removed, moved or resized, fill
+included. Run ``eco-2`` gives the figures.
 
 Placement
 ---------
@@ -682,6 +691,14 @@ tree is built, the top:
   58 um south of five of its six registers got a tree that ran north and
   back, and put those registers 94 and 125 ps after the AXI4-Lite mean at
   the slow corner, over its 83.3 ps (run ``repair-4``);
+* hangs the gate of each AXI4-Lite port register more than 40 ps after
+  the mean, by the placement estimate, on the net of its branch whose
+  driver lies within 40 um and that clocks it nearest the mean, within 40
+  ps either way (``cts_port_clock_detour``): the tree builder had hung the
+  read data gates on leaves by the clock port, 61 to 77 um past their
+  branch, and sign-off read them 89.6 ps after the mean; afterwards the
+  latest AXI4-Lite register stands 42.8 ps after it in the flow's
+  extraction (run ``repair-6``);
 * hangs port registers that the tree clocks more than 40 ps before the
   mean register clock on a buffer of their own, one for each clock net
   that feeds them, in one round (``cts_port_clock_early``), and takes out

@@ -519,9 +519,40 @@ are estimates. A run that decided something has a record beside this file.
      - 0
      - 0
      - 1,740.3 cells, 80.6% used
+   * - ``repair-6``
+     - ``willet_sl``, base and ``eco``
+     - chains ordered by clock leaf after the tree, one-row east and south
+       core margins; the ECO splits the loads of base nets that weak new
+       gates take over
+     - 3.3 (sign-off 9.2); ``eco`` 4.2 (sign-off 7.4)
+     - 0
+     - 7.1 (sign-off 7.1); ``eco`` sign-off 7.1
+     - 0
+     - 0
+     - 8,827.5 cells, 51.6% used
+   * - ``repair-6``
+     - ``willet_ingest``
+     - rebuilt, the same layout as ``repair-2``
+     - 4.1 (sign-off 3.5)
+     - 0
+     - 11.8 (sign-off 11.9)
+     - 0
+     - 0
+     - 5,460.9 cells, 52.9% used
+   * - ``repair-6``
+     - ``willet_xt``, base and ``eco``
+     - late AXI4-Lite gates hung on a nearer net of their branch, finish
+       aim 20 ps, no extra buffer ahead of the superlayer pins; misses
+       setup into ``u_ingest`` in sign-off, not signed off
+     - 19.9 (sign-off -5.6)
+     - 0
+     - 12.0 (sign-off 7.0)
+     - 0
+     - 0
+     - 1,695.4 cells, 80.5% used
 
 Runs ``trial-1``, ``grade-1``, ``release-3``, ``clean-2``, ``eco-3``,
-``repair-1`` to ``repair-5`` are at 833.3 ps; every earlier row is at
+``repair-1`` to ``repair-6`` are at 833.3 ps; every earlier row is at
 888.9 ps.
 
 Run ``bench-1`` ran no flow: it ran the bench, coverage and mutant checks

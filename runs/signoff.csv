@@ -45,18 +45,18 @@ willet_sl-eco,bench_sl_hits_per_cycle,2
 willet_sl-eco,bench_uniform_hits_per_cycle,1.62
 willet_sl-eco,bench_window_end_ns,2394.1
 willet_sl-eco,bench_window_start_ns,1060.8
-willet_sl-eco,cell_area_um2,8668.35
-willet_sl-eco,core_area_um2,22053.4
+willet_sl-eco,cell_area_um2,8827.52
+willet_sl-eco,core_area_um2,22296.5
 willet_sl-eco,die_area_um2,22704.7
 willet_sl-eco,excepted_endpoints,0
 willet_sl-eco,exceptions,2
-willet_sl-eco,hold_slack_ns,0.004162
+willet_sl-eco,hold_slack_ns,0.007059
 willet_sl-eco,period_ns,0.8333
-willet_sl-eco,power_mw,38.2367
-willet_sl-eco,setup_slack_ns,0.007364
-willet_sl-eco,synth_cells,45473
-willet_sl-eco,timed_endpoints,47798
-willet_sl-eco,wire_length_um,267149
+willet_sl-eco,power_mw,38.9604
+willet_sl-eco,setup_slack_ns,0.00736
+willet_sl-eco,synth_cells,48328
+willet_sl-eco,timed_endpoints,49576
+willet_sl-eco,wire_length_um,290351
 willet_xt-base,bench_max_latency_cycles,46
 willet_xt-base,bench_mismatches,0
 willet_xt-base,bench_sl_cycles_per_segment,2.993
@@ -64,19 +64,19 @@ willet_xt-base,bench_sl_hits_per_cycle,2
 willet_xt-base,bench_uniform_hits_per_cycle,1.62
 willet_xt-base,bench_window_end_ns,2394.1
 willet_xt-base,bench_window_start_ns,1060.8
-willet_xt-base,cell_area_um2,1796.69
+willet_xt-base,cell_area_um2,1695.41
 willet_xt-base,core_area_um2,129727
 willet_xt-base,die_area_um2,131366
 willet_xt-base,excepted_endpoints,16
 willet_xt-base,exceptions,6
-willet_xt-base,hold_slack_ns,0.004787
+willet_xt-base,hold_slack_ns,0.006994
 willet_xt-base,max_delays_ns,0.8333
 willet_xt-base,period_ns,0.8333
-willet_xt-base,power_mw,173.005
-willet_xt-base,setup_slack_ns,0.005544
+willet_xt-base,power_mw,175.838
+willet_xt-base,setup_slack_ns,-0.005596
 willet_xt-base,synth_cells,6756
 willet_xt-base,timed_endpoints,10822
-willet_xt-base,wire_length_um,312465
+willet_xt-base,wire_length_um,311720
 willet_xt-eco,bench_max_latency_cycles,46
 willet_xt-eco,bench_mismatches,0
 willet_xt-eco,bench_sl_cycles_per_segment,2.993
